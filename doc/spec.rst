@@ -1,0 +1,339 @@
+Timing recovery bank specification
+==================================
+
+The timing recovery bank sits between the subcarrier demultiplexer and the
+symbol-rate stages of the coherent access modem DSP. It takes the eight
+digital subcarriers at two samples per symbol, finds the pilot of each
+subcarrier, and resamples both polarizations of every subcarrier to one symbol
+per clock at the symbol centre. It also sends a 24-bit tuning word to the
+sample-clock synthesizer once every pilot period.
+
+The bank runs on clk at 1.0625 GHz (941.2 ps) at the slow corner (SS, 0.63 V,
+100 °C) on ASAP7. refclk at 156.25 MHz serves only the tuning handshake. The
+ports, registers, beat formats and the cycle of every event are given in the
+interface document (Interface of the timing recovery bank), which is the
+reference for the testbench and the model. This document gives the structure,
+the budgets and the physical plan.
+
+Structure
+---------
+
+The bank is built as two levels. trb_top holds four instances of the hardened
+partition trb_part (u_part0 to u_part3). Each partition serves two
+subcarriers.
+
+=================  =========  =====  ===================================================
+Unit               Level      Count  Function
+=================  =========  =====  ===================================================
+trb_capture        partition  2      writes the 256-symbol window of one subcarrier
+trb_pilot_buffer   partition  2      two trb_sram_128x64 banks, bank select, read register
+trb_pilot_gen      partition  2      pilot symbols of both polarizations
+trb_correlator     partition  2      L lags, both polarizations, complex sums
+trb_peak_fit       partition  2      streamed peak search and parabolic fit
+trb_interpolator   partition  4      4-tap, 32-phase interpolator, one per polarization
+trb_part_config    partition  1      seed registers from the partition's lanes
+trb_input_stage    top        1      port registers, frame counter, window start
+trb_config         top        1      configuration registers of the top
+trb_acquisition    top        1      acquire, confirm and track sequence per subcarrier
+trb_loop           top        1      phase words, PI filter, tuning word
+trb_deskew         top        8      32-entry delay line in one trb_rf_32x46
+trb_status         top        1      status packets
+trb_output_stage   top        1      output register
+trb_tune           top        1      refclk side of the tuning handshake
+=================  =========  =====  ===================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+trb_sram_128x64 (fakeram7_128x64), trb_rf_32x46 (fakeregfile_32x46),
+trb_clock_gate (the kit's ICG cell, test enable on scan_en) and trb_sync (a
+two-flop synchronizer).
+
+Correlation
+-----------
+
+The pilot window of a subcarrier (256 words of 64 bits, one input lane each)
+is held in two single-port trb_sram_128x64 banks. Bank 0 holds words 0 to 127
+and bank 1 words 128 to 255. The read register sits between the two banks of a
+pair, behind a two-way mux whose select is the registered address bit 7. The
+read path is one cycle: 218 ps of access time plus the 10% derate of a typical
+view (240 ps), the mux and the register's setup.
+
+The correlation follows the reference on low-duty-cycle UWB synchronization
+(Section III, equation 8). Because the pilot is QPSK, every product is a sign
+choice of r\ :sub:`I` ± r\ :sub:`Q`, so a lag needs one adder for I and one for
+Q on each polarization. A term lies within -256 to 256, and a sum has at most
+N = 256 - L/2 ≤ 252 terms, so the 17-bit sums cannot overflow
+(252 · 256 = 64,512).
+
+Lag τ receives its last term at word N - 1 + floor(τ/2) of a pass, so the lags
+finish two per cycle over the last L/2 words. The peak search computes φ for
+two lags per cycle as they finish, keeps the maximum and its neighbours, and
+hands them to the fit, whose divider takes six iterations for the six bits of
+the fraction (|frac| ≤ 32). A serial search of L lags after the pass would cost
+L cycles of the loop budget.
+
+Acquisition
+~~~~~~~~~~~
+
+An acquisition window is read in P = 14 passes of L lags, so it searches
+P·L/2 symbols. Every lag sums N = 256 - P·L/2 terms, which is 144 at L = 16.
+The capture and the passes take 256 + 14 · 256 = 3,840 cycles, and the
+estimate stands 16 cycles later, so a window ends within 3,856 cycles.
+At L = 8, the design's value, N is 200 in acquisition and 252 in tracking. The
+next window starts 4,096 + P·L/2 sample beats after the last, which is never
+earlier, so a capture never meets a pass.
+
+=====  =======  ==============  =====================  ========================
+L      N (acq)  Symbols/window  Windows for 4,096      Full search at 1.0625 GHz
+=====  =======  ==============  =====================  ========================
+8      200      56              74                     289 µs
+16     144      112             37                     146 µs
+24     88       168             25                     100 µs
+=====  =======  ==============  =====================  ========================
+
+The search time is the number of windows times 4,096 + P·L/2 cycles, so it
+scales as 1/L. L must be even so that N and the centring of the lags are
+whole numbers, which the package enforces by its values.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+The bound is 16 cycles plus the programmed deskew, with a sample beat in every
+cycle.
+
+==============================================  ======
+Stage                                           Cycles
+==============================================  ======
+Top input register                              1
+Partition input register                        1
+Interpolator window select and coefficient      1
+Coefficient multiply                            1
+Tap sum and round                               1
+Saturate                                        1
+Partition output register                       1
+Deskew write register                           1
+Register file write and read                    2
+Top output register                             1
+Fixed total                                     11
+Integer delay D of 0 to 7 samples               0 to 3
+Worst case                                      14
+==============================================  ======
+
+The newest tap of a symbol is sample 2n + 1 - D of beat n, so a delay of D
+samples reaches back floor(D/2) beats. The two spare cycles are kept.
+
+Pilot to phase
+~~~~~~~~~~~~~~
+
+The bound is 300 cycles from the last pilot sample at the input port to the
+new phase at every interpolator of that subcarrier. In TRACK (P = 1):
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+Top input register, partition input register,
+last write                                         3
+Read pass up to word 254, the last that is used    254
+SRAM access, read register, last accumulation      3
+Magnitude of the last lags and peak compare        4
+Parabolic fit, divider and estimate register       8
+Estimate to the top, decision, phase word          6
+Partition input register, phase register           2
+Total                                              280
+=================================================  ======
+
+The 20 cycles of margin are the reason that neither the read path
+nor the fit may take an extra stage.
+
+Throughput
+~~~~~~~~~~
+
+Every unit in the sample path takes one beat per cycle and none can stall, so
+every stream carries one symbol per clock (8.5 GBd per polarization). The
+output slot of every configuration beat or idle cycle is free for status.
+
+Clocks and resets
+-----------------
+
+==========  ============  ========================================
+Clock       Period        Domain
+==========  ============  ========================================
+clk         941.2 ps      everything but the tuning handshake
+refclk      6.4 ns        trb_tune, asynchronous to clk
+scan shift  10 ns         mode shift, on clk and refclk
+==========  ============  ========================================
+
+The modes are func and shift. Setup uncertainty is 28 ps and hold uncertainty
+8 ps in both modes and at every corner. Each reset is synchronized in its own
+domain and then acts synchronously, because no scan flip-flop of the kit has
+an asynchronous reset. The synchronized reset is ORed into the enable of every
+clock gate, so gated registers are reset too.
+
+The tuning word crosses from clk to refclk in a four-phase handshake. The word
+register is loaded only while the request is low and the acknowledge has
+returned low, and it is stable while the request is high, so the refclk side
+never samples a changing word. The request and the acknowledge each cross
+through one trb_sync. A synchronized copy of the refclk side's reset lets the
+clk reset clear the request at power-up, when both resets overlap, while a clk
+reset alone keeps an outstanding transfer until its acknowledge returns.
+
+Port budgets
+------------
+
+=================================  ==========  ==========  =============
+Ports                              Input max   Output max  Clock
+=================================  ==========  ==========  =============
+s_axis_* (from the demultiplexer)  376 ps
+m_axis_*                                       424 ps      clk
+tune_word, tune_req, tune_ack      3.2 ns      3.2 ns      refclk
+scan_in, scan_out (shift)          3 ns        3 ns        10 ns shift
+=================================  ==========  ==========  =============
+
+Every top port is driven by BUFx4_ASAP7_75t_L and loaded with 10 fF. The
+budgets count from the mean clock arrival at the port registers. The sample
+inputs feed the input register and the window-start compare, which leaves
+about 500 ps for a 12-bit compare and an AND after the 376 ps outside.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port but clk and scan_en is registered on both sides. Of the
+941.2 ps less 28 ps of uncertainty, the top's side (clock to output, up to
+170 µm of wire across a partition on M6 and M7, and buffers in the channels)
+takes 550 ps and the partition's side (pin to register, or register to pin)
+keeps the rest.
+
+===========================  =====  =====  ============================
+Partition ports              Min    Max    Driver and load
+===========================  =====  =====  ============================
+every input but clk          20 ps  550 ps BUFx4_ASAP7_75t_L
+every output                 20 ps  550 ps 5 fF
+===========================  =====  =====  ============================
+
+The partition's own side then has 363 ps, which holds a pin buffer and the
+register's setup with margin.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The limit is 595 ps from the top clock pin to any flip-flop, with 100 ps of
+skew over all flip-flops of the block. The budget at SS is 250 ps from the top
+clock pin to a partition clock pin and 150 to 200 ps inside a partition. The
+top's own flip-flops and register files are balanced to the partitions'
+flip-flops. SRAM clock pins join the register tree.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle of 387 by 193.5 µm. The four partitions (175.5 by
+90.99 µm each) form a 2 x 2 array, and every other part of the die is a
+channel of at most 12 µm.
+
+===========  ==========  ===========  ==============================
+Instance     Position    Orientation  Subcarriers
+===========  ==========  ===========  ==============================
+u_part0      north-west  R0           0 and 1
+u_part1      north-east  R0           2 and 3
+u_part2      south-west  MX           4 and 5
+u_part3      south-east  MX           6 and 7
+===========  ==========  ===========  ==============================
+
+The south edge of every partition faces the central horizontal channel
+(11.52 µm), which holds the acquisition, loop, configuration and status logic
+beside the partitions' estimate, phase and control pins. A 12 µm strip along
+the west edge holds the input registers next to the sample pins. A 12 µm
+strip along the east edge holds the eight register files (6.08 by 16.8 µm,
+134.4 µm in one column) with their pins facing west, and the output registers.
+The vertical channel between the columns is 12 µm, and it carries the clock
+trunk from the north edge to the centre. Samples for the east column and
+symbols from the west column cross the partitions on M6 and M7, where the top
+can place no buffer, so those hops run from register to register.
+
+Partition
+~~~~~~~~~
+
+The four banks (16.72 by 21.6 µm) stand flush along the north edge as two
+facing pairs, one pair per subcarrier. The pins of a bank are on its left
+edge (M4), so the two banks of a pair face an 8 µm channel that holds the
+bank-select mux, the read register and room for about five hold buffers on
+each bank input. The correlator and peak fit of each subcarrier sit below its
+pair, and the interpolators run along the south half from the sample pins in
+the west to the symbol pins in the east.
+
+The plan's outline of about 157 by 82 µm came from its estimate of 26,000
+cells at 0.163 µm² each. The first synthesis at L = 8 gave 44,511 cells and
+5,538 µm² of cell area (runs/sizing.rst), so the outline follows from that
+area with 24% added for scan, the clock tree, repair and hold buffers:
+
+=====================================  ============
+Item                                   Area
+=====================================  ============
+Outline 175.5 x 90.99 µm               15,969 µm²
+Four banks                             1,444 µm²
+Cells, 5,538 µm² x 1.24                6,867 µm²
+Utilization                            52%
+=====================================  ============
+
+The outline is fixed again from the measured area at RTL freeze. The height
+is 337 rows of 0.27 µm.
+
+Partitions route on M1 to M5. The top routes signals on M1 to M7 and uses M8
+and M9 for power.
+
+Power grid
+----------
+
+Each partition has M2 rails and M5 straps, with its supply pins on M5 over its
+whole area and straps over every bank. The top reaches them from M8 through
+via stacks, carries M8 and M9 straps over the whole die, and takes its supply
+from its M9 straps, which the chip grid continues. The 2% static drop per rail
+is shared as 1.2% inside a partition and 0.8% at the top.
+
+The analysis must count at least 3 mW for every active 128x64 bank and 1 mW
+for every 32x46 register file. The kit's Liberty views give each clock pin
+1.345 pJ per edge, which is 2.86 mW at 1.0625 GHz, and the 128x64 bank also
+128.9 µW of leakage. The sign-off configuration therefore sets:
+
+=================  ===============  ==========  ===============================
+Macro              Liberty gives    macro_mw    Reason
+=================  ===============  ==========  ===============================
+fakeram7_128x64    2.99 mW          0.02        brings the bank to 3.0 mW
+fakeregfile_32x46  5.72 mW (rclk    0           Liberty alone exceeds the 1 mW
+                   and wclk)                    of the requirements
+=================  ===============  ==========  ===============================
+
+At the top, each trb_part counts with the power of its own sign-off run on
+the sustained workload, banks included, which is the sign-off command's rule
+for a hardened block. The partition's Liberty view carries no power, so
+nothing is added to it, and the top's total is the whole block's.
+
+Design for test
+---------------
+
+Every flip-flop is a scan flip-flop. Each partition has four chains, and the
+top has three chains on clk and one on refclk, which gives 20 scan_in and
+scan_out pairs at the top. No chain mixes the two clocks, and no chain ends on
+the first stage of a synchronizer. scan_en holds every clock gate open in
+shift mode.
+
+Memory release
+--------------
+
+The kit's single-port fakeram_256x64 is withdrawn. The setup script makes a
+run-time copy of the installed ASAP7 platform without its LEF, Liberty and
+Verilog, and the flow reads only that copy. No netlist or DEF of either level
+may contain the withdrawn shape, which a check of the project holds. The
+banked RTL must match the reference model, which has one 256-entry buffer per
+subcarrier with one access per cycle, cycle for cycle.
+
+Sizing
+------
+
+L sets the size of the correlator. It was planned at 16 and is chosen, even and
+from 8 to 24, after the first synthesis so that the partition comes nearest
+to 26,000 cells. The first synthesis gave 63,345 cells at L = 16 and 44,511 at
+L = 8, of which the four interpolators take about 18,600 at any L, so L is 8.
+The top level's own logic is planned at 11,000 cells. The counts and the
+choice are recorded in runs/sizing.rst.
