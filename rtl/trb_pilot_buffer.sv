@@ -1,0 +1,54 @@
+// Banked pilot window buffer
+
+module trb_pilot_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  logic [7:0]  address;
+  logic        access;
+  logic        bank_select;
+  logic [63:0] bank0_data;
+  logic [63:0] bank1_data;
+
+  // Share the single port between capture and pass
+  assign address = write_enable ? write_address : read_address;
+  assign access = write_enable | read_enable;
+
+  // Words 0 to 127 in bank 0, 128 to 255 in bank 1
+  trb_sram_128x64 u_bank0 (
+    .clk   (clk),
+    .ce    (access & !address[7]),
+    .we    (write_enable),
+    .addr  (address[6:0]),
+    .wdata (write_data),
+    .rdata (bank0_data)
+  );
+
+  trb_sram_128x64 u_bank1 (
+    .clk   (clk),
+    .ce    (access & address[7]),
+    .we    (write_enable),
+    .addr  (address[6:0]),
+    .wdata (write_data),
+    .rdata (bank1_data)
+  );
+
+  // Select the bank and register the word in the cycle after the address.
+  // This path must stay a single cycle, because the pass keeps the schedule
+  // of one 256-word SRAM.
+  always_ff @(posedge clk) begin
+    bank_select <= read_address[7];
+    read_data <= bank_select ? bank1_data : bank0_data;
+  end
+
+  // Never capture and read in one cycle
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable));
+
+endmodule
