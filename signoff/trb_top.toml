@@ -1,0 +1,41 @@
+# Top level trb_top
+include = "signoff/trb_top.limits.toml"
+design = "designs/trb_top.json"
+patience = 6
+
+[files]
+synth = "build/trb_top/1_synth.v"
+odb = "build/trb_top/6_final.odb"
+gds = "build/trb_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trb_top.shift.sdc"]
+
+[[macro]]
+name = "trb_part"
+lef = "build/trb_part/views/trb_part.lef"
+gds = "build/trb_part/6_final.gds"
+lib = { slow = "build/trb_part/views/trb_part_SS.lib", typical = "build/trb_part/views/trb_part_TT.lib", fast = "build/trb_part/views/trb_part_FF.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+# Liberty alone gives each register file 5.72 mW, above the 1 mW required
+[power]
+macro_mw.fakeregfile_32x46 = 0.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis"
