@@ -19,7 +19,7 @@ R1   Interleaved banks read during the capture      serious  Banks split the win
 R2   One shared search could not lock subcarriers   serious  Search state per subcarrier. Each enters TRACK test=skews: skews up to 30 symbols and one
      more than L/4 symbols apart, and one dark               on its own, and the loop runs while any        subcarrier without pilot.
      subcarrier kept the others out of TRACK.                enabled subcarrier is locked.
-R3   Fourteen passes with a serial peak search did  serious  Passes run back to back with the peak search   test=acquisition with a pilot at the end of the
+R3   Fourteen passes with a serial peak search did  serious  Passes run back to back with the peak search   test=acquire with a pilot at the end of the    
      not fit in a period, and a new capture wrote a          streamed behind them, and windows advance by   search range, with the pilot buffer's assertion
      bank that a pass still read.                            4,096 + P·L/2 beats.                           that no cycle both writes and reads.
 R4   Configuration beats or idle cycles lengthen a  serious  The deskew is counted in sample beats and the  test=deskew at deskew 0 and 30, with continuous
@@ -27,7 +27,7 @@ R4   Configuration beats or idle cycles lengthen a  serious  The deskew is count
      deskew 30 with two configuration beats).                cycle. Each non-sample beat adds one cycle.
 R5   A clk reset in mid-handshake changed the       serious  The clk side keeps its word and request        Reset runs with a clk reset and a refclk reset
      tuning word while the refclk side sampled it.           through its own reset until the outstanding    in each of the four handshake phases
-                                                             acknowledge returns. A refclk reset alone      (test=resets_clk, test=resets_ref).
+                                                             acknowledge returns. A refclk reset alone      (test=reset_clk, test=reset_ref).  
                                                              makes the clk side send the same word again.
 R6   Reset never reached registers behind clock     serious  The synchronized reset is ORed into every      Reset runs in mid-traffic. The four-state
      gates that were off, so status kept old                 clock-gate enable.                             Icarus run comes with scan insertion and is
@@ -52,10 +52,11 @@ R13  The stated reason for the 300-cycle bound was  minor    The reason is the b
 R14  The size setting is twice the planned cells,   minor    Kept, because synthesis settings alone move    Cell count recorded at every synthesis in
      so the size check allows three times the plan.          the count by half. L and the outline hold the  runs/.
                                                              planned size.
-S1   At power-up the tuning request flip-flop can   serious  The clk reset clears the request and word      test=resets_ref starts with both resets low
-     wake at 1 with a random word, which looks like          register when a synchronized copy of the       and checks that no transfer starts before the
-     an outstanding transfer, and the refclk side            refclk side's reset shows it in reset too.     loop has produced a word. The four-state
-     then sends it to the synthesizer.                       Both resets must overlap at power-up.          Icarus run is not run yet.
+S1   At power-up the tuning request flip-flop can   serious  The clk reset clears the request and word      test=reset_ref ends with both resets together
+     wake at 1 with a random word, which looks like          register when a synchronized copy of the       over an outstanding transfer, which must be
+     an outstanding transfer, and the refclk side            refclk side's reset shows it in reset too.     cleared. Sign-off's gate simulation starts
+     then sends it to the synthesizer.                       Both resets must overlap at power-up.          from random states; the four-state Icarus run
+                                                                                                            comes with scan insertion.
 S2   At the top the partitions are macros whose     serious  Each trb_part counts with its own sign-off     Top IR run with the partitions' power listed in
      Liberty carries no power, so the top's IR run           run's power on the sustained workload, which   the run record. Not run yet.
      would leave out 104,000 cells and 16 banks.             is the sign-off command's default for a

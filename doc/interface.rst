@@ -231,7 +231,7 @@ Field     Value
 lag       m (9 bits)
 edge      1 when m = 0 or m = P·L - 1
 frac      0 at an edge or where d = 0, else sign(φ(m+1) - φ(m-1)) ·
-          min(32, floor(64·|φ(m+1) - φ(m-1)| / d)), with d = 2(2φ(m) - φ(m-1) - φ(m+1)); in 1/64 sample, 7 bits
+          min(32, floor(64·abs(φ(m+1) - φ(m-1)) / d)), with d = 2(2φ(m) - φ(m-1) - φ(m+1)); in 1/64 sample, 7 bits
 peak      φ(m) shifted right by 9 (16 bits)
 ========  =======================================================================
 
@@ -417,7 +417,9 @@ rst_n resets the clk domain and ref_rst_n the refclk domain. Each passes a
 two-flop synchronizer in its own domain and then acts synchronously, so the
 clk domain is in reset from the second cycle after rst_n is sampled low until
 the second cycle after it is sampled high. Both resets must overlap at
-power-up.
+power-up for at least two refclk cycles and two clk cycles after both
+synchronizers have seen them, so that the clk side sees the refclk side in
+reset.
 
 A reset of the clk domain alone:
 

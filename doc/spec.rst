@@ -68,7 +68,7 @@ Lag τ receives its last term at word N - 1 + floor(τ/2) of a pass, so the lags
 finish two per cycle over the last L/2 words. The peak search computes φ for
 two lags per cycle as they finish, keeps the maximum and its neighbours, and
 hands them to the fit, whose divider takes six iterations for the six bits of
-the fraction (|frac| ≤ 32). A serial search of L lags after the pass would cost
+the fraction (at most 32 in magnitude). A serial search of L lags after the pass would cost
 L cycles of the loop budget.
 
 Acquisition
@@ -205,12 +205,12 @@ Every partition port but clk and scan_en is registered on both sides. Of the
 takes 550 ps and the partition's side (pin to register, or register to pin)
 keeps the rest.
 
-===========================  =====  =====  ============================
-Partition ports              Min    Max    Driver and load
-===========================  =====  =====  ============================
-every input but clk          20 ps  550 ps BUFx4_ASAP7_75t_L
-every output                 20 ps  550 ps 5 fF
-===========================  =====  =====  ============================
+===========================  =====  ======  ============================
+Partition ports              Min    Max     Driver and load
+===========================  =====  ======  ============================
+every input but clk          20 ps  550 ps  BUFx4_ASAP7_75t_L
+every output                 20 ps  550 ps  5 fF
+===========================  =====  ======  ============================
 
 The partition's own side then has 363 ps, which holds a pin buffer and the
 register's setup with margin.
