@@ -10,8 +10,8 @@ module trb_acquisition
   input  logic [7:0]               window_started,
   input  logic [7:0]               enable_next,
   input  logic [7:0][INDEX_W-1:0]  acq_start,
-  input  logic [15:0]              acq_threshold,
-  input  logic [15:0]              trk_threshold,
+  input  logic [15:0]              acq_threshold_next,
+  input  logic [15:0]              trk_threshold_next,
   input  logic [3:0]               confirm_hits,
   input  logic [3:0]               track_misses,
   input  logic [7:0]               est_valid,
@@ -32,11 +32,23 @@ module trb_acquisition
   output logic [7:0]               report_valid,
   output logic [7:0]               report_hit,
   output logic [7:0][11:0]         report_error,
+  output logic [3:0][12:0]         report_error_sum,
   output logic                     report_cycle
 );
 
   localparam int HALF_LAGS = LAGS / 2;
   localparam int QUARTER_LAGS = LAGS / 4;
+
+  // Compare in groups of four bits
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] threshold);
+    logic [3:0] greater;
+    logic [3:0] equal;
+    for (int group = 0; group < 4; group++) begin
+      greater[group] = value[4 * group +: 4] > threshold[4 * group +: 4];
+      equal[group] = value[4 * group +: 4] == threshold[4 * group +: 4];
+    end
+    return greater[3] | (equal[3] & greater[2]) | (equal[3] & equal[2] & greater[1]) | (&equal[3:1] & (greater[0] | equal[0]));
+  endfunction
 
   // Read the sequence counts, 0 acting as 1
   logic [3:0] hits_needed;
@@ -45,7 +57,8 @@ module trb_acquisition
   assign hits_needed = confirm_hits == 4'd0 ? 4'd1 : confirm_hits;
   assign misses_needed = track_misses == 4'd0 ? 4'd1 : track_misses;
 
-  logic [7:0] estimate_arrived;
+  logic [7:0]       estimate_arrived;
+  logic [7:0][11:0] hit_error;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic [1:0]          state_q;
@@ -71,9 +84,10 @@ module trb_acquisition
     // Register the estimate
     logic                est_valid_q;
     logic [LAG_W-1:0]    lag;
-    logic [FRAC_W-1:0]   frac;
     logic [PEAK_W-1:0]   peak;
     logic                edge_flag;
+    logic signed [9:0]   port_lag_error;
+    logic [11:0]         error;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -82,11 +96,25 @@ module trb_acquisition
         est_valid_q <= est_valid[lane];
     end
 
+    // Form the error at the port, ahead of the pair sums
+    assign port_lag_error = 10'(est_lag[lane]) - 10'(HALF_LAGS);
+
     always_ff @(posedge clk) begin
       lag <= est_lag[lane];
-      frac <= est_frac[lane];
       peak <= est_peak[lane];
       edge_flag <= est_edge[lane];
+      error <= 12'(port_lag_error <<< 6) + 12'(signed'(est_frac[lane]));
+    end
+
+    // Compare the peak at the port
+    // The thresholds of the decision cycle are the values that their
+    // registers load at this edge, so the compare leaves the decision path.
+    logic peak_acquires;
+    logic peak_tracks;
+
+    always_ff @(posedge clk) begin
+      peak_acquires <= at_least(est_peak[lane], acq_threshold_next);
+      peak_tracks <= at_least(est_peak[lane], trk_threshold_next);
     end
 
     // Decide on the estimate
@@ -98,18 +126,16 @@ module trb_acquisition
     logic               confirmed;
     logic               lost;
     logic signed [9:0]  lag_error;
-    logic [11:0]        error;
 
     assign taken = est_valid_q & in_flight & ~stale & (state_q != ST_IDLE);
-    assign acquired = peak >= acq_threshold;
-    assign hit = peak >= trk_threshold && !edge_flag;
+    assign acquired = peak_acquires;
+    assign hit = peak_tracks & ~edge_flag;
     assign count_sum = count_q + 1'b1;
     assign count_next = count_sum[3:0];
     assign confirmed = count_sum >= {1'b0, hits_needed};
     assign lost = count_sum >= {1'b0, misses_needed};
 
     assign lag_error = 10'(lag) - 10'(HALF_LAGS);
-    assign error = 12'(lag_error <<< 6) + 12'(signed'(frac));
 
     // Move the window
     // Form every sum beside the threshold compares, which then only select
@@ -216,9 +242,11 @@ module trb_acquisition
     end
 
     // Zero the error of every report but a TRACK hit
+    assign hit_error[lane] = taken && state_q == ST_TRACK && hit ? error : '0;
+
     always_ff @(posedge clk) begin
       report_hit[lane] <= hit;
-      report_error[lane] <= taken && state_q == ST_TRACK && hit ? error : '0;
+      report_error[lane] <= hit_error[lane];
     end
 
     assign estimate_taken[lane] = taken;
@@ -243,7 +271,11 @@ module trb_acquisition
     logic       next_pass;
     logic       final_pass;
 
-    assign last_beat = capturing & sample_accept & (frame_low == window_count);
+    // Keep the register-only part apart, so the port beat meets one gate
+    (* keep *) logic last_ready;
+
+    assign last_ready = capturing & (frame_low == window_count);
+    assign last_beat = sample_accept & last_ready;
     assign next_pass = passing && window_count == 8'hff;
     assign final_pass = ctl_lag_base[lane] == LAG_W'((ACQ_PASSES - 2) * LAGS);
 
@@ -293,6 +325,14 @@ module trb_acquisition
         ctl_last[lane] <= final_pass;
       end
     end
+  end
+
+  // Sum the errors of each partition's pair
+  // The loop adds the errors of a cycle to its period sum in one cycle, so
+  // the two subcarriers of each partition are summed here, beside its pins.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    always_ff @(posedge clk)
+      report_error_sum[pair] <= 13'(signed'(hit_error[2 * pair])) + 13'(signed'(hit_error[2 * pair + 1]));
   end
 
   // Trigger the period check in the cycle after the decision

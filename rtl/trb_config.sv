@@ -8,6 +8,9 @@ module trb_config
   input  logic [511:0]            beat_data,
   input  logic                    beat_valid,
   input  logic                    beat_user,
+  input  logic [511:0]            port_data,
+  input  logic                    port_valid,
+  input  logic                    port_user,
   output logic [7:0]              enable_next,
   output logic [7:0][INDEX_W-1:0] acq_start,
   output logic [7:0][4:0]         deskew,
@@ -16,8 +19,8 @@ module trb_config
   output logic [2:0]              gain_int,
   output logic [2:0]              gain_prop,
   output logic [23:0]             tune_base,
-  output logic [15:0]             acq_threshold,
-  output logic [15:0]             trk_threshold,
+  output logic [15:0]             acq_threshold_next,
+  output logic [15:0]             trk_threshold_next,
   output logic [3:0]              confirm_hits,
   output logic [3:0]              track_misses,
   output logic                    status_request
@@ -39,7 +42,17 @@ module trb_config
     assign write = config_beat & beat_data[64 * lane + 8];
     assign data = beat_data[64 * lane + 32 +: 12];
 
-    assign enable_next[lane] = write && address == REG_ENABLE ? data[0] : enable[lane];
+    // Take ENABLE writes from the port, since the sequence reads the next
+    // value in the cycle that the write is held by the input register
+    logic enable_write;
+    logic enable_data;
+
+    always_ff @(posedge clk) begin
+      enable_write <= port_valid & port_user & rst_n & port_data[64 * lane + 8] & (port_data[64 * lane +: 8] == REG_ENABLE);
+      enable_data <= port_data[64 * lane + 32];
+    end
+
+    assign enable_next[lane] = enable_write ? enable_data : enable[lane];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -68,6 +81,29 @@ module trb_config
   assign shared_address = beat_data[7:0];
   assign shared_write = config_beat & beat_data[8];
   assign shared_data = beat_data[55:32];
+
+  // Offer the thresholds one cycle ahead
+  // The acquisition compares a peak in the cycle before its decision, so it
+  // takes the value that each threshold register loads at that edge. A copy
+  // of the lane 0 write is taken from the port, because the input register
+  // sits at the west edge, far from the central channel.
+  logic        port_write;
+  logic        acq_threshold_write;
+  logic        trk_threshold_write;
+  logic [15:0] threshold_data;
+  logic [15:0] acq_threshold;
+  logic [15:0] trk_threshold;
+
+  assign port_write = port_valid & port_user & rst_n & port_data[8];
+
+  always_ff @(posedge clk) begin
+    acq_threshold_write <= port_write && port_data[7:0] == REG_ACQ_THRESHOLD;
+    trk_threshold_write <= port_write && port_data[7:0] == REG_TRK_THRESHOLD;
+    threshold_data <= port_data[47:32];
+  end
+
+  assign acq_threshold_next = acq_threshold_write ? threshold_data : acq_threshold;
+  assign trk_threshold_next = trk_threshold_write ? threshold_data : trk_threshold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

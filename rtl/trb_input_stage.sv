@@ -32,10 +32,10 @@ module trb_input_stage
   end
 
   // Count the sample beats
-  // The counter follows the input register, and the port beat's index adds
-  // the registered beat, so the port only meets the final gates.
+  // The counter follows the input register, so the port never reaches its
+  // carry chain. The index of the port beat is the count plus the held beat.
   logic [INDEX_W-1:0] frame_count;
-  logic [INDEX_W-1:0] frame_index;
+  logic [INDEX_W-1:0] frame_ahead;
   logic               sample_held;
 
   assign sample_held = beat_valid & ~beat_user;
@@ -47,8 +47,8 @@ module trb_input_stage
       frame_count <= frame_count + 1'b1;
   end
 
-  assign frame_index = frame_count + INDEX_W'(sample_held);
-  assign frame_low = frame_index[7:0];
+  assign frame_ahead = frame_count + 1'b1;
+  assign frame_low = sample_held ? frame_ahead[7:0] : frame_count[7:0];
 
   // Detect the window start
   logic [7:0] window_start;
@@ -56,8 +56,14 @@ module trb_input_stage
   for (genvar lane = 0; lane < 8; lane++) begin : g_window
     logic offset_match;
 
-    assign offset_match = frame_index == offset[lane];
-    assign window_start[lane] = sample_accept & armed[lane] & offset_match;
+    // Compare both candidate indices, so the adder stays off the match. The
+    // kept net holds the register-only part apart, so the port beat meets
+    // one gate.
+    (* keep *) logic start_ready;
+
+    assign offset_match = sample_held ? frame_ahead == offset[lane] : frame_count == offset[lane];
+    assign start_ready = armed[lane] & offset_match;
+    assign window_start[lane] = sample_accept & start_ready;
   end
 
   always_ff @(posedge clk) begin

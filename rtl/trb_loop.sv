@@ -9,6 +9,7 @@ module trb_loop
   input  logic [7:0]               report_valid,
   input  logic [7:0]               report_hit,
   input  logic [7:0][11:0]         report_error,
+  input  logic [3:0][12:0]         report_error_sum,
   input  logic                     report_cycle,
   input  logic [7:0]               track_start,
   input  logic [7:0][1:0]          state,
@@ -36,6 +37,17 @@ module trb_loop
   // Form the phase word of each subcarrier
   for (genvar lane = 0; lane < 8; lane++) begin : g_phase
     logic signed [7:0]  wrap_count;
+    logic [15:0]        term_common;
+    logic [15:0]        term_offset;
+    logic [15:0]        term_error;
+    logic [15:0]        term_wrap;
+    logic [15:0]        first_sum;
+    logic [15:0]        first_carry;
+    logic [15:0]        second_sum;
+    logic [15:0]        second_carry;
+    logic               rows_valid;
+    logic [15:0]        row_sum;
+    logic [15:0]        row_carry;
     logic               sum_valid;
     logic signed [15:0] phase_sum;
     logic               above;
@@ -45,10 +57,6 @@ module trb_loop
     logic               negative;
     logic               over;
     logic [PHASE_W-1:0] clamped;
-    logic               wrap_valid;
-    logic [PHASE_W-1:0] wrap_word;
-    logic               wrap_up;
-    logic               wrap_down;
     logic               word_valid;
     logic [PHASE_W-1:0] word;
     logic               word_up;
@@ -56,16 +64,38 @@ module trb_loop
     logic               load;
     logic [PHASE_W-1:0] load_word;
 
-    // Sum the phase of a hit
+    // Reduce the phase terms of a hit to two rows
+    // The sum is split over two cycles, because the shared phase reaches
+    // every lane across the central channel. The error is subtracted as its
+    // complement plus the free carry-in of the first row.
+    assign term_common = 16'(phase_common);
+    assign term_offset = 16'(signed'(static_offset[lane]));
+    assign term_error = ~16'(signed'(report_error[lane]));
+    assign term_wrap = 16'(wrap_count) <<< 7;
+
+    assign first_sum = term_common ^ term_offset ^ term_error;
+    assign first_carry = {(term_common[14:0] & term_offset[14:0]) | (term_common[14:0] & term_error[14:0]) | (term_offset[14:0] & term_error[14:0]), 1'b1};
+    assign second_sum = first_sum ^ first_carry ^ term_wrap;
+    assign second_carry = {(first_sum[14:0] & first_carry[14:0]) | (first_sum[14:0] & term_wrap[14:0]) | (first_carry[14:0] & term_wrap[14:0]), 1'b0};
+
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
+        rows_valid <= 1'b0;
         sum_valid <= 1'b0;
-      else
-        sum_valid <= report_valid[lane] & report_hit[lane];
+        word_valid <= 1'b0;
+      end
+      else begin
+        rows_valid <= report_valid[lane] & report_hit[lane];
+        sum_valid <= rows_valid;
+        word_valid <= sum_valid;
+      end
     end
 
-    always_ff @(posedge clk)
-      phase_sum <= 16'(phase_common) + 16'(signed'(static_offset[lane])) - 16'(signed'(report_error[lane])) + (16'(wrap_count) <<< 7);
+    always_ff @(posedge clk) begin
+      row_sum <= second_sum;
+      row_carry <= second_carry;
+      phase_sum <= row_sum + row_carry;
+    end
 
     // Wrap by one symbol, 128 in 1/64 sample, then clamp to 0 to 511
     assign above = ~phase_sum[15] & (|phase_sum[14:9]);
@@ -77,23 +107,9 @@ module trb_loop
     assign clamped = negative ? 8'd0 : over ? 8'hff : wrapped_phase[8:1];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wrap_valid <= 1'b0;
-        word_valid <= 1'b0;
-      end
-      else begin
-        wrap_valid <= sum_valid;
-        word_valid <= wrap_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      wrap_word <= clamped;
-      wrap_down <= above;
-      wrap_up <= below;
-      word <= wrap_word;
-      word_up <= wrap_up;
-      word_down <= wrap_down;
+      word <= clamped;
+      word_down <= above;
+      word_up <= below;
     end
 
     // Load the partition and count the wrap
@@ -140,12 +156,12 @@ module trb_loop
   // Add the hits of this cycle, whose errors come zeroed for other reports
   always_comb begin
     hits = 5'(hit_count);
-    sum_now = error_sum;
-    for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < 8; lane++)
       hits = hits + 5'(report_valid[lane] & report_hit[lane]);
-      sum_now = sum_now + 17'(signed'(report_error[lane]));
-    end
   end
+
+  // Add the errors as the pair sums of the acquisition
+  assign sum_now = error_sum + 17'(signed'(report_error_sum[0])) + 17'(signed'(report_error_sum[1])) + 17'(signed'(report_error_sum[2])) + 17'(signed'(report_error_sum[3]));
 
   // Hold the count at 8, the last entry of the reciprocal table
   assign hits_now = hits > 5'd8 ? 4'd8 : hits[3:0];

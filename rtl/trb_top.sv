@@ -67,31 +67,34 @@ module trb_top
   logic [2:0]              gain_int;
   logic [2:0]              gain_prop;
   logic [23:0]             tune_base;
-  logic [15:0]             acq_threshold;
-  logic [15:0]             trk_threshold;
+  logic [15:0]             acq_threshold_next;
+  logic [15:0]             trk_threshold_next;
   logic [3:0]              confirm_hits;
   logic [3:0]              track_misses;
   logic                    status_request;
 
   trb_config u_config (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .beat_data      (beat_data),
-    .beat_valid     (beat_valid),
-    .beat_user      (beat_user),
-    .enable_next    (enable_next),
-    .acq_start      (acq_start),
-    .deskew         (deskew),
-    .static_offset  (static_offset),
-    .gain_phase     (gain_phase),
-    .gain_int       (gain_int),
-    .gain_prop      (gain_prop),
-    .tune_base      (tune_base),
-    .acq_threshold  (acq_threshold),
-    .trk_threshold  (trk_threshold),
-    .confirm_hits   (confirm_hits),
-    .track_misses   (track_misses),
-    .status_request (status_request)
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .beat_data          (beat_data),
+    .beat_valid         (beat_valid),
+    .beat_user          (beat_user),
+    .port_data          (s_axis_tdata),
+    .port_valid         (s_axis_tvalid),
+    .port_user          (s_axis_tuser),
+    .enable_next        (enable_next),
+    .acq_start          (acq_start),
+    .deskew             (deskew),
+    .static_offset      (static_offset),
+    .gain_phase         (gain_phase),
+    .gain_int           (gain_int),
+    .gain_prop          (gain_prop),
+    .tune_base          (tune_base),
+    .acq_threshold_next (acq_threshold_next),
+    .trk_threshold_next (trk_threshold_next),
+    .confirm_hits       (confirm_hits),
+    .track_misses       (track_misses),
+    .status_request     (status_request)
   );
 
   // Sequence the windows
@@ -111,39 +114,41 @@ module trb_top
   logic [7:0]               report_valid;
   logic [7:0]               report_hit;
   logic [7:0][11:0]         report_error;
+  logic [3:0][12:0]         report_error_sum;
   logic                     report_cycle;
 
   trb_acquisition u_acquisition (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .sample_accept  (sample_accept),
-    .frame_low      (frame_low),
-    .window_started (ctl_capture),
-    .enable_next    (enable_next),
-    .acq_start      (acq_start),
-    .acq_threshold  (acq_threshold),
-    .trk_threshold  (trk_threshold),
-    .confirm_hits   (confirm_hits),
-    .track_misses   (track_misses),
-    .est_valid      (est_valid),
-    .est_lag        (est_lag),
-    .est_frac       (est_frac),
-    .est_peak       (est_peak),
-    .est_edge       (est_edge),
-    .armed          (armed),
-    .offset         (offset),
-    .state          (state),
-    .ctl_pass       (ctl_pass),
-    .ctl_lag_base   (ctl_lag_base),
-    .ctl_length     (ctl_length),
-    .ctl_last       (ctl_last),
-    .estimate_taken (estimate_taken),
-    .estimate_peak  (estimate_peak),
-    .track_start    (track_start),
-    .report_valid   (report_valid),
-    .report_hit     (report_hit),
-    .report_error   (report_error),
-    .report_cycle   (report_cycle)
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .sample_accept      (sample_accept),
+    .frame_low          (frame_low),
+    .window_started     (ctl_capture),
+    .enable_next        (enable_next),
+    .acq_start          (acq_start),
+    .acq_threshold_next (acq_threshold_next),
+    .trk_threshold_next (trk_threshold_next),
+    .confirm_hits       (confirm_hits),
+    .track_misses       (track_misses),
+    .est_valid          (est_valid),
+    .est_lag            (est_lag),
+    .est_frac           (est_frac),
+    .est_peak           (est_peak),
+    .est_edge           (est_edge),
+    .armed              (armed),
+    .offset             (offset),
+    .state              (state),
+    .ctl_pass           (ctl_pass),
+    .ctl_lag_base       (ctl_lag_base),
+    .ctl_length         (ctl_length),
+    .ctl_last           (ctl_last),
+    .estimate_taken     (estimate_taken),
+    .estimate_peak      (estimate_peak),
+    .track_start        (track_start),
+    .report_valid       (report_valid),
+    .report_hit         (report_hit),
+    .report_error       (report_error),
+    .report_error_sum   (report_error_sum),
+    .report_cycle       (report_cycle)
   );
 
   // Close the loop
@@ -162,6 +167,7 @@ module trb_top
     .report_valid      (report_valid),
     .report_hit        (report_hit),
     .report_error      (report_error),
+    .report_error_sum  (report_error_sum),
     .report_cycle      (report_cycle),
     .track_start       (track_start),
     .state             (state),
