@@ -41,7 +41,7 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "seconds": 4,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=acquire",
@@ -50,7 +50,11 @@
       "+test=edges",
       "+test=deskew",
       "+test=reset_clk",
-      "+test=reset_ref"
+      "+test=reset_ref",
+      "+test=fit",
+      "+test=fit +seed=2",
+      "+test=fit +seed=3",
+      "+test=fit +seed=4 +lanes=03"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,7 +40,7 @@
     "files": ["model/trb_model.sv", "tb/trb_tb_pkg.sv", "tb/trb_tb.sv"],
     "inc": [],
     "timescale": "1ns/1ps",
-    "seconds": 4,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=acquire",
@@ -49,7 +49,11 @@
       "+test=edges",
       "+test=deskew",
       "+test=reset_clk",
-      "+test=reset_ref"
+      "+test=reset_ref",
+      "+test=fit",
+      "+test=fit +seed=2",
+      "+test=fit +seed=3",
+      "+test=fit +seed=4 +lanes=03"
     ]
   },
   "spec": "doc/spec.rst",

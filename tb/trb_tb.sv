@@ -128,6 +128,9 @@ module trb_tb;
   int tx_delay [LANES];
   int tx_drift [LANES];
   int tx_gain [LANES];
+  int tx_cosine [LANES];
+  int tx_sine [LANES];
+  bit tx_hold [LANES];
   int tx_seed_switch [LANES];
   logic [9:0] tx_seed_x [LANES];
   logic [9:0] tx_seed_y [LANES];
@@ -170,6 +173,8 @@ module trb_tb;
     logic [511:0] bits_y;
     int offset;
     int level;
+    int in_phase;
+    int quadrature;
     int unsigned draw;
     offset = frame_of(index - tx_phase[lane]);
     if (tx_pilot[lane] && offset < WINDOW) begin
@@ -190,13 +195,22 @@ module trb_tb;
       for (int part = 0; part < 4; part++)
         symbol[8 * part +: 8] = 8'(level_of(draw >> (2 * part)));
     end
+    // Rotate each polarization by the carrier phase, in 1/64 of the unit circle radius.
+    if (tx_sine[lane] != 0 || tx_cosine[lane] != 64)
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        in_phase = int'($signed(symbol[16 * polarization +: 8]));
+        quadrature = int'($signed(symbol[16 * polarization + 8 +: 8]));
+        symbol[16 * polarization +: 8] = 8'(saturate8((in_phase * tx_cosine[lane] - quadrature * tx_sine[lane]) / 64));
+        symbol[16 * polarization + 8 +: 8] = 8'(saturate8((in_phase * tx_sine[lane] + quadrature * tx_cosine[lane]) / 64));
+      end
     if (tx_gain[lane] != 64)
       for (int part = 0; part < 4; part++)
         symbol[8 * part +: 8] = 8'(int'($signed(symbol[8 * part +: 8])) * tx_gain[lane] / 64);
     return symbol;
   endfunction
 
-  // Each sample is the linear pulse between two symbols, taken at a fractional delay in 1/64 sample.
+  // Each sample is the linear pulse between two symbols, taken at a fractional delay in 1/64 sample. A held pulse
+  // repeats each symbol in both of its samples, which gives two equal correlation lags.
   function automatic logic [63:0] tx_lane(int lane, int index);
     logic [63:0] data;
     logic [31:0] left;
@@ -210,7 +224,7 @@ module trb_tb;
     for (int which = 0; which < 2; which++) begin
       position = 64 * (2 * index + which) - delay;
       first = floor_div(position, 128);
-      weight = position - 128 * first;
+      weight = tx_hold[lane] ? 0 : position - 128 * first;
       left = tx_symbol(lane, first);
       right = tx_symbol(lane, first + 1);
       for (int part = 0; part < 4; part++) begin
@@ -281,6 +295,9 @@ module trb_tb;
   int rst_low_left = 24;
   int rst_request = 0;
   int config_hold_until = 26;
+  int status_interval = 0;
+  bit gap_before_windows = 1'b0;
+  int previous_kind = KIND_IDLE;
 
   // configuration as the design holds it
   bit reg_enable [LANES];
@@ -380,6 +397,9 @@ module trb_tb;
       tx_delay[lane] = 0;
       tx_drift[lane] = 0;
       tx_gain[lane] = 64;
+      tx_cosine[lane] = 64;
+      tx_sine[lane] = 0;
+      tx_hold[lane] = 1'b0;
       tx_seed_x[lane] = SEED_X_RESET;
       tx_seed_y[lane] = SEED_Y_RESET;
       tx_bits_x[lane] = pilot_bits(SEED_X_RESET);
@@ -495,6 +515,10 @@ module trb_tb;
     if (in_reset(cycle))
       dut_beat = 0;
 
+    // request status at a fixed interval
+    if (status_interval > 0 && cycle % status_interval == 0 && !in_reset(cycle))
+      request_status();
+
     // choose the beat
     kind = KIND_IDLE;
     if (config_queue.size() > 0 && cycle >= config_hold_until)
@@ -503,6 +527,13 @@ module trb_tb;
       idle_left--;
     else if (traffic)
       kind = KIND_SAMPLE;
+
+    // leave a free cycle ahead of a window start
+    if (kind == KIND_SAMPLE && gap_before_windows && previous_kind == KIND_SAMPLE)
+      for (int lane = 0; lane < LANES; lane++)
+        if (window_armed[lane] && dut_beat % PERIOD == sequence_offset[lane])
+          kind = KIND_IDLE;
+    previous_kind = kind;
 
     // drive it
     data = '0;
@@ -734,6 +765,36 @@ module trb_tb;
     end
   endfunction
 
+  // Give the next window of a subcarrier another level, carrier phase and delay. Subcarriers 0 to 3 send held
+  // pulses at moderate to full scale, whose equal lags put the fraction at its limit of 32, with the peak at an even
+  // or an odd lag. Subcarriers 4 to 7 send weak pilots, whose small denominators let the low bits of every square
+  // reach the fraction. The seed moves every subcarrier to other variants.
+  bit vary_windows = 1'b0;
+  int pilot_variant [LANES];
+
+  function automatic void vary_pilot(int lane);
+    int held_gain [8] = '{100, 40, 90, 20, 64, 10, 80, 28};
+    int weak_gain [8] = '{2, 5, 3, 8, 4, 12, 6, 24};
+    int weak_delay [8] = '{8, 44, 16, 52, 20, 60, 12, 40};
+    int cosine [10] = '{64, 60, 52, 41, 22, 0, -27, -60, -45, 17};
+    int sine [10] = '{0, 22, 37, 49, 60, 64, 58, 22, -45, -62};
+    int variant;
+    variant = pilot_variant[lane] + 3 * lane + 5 * int'(stimulus_seed - 1);
+    pilot_variant[lane]++;
+    tx_cosine[lane] = cosine[variant % 10];
+    tx_sine[lane] = sine[variant % 10];
+    // A held pulse ignores the weight, so any delay from 1 to 63 moves its pair of equal lags by one sample.
+    if (lane < 4) begin
+      tx_hold[lane] = 1'b1;
+      tx_delay[lane] = ((variant / 3) % 2 == 0) ? 0 : 63;
+      tx_gain[lane] = held_gain[variant % 8];
+    end else begin
+      tx_hold[lane] = 1'b0;
+      tx_delay[lane] = weak_delay[variant % 8];
+      tx_gain[lane] = weak_gain[variant % 8];
+    end
+  endfunction
+
   function automatic void decide(int lane);
     bit hit;
     int lag;
@@ -798,6 +859,8 @@ module trb_tb;
       end
     endcase
     window_armed[lane] = 1'b1;
+    if (vary_windows)
+      vary_pilot(lane);
     if (sequence_state[lane] != previous) begin
       status_event(cycle);
       $display("cycle %0d: subcarrier %0d %s -> %s, window offset %0d", cycle, lane, state_name(previous),
@@ -1812,6 +1875,37 @@ module trb_tb;
     read_status();
   endtask
 
+  // Pilots of a new level, carrier phase and pulse in every window, with status read every 1,000 cycles, so that the
+  // peak field and the phase words show the squares and the fraction of each estimate. Every window starts on the
+  // beat after a free cycle. A mask in +lanes enables fewer
+  // subcarriers, so that each error weighs more in the mean error and every step of a fraction is likelier to reach
+  // the tuning word.
+  task automatic run_fit();
+    logic [7:0] mask;
+    mask = 8'hff;
+    void'($value$plusargs("lanes=%h", mask));
+    cycle_limit = 22000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_pilot[lane] = 1'b1;
+      tx_phase[lane] = 60 + 3 * lane;
+      pilot_variant[lane] = 0;
+      vary_pilot(lane);
+    end
+    vary_windows = 1'b1;
+    status_interval = 1000;
+    gap_before_windows = 1'b1;
+    power_up();
+    traffic = 1'b1;
+    write_shared(REG_ACQ_THRESHOLD, 0);
+    write_shared(REG_TRK_THRESHOLD, 0);
+    write_shared(REG_SEQUENCE, 32'h31);
+    lock_lanes(mask, 20);
+    wait_states(mask, int'(ST_TRACK));
+    wait_updates(mask, 4);
+    wait_cycles(200);
+    read_status();
+  endtask
+
   // A refclk reset in each of the four handshake phases over three transfers.
   task automatic run_reset_ref();
     int transfers;
@@ -1892,6 +1986,7 @@ module trb_tb;
       "deskew": run_deskew();
       "reset_clk": run_reset_clk();
       "reset_ref": run_reset_ref();
+      "fit": run_fit();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     report();

@@ -1,0 +1,45 @@
+# Continuous integration
+
+CI_DIR := build/ci
+CI_PART_DIR := $(CI_DIR)/trb_part
+
+.PHONY: ci ci-function ci-early ci-flow ci-top-synth ci-checks
+
+ci: ci-function ci-flow ci-early ci-checks
+	@echo "ci: every check passed"
+
+# Bench, coverage and mutants on the RTL of both levels
+ci-function:
+	@echo "ci: function of trb_part"
+	signoff run signoff/trb_part.toml --only lock,design,bench,mutants --out $(CI_DIR)/trb_part.function -j $(THREADS)
+	@echo "ci: function of trb_top"
+	signoff run signoff/trb_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/trb_top.function -j $(THREADS)
+
+# Partition through placement, in a folder of its own
+ci-flow:
+	@echo "ci: flow of trb_part through placement"
+	$(MAKE) trb_part-place PART_DIR=$(CI_PART_DIR)
+
+# Top level through synthesis
+ci-top-synth: ci-flow
+	@echo "ci: synthesis of trb_top"
+	$(MAKE) trb_top-synth
+
+# Constraints and taps before routing
+ci-early: ci-flow ci-top-synth
+	@echo "ci: early checks"
+	signoff run signoff/trb_part.toml --early $(CI_PART_DIR)/3_place.odb --out $(CI_DIR)/trb_part.early -j $(THREADS)
+	signoff run signoff/trb_top.toml --early build/trb_top/1_synth.v --out $(CI_DIR)/trb_top.early -j $(THREADS)
+
+# Floorplan, scan and memory release
+ci-checks: ci-flow ci-top-synth
+	@echo "ci: floorplan and scan of the placed partition"
+	env BLOCK=trb_part BUILD_DIR=$(CI_DIR)/check DB=$(CI_PART_DIR)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	@echo "ci: the floorplan check must fail on a turned bank and a moved pin"
+	env BUILD_DIR=$(CI_DIR)/check DB=$(CI_PART_DIR)/3_place.odb FAULTY_DB=$(CI_DIR)/trb_part_faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl
+	! env BLOCK=trb_part BUILD_DIR=$(CI_DIR)/check DB=$(CI_DIR)/trb_part_faults.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	@echo "ci: withdrawn SRAM"
+	tclsh scripts/check_withdrawn.tcl $(CI_PART_DIR)/1_synth.v $(CI_PART_DIR)/3_place.v $(CI_PART_DIR)/3_place.def build/trb_top/1_synth.v
+	@echo "ci: the withdrawn-SRAM check must fail on its bad inputs"
+	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.v
+	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.def
