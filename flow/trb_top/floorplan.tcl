@@ -1,0 +1,132 @@
+# Top level floorplan
+
+source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
+source flow/trb_top/setup.tcl
+
+# Read the netlist with the partition's abstract
+read_views SS $macros [block_lefs] [block_libs SS]
+read_verilog $build_dir/1_synth.v
+link_design $design
+
+# Swap in scan flops before any cell is placed
+replace_scan_flops scan_en
+
+# Size the die from the partition: two partitions side by side with a strip
+# on either side and a channel between them, each at most the channel limit,
+# and half that width in height, in whole rows
+set db [ord::get_db]
+set part_master [$db findMaster $partition]
+set part_width [ord::dbu_to_microns [$part_master getWidth]]
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+set die_height [expr {floor(($part_width + 1.5 * $channel_max) / 0.27) * 0.27}]
+set die_width [expr {2 * $die_height}]
+set gap [expr {($die_width - 2 * $part_width) / 3}]
+set west_column_x [expr {floor($gap / 0.048) * 0.048}]
+set east_column_x [expr {floor(($west_column_x + $part_width + $gap) / 0.048) * 0.048}]
+puts "floorplan: die $die_width x $die_height um, partitions at x $west_column_x and $east_column_x"
+
+# Die, core and rows. The partitions stand flush with the die edges, so the
+# core is the die, and the rows on the die's edges are removed to keep the
+# outer rails and their vias inside it.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site $site
+set block [ord::get_db_block]
+set die_top [ord::microns_to_dbu $die_height]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] + [ord::microns_to_dbu 0.27] > $die_top} {
+        odb::dbRow_destroy $row
+    }
+}
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the partitions: u_part0 and u_part1 in R0 on the north edge, u_part2
+# and u_part3 in MX on the south edge, so that every south edge faces the
+# central channel
+set parts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition && [regexp {u_part([0-3])$} [$inst getName] -> index]} {
+        dict set parts $index [$inst getName]
+    }
+}
+if {[dict size $parts] != 4} {
+    error "floorplan: expected u_part0 to u_part3, found [dict values $parts]"
+}
+set north_y [expr {floor(($die_height - $part_height) / 0.048) * 0.048}]
+place_macro -macro_name [dict get $parts 0] -location [list $west_column_x $north_y] -orientation R0
+place_macro -macro_name [dict get $parts 1] -location [list $east_column_x $north_y] -orientation R0
+place_macro -macro_name [dict get $parts 2] -location [list $west_column_x 0] -orientation MX
+place_macro -macro_name [dict get $parts 3] -location [list $east_column_x 0] -orientation MX
+
+# Place the deskew register files in one column in the east strip, pins
+# facing west, subcarrier 0 at the top, below room for the tuning logic
+set regfiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+        lappend regfiles [$inst getName]
+    }
+}
+set regfiles [lsort -dictionary $regfiles]
+if {[llength $regfiles] != 8} {
+    error "floorplan: expected eight deskew register files, found [llength $regfiles]"
+}
+set regfile_master [$db findMaster fakeregfile_32x46]
+set regfile_width [ord::dbu_to_microns [$regfile_master getWidth]]
+set regfile_height [ord::dbu_to_microns [$regfile_master getHeight]]
+set regfile_x [expr {round(($die_width - $strip_width + $regfile_logic_width) / 0.054) * 0.054}]
+set tuning_room 16.0
+set column_foot 4.0
+set regfile_gap [expr {($die_height - $tuning_room - $column_foot - 8 * $regfile_height) / 7}]
+set index 0
+foreach name $regfiles {
+    set y [expr {$die_height - $tuning_room - ($index + 1) * $regfile_height - $index * $regfile_gap}]
+    place_macro -macro_name $name -location [list $regfile_x $y] -orientation R0
+    incr index
+}
+
+# Cut rows around the macros and add taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins: samples west, symbols east, clock, reset and scan on the north edge of
+# the central channel with clk in the middle, and refclk and the tuning port
+# on the north edge of the east strip
+set channel_west [expr {$west_column_x + $part_width}]
+set middle [expr {0.012 + round((($channel_west + $east_column_x) / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle $die_height] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] \
+    -region top:[expr {$channel_west + 0.5}]-[expr {$east_column_x - 0.5}]
+set_io_pin_constraint -pin_names [get_ports {refclk ref_rst_n tune_*}] \
+    -region top:[expr {$east_column_x + $part_width + 0.5}]-[expr {$die_width - 0.5}]
+set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1
+
+# Power grid: M1 and M2 rails and M5 straps in the channels, M8 and M9 straps
+# over the whole die with the M9 straps as supply pins. The partitions' M5
+# supply pins and the register files' M4 pins are joined from above.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M8}
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid regfiles -layers {M4 M5}
+pdngen
+
+count_instances floorplan
+write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,19 @@
+// Pilot buffer netlist with the withdrawn SRAM
+
+module trb_pilot_buffer (clk, ce, we, addr, wdata, rdata);
+  input clk;
+  input ce;
+  input we;
+  input [7:0] addr;
+  input [63:0] wdata;
+  output [63:0] rdata;
+
+  fakeram_256x64 \u_pilot_buffer.u_bank  (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+endmodule
