@@ -227,9 +227,9 @@ flip-flops. SRAM clock pins join the register tree.
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 387 by 193.5 µm. The four partitions (175.5 by
-90.99 µm each) form a 2 x 2 array, and every other part of the die is a
-channel of at most 12 µm.
+The top is a 2:1 rectangle of 386.64 by 193.32 µm (716 rows of 0.27 µm).
+The four partitions (175.5 by 90.99 µm each) form a 2 x 2 array, and every
+other part of the die is a channel of at most 12 µm.
 
 ===========  ==========  ===========  ==============================
 Instance     Position    Orientation  Subcarriers
@@ -241,7 +241,7 @@ u_part3      south-east  MX           6 and 7
 ===========  ==========  ===========  ==============================
 
 The south edge of every partition faces the central horizontal channel
-(11.52 µm), which holds the acquisition, loop, configuration and status logic
+(11.26 µm), which holds the acquisition, loop, configuration and status logic
 beside the partitions' estimate, phase and control pins. A 12 µm strip along
 the west edge holds the input registers next to the sample pins. A 12 µm
 strip along the east edge holds the eight register files (6.08 by 16.8 µm,

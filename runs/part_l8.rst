@@ -1,5 +1,5 @@
-Partition at L = 8 (P3, P4, P5)
-===============================
+Partition at L = 8 (P3 to P5)
+=============================
 
 With L = 8 the partition synthesizes to 44,511 cells (41,877 without buffers
 and ties, 4,374 flops) and 6,982 µm² with the banks. The outline was derived
@@ -29,11 +29,24 @@ and -230 ps of TNS at 47.7%. Neither run repaired setup after placement.
 
 Repairing the P4 database with repair_timing in a scratch session brought it
 to -1.8 ps and -7.1 ps of TNS, so the flow's placement stage now ends with a
-setup repair. P5 is the first run with it (runs.rst).
+setup repair in functional mode. A first run with the repair released
+scan_en as the earlier flow did, and the repair spent itself on scan_en's
+paths to every scan pin (-41.9 ps, TNS -289.8 ps, 4,077 violating endpoints,
+the worst an SE pin), so the repair now holds scan_en low. P5 is the run with it:
+
+::
+
+   place: 44729 standard cells (4386 sequential, 0.0% SLVT), 4 macros
+   3_place: setup WNS -1.8 ps, TNS -7.1 ps, hold WNS 31.2 ps
+   3_place: cell area 6084 um2, macro area 1445 um2, 47.7% of the core
+
+The last paths are still the pass-start flag into the accumulators
+(u_pilot_gen1.pilot_first[1] to u_correlator1.g_pair[1].accumulator[101]).
 
 =====  ===========  ========  ==========  =======
 Run    Utilization  WNS ps    TNS ps      Hold ps
 =====  ===========  ========  ==========  =======
 P3     48%          -49.3     -756        +31.3
 P4     47.7%        -37.9     -230        +31.2
+P5     47.7%        -1.8      -7.1        +31.2
 =====  ===========  ========  ==========  =======

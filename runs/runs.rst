@@ -18,7 +18,15 @@ P4        trb_part   8      placement                          n/r      -37.9   
 T1        trb_top    16     placement on P2's views            19,271   -185.5  -15,438     +10.9      90%       top_place.rst
 T2        trb_top    8      placement on P3's views            19,230   -148.3  -21,861     +10.9      91%       top_place.rst
 T3        trb_top    8      placement, top RTL retimed         18,894   -111.1  -1,031      +11.1      90.7%     top_place.rst
+P5        trb_part   8      placement with setup repair        44,729   -1.8    -7.1        +31.2      47.7%     part_l8.rst
+T4        trb_top    8      placement with setup repair        19,149   -3.9    -11.0       +10.9      90.8%     top_place.rst
 ========  =========  =====  =================================  =======  ======  ==========  =========  ========  ===========================
 
+P5 and T4 were made on commit 8f14e61 with `make trb_top`, which rebuilt the
+partition, its views and the top. Their placed pictures are
+images/trb_part_place.png and images/trb_top_place.png, coloured by the unit
+that holds each named register (grey is the flat logic, dark grey the
+macros).
+
 n/r: not recorded. The top's utilization counts the four partitions as
-macros over the whole core, so its channels are far emptier than 90%.
+macros over the whole core. Its channels hold 31.3% of cells in T4.

@@ -36,11 +36,20 @@ threshold write flags at -85 ps) and the loop's five-term period sum
 (-46 ps). They are wire-bound, so a setup repair after placement was tried on
 the T3 database in a scratch session: WNS -4.0 ps, TNS -15.8 ps. The flow's
 placement stage now ends with that repair, and T4 is the first top run with
-it (runs.rst).
+it, with scan_en held low during the repair:
+
+::
+
+   place: 19149 standard cells (3598 sequential, 0.2% SLVT), 12 macros
+   3_place: setup WNS -3.9 ps, TNS -11.0 ps, hold WNS 10.9 ps
+
+The floorplan check of T4 measured every channel between 11.26 and 11.94 µm
+and the die at 386.64 by 193.32 µm.
 
 =====  ========  ==========  ======  ==========
 Run    WNS ps    TNS ps      Hold    Endpoints
 =====  ========  ==========  ======  ==========
 T2     -148.3    -21,861     +10.9   379
 T3     -111.1    -1,031      +11.1   35
+T4     -3.9      -11.0       +10.9   n/r
 =====  ========  ==========  ======  ==========

@@ -11,20 +11,71 @@ level, trb_top, with four instances of one hardened partition, trb_part, and
 fakeregfile_32x46 deskew buffers at the top), on the memory release that
 withdrew the 256x64 SRAM.
 
-![Placed partition, run P3](runs/images/trb_part_place.png)
+![Placed partition, run P5](runs/images/trb_part_place.png)
 
-The picture shows the placed partition of run P3: the four pilot banks on the
+The picture shows the placed partition of run P5: the four pilot banks on the
 north edge, the correlators' registers (blue) below them, the interpolators'
 (green) across the middle and the peak fits' (orange) near the estimate pins
 on the south edge. Grey cells are the flat logic.
 
 ## Status
 
-FIGURES_STATUS
+The design is not signed off. Both levels are placed on their designed
+floorplans at the full clock, with scan flops stitched into their chains,
+and the RTL matches the reference model cycle for cycle. Clock trees,
+routing, GDS, the full `signoff` run at each level, flat timing and the RTL
+freeze are the next work and have not been run. No SIGNOFF PASS exists yet.
+
+The figures below come from commit 8f14e61: runs P5 and T4 of the flow
+(runs/runs.rst) and the CI run of that commit on a clean checkout (18.5
+minutes), whose `signoff run --only lock,design,bench,mutants` gave SIGNOFF
+PARTIAL at both levels with every run check passing.
+
+Closed:
+
+- specification, interface, review table and reference model;
+- full RTL of both levels at L = 8 (runs/sizing.rst gives the choice);
+- top-level testbench of 12 runs, passing at both levels, with mutants caught
+  at 86.7% (partition) and 90.0% (top) over all modules;
+- memory release: the platform copy without fakeram_256x64, and a check that
+  fails on a netlist or DEF holding it;
+- constraints by mode, floorplans, power grids, scan stitching and placement
+  of both levels, within 5% of the period at SS;
+- CI, with the early checks of both levels and the floorplan check.
+
+Open:
+
+- clock trees, with the insertion and skew targets;
+- routing, GDS, DRC, LVS, IR drop and power at both levels;
+- the full sign-off run, gate simulation, equivalence and crossings;
+- flat timing across the hierarchy, the scan shift simulation and the
+  four-state Icarus run;
+- coverage in CI (the top's coverage was 99.0% of lines and 96.3% of
+  branches in a run outside CI) and the RTL freeze with the outline;
+- size: the partition has 44,874 cells against the planned 26,000 and the
+  top 17,284 against 11,000, both inside the size check's bound of 1.5 times
+  the specification's setting.
 
 ## Targets and results
 
-FIGURES_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, partition | 941.2 ps at SS | setup WNS -1.8 ps, TNS -7.1 ps, hold +31.2 ps (placed, ideal clock) | P5 |
+| Clock, top | 941.2 ps at SS | setup WNS -3.9 ps, TNS -11.0 ps, hold +10.9 ps (placed, ideal clock) | T4 |
+| Throughput | 1 symbol per clock on 16 streams | 1.0 | CI bench, workload |
+| Tracking update | every 4,096 symbols | 4,096 | CI bench, all runs |
+| Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | CI bench, all runs |
+| Pilot to phase | 300 cycles | 280 | CI bench, all runs |
+| Partition utilization | 52% | 47.7% placed, before the tree and routing | P5 |
+| Top channels | at most 12 µm | 11.26 to 11.94 µm | T4, floorplan check |
+| Top shape | 2:1 | 386.64 x 193.32 µm | T4 |
+| SLVT share | at most 25% per level | 0.0% (partition), 0.2% (top) | P5, T4 |
+| Withdrawn 256x64 | no instance | none in either netlist or DEF | CI, check_withdrawn |
+| Partition cells | planned 26,000 | 44,874 synthesized, 44,729 placed | P5 |
+| Top cells | planned 11,000 | 17,284 synthesized, 19,149 placed | T4 |
+| Insertion and skew | 595 ps, 100 ps | not run (no clock tree) | |
+| Static IR drop | 2% per rail | not run | |
+| Setup and hold uncertainty, port delays | 28 ps, 8 ps, 376 ps, 424 ps, 3.2 ns | in the SDC of each mode; early sdc check passes | CI early |
 
 ## Using the repository
 
