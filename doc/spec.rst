@@ -57,8 +57,9 @@ pair, behind a two-way mux whose select is the registered address bit 7. The
 read path is one cycle: 218 ps of access time plus the 10% derate of a typical
 view (240 ps), the mux and the register's setup.
 
-The correlation follows the reference on low-duty-cycle UWB synchronization
-(Section III, equation 8). Because the pilot is QPSK, every product is a sign
+The correlation follows Synchronization Scheme for Low Duty Cycle UWB Impulse
+Radio Receiver (Section III, Burst Synchronization, equation 8), and the
+acquire, confirm and track sequence its burst search in the same section. Because the pilot is QPSK, every product is a sign
 choice of r\ :sub:`I` ± r\ :sub:`Q`, so a lag needs one adder for I and one for
 Q on each polarization. A term lies within -256 to 256, and a sum has at most
 N = 256 - L/2 ≤ 252 terms, so the 17-bit sums cannot overflow
