@@ -11,9 +11,9 @@ ci: ci-function ci-flow ci-early ci-checks
 # Bench, coverage and mutants on the RTL of both levels
 ci-function:
 	@echo "ci: function of trb_part"
-	signoff run signoff/trb_part.toml --only lock,design,bench,mutants --out $(CI_DIR)/trb_part.function -j $(THREADS)
+	signoff run signoff/trb_part.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_part.function -j $(THREADS)
 	@echo "ci: function of trb_top"
-	signoff run signoff/trb_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/trb_top.function -j $(THREADS)
+	signoff run signoff/trb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top.function -j $(THREADS)
 
 # Partition through placement, in a folder of its own
 ci-flow:

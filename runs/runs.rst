@@ -24,9 +24,9 @@ T4        trb_top    8      placement with setup repair        19,149   -3.9    
 
 P5 and T4 were made on commit 8f14e61 with `make trb_top`, which rebuilt the
 partition, its views and the top. Their placed pictures are
-images/trb_part_place.png and images/trb_top_place.png, coloured by the unit
-that holds each named register (grey is the flat logic, dark grey the
-macros).
+images/trb_part_place.png and images/trb_top_place.png, drawn by
+scripts/layout_png.py from each placed DEF and coloured by the unit that holds
+each named register (grey is the flat logic, dark grey the macros).
 
 n/r: not recorded. The top's utilization counts the four partitions as
 macros over the whole core. Its channels hold 31.3% of cells in T4.

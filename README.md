@@ -41,6 +41,8 @@ Closed:
   fails on a netlist or DEF holding it;
 - constraints by mode, floorplans, power grids, scan stitching and placement
   of both levels, within 5% of the period at SS;
+- coverage, in CI: 99.0% of lines and 97.1% of branches at the top, 100% of
+  both in the partition (a coverage run of commit 629e42e);
 - CI, with the early checks of both levels and the floorplan check.
 
 Open:
@@ -50,8 +52,7 @@ Open:
 - the full sign-off run, gate simulation, equivalence and crossings;
 - flat timing across the hierarchy, the scan shift simulation and the
   four-state Icarus run;
-- coverage in CI (the top's coverage was 99.0% of lines and 96.3% of
-  branches in a run outside CI) and the RTL freeze with the outline;
+- the RTL freeze with the outline;
 - size: the partition has 44,874 cells against the planned 26,000 and the
   top 17,284 against 11,000, both inside the size check's bound of 1.5 times
   the specification's setting.
