@@ -57,6 +57,22 @@ Open:
   top 17,284 against 11,000, both inside the size check's bound of 1.5 times
   the specification's setting.
 
+Known weaknesses, found in runs or by reading and not fixed yet:
+
+- The partition's mutant score is exactly at the bar (26 of 30). Of its four
+  survivors, three are judged unable to change any output by reading the RTL,
+  which no proof has confirmed.
+- An assertion in trb_correlator fires at time 0 when registers start at
+  random values (+verilator+rand+reset+2), before reset has acted.
+- Pilot seeds are phases of one m-sequence, so a pilot made with a seed that
+  is a short even shift of another subcarrier's seed is found by that seed
+  with a peak near the default ACQ_THRESHOLD.
+- While subcarriers keep entering TRACK, a loop period cannot end until each
+  new one has reported, so no tuning word is sent in that time (seen in the
+  acquire run).
+- The sample ports also feed configuration registers directly, to meet
+  timing, which adds load on those port nets.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
