@@ -43,3 +43,17 @@ ci-checks: ci-flow ci-top-synth
 	@echo "ci: the withdrawn-SRAM check must fail on its bad inputs"
 	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.v
 	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.def
+	@echo "ci: SLVT share of the placed partition, and a netlist over the share"
+	tclsh scripts/check_vt.tcl $(CI_PART_DIR)/3_place.v
+	! tclsh scripts/check_vt.tcl tests/cases/vt_slvt_share.v
+	@echo "ci: scan flush of the placed partition, and one broken chain"
+	scripts/scan_flush.sh -o $(CI_DIR)/scan $(CI_PART_DIR)/3_place.v
+	! tests/cases/scan_broken_chain.sh $(CI_PART_DIR)/3_place.v
+	@echo "ci: four-state reset run, and runs without a full reset"
+	scripts/reset_x.sh
+	! tests/cases/reset_x_unreset.sh +no_reset
+	! tests/cases/reset_x_unreset.sh +ref_unknown
+	@echo "ci: latency bounds, and recorded runs beyond them"
+	scripts/latency.sh
+	! scripts/latency.sh --log tests/cases/latency_over.txt
+	! scripts/latency.sh --log tests/cases/latency_missing.txt
