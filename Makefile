@@ -18,13 +18,17 @@ DESIGN_trb_top ?= designs/trb_top.json
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 FLOW_LIB := flow/lib/platform.tcl flow/lib/openroad.tcl flow/lib/scan.tcl
+ROUTE_LIB := $(FLOW_LIB) flow/lib/route.tcl
 
 # A constraint that names nothing stops a stage
-UNMATCHED := 'WARNING STA-[0-9]+\] .* not found'
+UNMATCHED := 'WARNING STA-[0-9]+\] [a-z ]+ .[^ ]+. not found'
 
-.PHONY: all flow platform check-withdrawn check-floorplan clean-flow \
+.PHONY: all flow platform check-withdrawn check-floorplan check-vt check-scan check-reset latency \
+	check-flat check-clock checks check-faults signoff handoff clean-flow \
 	trb_part trb_part-synth trb_part-floorplan trb_part-place trb_part-abstract \
-	trb_top trb_top-synth trb_top-floorplan trb_top-place
+	trb_part-cts trb_part-grt trb_part-drt trb_part-final trb_part-gds \
+	trb_top trb_top-synth trb_top-floorplan trb_top-place \
+	trb_top-cts trb_top-grt trb_top-drt trb_top-final trb_top-gds trb_top-abstract
 
 all: flow
 
@@ -41,7 +45,7 @@ platform:
 PART_DIR := build/trb_part
 PART_RTL = $(call rtl_files,$(DESIGN_trb_part))
 
-trb_part: trb_part-place trb_part-abstract
+trb_part: trb_part-gds trb_part-abstract
 
 trb_part-synth: platform
 	@$(STAGE) --name trb_part-synth --stamp $(PART_DIR)/1_synth.hash --log $(PART_DIR)/1_synth.log \
@@ -62,10 +66,10 @@ trb_part-place: trb_part-floorplan
 	    -- env BLOCK=trb_part BUILD_DIR=$(PART_DIR) openroad -no_init -exit flow/place.tcl
 
 # One session a corner, as views written together all get the slow clock-to-output
-trb_part-abstract: trb_part-place
+trb_part-abstract: trb_part-final
 	@$(STAGE) --name trb_part-abstract --stamp $(PART_DIR)/views.hash --log $(PART_DIR)/views.log \
-	    --inputs "$(PART_DIR)/3_place.odb flow/abstract.tcl flow/trb_part/setup.tcl constraints/trb_part.func.sdc $(FLOW_LIB)" \
-	    --outputs "$(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib $(PART_DIR)/views/trb_part_FF.lib" \
+	    --inputs "$(PART_DIR)/6_final.odb $(PART_DIR)/6_final.spef flow/abstract.tcl flow/trb_part/setup.tcl constraints/trb_part.func.sdc $(FLOW_LIB)" \
+	    --outputs "$(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_clock_SS.txt" \
 	    -- bash -c 'for corner in SS TT FF; do \
 	        BLOCK=trb_part BUILD_DIR=$(PART_DIR) CORNER=$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; \
 	    done'
@@ -73,9 +77,9 @@ trb_part-abstract: trb_part-place
 # Top level, timed against the partition's views
 TOP_DIR := build/trb_top
 TOP_RTL = $(call rtl_files,$(DESIGN_trb_top))
-PART_VIEWS := $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib
+PART_VIEWS := $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_clock_SS.txt
 
-trb_top: trb_top-place
+trb_top: trb_top-gds trb_top-abstract
 
 trb_top-synth: platform
 	@$(STAGE) --name trb_top-synth --stamp $(TOP_DIR)/1_synth.hash --log $(TOP_DIR)/1_synth.log \
@@ -95,14 +99,117 @@ trb_top-place: trb_top-floorplan
 	    --outputs "$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def" --fail-on $(UNMATCHED) \
 	    -- env BLOCK=trb_top BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(PART_DIR)/views openroad -no_init -exit flow/place.tcl
 
+# Views of the top level for the chip, one session a corner
+trb_top-abstract: trb_top-final
+	@$(STAGE) --name trb_top-abstract --stamp $(TOP_DIR)/views.hash --log $(TOP_DIR)/views.log \
+	    --inputs "$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(PART_VIEWS) flow/abstract.tcl flow/trb_top/setup.tcl constraints/trb_top.func.sdc $(FLOW_LIB)" \
+	    --outputs "$(TOP_DIR)/views/trb_top.lef $(TOP_DIR)/views/trb_top_SS.lib $(TOP_DIR)/views/trb_top_TT.lib $(TOP_DIR)/views/trb_top_FF.lib" \
+	    -- bash -c 'for corner in SS TT FF; do \
+	        BLOCK=trb_top BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(PART_DIR)/views CORNER=$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; \
+	    done'
+
+# Clock tree, routing, final database and GDS of a level: $(1) block, $(2) folder,
+# $(3) extra inputs, $(4) extra environment, $(5) extra LEFs and GDS for the merge
+define route_stages
+$(1)-cts: $(1)-place
+	@$$(STAGE) --name $(1)-cts --stamp $(2)/4_cts.hash --log $(2)/4_cts.log \
+	    --inputs "$(2)/3_place.odb $(3) flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --outputs $(2)/4_cts.odb --fail-on $$(UNMATCHED) \
+	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/cts.tcl
+
+$(1)-grt: $(1)-cts
+	@$$(STAGE) --name $(1)-grt --stamp $(2)/5_1_grt.hash --log $(2)/5_1_grt.log \
+	    --inputs "$(2)/4_cts.odb $(3) flow/grt.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --outputs $(2)/5_1_grt.odb --fail-on $$(UNMATCHED) \
+	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/grt.tcl
+
+$(1)-drt: $(1)-grt
+	@$$(STAGE) --name $(1)-drt --stamp $(2)/5_2_route.hash --log $(2)/5_2_route.log \
+	    --inputs "$(2)/5_1_grt.odb flow/drt.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(ROUTE_LIB)" \
+	    --outputs $(2)/5_2_route.odb \
+	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/drt.tcl
+
+$(1)-final: $(1)-drt
+	@$$(STAGE) --name $(1)-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \
+	    --inputs "$(2)/5_2_route.odb $(3) flow/final.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --outputs "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" --fail-on $$(UNMATCHED) \
+	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/final.tcl
+
+$(1)-gds: $(1)-final
+	@$$(STAGE) --name $(1)-gds --stamp $(2)/6_final_gds.hash --log $(2)/6_final_gds.log \
+	    --inputs "$(2)/6_final.def $(5) flow/gds.sh" \
+	    --outputs $(2)/6_final.gds \
+	    -- env EXTRA_LEFS="$(filter %.lef,$(5))" EXTRA_GDS="$(filter %.gds,$(5))" flow/gds.sh $(2) $(1)
+endef
+
+$(eval $(call route_stages,trb_part,$(PART_DIR),,,))
+$(eval $(call route_stages,trb_top,$(TOP_DIR),$(PART_VIEWS),VIEW_DIR=$(PART_DIR)/views,$(PART_DIR)/views/trb_part.lef $(PART_DIR)/6_final.gds))
+
 # Checks of the built levels
 check-withdrawn:
-	@tclsh scripts/check_withdrawn.tcl $(PART_DIR)/1_synth.v $(PART_DIR)/3_place.v $(PART_DIR)/3_place.def \
-	    $(TOP_DIR)/1_synth.v $(TOP_DIR)/3_place.v $(TOP_DIR)/3_place.def
+	@tclsh scripts/check_withdrawn.tcl $(PART_DIR)/1_synth.v $(PART_DIR)/6_final.v $(PART_DIR)/6_final.def \
+	    $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def
+
+check-vt:
+	@tclsh scripts/check_vt.tcl $(PART_DIR)/6_final.v $(TOP_DIR)/6_final.v
 
 check-floorplan:
-	@env BLOCK=trb_part openroad -no_init -exit scripts/check_floorplan.tcl
-	@env BLOCK=trb_top openroad -no_init -exit scripts/check_floorplan.tcl
+	@env BLOCK=trb_part BUILD_DIR=build/checks/floorplan DB=$(PART_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	@env BLOCK=trb_top BUILD_DIR=build/checks/floorplan DB=$(TOP_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Scan flush through every chain of both levels
+check-scan:
+	@scripts/scan_flush.sh $(PART_DIR)/6_final.v
+	@scripts/scan_flush.sh $(TOP_DIR)/6_final.v $(PART_DIR)/6_final.v
+
+# Four-state reset run of the top level RTL
+check-reset:
+	@scripts/reset_x.sh
+
+# Both latency bounds on the top level RTL
+latency:
+	@scripts/latency.sh
+
+# Flat timing and clock insertion across the hierarchy, every corner
+check-flat:
+	@scripts/flat_timing.sh
+check-clock:
+	@scripts/clock_tree.sh
+
+checks: check-withdrawn check-vt check-floorplan check-scan check-reset latency check-flat check-clock
+
+# Each own check on its bad input
+check-faults:
+	@echo "checks: each must fail on its bad input"
+	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.v
+	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.def
+	! tclsh scripts/check_vt.tcl tests/cases/vt_slvt_share.v
+	! scripts/latency.sh --log tests/cases/latency_over.txt
+	! scripts/latency.sh --log tests/cases/latency_missing.txt
+	! tests/cases/scan_broken_chain.sh $(PART_DIR)/6_final.v
+	! tests/cases/reset_x_unreset.sh +no_reset
+	! tests/cases/reset_x_unreset.sh +ref_unknown
+
+# Sign-off of every level, partition first, then the project's own checks
+signoff: trb_part trb_top
+	signoff run signoff/trb_part.toml -j $(THREADS)
+	signoff run signoff/trb_top.toml -j $(THREADS)
+	$(MAKE) checks check-faults
+
+# Hand-off views of each level
+HANDOFF_DIR := build/handoff
+handoff: trb_part trb_top
+	@mkdir -p $(HANDOFF_DIR)/trb_part $(HANDOFF_DIR)/trb_top
+	cp $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef $(PART_DIR)/6_final.def $(HANDOFF_DIR)/trb_part/
+	cp $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib \
+	    $(PART_DIR)/views/trb_part_FF.lib $(HANDOFF_DIR)/trb_part/
+	cp constraints/trb_part.func.sdc constraints/trb_part.shift.sdc $(HANDOFF_DIR)/trb_part/
+	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.def $(HANDOFF_DIR)/trb_top/
+	cp $(TOP_DIR)/views/trb_top.lef $(TOP_DIR)/views/trb_top_SS.lib $(TOP_DIR)/views/trb_top_TT.lib \
+	    $(TOP_DIR)/views/trb_top_FF.lib $(HANDOFF_DIR)/trb_top/
+	cp constraints/trb_top.func.sdc constraints/trb_top.shift.sdc $(HANDOFF_DIR)/trb_top/
+	cp scripts/setup_platform.sh scripts/latency.sh $(HANDOFF_DIR)/
+	@echo "handoff: views in $(HANDOFF_DIR)"
 
 clean-flow:
 	rm -rf $(PART_DIR) $(TOP_DIR) build/flow/platform build/flow/platform.*

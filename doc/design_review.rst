@@ -29,9 +29,9 @@ R5   A clk reset in mid-handshake changed the       serious  The clk side keeps 
      tuning word while the refclk side sampled it.           through its own reset until the outstanding    in each of the four handshake phases
                                                              acknowledge returns. A refclk reset alone      (test=reset_clk, test=reset_ref).  
                                                              makes the clk side send the same word again.
-R6   Reset never reached registers behind clock     serious  The synchronized reset is ORed into every      Reset runs in mid-traffic. The four-state
-     gates that were off, so status kept old                 clock-gate enable.                             Icarus run comes with scan insertion and is
-     counts after a mid-traffic reset.                                                                      not run yet.
+R6   Reset never reached registers behind clock     serious  The synchronized reset is ORed into every      Reset runs in mid-traffic, and the four-state
+     gates that were off, so status kept old                 clock-gate enable.                             Icarus run of scripts/reset_x.sh, in which no
+     counts after a mid-traffic reset.                                                                      control output may be unknown after reset.
 R7   The pilot seeds were fixed, so a written seed  serious  Seeds are registers with reset values.         test=config writes new seeds and acquires a
      was ignored and the subcarrier never acquired.                                                         pilot made with them.
 R8   A 40 µm east region broke the 12 µm channel    serious  Every part of the top outside the partitions   The floorplan check measures every channel of
@@ -55,8 +55,9 @@ R14  The size setting is twice the planned cells,   minor    Kept, because synth
 S1   At power-up the tuning request flip-flop can   serious  The clk reset clears the request and word      test=reset_ref ends with both resets together
      wake at 1 with a random word, which looks like          register when a synchronized copy of the       over an outstanding transfer, which must be
      an outstanding transfer, and the refclk side            refclk side's reset shows it in reset too.     cleared. Sign-off's gate simulation starts
-     then sends it to the synthesizer.                       Both resets must overlap at power-up.          from random states; the four-state Icarus run
-                                                                                                            comes with scan insertion.
+     then sends it to the synthesizer.                       Both resets must overlap at power-up.          from random states, and scripts/reset_x.sh
+                                                                                                            requires tune_req and tune_word defined after
+                                                                                                            both resets.
 S2   At the top the partitions are macros whose     serious  Each trb_part counts with its own sign-off     Top IR run with the partitions' power listed in
      Liberty carries no power, so the top's IR run           run's power on the sustained workload, which   the run record. Not run yet.
      would leave out 104,000 cells and 16 banks.             is the sign-off command's default for a

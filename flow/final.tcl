@@ -1,0 +1,36 @@
+# Final database, netlist and parasitics
+
+source flow/lib/openroad.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/route.tcl
+source flow/$::env(BLOCK)/route.tcl
+
+read_db $build_dir/5_2_route.odb
+source flow/$::env(BLOCK)/eco.tcl
+global_connect
+check_supplies
+
+# Write the database and the DEF before extraction, which drops the router's patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Extract one RC corner, which every timing corner uses
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_final.spef
+
+# Report timing at each corner with the extracted parasitics
+foreach corner {SS TT FF} {
+    if {$corner eq "SS"} {
+        read_corner_views {SS TT FF} $macros
+        mark_dont_use
+        set ::clock_tree_built 1
+        read_sdc $sdc_func
+        set_propagated_clock [all_clocks]
+    }
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+count_instances final
+report_stage 6_final
+report_clock_summary $build_dir/reports/6_final

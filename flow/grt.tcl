@@ -1,0 +1,53 @@
+# Global route
+
+source flow/lib/openroad.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/route.tcl
+source flow/$::env(BLOCK)/route.tcl
+
+read_db $build_dir/4_cts.odb
+read_corner_views {SS FF} $macros
+mark_dont_use
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+
+# Route globally, keeping a quarter of each layer for the detailed router. The
+# router weighs wire resistance, which took the long fanout nets of the
+# correlators to upper layers and halved the worst slack before repair.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50 -resistance_aware -verbose \
+    -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_stage 5_1_grt_before_repair
+
+# Repair slew and capacitance on the routed wires
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt
+
+# Repair setup with scan_en low, then hold at both corners with it free
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
+check_placement -verbose
+
+global_connect
+check_supplies
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+count_instances grt
+report_stage 5_1_grt
+report_clock_summary $build_dir/reports/5_1_grt
+
+write_db $build_dir/5_1_grt.odb
