@@ -99,7 +99,16 @@ module trb_correlator
     magnitude_odd <= magnitude[7:4];
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, as the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Pairs finish one at a time
-  assert property (@(posedge clk) disable iff (!rst_n) (pair_done & (pair_done - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (pair_done & (pair_done - 1'b1)) == '0);
+`endif
 
 endmodule

@@ -44,10 +44,19 @@ module trb_output_stage
   assign expected = expected_delay[5];
   assign arrival_valid = part_tvalid & {4{expected}};
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, as the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Check that every partition returns each expected symbol
   always @(posedge clk)
-    if (rst_n && expected)
+    if (rst_n && reset_seen && expected)
       assert (&part_tvalid);
+`endif
 
   // Flag the arriving symbols
   // Counting the arriving symbols gives the frame index of their beats,

@@ -48,7 +48,16 @@ module trb_pilot_buffer (
     read_data <= bank_select ? bank1_data : bank0_data;
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, as the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Never capture and read in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable && read_enable));
+`endif
 
 endmodule

@@ -111,8 +111,17 @@ module trb_pilot_gen
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, as the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Finish every lag pair by word 254, so the fit starts on time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pass_start || ({2'b0, pass_lag_base[LAG_W-1:1]} + {2'b0, pass_length} + 10'(PAIRS) <= 10'(WINDOW)));
+`endif
 
 endmodule
