@@ -26,9 +26,9 @@ UNMATCHED := 'WARNING STA-[0-9]+\] [a-z ]+ .[^ ]+. not found'
 .PHONY: all flow platform check-withdrawn check-floorplan check-vt check-scan check-reset latency \
 	check-flat check-clock checks check-faults signoff handoff clean-flow \
 	trb_part trb_part-synth trb_part-floorplan trb_part-place trb_part-abstract \
-	trb_part-cts trb_part-grt trb_part-drt trb_part-final trb_part-gds \
+	trb_part-cts trb_part-grt trb_part-drt trb_part-eco trb_part-final trb_part-gds \
 	trb_top trb_top-synth trb_top-floorplan trb_top-place \
-	trb_top-cts trb_top-grt trb_top-drt trb_top-final trb_top-gds trb_top-abstract
+	trb_top-cts trb_top-grt trb_top-drt trb_top-eco trb_top-final trb_top-gds trb_top-abstract
 
 all: flow
 
@@ -129,9 +129,17 @@ $(1)-drt: $(1)-grt
 	    --outputs $(2)/5_2_route.odb \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/drt.tcl
 
+# Hold repair in shift mode on the routed database, outside the chain: its
+# detailed route stops with DRT-1231 on the partition (runs/part_route.rst)
+$(1)-eco: $(1)-drt
+	@$$(STAGE) --name $(1)-eco --stamp $(2)/5_3_eco.hash --log $(2)/5_3_eco.log \
+	    --inputs "$(2)/5_2_route.odb $(3) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
+	    --outputs $(2)/5_3_eco.odb --fail-on $$(UNMATCHED) \
+	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/eco.tcl
+
 $(1)-final: $(1)-drt
 	@$$(STAGE) --name $(1)-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \
-	    --inputs "$(2)/5_2_route.odb $(3) flow/final.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/5_2_route.odb $(3) flow/final.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
 	    --outputs "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/final.tcl
 
@@ -189,6 +197,9 @@ check-faults:
 	! tests/cases/scan_broken_chain.sh $(PART_DIR)/6_final.v
 	! tests/cases/reset_x_unreset.sh +no_reset
 	! tests/cases/reset_x_unreset.sh +ref_unknown
+	! tests/cases/flat_missing_spef.sh
+	! tests/cases/flat_missing_part.sh
+	! tests/cases/clock_late_partition.sh
 
 # Sign-off of every level, partition first, then the project's own checks
 signoff: trb_part trb_top

@@ -277,8 +277,28 @@ Cells, 5,538 µm² x 1.24                6,867 µm²
 Utilization                            52%
 =====================================  ============
 
-The outline is fixed again from the measured area at RTL freeze. The height
-is 337 rows of 0.27 µm.
+The height is 337 rows of 0.27 µm.
+
+At RTL freeze the outline was derived again from the routed partition of run
+P6 (runs/part_route.rst), whose cells, taps and banks cover 7,815 µm² of the
+core (49.5% in its sign-off run). At 52% that area needs a core of 15,028 µm².
+With the height kept and the width rounded to whole sites, the outline for
+52% is:
+
+=====================  ==================  ==================
+Item                   Now (P6)            At 52%
+=====================  ==================  ==================
+Die                    175.5 x 90.99 µm    167.238 x 90.99 µm
+Die area               15,969 µm²          15,217 µm²
+Core                   174.42 x 90.45 µm   166.158 x 90.45 µm
+Core area              15,776 µm²          15,029 µm²
+Utilization            49.5%               52.0%
+=====================  ==================  ==================
+
+The die area of 15,217 µm² is the figure that can join the limits as a goal
+on die_area_um2. The layouts of this release still use the outline of 175.5
+by 90.99 µm, so the partition stands at 49.5%, and the top's die is sized
+from that width.
 
 Partitions route on M1 to M5. The top routes signals on M1 to M7 and uses M8
 and M9 for power.

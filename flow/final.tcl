@@ -6,7 +6,6 @@ source flow/lib/route.tcl
 source flow/$::env(BLOCK)/route.tcl
 
 read_db $build_dir/5_2_route.odb
-source flow/$::env(BLOCK)/eco.tcl
 global_connect
 check_supplies
 

@@ -13,11 +13,11 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 set_parasitic_estimates
 
-# Route globally, keeping a quarter of each layer for the detailed router. The
+# Route globally, keeping part of each layer for the detailed router. The
 # router weighs wire resistance, which took the long fanout nets of the
 # correlators to upper layers and halved the worst slack before repair.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_iterations 50 -resistance_aware -verbose \
     -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing

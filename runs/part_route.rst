@@ -96,3 +96,71 @@ FF       122.7    132.8     155.0
 
 The routed picture is images/trb_part_route.png (M3 green, M4 red, M5 blue),
 drawn from the GDS by scripts/route_png.py.
+
+Sign-off of P6 and the ECO attempts
+-----------------------------------
+
+The first full `signoff run` of P6 passed every check but three:
+
+::
+
+   FAIL  slack        33 of 36 items passed
+         fail hold/shift/FF: -0.014596 ns (at least 0), scan_in[3] to
+         u_interp_y0.history[0][79]$_SDFFCE_PN0P_/SI; 125 of 9052 endpoints miss
+   FAIL  gatesim      0 of 24 items passed
+         %Error: trb_output_stage.sv:50: Assertion failed in trb_tb.dut.u_output_stage
+   ERROR record       runs/signoff.csv has no row for trb_part
+
+The gate-level runs failed because a check in the top's RTL fired in the
+first cycle of a random start, before any reset. The checks now wait for the
+first reset (commit 89a3c7f), which leaves the partition's netlist unchanged.
+
+Shift mode gives every input port a minimum delay of 0 outside, where the
+functional mode gives 20 ps, and the flow repaired hold with the functional
+constraints only. The misses run from input ports to the port registers and
+to the first flop of each chain, by at most 15 ps. The eco stage of the flow
+(flow/eco.tcl, `make trb_part-eco`) reads the shift constraints on the routed
+database, repairs hold at SS and FF with the flow's 10 ps margin, legalizes
+the new buffers and routes the changed nets again:
+
+::
+
+   [INFO RSZ-0046] Found 190 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 224 hold buffers.
+
+Its detailed route stopped in four attempts, 10 to 15 minutes in, on the
+same pin:
+
+::
+
+   [ERROR DRT-1231] Pin u_interp_x1.history\[0\]\[73\]$_SDFFCE_PN0P_/SI does not have access point
+
+==================================================  ==========================
+Attempt                                             Result
+==================================================  ==========================
+legalize all cells, reroute nets of moved cells     DRT-1231, 112 violations
+old cells locked                                    DRT-1231, 267 violations
+and wires removed from the new cells' neighbours    DRT-1231, 141 violations
+and a placement blockage beside that flop           DRT-1231, 141 violations
+==================================================  ==========================
+
+The flop itself is not moved in the later attempts and no new buffer is on
+its nets, so the cause is still open. The eco stage stays out of the chain,
+the final stage reads the detailed route of P6, and the shift-mode hold
+misses stand in signoff/pending. The next pass is to repair hold in shift
+mode already at the clock tree and global route, where no routed wire is in
+the way.
+
+Outline at RTL freeze
+---------------------
+
+The sign-off run of P6 measured the partition's placed area:
+
+::
+
+   cell_area_um2 6307.67, macro_area_um2 1444.61, core_area_um2 15776.29
+   utilisation_pct 49.53 (cells, taps and macros over the core)
+
+That is 7,815 µm² of cells, taps and banks. At 52% it needs a core of
+15,028 µm², so with the height of 90.99 µm kept the die becomes 167.238 by
+90.99 µm (15,217 µm²), as doc/spec.rst records. P6 keeps 175.5 by 90.99 µm.

@@ -39,3 +39,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# Clock-domain crossings of the tuning handshake and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous clk reset, synchronized by u_reset.u_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+modes = ["func"]
+reason = "asynchronous refclk reset, synchronized by u_tune.u_sync_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_loop.tune_request$_SDFFE_PP0P_"]
+reason = "tuning request into the refclk side, four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_loop.tune_request_word*"]
+reason = "tuning word held from the request until the acknowledge returns, sampled by refclk once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tune.acknowledge$_SDFFE_PN0P_"]
+reason = "acknowledge of the handshake back into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tune.u_sync_reset.q$_DFF_P_"]
+reason = "refclk side's reset state into clk, which clears the request at power-up"

@@ -1,4 +1,3 @@
-# Partition ECO
+# Partition ECO edits
 
-# Changes to a frozen partition are scripts on its routed database, with any
-# RTL change as a patch that make applies to a copy.
+# None beyond the flow's own hold repair in shift mode.

@@ -31,6 +31,89 @@ foreach inst [$block getInsts] {
 }
 puts "clock: buffered the clock pins of $memory_buffers register files"
 
+proc top_register_arrival {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Put a buffer ahead of one clock pin. insert_buffer fails on a single load
+# (EST-0104), so the buffer is placed and wired in odb.
+proc buffer_clock_pin {iterm name location} {
+    global clock_root_buffer
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set input [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+}
+
+# Gated branches
+
+# The tree builder times the clock gates on a short tree of their own and
+# delays the register tree by too little against it, so the registers behind
+# the gates came 80 ps early at FF and their scan paths missed hold. Delay
+# each gate's clock input until its registers meet the mean of the top's
+# registers.
+proc gated_register_pins {gate} {
+    set pins {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match SDF* [$master getName]]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[string match BUF* [$master getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set target [top_register_arrival]
+set gate_stages 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set pins [gated_register_pins $gate]
+    if {![llength $pins]} continue
+    set gate_name [$gate getName]
+    set before [mean_arrival $pins]
+    set arrival $before
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set stages 0
+    while {$arrival < $target - 10 && $stages < 12} {
+        incr stages
+        incr gate_stages
+        buffer_clock_pin [$gate findITerm CLK] clkdelay_gate_$gate_stages [list $x $y]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
+    }
+    puts [format "clock: %s, %d registers from %.1f to %.1f ps with %d stages" $gate_name [llength $pins] $before $arrival $stages]
+}
+puts [format "clock: %d delay stages ahead of clock gates, top registers at %.1f ps" $gate_stages [top_register_arrival]]
+
 # Partition clock branch
 
 # The partitions' clock pins hang on a branch of their own from the clock
@@ -43,16 +126,6 @@ if {![regexp {mean ([0-9.]+)} [read $channel] -> partition_latency]} {
     error "clock: no mean latency in $::env(VIEW_DIR)/${partition}_clock_SS.txt"
 }
 close $channel
-
-proc top_register_arrival {} {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 
 proc partition_pin_arrival {pins} {
     set arrivals {}
@@ -96,10 +169,7 @@ puts [format "clock: top registers at %.1f ps, partition latency %.1f ps, so par
 set stages 0
 while {$arrival < $target - 10 && $stages < 40} {
     incr stages
-    set input_net [get_nets -of_objects [get_pins clkbuf_partitions/A]]
-    insert_buffer -net $input_net -load_pins [get_pins clkbuf_partitions/A] \
-        -buffer_cell $clock_root_buffer -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-        -buffer_name clkdelay_partitions_$stages -net_name clk_partitions_delay_$stages
+    buffer_clock_pin [$driver findITerm A] clkdelay_partitions_$stages [list [expr {int($driver_x)}] [expr {int($driver_y)}]]
     estimate_parasitics -placement
     set arrival [partition_pin_arrival $pins]
 }
@@ -127,3 +197,17 @@ while {$stages == 0 && [top_register_arrival] + 10 < $arrival + $partition_laten
 }
 puts [format "clock: top registers at %.1f ps after %d delay stages at the port, partition registers at %.1f ps" \
     [top_register_arrival] $tree_stages [expr {[partition_pin_arrival $pins] + $partition_latency}]]
+
+# Trunk rules
+
+# Take the tree builder's double-spacing rule off the trunk nets. In the 12 µm
+# channels global routing dropped it from them one at a time anyway, and
+# started its overflow iterations again after each.
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "clock: took the non-default rule off $ruled trunk nets"

@@ -1,4 +1,3 @@
-# Top level ECO
+# Top level ECO edits
 
-# Changes to the frozen top level are scripts on its routed database, with any
-# RTL change as a patch that make applies to a copy.
+# None beyond the flow's own hold repair in shift mode.

@@ -108,7 +108,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 # over the whole die with the M9 straps as supply pins. The partitions' M5
 # supply pins and the register files' M4 pins are joined from above. The via
 # stacks take wider cut pitches than pdngen's, whose V6 and V8 arrays break the
-# deck's cut spacing.
+# deck's cut spacing. The stacks down to M5 are cut to four rows, since a stack
+# the full height of an M8 strap walls off every M6 track under it, and global
+# routing then overflowed along each strap over the partitions.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -121,10 +123,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid regfiles -layers {M4 M5}
