@@ -58,3 +58,31 @@ A probe that also delayed every early leaf of the register tree towards the
 latest one (536 stages on 328 leaves) was dropped: the added depth below the
 branch points doubled the on-chip variation on the loop's longest paths and
 took 3,924 hold buffers.
+
+At T6 the builder put the top's registers at 340 ps on average at SS (from
+the placement estimate), the twelve clock gates whose registers came early
+got one stage each, and one stage at the port brought the top's registers to
+384 ps against 376 ps for the partitions' registers (their pins at 165 ps
+plus the view's 210 ps):
+
+::
+
+   clock: 12 delay stages ahead of clock gates, top registers at 340.4 ps
+   clock: partition pins at 164.8 ps after 0 delay stages, due at 151.7 ps
+   clock: top registers at 384.4 ps after 1 delay stages at the port, partition registers at 375.8 ps
+   3_place: setup WNS -5.2 ps, TNS -19.4 ps, hold WNS 11.1 ps
+   4_cts: setup WNS 5.1 ps, TNS 0.0 ps, hold WNS -3.7 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Global route and detailed route (T6)
+------------------------------------
+
+::
+
+   5_1_grt_before_repair: setup WNS -22.5 ps, TNS -560.7 ps, hold WNS -0.5 ps
+   Total          3951024        667911           16.90%             0 /  0 /  0
+   5_1_grt: setup WNS 4.5 ps, TNS 0.0 ps, hold WNS 5.9 ps
+
+The first pass of detailed routing took 21.5 minutes and left 11,851
+violations, most of them on M2 (end-of-line keep-out, shorts and spacing),
+against 10,602 on the partition, whose route then converged.

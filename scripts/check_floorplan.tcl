@@ -33,13 +33,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check_floorplan: $block_name from $database, die [box_text $die]"
 
-# Sort the instances
+# Sort the instances, leaving out fill and decap cells
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } else {
+    } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
         lappend cells $inst
     }
 }
@@ -264,7 +264,7 @@ source flow/lib/scan.tcl
 if {$block_name eq "trb_part"} {
     # Utilization of cells, taps and banks over the core
     set area 0
-    foreach inst [$block getInsts] {
+    foreach inst [concat $cells $macros] {
         set box [$inst getBBox]
         set area [expr {$area + double([$box getDX]) * [$box getDY]}]
     }

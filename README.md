@@ -11,59 +11,71 @@ level, trb_top, with four instances of one hardened partition, trb_part, and
 fakeregfile_32x46 deskew buffers at the top), on the memory release that
 withdrew the 256x64 SRAM.
 
-![Placed partition, run P5](runs/images/trb_part_place.png)
+![Routed partition, run P6](runs/images/trb_part_route.png)
 
-The picture shows the placed partition of run P5: the four pilot banks on the
-north edge, the correlators' registers (blue) below them, the interpolators'
-(green) across the middle and the peak fits' (orange) near the estimate pins
-on the south edge. Grey cells are the flat logic.
+The picture shows the routed partition of run P6 drawn from its GDS (M3
+green, M4 red, M5 blue): the four pilot banks on the north edge with their
+pins facing the channel of each pair, the M5 supply straps across the whole
+block and the signal pins on the west, east and south edges.
 
 ## Status
 
-The design is not signed off. Both levels are placed on their designed
-floorplans at the full clock, with scan flops stitched into their chains,
-and the RTL matches the reference model cycle for cycle. Clock trees,
-routing, GDS, the full `signoff` run at each level, flat timing and the RTL
-freeze are the next work and have not been run. No SIGNOFF PASS exists yet.
+The design is not signed off. Both levels are taken from RTL to GDS by
+`make trb_top`, and the RTL is frozen (see below). The partition's full
+`signoff run` @@PART_VERDICT@@. The top's @@TOP_VERDICT@@. Every item that
+fails stands in signoff/pending with its figure.
 
-The figures below come from commit 8f14e61: runs P5 and T4 of the flow
-(runs/runs.rst) and the CI run of that commit on a clean checkout (18.5
-minutes), whose `signoff run --only lock,design,bench,mutants` gave SIGNOFF
-PARTIAL at both levels with every run check passing.
+The figures below come from commit @@COMMIT@@: runs P6 and T6 of the flow
+(runs/runs.rst), the sign-off runs of those layouts recorded in
+runs/signoff.csv, and the project's own checks of the same build.
 
 Closed:
 
 - specification, interface, review table and reference model;
-- full RTL of both levels at L = 8 (runs/sizing.rst gives the choice);
-- top-level testbench of 12 runs, passing at both levels, with mutants caught
-  at 86.7% (partition) and 90.0% (top) over all modules;
+- full RTL of both levels at L = 8 (runs/sizing.rst gives the choice), frozen;
+- top-level testbench of 12 runs, passing at both levels, with coverage of
+  100% of lines and branches in the partition and 99.0% and 97.1% at the top;
 - memory release: the platform copy without fakeram_256x64, and a check that
   fails on a netlist or DEF holding it;
-- constraints by mode, floorplans, power grids, scan stitching and placement
-  of both levels, within 5% of the period at SS;
-- coverage, in CI: 99.0% of lines and 97.1% of branches at the top, 100% of
-  both in the partition (a coverage run of commit 629e42e);
-- CI, with the early checks of both levels and the floorplan check.
+- clock trees, routing, extraction and GDS of both levels, with the
+  partition's views for the top written one corner a session;
+- the project's own checks, each also run on a bad input: scan flush through
+  all 20 chains, four-state reset run, SLVT share, latency bounds
+  (`make latency`), flat timing and clock insertion across the hierarchy,
+  floorplan and the withdrawn SRAM;
+- `make signoff` and `make handoff`.
 
 Open:
 
-- clock trees, with the insertion and skew targets;
-- routing, GDS, DRC, LVS, IR drop and power at both levels;
-- the full sign-off run, gate simulation, equivalence and crossings;
-- flat timing across the hierarchy, the scan shift simulation and the
-  four-state Icarus run;
-- the RTL freeze with the outline;
-- size: the partition has 44,874 cells against the planned 26,000 and the
-  top 17,284 against 11,000, both inside the size check's bound of 1.5 times
-  the specification's setting.
+@@OPEN@@
+
+## RTL freeze
+
+The RTL is frozen at commit 89a3c7f. A later change needs a reason from a
+report, a review or a failing test. The last change held the RTL's own checks
+off until the first reset, which gate simulation from random starts called
+for, and left the partition's netlist unchanged. The outline that 52%
+partition utilization gives from the measured area is in doc/spec.rst
+(section Floorplan): die 167.238 x 90.99 µm, 15,217 µm², against the 175.5 x 90.99 µm that the layouts still use.
 
 Known weaknesses, found in runs or by reading and not fixed yet:
 
 - The partition's mutant score is exactly at the bar (26 of 30). Of its four
   survivors, three are judged unable to change any output by reading the RTL,
   which no proof has confirmed.
-- An assertion in trb_correlator fires at time 0 when registers start at
-  random values (+verilator+rand+reset+2), before reset has acted.
+- Shift-mode hold at the partition's input ports is repaired by no stage
+  that runs: the flow repairs hold with the functional constraints, and the
+  routed ECO stops with DRT-1231 on one scan input whose cause is not known.
+- The top's register tree spreads over about 70 ps at SS, and the loop's
+  longest paths run from a late leaf to an early one. Delaying the early
+  leaves made on-chip variation and hold worse, so the tree is as the tree
+  builder left it, with the gated branches and the partitions balanced.
+- The partition stands at 49.5% utilization in an outline that the next
+  pass shrinks to the one recorded at RTL freeze.
+- make's stamps of the partition's clock tree, global and detailed route
+  predate a change to flow/grt.tcl and flow/trb_part/route.tcl that keeps
+  the partition's settings as they were (the layer adjustment moved into
+  route.tcl), so a later `make` rebuilds those stages once.
 - Pilot seeds are phases of one m-sequence, so a pilot made with a seed that
   is a short even shift of another subcarrier's seed is found by that seed
   with a peak near the default ACQ_THRESHOLD.
@@ -99,10 +111,17 @@ Known weaknesses, found in runs or by reading and not fixed yet:
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of continuous integration (`.ci/run` calls it) |
-| `make trb_part` | synthesis, floorplan, placement and views of the partition |
-| `make trb_top` | the same for the top, on the partition's views |
-| `make check-withdrawn` | no netlist or DEF holds the withdrawn 256x64 SRAM |
-| `make check-floorplan` | the placed levels against the floorplan and scan targets |
+| `make trb_part` | the partition from RTL to GDS, with its views for the top |
+| `make trb_top` | the top from RTL to GDS on the partition's views, with its own views |
+| `make signoff` | both levels from a clean checkout, `signoff run` of each and the project's checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of each level in build/handoff |
+| `make checks` | the project's own checks on the built levels |
+| `make check-faults` | each own check on its bad input, which must fail |
+| `make latency` | both latency bounds from the top-level testbench |
+| `make check-scan` | scan flush through every chain of both levels |
+| `make check-reset` | the four-state Icarus reset run of the top RTL |
+| `make check-flat`, `make check-clock` | flat timing, and clock insertion and skew, across the hierarchy |
+| `make check-vt`, `make check-floorplan`, `make check-withdrawn` | SLVT share, floorplan and scan targets, withdrawn SRAM |
 | `tb/run.sh` | the top-level testbench outside sign-off |
 
 The build folder is build/. Every stage keeps a database and reruns only when
