@@ -1,26 +1,28 @@
 Runs
-====
+===  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
+Run  Level     L   Stage reached                   Cells   WNS ps  TNS ps    Hold ps  Overflow  DRC  Util.  Record
+===  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
+P1   trb_part  16  placement, 158.0 x 82.08 µm     72,265  -213.2  -168,779  +31.0    n/r       n/r  81%    part_l16.rst
+P2   trb_part  16  placement, same outline         n/r     -81.1   -3,082    +31.5    n/r       n/r  75%    part_l16.rst
+P3   trb_part  8   placement, 175.5 x 90.99 µm     44,856  -49.3   -756      +31.3    n/r       n/r  48%    part_l8.rst
+P4   trb_part  8   placement                       n/r     -37.9   -230      +31.2    n/r       n/r  47.7%  part_l8.rst
+T1   trb_top   16  placement on P2's views         19,271  -185.5  -15,438   +10.9    n/r       n/r  90%    top_place.rst
+T2   trb_top   8   placement on P3's views         19,230  -148.3  -21,861   +10.9    n/r       n/r  91%    top_place.rst
+T3   trb_top   8   placement, top RTL retimed      18,894  -111.1  -1,031    +11.1    n/r       n/r  90.7%  top_place.rst
+P5   trb_part  8   placement with setup repair     44,729  -1.8    -7.1      +31.2    n/r       n/r  47.7%  part_l8.rst
+T4   trb_top   8   placement with setup repair     19,149  -3.9    -11.0     +10.9    n/r       n/r  90.8%  top_place.rst
+P6   trb_part  8   GDS, signoff OPEN (shift hold)  46,988  +24.0   0         +4.1     0         0    49.5%  part_route.rst
+T5   trb_top   8   global route, not converged     n/r     n/r     n/r       n/r      2,584     n/r  90.8%  top_route.rst
+T6   trb_top   8   detailed route, running         23,200  +4.5    0         +5.9     0         66   91.3%  top_route.rst
+===  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
-Every run below was made on this machine with the flow in flow/ (Yosys, then
-OpenROAD at the slow corner with the placement estimate of the wires, 5%
-derates, 28 ps of setup uncertainty, scan flops and clock gates in). WNS, TNS
-and hold are functional mode at SS with ideal clocks. Global routing, and so
-overflow and DRC, has not been run on any level yet. Area is the standard-cell
-area, and utilization counts cells and macros over the core.
-
-========  =========  =====  =================================  =======  ======  ==========  =========  ========  ===========================
-Run       Level      L      Stage reached                      Cells    WNS ps  TNS ps      Hold ps    Util.     Record
-========  =========  =====  =================================  =======  ======  ==========  =========  ========  ===========================
-P1        trb_part   16     placement, 158.0 x 82.08 µm        72,265   -213.2  -168,779    +31.0      81%       part_l16.rst
-P2        trb_part   16     placement, same outline            n/r      -81.1   -3,082      +31.5      75%       part_l16.rst
-P3        trb_part   8      placement, 175.5 x 90.99 µm        44,856   -49.3   -756        +31.3      48%       part_l8.rst
-P4        trb_part   8      placement                          n/r      -37.9   -230        +31.2      47.7%     part_l8.rst
-T1        trb_top    16     placement on P2's views            19,271   -185.5  -15,438     +10.9      90%       top_place.rst
-T2        trb_top    8      placement on P3's views            19,230   -148.3  -21,861     +10.9      91%       top_place.rst
-T3        trb_top    8      placement, top RTL retimed         18,894   -111.1  -1,031      +11.1      90.7%     top_place.rst
-P5        trb_part   8      placement with setup repair        44,729   -1.8    -7.1        +31.2      47.7%     part_l8.rst
-T4        trb_top    8      placement with setup repair        19,149   -3.9    -11.0       +10.9      90.8%     top_place.rst
-========  =========  =====  =================================  =======  ======  ==========  =========  ========  ===========================
+P6 was made on commit e1f444e with `make trb_part`, and its final database
+again on commit 725c379 with the same result. T5 and T6 were made with
+`make trb_top` on P6's views; T6 on commit 725c379. Their records name the
+stages and the tool lines. T5's overflow is that of a single-iteration probe of
+the same floorplan, as its full route did not end. T6's figures up to global route are
+estimates from that stage; its detailed route is described in
+top_route.rst.
 
 P5 and T4 were made on commit 8f14e61 with `make trb_top`, which rebuilt the
 partition, its views and the top. Their placed pictures are

@@ -85,4 +85,20 @@ Global route and detailed route (T6)
 
 The first pass of detailed routing took 21.5 minutes and left 11,851
 violations, most of them on M2 (end-of-line keep-out, shorts and spacing),
-against 10,602 on the partition, whose route then converged.
+against 10,602 on the partition. The later passes brought them down to 66
+after 70 minutes, and two passes then left 66:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 11851.
+   [INFO DRT-0199]   Number of violations = 2224.
+   [INFO DRT-0199]   Number of violations = 74.
+   [INFO DRT-0199]   Number of violations = 66.
+   Viol/Layer          M3     V3     M4     M5     M6
+   Metal Spacing        0      0     12      9      4
+   Short                1      0     24      5      0
+
+The route was still running when this record was written, so T6 has no
+final database, GDS, views or sign-off run yet. The keeping of only a tenth
+of each layer for the detailed router is the likely cause of the slow
+passes on M2; where the last violations lie has not been read.

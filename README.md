@@ -22,32 +22,50 @@ block and the signal pins on the west, east and south edges.
 
 The design is not signed off. Both levels are taken from RTL to GDS by
 `make trb_top`, and the RTL is frozen (see below). The partition's full
-`signoff run` @@PART_VERDICT@@. The top's @@TOP_VERDICT@@. Every item that
-fails stands in signoff/pending with its figure.
+`signoff run` gives SIGNOFF OPEN: 26 checks pass, and slack is open on hold in
+shift mode (15.2 ps short on input-port paths). The top is placed, its clock tree built and balanced to the partitions, and
+globally routed with no overflow; its detailed route (run T6) had not
+converged when this release was made, so the top has no final database, GDS
+or sign-off run of its layout yet. Its function checks (design, bench,
+coverage, mutants) pass. Every item that fails at the partition stands in
+signoff/pending with its figure.
 
-The figures below come from commit @@COMMIT@@: runs P6 and T6 of the flow
-(runs/runs.rst), the sign-off runs of those layouts recorded in
-runs/signoff.csv, and the project's own checks of the same build.
+The figures below come from the flow of commit 725c379: runs P6 and T6
+(runs/runs.rst), the partition's sign-off run recorded in runs/signoff.csv
+and runs/signoff_trb_part.txt, the top's function checks, and the
+project's own checks of the same build.
 
 Closed:
 
 - specification, interface, review table and reference model;
 - full RTL of both levels at L = 8 (runs/sizing.rst gives the choice), frozen;
 - top-level testbench of 12 runs, passing at both levels, with coverage of
-  100% of lines and branches in the partition and 99.0% and 97.1% at the top;
+  100% of lines and branches in the partition and 99.0% and 97.2% at the top;
 - memory release: the platform copy without fakeram_256x64, and a check that
   fails on a netlist or DEF holding it;
-- clock trees, routing, extraction and GDS of both levels, with the
-  partition's views for the top written one corner a session;
-- the project's own checks, each also run on a bad input: scan flush through
-  all 20 chains, four-state reset run, SLVT share, latency bounds
-  (`make latency`), flat timing and clock insertion across the hierarchy,
-  floorplan and the withdrawn SRAM;
+- clock tree, routing, extraction and GDS of the partition, with its views
+  for the top written one corner a session; the top's tree and global route;
+- the project's own checks, each also run on a bad input: scan flush
+  (routed partition, 4 chains, and the placed top with the partition bound
+  in, 20 chains), four-state reset run, SLVT share, latency bounds
+  (`make latency`), floorplan and the withdrawn SRAM; flat timing and clock
+  insertion across the hierarchy are written and were run only on the placed
+  netlists, as the top has no routed netlist yet;
 - `make signoff` and `make handoff`.
 
 Open:
 
-@@OPEN@@
+- the top's detailed route, final database, GDS and views (T6 was at
+  2,224 router violations after three passes when this release was made),
+  then the top's full sign-off run, the flat timing and the clock insertion
+  and skew across both levels;
+- hold in shift mode at the partition's input ports (15.2 ps at SS, 125
+  endpoints at FF), listed in signoff/pending: the routed ECO stops with
+  DRT-1231, and the next pass repairs it at the tree and global route;
+- the partition outline for 52% utilization (recorded at RTL freeze, not yet
+  built), with the top's die that follows from it;
+- size: the partition has 44,870 cells against the planned 26,000 and the
+  top 17,174 against 11,000, both inside the size check's bound.
 
 ## RTL freeze
 
@@ -56,7 +74,8 @@ report, a review or a failing test. The last change held the RTL's own checks
 off until the first reset, which gate simulation from random starts called
 for, and left the partition's netlist unchanged. The outline that 52%
 partition utilization gives from the measured area is in doc/spec.rst
-(section Floorplan): die 167.238 x 90.99 µm, 15,217 µm², against the 175.5 x 90.99 µm that the layouts still use.
+(section Floorplan): die 167.238 x 90.99 µm, 15,217 µm², against the
+175.5 x 90.99 µm that the layouts still use.
 
 Known weaknesses, found in runs or by reading and not fixed yet:
 
@@ -89,22 +108,26 @@ Known weaknesses, found in runs or by reading and not fixed yet:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 941.2 ps at SS | setup WNS -1.8 ps, TNS -7.1 ps, hold +31.2 ps (placed, ideal clock) | P5 |
-| Clock, top | 941.2 ps at SS | setup WNS -3.9 ps, TNS -11.0 ps, hold +10.9 ps (placed, ideal clock) | T4 |
-| Throughput | 1 symbol per clock on 16 streams | 1.0 | CI bench, workload |
-| Tracking update | every 4,096 symbols | 4,096 | CI bench, all runs |
-| Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | CI bench, all runs |
-| Pilot to phase | 300 cycles | 280 | CI bench, all runs |
-| Partition utilization | 52% | 47.7% placed, before the tree and routing | P5 |
-| Top channels | at most 12 µm | 11.26 to 11.94 µm | T4, floorplan check |
-| Top shape | 2:1 | 386.64 x 193.32 µm | T4 |
-| SLVT share | at most 25% per level | 0.0% (partition), 0.2% (top) | P5, T4 |
-| Withdrawn 256x64 | no instance | none in either netlist or DEF | CI, check_withdrawn |
-| Partition cells | planned 26,000 | 44,874 synthesized, 44,729 placed | P5 |
-| Top cells | planned 11,000 | 17,284 synthesized, 19,149 placed | T4 |
-| Insertion and skew | 595 ps, 100 ps | not run (no clock tree) | |
-| Static IR drop | 2% per rail | not run | |
-| Setup and hold uncertainty, port delays | 28 ps, 8 ps, 376 ps, 424 ps, 3.2 ns | in the SDC of each mode; early sdc check passes | CI early |
+| Clock, partition | 941.2 ps at SS | setup +24.0 ps at SS; hold +4.1 ps (func, FF), -15.2 ps (shift, SS) | P6, signoff |
+| Clock, top | 941.2 ps at SS | setup +4.5 ps, hold +5.9 ps at global route (estimate) | T6 |
+| Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench, both levels |
+| Tracking update | every 4,096 symbols | 4,096 | signoff bench |
+| Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | `make latency` |
+| Pilot to phase | 300 cycles | 280 | `make latency` |
+| Partition utilization | 52% | 49.5% | P6, signoff placement |
+| Top channels | at most 12 µm | 11.26 to 11.94 µm | floorplan check |
+| Top shape | 2:1 | 386.64 x 193.32 µm | T6 |
+| SLVT share | at most 25% per level | 2.9% (partition, routed), 0.8% (top, global route) | P6 check_vt, T6 |
+| Withdrawn 256x64 | no instance | none in the partition's netlists and DEF, none in the top's synthesis | check_withdrawn |
+| Partition clock | insertion, skew | 216.7 ps mean latency at SS, 53.1 ps skew inside the partition | P6, signoff clocks |
+| Insertion and skew across levels | 595 ps, 100 ps | not measured: the top has no routed netlist yet | |
+| Static IR drop | 1.2% partition, 0.8% top | 0.54% (partition) | P6, signoff ir |
+| Partition power | | 25.6 mW on the workload at TT | P6, signoff power |
+| DRC | none beyond a stock block's | 0 violations (partition) | P6, signoff drc |
+| Mutants | 85% of 30, 70% of 20 | 86.7% and 90.0% (partition), 90.0% and 95.0% (top) | signoff, both levels |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.0% and 97.2% (top) | signoff, both levels |
+| Partition cells | planned 26,000 | 44,870 synthesized, 46,988 placed | P6 |
+| Top cells | planned 11,000 | 17,174 synthesized, 23,200 placed after the tree | T6 |
 
 ## Using the repository
 
