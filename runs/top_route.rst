@@ -99,6 +99,28 @@ after 70 minutes, and two passes then left 66:
    Short                1      0     24      5      0
 
 The route was still running when this record was written, so T6 has no
-final database, GDS, views or sign-off run yet. The keeping of only a tenth
-of each layer for the detailed router is the likely cause of the slow
-passes on M2; where the last violations lie has not been read.
+final database, GDS, views or sign-off run yet. The router's report after
+ten passes (build/trb_top/reports/5_2_route_drc.rpt-10.rpt) places all 43
+remaining violations in two spots, every one of them against VSS:
+
+::
+
+   Short M4 386.4080 83.1480 net:m_axis_tdata[14] net:VSS
+   Short M5 286.4640 91.1280 net:ctl_lag_base\[67\] net:VSS
+   Metal Spacing M5 281.0160 91.1280 net:ph_word\[49\] net:VSS
+
+========================================  ======  ===========================
+Place                                     Count   Nets
+========================================  ======  ===========================
+east die edge, x = 386.4 µm, M3 and M4    28      m_axis_tdata pins against VSS
+top edge of the south partitions,         15      pins of u_part2 and u_part3
+y = 91.13 µm, M5                                  (est, ph, ctl) against VSS
+========================================  ======  ===========================
+
+Both come from the floorplan, not from congestion. On the east edge the
+symbol pins sit on the die edge beside a VSS shape of the grid, and at
+y = 91.13 µm the top's wires reach the partitions' M5 pins beside the ends
+of the partitions' own M5 VSS straps. They are the next pass's first fix
+(pins kept clear of the grid's edge shapes, and the partition pins or the
+top's M5 straps moved off each other), ahead of the slow passes on M2 that
+the adjustment of 0.10 may cause.
