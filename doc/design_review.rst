@@ -40,9 +40,9 @@ R9   The partition outline had no room for the      serious  Outline 158 x 82.08
      growth from scan, the tree, repair and hold             24% growth, fixed from measured area at RTL    floorplan check, and of the routed partition
      buffers.                                                freeze.                                        when it is routed.
 R10  Locking 3 mW and 1 mW as macro_mw counted      serious  macro_mw is set to the part of each figure     IR runs at both levels, with the macro powers
-     each bank at 5.9 mW and each register file at           that Liberty lacks (0.02 mW per bank, 0 per    listed in the run record. Not run yet.
-     6.7 mW, because Liberty already carries                 register file, whose Liberty alone gives
-     clock power.                                            5.7 mW).
+     each bank at 5.9 mW and each register file at           that Liberty lacks (0.02 mW per bank, 0 per    listed in the run record. The partition's
+     6.7 mW, because Liberty already carries                 register file, whose Liberty alone gives       sign-off run of P6 gives 0.54% (limit 1.2%);
+     clock power.                                            5.7 mW).                                       the top's is not run yet.
 R11  Status packets had no outlet when every beat   minor    A status request carries its reply in its own  test=config requests status in mid-traffic and
      carries samples.                                        slot, and other status waits in merged form.   checks the reply's slot and contents.
 R12  An odd L makes N and the lag centring          minor    L must be even.                                Every synthesis reads L from the package, whose

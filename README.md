@@ -20,15 +20,17 @@ block and the signal pins on the west, east and south edges.
 
 ## Status
 
-The design is not signed off. Both levels are taken from RTL to GDS by
-`make trb_top`, and the RTL is frozen (see below). The partition's full
-`signoff run` gives SIGNOFF OPEN: 26 checks pass, and slack is open on hold in
-shift mode (15.2 ps short on input-port paths). The top is placed, its clock tree built and balanced to the partitions, and
-globally routed with no overflow; its detailed route (run T6) had not
-converged when this release was made (43 violations left, runs/top_route.rst), so the top has no final database, GDS
-or sign-off run of its layout yet. Its function checks (design, bench,
-coverage, mutants) pass. Every item that fails at the partition stands in
-signoff/pending with its figure.
+The design is not signed off. The flow takes both levels from RTL to GDS
+(`make trb_top`), and the RTL is frozen (see below). The partition has been
+built through it, and its full `signoff run` gives SIGNOFF OPEN: 26 checks
+pass, and slack is open on hold in shift mode (15.2 ps short on input-port
+paths). The top is placed, its clock tree built and balanced to the
+partitions, and globally routed with no overflow. Its detailed route (run
+T6) had not converged when this release was made (43 violations left, see
+runs/top_route.rst), so the top has no final database, GDS or sign-off run of
+its layout yet. Its function checks (design, bench, coverage, mutants) pass.
+Every item that fails at the partition stands in signoff/pending with its
+figure.
 
 The figures below come from the flow of commit 725c379: runs P6 and T6
 (runs/runs.rst), the partition's sign-off run recorded in runs/signoff.csv
@@ -51,7 +53,8 @@ Closed:
   (`make latency`), floorplan and the withdrawn SRAM; flat timing and clock
   insertion across the hierarchy are written and were run only on the placed
   netlists, as the top has no routed netlist yet;
-- `make signoff` and `make handoff`.
+- the `make signoff` and `make handoff` targets, which have not yet run to
+  the end, as the top's route has not finished.
 
 Open:
 
