@@ -86,7 +86,7 @@ Global route and detailed route (T6)
 The first pass of detailed routing took 21.5 minutes and left 11,851
 violations, most of them on M2 (end-of-line keep-out, shorts and spacing),
 against 10,602 on the partition. The later passes brought them down to 66
-after 70 minutes, and two passes then left 66:
+after 70 minutes and to 43 after twelve passes:
 
 ::
 
@@ -98,8 +98,8 @@ after 70 minutes, and two passes then left 66:
    Metal Spacing        0      0     12      9      4
    Short                1      0     24      5      0
 
-The route was still running when this record was written, so T6 has no
-final database, GDS, views or sign-off run yet. The router's report after
+The route was stopped in its thirteenth pass, after two passes at 43, so
+T6 has no final database, GDS, views or sign-off run yet. The router's report after
 ten passes (build/trb_top/reports/5_2_route_drc.rpt-10.rpt) places all 43
 remaining violations in two spots, every one of them against VSS:
 

@@ -26,7 +26,7 @@ built through it, and its full `signoff run` gives SIGNOFF OPEN: 26 checks
 pass, and slack is open on hold in shift mode (15.2 ps short on input-port
 paths). The top is placed, its clock tree built and balanced to the
 partitions, and globally routed with no overflow. Its detailed route (run
-T6) had not converged when this release was made (43 violations left, see
+T6) was stopped at 43 violations that two passes left unchanged (see
 runs/top_route.rst), so the top has no final database, GDS or sign-off run of
 its layout yet. Its function checks (design, bench, coverage, mutants) pass.
 Every item that fails at the partition stands in signoff/pending with its
@@ -58,12 +58,12 @@ Closed:
 
 Open:
 
-- the top's detailed route, final database, GDS and views: T6 was at 43
-  router violations after twelve passes when this release was made, all of
-  them against VSS at the east die edge (symbol pins) and at the top edge of
-  the south partitions (their M5 pins beside their own VSS straps), which
-  the next pass fixes in the floorplan; then the top's full sign-off run,
-  the flat timing and the clock insertion and skew across both levels;
+- the top's detailed route, final database, GDS and views: T6 was stopped at
+  43 router violations after twelve passes, all of them against VSS at the
+  east die edge (symbol pins) and at the top edge of the south partitions
+  (their M5 pins beside their own VSS straps), which the next pass fixes in
+  the floorplan; then the top's full sign-off run, the flat timing and the
+  clock insertion and skew across both levels;
 - hold in shift mode at the partition's input ports (15.2 ps at SS, 125
   endpoints at FF), listed in signoff/pending: the routed ECO stops with
   DRT-1231, and the next pass repairs it at the tree and global route;
