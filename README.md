@@ -35,7 +35,8 @@ figure.
 The figures below come from the flow of commit 725c379: runs P6 and T6
 (runs/runs.rst), the partition's sign-off run recorded in runs/signoff.csv
 and runs/signoff_trb_part.txt, the top's function checks, and the
-project's own checks of the same build.
+project's own checks of the same build. `.ci/run` passed on a clean clone of
+commit 1208e90 in 19.6 minutes.
 
 Closed:
 
