@@ -113,13 +113,13 @@ trb_top-abstract: trb_top-final
 define route_stages
 $(1)-cts: $(1)-place
 	@$$(STAGE) --name $(1)-cts --stamp $(2)/4_cts.hash --log $(2)/4_cts.log \
-	    --inputs "$(2)/3_place.odb $(3) flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/3_place.odb $(3) flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/4_cts.odb --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/cts.tcl
 
 $(1)-grt: $(1)-cts
 	@$$(STAGE) --name $(1)-grt --stamp $(2)/5_1_grt.hash --log $(2)/5_1_grt.log \
-	    --inputs "$(2)/4_cts.odb $(3) flow/grt.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/4_cts.odb $(3) flow/grt.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_1_grt.odb --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/grt.tcl
 
@@ -151,6 +151,9 @@ $(1)-gds: $(1)-final
 endef
 
 $(eval $(call route_stages,trb_part,$(PART_DIR),,,))
+# The top merges the partition's GDS
+trb_top-gds: trb_part-gds
+
 $(eval $(call route_stages,trb_top,$(TOP_DIR),$(PART_VIEWS),VIEW_DIR=$(PART_DIR)/views,$(PART_DIR)/views/trb_part.lef $(PART_DIR)/6_final.gds))
 
 # Checks of the built levels

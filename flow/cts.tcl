@@ -48,6 +48,7 @@ detailed_placement
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $sdc_func $hold_margin -placement
 detailed_placement
 check_placement -verbose
 

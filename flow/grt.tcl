@@ -36,6 +36,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $sdc_func $hold_margin -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt

@@ -114,3 +114,20 @@ proc report_clock_summary {prefix} {
     puts [read $channel]
     close $channel
 }
+
+# Repair hold in scan shift mode with the shift constraints, whose ports have
+# no minimum delay outside, and then read the functional constraints again.
+# The functional file's budgets of 20 ps left the partition's port registers
+# up to 15 ps short of hold in shift mode at sign-off (runs/part_route.rst).
+proc repair_shift_hold {sdc_func hold_margin estimate} {
+    set sdc_shift [string map {.func. .shift.} $sdc_func]
+    if {![file exists $sdc_shift]} {
+        error "repair_shift_hold: no shift constraints $sdc_shift"
+    }
+    read_sdc $sdc_shift
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $estimate
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $sdc_func
+    set_propagated_clock [all_clocks]
+}

@@ -85,7 +85,21 @@ foreach name $regfiles {
     incr index
 }
 
-# Cut rows around the macros and add taps
+# Cut rows around the macros, remove the slivers left between the register
+# files and the east die edge, and add taps. pdngen would feed each sliver's
+# rails by a strap of its own at the die edge, where the M3 and M4 pads of its
+# via stacks shorted the symbol pins (T6's last routing violations).
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set sliver_max [ord::microns_to_dbu 2.0]
+set slivers 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $sliver_max} {
+        odb::dbRow_destroy $row
+        incr slivers
+    }
+}
+puts "floorplan: removed $slivers row segments under 2 um wide"
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -125,7 +139,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo {0 0 0 0}
+# The core grid's M5 straps stop a halo short of the partitions' north and
+# south edges. Ending 0.1 um from the edge, they stood in line with the
+# partitions' M5 pins there, and the top's wires to those pins shorted them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
+    -halo [list 0 $macro_halo 0 $macro_halo]
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
