@@ -129,17 +129,17 @@ $(1)-drt: $(1)-grt
 	    --outputs $(2)/5_2_route.odb \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/drt.tcl
 
-# Hold repair in shift mode on the routed database, outside the chain: its
-# detailed route stops with DRT-1231 on the partition (runs/part_route.rst)
+# Threshold-voltage swaps on the routed database for the last hold and setup
+# misses, which move no wire
 $(1)-eco: $(1)-drt
 	@$$(STAGE) --name $(1)-eco --stamp $(2)/5_3_eco.hash --log $(2)/5_3_eco.log \
-	    --inputs "$(2)/5_2_route.odb $(3) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/5_2_route.odb $(3) flow/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_3_eco.odb --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/eco.tcl
 
-$(1)-final: $(1)-drt
+$(1)-final: $(1)-eco
 	@$$(STAGE) --name $(1)-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \
-	    --inputs "$(2)/5_2_route.odb $(3) flow/final.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/5_3_eco.odb $(3) flow/final.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
 	    --outputs "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/final.tcl
 

@@ -3,9 +3,10 @@
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/route.tcl
+source flow/lib/extract.tcl
 source flow/$::env(BLOCK)/route.tcl
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 global_connect
 check_supplies
 
@@ -15,9 +16,7 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # Extract one RC corner, which every timing corner uses
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_final.spef
+extract_rc $build_dir/6_final.spef
 
 # Report timing at each corner with the extracted parasitics
 foreach corner {SS TT FF} {

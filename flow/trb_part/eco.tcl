@@ -1,3 +1,0 @@
-# Partition ECO edits
-
-# None beyond the flow's own hold repair in shift mode.

@@ -1,3 +1,0 @@
-# Top level ECO edits
-
-# None beyond the flow's own hold repair in shift mode.
