@@ -133,9 +133,9 @@ $(1)-drt: $(1)-grt
 # misses, which move no wire
 $(1)-eco: $(1)-drt
 	@$$(STAGE) --name $(1)-eco --stamp $(2)/5_3_eco.hash --log $(2)/5_3_eco.log \
-	    --inputs "$(2)/5_2_route.odb $(3) flow/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/5_2_route.odb $(3) flow/eco_rc.tcl flow/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_3_eco.odb --fail-on $$(UNMATCHED) \
-	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/eco.tcl
+	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) bash -c 'openroad -no_init -exit flow/eco_rc.tcl && openroad -no_init -exit flow/eco.tcl'
 
 $(1)-final: $(1)-eco
 	@$$(STAGE) --name $(1)-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \

@@ -10,7 +10,6 @@
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/route.tcl
-source flow/lib/extract.tcl
 source flow/$::env(BLOCK)/route.tcl
 
 # Slack to reach on every hold path, in ps, and the setup slack that a cell
@@ -22,14 +21,14 @@ set eco_setup_target 0.0
 set eco_hold_keep 10.0
 set eco_rounds 6
 
+# Extraction drops the router's patches from the database in memory, so the
+# parasitics come from a session of their own (flow/eco_rc.tcl), and this one
+# reads the routed database as it is
 read_db $build_dir/5_2_route.odb
 set corners {SS TT FF}
 read_corner_views $corners $macros
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# Parasitics as the final stage extracts them
-extract_rc $build_dir/5_3_eco.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_3_eco.spef
 }

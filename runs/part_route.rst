@@ -164,3 +164,72 @@ The sign-off run of P6 measured the partition's placed area:
 That is 7,815 µm² of cells, taps and banks. At 52% it needs a core of
 15,028 µm², so with the height of 90.99 µm kept the die becomes 167.238 by
 90.99 µm (15,217 µm²), as doc/spec.rst records. P6 keeps 175.5 by 90.99 µm.
+
+Shift-mode hold at the tree and global route (P7)
+-------------------------------------------------
+
+P7 rebuilt the partition from P6's placement on commit 0ea5be3, whose clock
+tree and global-route stages repair hold a second time with the shift
+constraints (repair_shift_hold in flow/lib/route.tcl), after the functional
+pass with scan_en free:
+
+::
+
+   4_cts   [INFO RSZ-0046] Found 769 endpoints with hold violations.   (functional, scan_en free)
+           [INFO RSZ-0032] Inserted 1019 hold buffers.
+           [INFO RSZ-0046] Found 191 endpoints with hold violations.   (shift)
+           [INFO RSZ-0032] Inserted 264 hold buffers.
+   5_1_grt [INFO RSZ-0032] Inserted 79 hold buffers.                   (functional, scan_en free)
+           [INFO RSZ-0032] Inserted 1 hold buffers.                    (shift)
+
+The detailed route ended with 0 violations (10,780 after the first pass,
+36.5 minutes). The full sign-off run of P7 left one item open:
+
+::
+
+   OPEN  slack        35 of 36 items passed
+         fail hold/shift/FF: -0.00156 ns (at least 0), scan_in[0] to
+         u_peak_fit0.square[158]$_DFF_P_/SI; 1 of 9052 endpoints miss
+
+The flow could not see that path. The endpoint sits behind the peak fit's
+clock gate, and the shift constraints hold scan_en, and so the gate's test
+enable, at 1, where OpenSTA passes no clock edge through an ICG: in the
+flow's session the path was unconstrained,
+
+::
+
+   Endpoint: u_peak_fit0.square[158]$_DFF_P_ (rising edge-triggered flip-flop)
+   Path Group: unconstrained
+
+while sign-off times gated registers in shift mode. With scan_en left free
+the flow read the same path at +0.12 ps at FF, 1.7 ps above sign-off's
+figure. repair_shift_hold still has that gap (a known weakness in the
+README); it is not changed yet, since a change to flow/lib/route.tcl reruns
+both levels from the clock tree.
+
+Threshold-voltage ECO (P8)
+--------------------------
+
+The eco stage (flow/eco.tcl), now in the chain between detailed route and
+final, extracts the routed database and swaps cells for their twins of
+another threshold voltage, which have the same footprint and pin shapes, so
+that no wire moves: RVT for the data cell nearest the endpoint of each hold
+path under 5 ps (shift mode with scan_en free, and functional mode), as long
+as the functional setup slack through the cell stays above 20 ps. Its first
+version also slowed clock buffers that `[$path pins]` returns for the launch
+clock (14 swaps, functional setup from +25.0 to +13.4 ps); cells of the
+clock network are now left out. On P7's route it made four swaps
+(build/trb_part/reports/5_3_eco_swaps.txt):
+
+::
+
+   input4757 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+   place2892 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R
+   input4756 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+   place2866 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R
+   # func: setup WNS 25.0 ps, hold WNS 5.8 ps
+   # shift: setup WNS 5736.6 ps, hold WNS 2.2 ps
+
+The path from scan_in[0] has no further cell to slow (its other buffer is
+RVT already), so it stays at +2.2 ps in the flow's reading. P8 is P7's route
+with these swaps, on commit 244ac36.

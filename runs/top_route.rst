@@ -124,3 +124,35 @@ of the partitions' own M5 VSS straps. They are the next pass's first fix
 (pins kept clear of the grid's edge shapes, and the partition pins or the
 top's M5 straps moved off each other), ahead of the slow passes on M2 that
 the adjustment of 0.10 may cause.
+
+Floorplan fixes and a complete detailed route (T7)
+--------------------------------------------------
+
+Both spots of T6's last 43 violations came from the grid:
+
+- East edge: tapcell's halo left row segments 0.6 µm wide between the
+  register files and the die edge, and pdngen fed each one's rails with a
+  strap pair of its own at x = 386.21 and 386.40 µm, whose M3 and M4 via
+  pads stood 0.04 µm from the symbol pins on M4 at x = 386.556 µm. The
+  floorplan now removes row segments under 2 µm wide before the taps are
+  placed (564 of them); those straps are gone.
+- South partitions: the core grid's M5 straps in the central channel ended
+  0.096 µm above u_part2 and u_part3, in line with their M5 pins (the strap
+  at x = 286.44 µm over ctl_lag_base[67] at 286.464 µm). The partitions'
+  grid now has a halo of 1 µm on its north and south sides, and the straps
+  end 1.28 µm from both rows of partitions.
+
+T7 was the probe of this floorplan (commit 0ea5be3), run outside the build
+folder on P6's views while the partition was rebuilt. Global route converged
+with no overflow (setup +5.4 ps, hold +10.0 ps), and the detailed route
+ended clean after 88 minutes on 7 threads beside the partition's route:
+
+::
+
+   Number of violations after each pass: 11390, 2706, 2073, 91, 16, 15, 15, 0
+   [INFO DRT-0198] Complete detail routing.
+
+The 15 that held for two passes included three at the west edge (sample
+pins on M3 and M4 against the first M5 strap pair's via pads at x = 0.24 and
+0.43 µm); the stubborn-tile pass cleared them. The same build on P7's views
+in the build folder was stopped in its detailed route when P8 replaced P7.
