@@ -49,11 +49,21 @@ module trb_pilot_buffer (
   end
 
 `ifndef SYNTHESIS
-  // Check only after the first reset, as the state before it is arbitrary
+  // Check only after the first reset of at least four cycles, as the state
+  // before it is arbitrary. From a random start, the level above's reset
+  // synchronizer gives out random levels for its first cycles, and a short
+  // low among them does not reset this unit.
+  logic [2:0] reset_run = 3'd0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (rst_n)
+      reset_run <= 3'd0;
+    else if (reset_run != 3'd7)
+      reset_run <= reset_run + 3'd1;
+
+  always_ff @(posedge clk)
+    if (!rst_n && reset_run >= 3'd3)
       reset_seen <= 1'b1;
 
   // Never capture and read in one cycle

@@ -233,3 +233,18 @@ clock network are now left out. On P7's route it made four swaps
 The path from scan_in[0] has no further cell to slow (its other buffer is
 RVT already), so it stays at +2.2 ps in the flow's reading. P8 is P7's route
 with these swaps, on commit 244ac36.
+
+The first eco stage extracted the database in the same session that wrote
+5_3_eco.odb, and extraction drops the router's patches. Sign-off's routing
+check of that P8 failed on them:
+
+::
+
+   FAIL  routing      5 of 14 items passed
+         fail rules/Min_Area/M2: 16301 in .../routing/violations.txt
+         fail rules/Corner_Spacing/M3: 3051 in .../routing/violations.txt
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The same run passed slack in every mode (36 of 36 items). The stage now
+extracts in a session of its own (flow/eco_rc.tcl, commit f2edd2c); the
+swaps and the partition's views came out byte for byte the same.

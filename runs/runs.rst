@@ -13,8 +13,22 @@ P5   trb_part  8   placement with setup repair     44,729  -1.8    -7.1      +31
 T4   trb_top   8   placement with setup repair     19,149  -3.9    -11.0     +10.9    n/r       n/r  90.8%  top_place.rst
 P6   trb_part  8   GDS, signoff OPEN (shift hold)  46,988  +24.0   0         +4.1     0         0    49.5%  part_route.rst
 T5   trb_top   8   global route, not converged     n/r     n/r     n/r       n/r      2,584     n/r  90.8%  top_route.rst
-T6   trb_top   8   detailed route, running         23,200  +4.5    0         +5.9     0         66   91.3%  top_route.rst
+T6   trb_top   8   detailed route, stopped at 43   23,200  +4.5    0         +5.9     0         43   91.3%  top_route.rst
+P7   trb_part  8   GDS, signoff OPEN (shift hold)  n/r     +25.0   0         -1.6     0         0    n/r    part_route.rst
+T7   trb_top   8   detailed route, probe on P6     n/r     +5.4    0         +10.0    0         0    91.3%  top_route.rst
+P8   trb_part  8   GDS, SIGNOFF PASS               47,254  +25.0   0         +0.8     0         0    49.7%  part_route.rst
+T8   trb_top   8   GDS, signoff (hold, slew)       23,625  +9.3    0         -11.7    0         0    91.3%  top_route.rst
 ===  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
+
+P7 and P8 come from commits 0ea5be3 (P7, from P6's placement) and
+244ac36 and f2edd2c (P8, P7's route with the eco stage); their WNS and hold
+are sign-off's, at SS and in the worst mode and corner. T7 is a probe of
+commit 0ea5be3's floorplan on P6's views, run outside the build folder; its
+figures are the global route's, and its DRC count the router's. T8 is
+`make trb_top` on P8's views (commits 244ac36 and f2edd2c): its WNS and hold
+are the flow's final report after the eco stage, with the same extraction
+as sign-off; its cells are the logic cells of the final netlist
+(check_vt). P8's cells are counted the same way.
 
 P6 was made on commit e1f444e with `make trb_part`, and its final database
 again on commit 725c379 with the same result. T5 and T6 were made with

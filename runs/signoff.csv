@@ -8,7 +8,7 @@ trb_part,core_area_um2,15776.3
 trb_part,die_area_um2,15968.7
 trb_part,excepted_endpoints,0
 trb_part,exceptions,2
-trb_part,hold_slack_ns,-0.00156
+trb_part,hold_slack_ns,0.0008
 trb_part,period_ns,0.9412
 trb_part,power_mw,25.7016
 trb_part,setup_slack_ns,0.025035

@@ -156,3 +156,37 @@ The 15 that held for two passes included three at the west edge (sample
 pins on M3 and M4 against the first M5 strap pair's via pads at x = 0.24 and
 0.43 µm); the stubborn-tile pass cleared them. The same build on P7's views
 in the build folder was stopped in its detailed route when P8 replaced P7.
+
+The top on the signed-off partition (T8)
+----------------------------------------
+
+T8 is `make trb_top` on commit 244ac36 (its eco stage ran again on commit
+f2edd2c, which extracts in a session of its own) with P8's views, whose
+clock view gives the partition's registers a mean latency of 211.4 ps at SS.
+
+::
+
+   3_place: setup WNS -5.8 ps, TNS -111.4 ps, hold WNS 10.9 ps
+   clock: top registers at 383.3 ps after 1 delay stages at the port, partition registers at 377.4 ps
+   4_cts: setup WNS 5.6 ps, TNS 0.0 ps, hold WNS 9.8 ps
+   5_1_grt: setup WNS 5.0 ps, TNS 0.0 ps, hold WNS 10.1 ps   (no overflow)
+   Number of violations after each pass: 11977, 2580, 2235, 151, 25, 3, 2, 2, 0
+   [INFO DRT-0267] cpu time = 06:36:15, elapsed time = 00:55:44
+
+The detailed route ended clean in 56 minutes on 8 threads. The eco stage
+then read the extracted route: it slowed 7 cells (RVT) on hold paths and
+sped up 235 cells (SLVT) on setup misses, and left
+
+::
+
+   6_final: setup WNS 9.3 ps, TNS 0.0 ps, hold WNS -11.7 ps
+
+The remaining hold misses are five register-file write-data pins, with the
+worst at u_deskew7 (u_output_stage.write_marker[7] to wdata_in[33], -11.7 ps
+at FF). Their data paths hold only RVT buffers already, so no swap is left.
+The cause is the register files' clock: scripts/clock_tree.sh on T8 puts
+their clock pins at 483 to 495 ps at SS, against 345 to 409 ps for every
+flop of both levels, because each pin hangs on a buffer of its own
+(clkbuf_memory_*, 46 ps at FF) below a leaf of the register tree, and the
+files need 50 ps of hold. The next pass drives them from the leaf without
+that buffer, or repairs hold against them at the tree with a wider margin.

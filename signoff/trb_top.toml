@@ -30,9 +30,8 @@ model = ["models/fakeram7_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
 
-# Liberty alone gives each register file 5.72 mW, above the 1 mW required
-[power]
-macro_mw.fakeregfile_32x46 = 0.0
+# Liberty alone gives each register file 5.72 mW, above the 1 mW that the
+# requirements give for IR, so nothing is added to it ([power] macro_mw)
 
 [[inserted]]
 hold = { scan_en = 0 }
