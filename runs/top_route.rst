@@ -190,3 +190,43 @@ flop of both levels, because each pin hangs on a buffer of its own
 (clkbuf_memory_*, 46 ps at FF) below a leaf of the register tree, and the
 files need 50 ps of hold. The next pass drives them from the leaf without
 that buffer, or repairs hold against them at the tree with a wider margin.
+
+Flat timing and clock insertion across both levels (T8 with P8)
+---------------------------------------------------------------
+
+`make check-flat` and `make check-clock` read the final netlists of T8 and
+P8 with each level's SPEF (P8's at every partition instance), in one sta
+session a corner and mode:
+
+::
+
+   Corner Mode    Setup WNS    Setup TNS   Hold WNS     Hold TNS  Unannotated  Verdict
+   SS     func        -19.3        -29.1       -1.6         -1.6            0  FAIL (setup, hold)
+   SS     shift       571.7          0.0       -1.6         -1.6            0  FAIL (hold)
+   TT     func        102.7          0.0       -4.7         -4.7            0  FAIL (hold)
+   TT     shift       665.9          0.0       -4.7         -4.7            0  FAIL (hold)
+   FF     func        175.5          0.0      -11.7        -68.2            0  FAIL (hold)
+   FF     shift       721.1          0.0      -11.7        -36.5            0  FAIL (hold)
+
+The setup misses run from partition registers to the top's scan_out ports
+(u_part0/u_correlator1.g_pair[1].accumulator[18] to scan_out[3], -19.3 ps),
+which the partition's Liberty view times as met at the top. The hold
+misses are the register files' write data, as at the top alone (-11.7 ps),
+and u_part0/est_lag[8] to u_acquisition.g_lane[0].lag[8] (-6.7 ps at FF),
+a partition output that the top alone reads as met.
+
+::
+
+   Corner SS
+   Clock   Sinks  Level     Count   Min ps   Max ps  Skew ps
+   clk     flop   top        3550    367.5    409.1     41.6
+   clk     flop   u_part0    4374    344.9    400.4     55.5
+   clk     flop   all       21046    344.9    409.1     64.2
+   clk     macro  top           8    483.3    495.0     11.7
+   clk     macro  all          24    384.0    495.0    111.0
+   refclk  flop   top          31     55.1     56.0      0.9
+   SS: PASS
+
+Insertion and skew over the flops of both levels pass at every corner
+(limits 595 ps and 100 ps). The macro rows show the register files' clock
+pins 75 to 85 ps after the latest flop, the cause of the top's hold misses.
