@@ -40,9 +40,9 @@ R9   The partition outline had no room for the      serious  Outline 158 x 82.08
      growth from scan, the tree, repair and hold             24% growth, fixed from measured area at RTL    floorplan check, and of the routed partition
      buffers.                                                freeze.                                        when it is routed.
 R10  Locking 3 mW and 1 mW as macro_mw counted      serious  macro_mw is set to the part of each figure     IR runs at both levels, with the macro powers
-     each bank at 5.9 mW and each register file at           that Liberty lacks (0.02 mW per bank, 0 per    listed in the run record. The partition's
-     6.7 mW, because Liberty already carries                 register file, whose Liberty alone gives       sign-off run of P6 gives 0.54% (limit 1.2%);
-     clock power.                                            5.7 mW).                                       the top's is not run yet.
+     each bank at 5.9 mW and each register file at           that Liberty lacks (0.02 mW per bank, none     listed in the run record. The partition's
+     6.7 mW, because Liberty already carries                 for a register file, whose Liberty alone       sign-off run of P8 gives 0.53% (limit 1.2%);
+     clock power.                                            gives 5.7 mW).                                 the top's (T8) fails at 32.9% (limit 0.8%).
 R11  Status packets had no outlet when every beat   minor    A status request carries its reply in its own  test=config requests status in mid-traffic and
      carries samples.                                        slot, and other status waits in merged form.   checks the reply's slot and contents.
 R12  An odd L makes N and the lag centring          minor    L must be even.                                Every synthesis reads L from the package, whose

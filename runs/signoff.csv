@@ -15,3 +15,20 @@ trb_part,setup_slack_ns,0.025035
 trb_part,synth_cells,44870
 trb_part,timed_endpoints,18378
 trb_part,wire_length_um,221727
+trb_top,bench_latency_cycles,13
+trb_top,bench_phase_update_cycles,280
+trb_top,bench_stream_symbols_per_cycle,1
+trb_top,bench_update_interval_symbols,4096
+trb_top,cell_area_um2,3415.58
+trb_top,core_area_um2,74745.2
+trb_top,die_area_um2,74745.2
+trb_top,excepted_endpoints,116
+trb_top,exceptions,14
+trb_top,hold_slack_ns,-0.011746
+trb_top,max_delays_ns,0.9412
+trb_top,period_ns,0.9412
+trb_top,power_mw,166.914
+trb_top,setup_slack_ns,0.009259
+trb_top,synth_cells,17162
+trb_top,timed_endpoints,17308
+trb_top,wire_length_um,388816

@@ -230,3 +230,41 @@ a partition output that the top alone reads as met.
 Insertion and skew over the flops of both levels pass at every corner
 (limits 595 ps and 100 ps). The macro rows show the register files' clock
 pins 75 to 85 ps after the latest flop, the cause of the top's hold misses.
+
+Sign-off of T8
+--------------
+
+`signoff run signoff/trb_top.toml --record -j 14` on commit 4befc2e, with
+P8's sign-off run (SIGNOFF PASS) in the build folder (runs/signoff_trb_top.txt):
+
+::
+
+   PASS  levels       1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.011746 ns (at least 0), u_output_stage.write_marker[7]$_DFF_P_/QN
+         to u_deskew7.u_rf.u_regfile/wdata_in[33]; 5 of 8346 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 14 pins over; worst _20464_/A 0.3771 ns (at most 0.32)
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 32.889 % (at most 0.8), 230 mV at clkbuf_4_9_0_clk_regs (290.682, 101.25)
+         fail drop/VSS: 20.126 % (at most 0.8), 141 mV at u_deskew4.u_rf.u_regfile (382.012, 78.864)
+   SIGNOFF FAIL trb_top (not signed off): 26 passed; failed: ir; open: slack, electrical
+
+Figures: setup +9.3 ps at SS, power 166.9 mW at TT (149.8 mW of it in the
+partitions and register files), clock latency 362.4 ps and skew 38.9 ps at
+the top's registers, 183,565 cells over all levels.
+
+The first run of T8 stopped on two faults that are fixed in commit 6aa3da8.
+Its gate simulation failed from seeds 1 and 3 at the first clock edge in
+trb_pilot_gen's check (the checks now wait for a reset of four cycles), and
+power and ir refused power.macro_mw = 0 for the register files ("must be a
+macro of the layout, with a power above zero"), which is now left out.
+
+The drop is the top's first IR result. Bucketed from signoff's
+ir/VDD.voltage.csv, the worst drops lie in the central channel (VDD up to
+230 mV) and the east strip (up to 128 mV VDD and 141 mV VSS), and even the
+west strip and the column channel reach 14 mV, twice the 5.6 mV limit. An
+M8 strap of each net crosses the central channel, so the cause is not yet
+known; the channel's M5 straps reach M8 through stacks cut to four rows.

@@ -11,32 +11,43 @@ level, trb_top, with four instances of one hardened partition, trb_part, and
 fakeregfile_32x46 deskew buffers at the top), on the memory release that
 withdrew the 256x64 SRAM.
 
-![Routed partition, run P6](runs/images/trb_part_route.png)
+![Routed top level, run T8](runs/images/trb_top_route.png)
 
-The picture shows the routed partition of run P6 drawn from its GDS (M3
-green, M4 red, M5 blue): the four pilot banks on the north edge with their
-pins facing the channel of each pair, the M5 supply straps across the whole
-block and the signal pins on the west, east and south edges.
+The picture shows the routed top level of run T8 drawn from its GDS, with the
+four partitions' GDS merged in (M3 green, M4 red, M5 blue): u_part0 and
+u_part1 in the north row, u_part2 and u_part3 mirrored in the south row, the
+central channel between them, the sample pins on the west edge and the
+column of deskew register files on the east edge. The routed partition alone
+is runs/images/trb_part_route.png.
 
 ## Status
 
-The design is not signed off. The flow takes both levels from RTL to GDS
-(`make trb_top`), and the RTL is frozen (see below). The partition has been
-built through it, and its full `signoff run` gives SIGNOFF OPEN: 26 checks
-pass, and slack is open on hold in shift mode (15.2 ps short on input-port
-paths). The top is placed, its clock tree built and balanced to the
-partitions, and globally routed with no overflow. Its detailed route (run
-T6) was stopped at 43 violations that two passes left unchanged (see
-runs/top_route.rst), so the top has no final database, GDS or sign-off run of
-its layout yet. Its function checks (design, bench, coverage, mutants) pass.
-Every item that fails at the partition stands in signoff/pending with its
-figure.
+The design is not signed off. Both levels are built from RTL to GDS by the
+flow (`make trb_top`), and the RTL is frozen (see below).
 
-The figures below come from the flow of commit 725c379: runs P6 and T6
-(runs/runs.rst), the partition's sign-off run recorded in runs/signoff.csv
-and runs/signoff_trb_part.txt, the top's function checks, and the
-project's own checks of the same build. `.ci/run` passed on a clean clone of
-commit 1208e90 in 19.6 minutes.
+- Partition (run P8): `signoff run` gives SIGNOFF PASS: all 27 checks
+  pass, setup +25.0 ps at SS and hold +0.8 ps in the worst mode and corner.
+- Top (run T8): placed, clock-balanced to the partitions, routed with no
+  violation, extracted and streamed on P8's views. Its `signoff run`
+  gives SIGNOFF FAIL: 26 checks pass (DRC, LVS, routing, levels, clocks,
+  gate simulation, equivalence, crossings, mutants and coverage among them),
+  ir fails (static drop 32.9% on VDD and 20.1% on VSS against 0.8%), and
+  slack (hold -11.7 ps at FF) and electrical (slew) are open in
+  signoff/pending; setup is +9.3 ps at SS.
+- Flat timing of both levels together (scripts/flat_timing.sh on T8 and P8)
+  fails: setup -19.3 ps at SS on two partition-to-scan_out paths in
+  functional mode, and hold -11.7 ps at FF (the register files, as at the
+  top) and -6.7 ps at FF on u_part0/est_lag[8] to the top's acquisition
+  registers, which the top alone reads as met.
+- Clock insertion and skew across both levels (scripts/clock_tree.sh on T8
+  and P8) pass at every corner: at most 409.1 ps of insertion and 64.2 ps of
+  skew over all 21,046 flops at SS.
+
+The figures below come from commit 4befc2e: runs P8 and T8 (runs/runs.rst),
+the sign-off runs recorded in runs/signoff.csv, runs/signoff_trb_part.txt and
+runs/signoff_trb_top.txt, and the project's own checks of the same build.
+`.ci/run` passed on a clean clone of commit 1208e90 in 19.6 minutes; no CI
+run of a later commit is on record here.
 
 Closed:
 
@@ -46,61 +57,69 @@ Closed:
   100% of lines and branches in the partition and 99.0% and 97.2% at the top;
 - memory release: the platform copy without fakeram_256x64, and a check that
   fails on a netlist or DEF holding it;
-- clock tree, routing, extraction and GDS of the partition, with its views
-  for the top written one corner a session; the top's tree and global route;
-- the project's own checks, each also run on a bad input: scan flush
-  (routed partition, 4 chains, and the placed top with the partition bound
-  in, 20 chains), four-state reset run, SLVT share, latency bounds
-  (`make latency`), floorplan and the withdrawn SRAM; flat timing and clock
-  insertion across the hierarchy are written and were run only on the placed
-  netlists, as the top has no routed netlist yet;
-- the `make signoff` and `make handoff` targets, which have not yet run to
-  the end, as the top's route has not finished.
+- scan: four chains a partition, three on clk and one on refclk at the top;
+  the scan flush passes on the routed netlists of both levels (4 chains, and
+  20 chains with the partitions bound in);
+- clock trees, routing with no violation, the eco stage, extraction and GDS
+  of both levels, with each level's views written one corner a session;
+- the partition's full sign-off (SIGNOFF PASS);
+- the project's own checks, each also run on a bad input: scan flush,
+  four-state reset run, SLVT share (2.69% partition, 1.73% top, routed),
+  latency bounds (`make latency`), floorplan and scan targets, withdrawn SRAM,
+  flat timing and clock insertion and skew across the levels;
+- the `make signoff` and `make handoff` targets; `make handoff` ran on this
+  build, and `make signoff` has not run end to end from a clean checkout.
 
 Open:
 
-- the top's detailed route, final database, GDS and views: T6 was stopped at
-  43 router violations after twelve passes, all of them against VSS at the
-  east die edge (symbol pins) and at the top edge of the south partitions
-  (their M5 pins beside their own VSS straps), which the next pass fixes in
-  the floorplan; then the top's full sign-off run, the flat timing and the
-  clock insertion and skew across both levels;
-- hold in shift mode at the partition's input ports (15.2 ps at SS, 125
-  endpoints at FF), listed in signoff/pending: the routed ECO stops with
-  DRT-1231, and the next pass repairs it at the tree and global route;
+- the top's sign-off items in signoff/pending: hold at FF on the register
+  files' write data (-11.7 ps, 5 endpoints), whose clock pins sit 75 to
+  85 ps after the flops behind a buffer each, and slew over 320 ps on 14 to
+  18 pins after extraction (worst 377 ps at SS); and the top's static IR
+  drop from its first IR run (32.9% on VDD, 230 mV at a clock buffer in the
+  central channel, and 20.1% on VSS at the register file u_deskew4, against
+  0.8%), whose cause in the top's grid is not found yet;
+- flat timing: the setup and hold misses above;
 - the partition outline for 52% utilization (recorded at RTL freeze, not yet
-  built), with the top's die that follows from it;
+  built), with the top's die that follows from it; the layouts stand at
+  49.7%;
 - size: the partition has 44,870 cells against the planned 26,000 and the
-  top 17,174 against 11,000, both inside the size check's bound.
+  top 17,162 against 11,000, both inside the size check's bound.
 
 ## RTL freeze
 
 The RTL is frozen at commit 89a3c7f. A later change needs a reason from a
-report, a review or a failing test. The last change held the RTL's own checks
-off until the first reset, which gate simulation from random starts called
-for, and left the partition's netlist unchanged. The outline that 52%
-partition utilization gives from the measured area is in doc/spec.rst
-(section Floorplan): die 167.238 x 90.99 µm, 15,217 µm², against the
-175.5 x 90.99 µm that the layouts still use.
+report, a review or a failing test. Since the freeze, one change followed a
+failing test: the top's gate simulation stopped at the first clock edge
+from random starts, because the RTL's checks took a one-cycle low from the
+top's reset synchronizer for a reset, and they now wait for a reset of at
+least four cycles (commit 6aa3da8). Both synthesized netlists are unchanged
+by it. The outline that 52% partition utilization gives from the measured
+area is in doc/spec.rst (section Floorplan): die 167.238 x 90.99 µm,
+15,217 µm², against the 175.5 x 90.99 µm that the layouts still use.
 
 Known weaknesses, found in runs or by reading and not fixed yet:
 
-- The partition's mutant score is exactly at the bar (26 of 30). Of its four
-  survivors, three are judged unable to change any output by reading the RTL,
-  which no proof has confirmed.
-- Shift-mode hold at the partition's input ports is repaired by no stage
-  that runs: the flow repairs hold with the functional constraints, and the
-  routed ECO stops with DRT-1231 on one scan input whose cause is not known.
-- The top's register tree spreads over about 70 ps at SS, and the loop's
+- The partition's mutant score is at the bar (26 of 30). Of its four
+  survivors, three are judged unable to change any output by reading the
+  RTL, which no proof has confirmed.
+- The partition's worst hold slack is +0.8 ps (shift mode, scan_in[0] into
+  the peak fit's first chain flop), reached by threshold-voltage swaps in
+  the eco stage; the flow reads that path 1.7 ps better than sign-off.
+- The clock-tree and global-route stages repair shift-mode hold with scan_en
+  held at 1, where OpenSTA passes no clock edge through a clock gate, so
+  they leave the gated registers' shift paths to the eco stage. Changing
+  flow/lib/route.tcl reruns both levels from the clock tree, so it waits for
+  the next full build.
+- The eco stage only swaps threshold voltages; it inserts no buffer, so it
+  cannot mend a hold path whose cells are all RVT already (the top's
+  register files).
+- The flow repairs slew on global-route estimates; the extracted top
+  breaks the slew limit on 14 to 18 pins.
+- The top's register tree spreads over about 40 ps at SS, and the loop's
   longest paths run from a late leaf to an early one. Delaying the early
   leaves made on-chip variation and hold worse, so the tree is as the tree
   builder left it, with the gated branches and the partitions balanced.
-- The partition stands at 49.5% utilization in an outline that the next
-  pass shrinks to the one recorded at RTL freeze.
-- make's stamps of the partition's clock tree, global and detailed route
-  predate a change to flow/grt.tcl and flow/trb_part/route.tcl that keeps
-  the partition's settings as they were (the layer adjustment moved into
-  route.tcl), so a later `make` rebuilds those stages once.
 - Pilot seeds are phases of one m-sequence, so a pilot made with a seed that
   is a short even shift of another subcarrier's seed is found by that seed
   with a peak near the default ACQ_THRESHOLD.
@@ -114,26 +133,27 @@ Known weaknesses, found in runs or by reading and not fixed yet:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 941.2 ps at SS | setup +24.0 ps at SS; hold +4.1 ps (func, FF), -15.2 ps (shift, SS) | P6, signoff |
-| Clock, top | 941.2 ps at SS | setup +4.5 ps, hold +5.9 ps at global route (estimate) | T6 |
+| Clock, partition | 941.2 ps at SS | setup +25.0 ps at SS; hold +0.8 ps (worst mode and corner) | P8, signoff |
+| Clock, top | 941.2 ps at SS | setup +9.3 ps at SS; hold -11.7 ps at FF (5 endpoints, register files) | T8, signoff |
+| Clock tree, top | | 362.4 ps mean latency, 38.9 ps skew at the top's registers | T8, signoff clocks |
+| Clock, flat | 941.2 ps at SS | setup -19.3 ps at SS, hold -11.7 ps at FF | T8 and P8, flat_timing.sh |
 | Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench, both levels |
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench |
 | Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | `make latency` |
 | Pilot to phase | 300 cycles | 280 | `make latency` |
-| Partition utilization | 52% | 49.5% | P6, signoff placement |
-| Top channels | at most 12 µm | 11.26 to 11.94 µm | floorplan check |
-| Top shape | 2:1 | 386.64 x 193.32 µm | T6 |
-| SLVT share | at most 25% per level | 2.9% (partition, routed), 0.8% (top, global route) | P6 check_vt, T6 |
-| Withdrawn 256x64 | no instance | none in the partition's netlists and DEF, none in the top's synthesis | check_withdrawn |
-| Partition clock | insertion, skew | 216.7 ps mean latency at SS, 53.1 ps skew inside the partition | P6, signoff clocks |
-| Insertion and skew across levels | 595 ps, 100 ps | not measured: the top has no routed netlist yet | |
-| Static IR drop | 1.2% partition, 0.8% top | 0.54% (partition) | P6, signoff ir |
-| Partition power | | 25.6 mW on the workload at TT | P6, signoff power |
-| DRC | none beyond a stock block's | 0 violations (partition) | P6, signoff drc |
+| Partition utilization | 52% | 49.7% | P8, check_floorplan |
+| Top channels | at most 12 µm | 11.26 to 11.94 µm | T8, check_floorplan |
+| Top shape | 2:1 | 386.64 x 193.32 µm | T8 |
+| SLVT share | at most 25% per level | 2.69% (partition), 1.73% (top) | P8 and T8, check_vt |
+| Withdrawn 256x64 | no instance | none in either level's netlists and DEF | check_withdrawn |
+| Insertion and skew across levels | 595 ps, 100 ps | 409.1 ps and 64.2 ps at SS, all 21,046 flops | T8 and P8, clock_tree.sh |
+| Static IR drop | 1.2% partition, 0.8% top | 0.53% (partition); 32.9% VDD and 20.1% VSS (top), failing | P8 and T8, signoff ir |
+| Power | | 25.7 mW (partition), 166.9 mW (top with four partitions) on the workload at TT | P8 and T8, signoff power |
+| DRC | none beyond a stock block's | 0 violations at both levels (markers in rules that stock blocks break are not judged) | signoff drc |
 | Mutants | 85% of 30, 70% of 20 | 86.7% and 90.0% (partition), 90.0% and 95.0% (top) | signoff, both levels |
 | Coverage | 90% of lines and branches | 100% and 100% (partition), 99.0% and 97.2% (top) | signoff, both levels |
-| Partition cells | planned 26,000 | 44,870 synthesized, 46,988 placed | P6 |
-| Top cells | planned 11,000 | 17,174 synthesized, 23,200 placed after the tree | T6 |
+| Partition cells | planned 26,000 | 44,870 synthesized, 47,254 logic cells routed | P8 |
+| Top cells | planned 11,000 | 17,162 synthesized, 23,625 logic cells routed | T8 |
 
 ## Using the repository
 
