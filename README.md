@@ -54,7 +54,7 @@ Closed:
 - specification, interface, review table and reference model;
 - full RTL of both levels at L = 8 (runs/sizing.rst gives the choice), frozen;
 - top-level testbench of 12 runs, passing at both levels, with coverage of
-  100% of lines and branches in the partition and 99.0% and 97.2% at the top;
+  100% of lines and branches in the partition and 99.1% and 97.3% at the top;
 - memory release: the platform copy without fakeram_256x64, and a check that
   fails on a netlist or DEF holding it;
 - scan: four chains a partition, three on clk and one on refclk at the top;
@@ -151,7 +151,7 @@ Known weaknesses, found in runs or by reading and not fixed yet:
 | Power | | 25.7 mW (partition), 166.9 mW (top with four partitions) on the workload at TT | P8 and T8, signoff power |
 | DRC | none beyond a stock block's | 0 violations at both levels (markers in rules that stock blocks break are not judged) | signoff drc |
 | Mutants | 85% of 30, 70% of 20 | 86.7% and 90.0% (partition), 90.0% and 95.0% (top) | signoff, both levels |
-| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.0% and 97.2% (top) | signoff, both levels |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.1% and 97.3% (top) | signoff, both levels |
 | Partition cells | planned 26,000 | 44,870 synthesized, 47,254 logic cells routed | P8 |
 | Top cells | planned 11,000 | 17,162 synthesized, 23,625 logic cells routed | T8 |
 
