@@ -46,8 +46,8 @@ flow (`make trb_top`), and the RTL is frozen (see below).
 The figures below come from commit 4befc2e: runs P8 and T8 (runs/runs.rst),
 the sign-off runs recorded in runs/signoff.csv, runs/signoff_trb_part.txt and
 runs/signoff_trb_top.txt, and the project's own checks of the same build.
-`.ci/run` passed on a clean clone of commit 1208e90 in 19.6 minutes; no CI
-run of a later commit is on record here.
+`.ci/run` passed on a clean clone of commit e1a1417 in 16 minutes, with an
+empty HOME; the later commits change only the README.
 
 Closed:
 
