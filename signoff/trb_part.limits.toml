@@ -4,7 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 26,000 cells, as synthesis settings alone move the count by half
+# Ceiling on the partition's synthesized cells. First planned at 26,000; the first
+# synthesis gave about 44,900 at L = 8, the lowest L allowed.
 cells = 52000
 
 # Functional clock, 1.0625 GHz at SS 0.63 V 100 C.
@@ -26,12 +27,19 @@ uncertainty_ns = [0.008, 0.028]
 name = "*"
 uncertainty_ns = [0.008, 0.028]
 
-# The 2% static drop per rail is shared with the top level (0.8%).
+# The 2% static drop per rail is shared equally with the top level, as the
+# partition's first sign-off run measured 0.53%.
 [limits]
-ir_drop_pct = 1.2
+ir_drop_pct = 1.0
 
 # Partitions route on M1 to M5 and keep M6 and above for the top level.
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
 
+
+# Outline at 52% utilization, with the partition's aspect chosen so that the
+# top stays a 2:1 rectangle with channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 15400

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 11,000 cells of the top level's own logic, as synthesis settings alone move the count by half
+# Ceiling on the top level's own synthesized cells. First planned at 11,000; the
+# first synthesis gave about 17,200.
 cells = 22000
 
 # Functional clocks. clk is 1.0625 GHz at SS 0.63 V 100 C.
@@ -59,9 +60,9 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# The 2% static drop per rail is shared with the partitions (1.2%).
+# The 2% static drop per rail is shared equally with the partitions (1.0%).
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 1.0
 
 # Top signals on M1 to M7, power straps on M8 and M9.
 [routing]
@@ -88,3 +89,8 @@ max = 16
 [[goal]]
 figure = "bench_max_phase_update_cycles"
 max = 300
+
+# 2:1 die around four partitions at 52% utilization, channels at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 72500
