@@ -131,6 +131,8 @@ module trb_tb;
   int tx_cosine [LANES];
   int tx_sine [LANES];
   bit tx_hold [LANES];
+  bit tx_silent [LANES];
+  bit pilot_fixed [LANES];
   int tx_seed_switch [LANES];
   logic [9:0] tx_seed_x [LANES];
   logic [9:0] tx_seed_y [LANES];
@@ -142,7 +144,7 @@ module trb_tb;
   logic [511:0] tx_next_bits_y [LANES];
   int steep_first [LANES];
   int steep_last [LANES];
-  int tx_noise = 0;
+  int tx_noise [LANES];
   int tx_count = 0;
 
   function automatic void set_tx_seeds(int lane, logic [9:0] seed_x, logic [9:0] seed_y, int from_index);
@@ -176,6 +178,8 @@ module trb_tb;
     int in_phase;
     int quadrature;
     int unsigned draw;
+    if (tx_silent[lane])
+      return '0;
     offset = frame_of(index - tx_phase[lane]);
     if (tx_pilot[lane] && offset < WINDOW) begin
       bits_x = pilot_uses_next(lane, index - offset) ? tx_next_bits_x[lane] : tx_bits_x[lane];
@@ -230,8 +234,8 @@ module trb_tb;
       for (int part = 0; part < 4; part++) begin
         value = int'($signed(left[8 * part +: 8])) * (128 - weight) + int'($signed(right[8 * part +: 8])) * weight;
         value = (value + 64) >>> 7;
-        if (tx_noise > 0)
-          value += int'(mix(lane, 2 * index + which, part + 4, stimulus_seed) % (2 * tx_noise + 1)) - tx_noise;
+        if (tx_noise[lane] > 0)
+          value += int'(mix(lane, 2 * index + which, part + 4, stimulus_seed) % (2 * tx_noise[lane] + 1)) - tx_noise[lane];
         data[32 * (part / 2) + 16 * which + 8 * (part % 2) +: 8] = 8'(saturate8(value));
       end
     end
@@ -400,6 +404,9 @@ module trb_tb;
       tx_cosine[lane] = 64;
       tx_sine[lane] = 0;
       tx_hold[lane] = 1'b0;
+      tx_silent[lane] = 1'b0;
+      tx_noise[lane] = 0;
+      pilot_fixed[lane] = 1'b0;
       tx_seed_x[lane] = SEED_X_RESET;
       tx_seed_y[lane] = SEED_Y_RESET;
       tx_bits_x[lane] = pilot_bits(SEED_X_RESET);
@@ -733,6 +740,12 @@ module trb_tb;
     hit = 1'b0;
     lag = -1;
     error = 0;
+    // A silent subcarrier sums to zero at every lag, so its peak of 0 stands at lag 0 and passes a threshold of 0.
+    if (tx_silent[lane]) begin
+      lag = 0;
+      hit = (window_passes[lane] > 1) ? reg_acq_threshold == 0 : reg_trk_threshold == 0;
+      return;
+    end
     if (!tx_pilot[lane])
       return;
     position = frame_of(tx_phase[lane] - tx_offset);
@@ -779,6 +792,8 @@ module trb_tb;
     int cosine [10] = '{64, 60, 52, 41, 22, 0, -27, -60, -45, 17};
     int sine [10] = '{0, 22, 37, 49, 60, 64, 58, 22, -45, -62};
     int variant;
+    if (pilot_fixed[lane])
+      return;
     variant = pilot_variant[lane] + 3 * lane + 5 * int'(stimulus_seed - 1);
     pilot_variant[lane]++;
     tx_cosine[lane] = cosine[variant % 10];
@@ -1529,7 +1544,7 @@ module trb_tb;
   // All subcarriers acquire and track with continuous sample beats, and the window after lock measures throughput.
   task automatic run_workload();
     cycle_limit = 23000;
-    tx_noise = 1;
+    tx_noise = '{default: 1};
     for (int lane = 0; lane < LANES; lane++) begin
       tx_pilot[lane] = 1'b1;
       tx_phase[lane] = 700 + 3 * lane;
@@ -1779,7 +1794,7 @@ module trb_tb;
     cycle_limit = 2400;
     for (int lane = 0; lane < LANES; lane++)
       tx_delay[lane] = 5 * lane;
-    tx_noise = 2;
+    tx_noise = '{default: 2};
     power_up();
     traffic = 1'b1;
     for (int lane = 0; lane < LANES; lane++)
@@ -1879,7 +1894,7 @@ module trb_tb;
   // peak field and the phase words show the squares and the fraction of each estimate. Every window starts on the
   // beat after a free cycle. A mask in +lanes enables fewer
   // subcarriers, so that each error weighs more in the mean error and every step of a fraction is likelier to reach
-  // the tuning word.
+  // the tuning word. The run on subcarriers 0 and 1 alone goes on to the corners of the peak search.
   task automatic run_fit();
     logic [7:0] mask;
     mask = 8'hff;
@@ -1903,6 +1918,72 @@ module trb_tb;
     wait_states(mask, int'(ST_TRACK));
     wait_updates(mask, 4);
     wait_cycles(200);
+    read_status();
+    if (mask == 8'h03)
+      run_fit_corners();
+  endtask
+
+  // Corners of the peak search, after a run on subcarriers 0 and 1. Subcarrier 0 sends a full-scale held pulse, whose
+  // odd-lag sums reach bit 10 of their magnitude. Subcarrier 1 falls silent in TRACK, so that every lag sums to zero,
+  // and then searches again from an offset with bit 3 clear. Subcarriers 3, 5 and 7 start on the weakest pilots, with
+  // a little noise so that the neighbours of each peak change from window to window.
+  task automatic run_fit_corners();
+    logic [7:0] faint;
+    int faint_delay [LANES] = '{0, 0, 0, 8, 0, 20, 0, 44};
+    int start;
+    faint = 8'ha8;
+    cycle_limit = cycle + 24000;
+
+    // fix the pilots of the next windows
+    $display("cycle %0d: subcarrier 0 at full scale, subcarrier 1 silent, subcarriers 3, 5 and 7 weak", cycle);
+    pilot_fixed[0] = 1'b1;
+    tx_hold[0] = 1'b1;
+    tx_delay[0] = 63;
+    tx_gain[0] = 135;
+    tx_cosine[0] = 64;
+    tx_sine[0] = 0;
+    pilot_fixed[1] = 1'b1;
+    tx_silent[1] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (faint[lane]) begin
+        pilot_fixed[lane] = 1'b1;
+        tx_hold[lane] = 1'b0;
+        tx_delay[lane] = faint_delay[lane];
+        tx_gain[lane] = 2;
+        tx_noise[lane] = 1;
+        tx_cosine[lane] = 64;
+        tx_sine[lane] = 0;
+      end
+    lock_lanes(faint, 20);
+
+    // search again on subcarrier 1 after its silent window
+    while (!window_outstanding[1])
+      @(posedge clk);
+    while (window_outstanding[1])
+      @(posedge clk);
+    if (sequence_state[1] != int'(ST_TRACK))
+      fail("subcarrier 1 must stay in TRACK after one silent window");
+    // Keep the configuration beats off the phase words of this estimate, as their free cycles would add to the
+    // measured phase update.
+    wait_cycles(20);
+    start = frame_of(tx_phase[1] - tx_offset - 20) & ~12'h8;
+    $display("cycle %0d: subcarrier 1 searches again from window offset %0d", cycle, start);
+    config_new();
+    config_write(1, REG_ENABLE, 0);
+    config_push();
+    config_new();
+    config_write(1, REG_ACQ_START, start);
+    config_push();
+    config_new();
+    config_write(1, REG_ENABLE, 1);
+    config_push();
+
+    // track the weak pilots
+    wait_states(faint, int'(ST_TRACK));
+    wait_updates(faint, 3);
+    wait_cycles(200);
+    if (sequence_state[1] == int'(ST_TRACK))
+      fail("silent subcarrier 1 must not reach TRACK");
     read_status();
   endtask
 
