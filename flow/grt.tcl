@@ -24,11 +24,16 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_stage 5_1_grt_before_repair
 
-# Repair slew and capacitance on the routed wires
-repair_design -slew_margin 10 -cap_margin 10
+# Repair slew and capacitance on the routed wires. Incremental routes run
+# without the resistance-aware mode, whose 3D maze stage stopped the
+# partition's hold repair with a heap underflow (GRT-0183) on a signal net.
+if {![info exists slew_margin]} {
+    set slew_margin 10
+}
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt
 
 # Repair setup with scan_en low, then hold at both corners with it free
 estimate_parasitics -global_routing
@@ -39,7 +44,7 @@ repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $sdc_func $hold_margin -global_routing
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
 check_placement -verbose
 
 global_connect

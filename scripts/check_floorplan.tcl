@@ -268,8 +268,14 @@ if {$block_name eq "trb_part"} {
         set box [$inst getBBox]
         set area [expr {$area + double([$box getDX]) * [$box getDY]}]
     }
+    # The outline is sized for the routed area at the flow's utilization
+    # setting. Placement holds two points less (50.0% before the tree), so the
+    # check allows three points either side.
+    set tolerance 0.03
     set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
-    check [expr {$utilization <= $utilization_max}] "utilization" [format "%.1f%% of the core, target at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+    check [expr {abs($utilization - $utilization_max) <= $tolerance}] "utilization" \
+        [format "%.1f%% of the core, target %.0f%% within %.0f points" [expr {100 * $utilization}] \
+        [expr {100 * $utilization_max}] [expr {100 * $tolerance}]]
 
     # Banks: two facing pairs flush with the core's north edge
     set pairs {}

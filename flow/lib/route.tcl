@@ -126,6 +126,11 @@ proc repair_shift_hold {sdc_func hold_margin estimate} {
     }
     read_sdc $sdc_shift
     set_propagated_clock [all_clocks]
+    # The shift constraints hold scan_en at 1, and OpenSTA passes no clock edge
+    # through a clock gate whose test enable is held at 1, so the gated
+    # registers would go untimed here (P8's last shift hold miss came from
+    # them). Free scan_en, as the eco stage does; sign-off times them.
+    unset_case_analysis [get_ports scan_en]
     estimate_parasitics $estimate
     repair_timing -hold -hold_margin $hold_margin
     read_sdc $sdc_func

@@ -161,16 +161,48 @@ proc stitch_scan_chains {chains} {
     dict for {clock count} $chains {
         set flops [serpentine [dict get $by_clock $clock] $band]
         set total [llength $flops]
+
+        # Cut the location order into chains, then end each chain on the flop
+        # of this clock nearest its scan_out pin, taken from whichever chain
+        # held it. In functional mode the last flop's output is timed to the
+        # scan_out pin against the port budget, and a chain cut from the far
+        # side of the die missed it in flat timing (runs/top_route.rst, T8).
+        set cuts {}
         for {set chain 0} {$chain < $count} {incr chain} {
             set first [expr {$chain * $total / $count}]
             set last [expr {($chain + 1) * $total / $count - 1}]
-            set members [lrange $flops $first $last]
-
-            # Keep a synchronizer's first stage off the end of the chain
-            for {set moved 0} {$moved < [llength $members] && [regexp {\.meta\$} [[lindex $members end] getName]]} {incr moved} {
-                set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+            lappend cuts [lrange $flops $first $last]
+        }
+        set ends {}
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set scan_out [lindex $outputs [expr {$port_index + $chain}]]
+            lassign [port_location $scan_out] px py
+            set best {}
+            set best_distance Inf
+            foreach inst $flops {
+                if {$inst in $ends || [regexp {\.meta\$} [$inst getName]]} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
             }
-
+            if {$best eq {}} {
+                error "scan: no flop on clock '$clock' can end the chain at $scan_out"
+            }
+            lappend ends $best
+            puts [format "scan: %s ends on %s, %.1f um from the pin" $scan_out [$best getName] \
+                [ord::dbu_to_microns $best_distance]]
+        }
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set members {}
+            foreach inst [lindex $cuts $chain] {
+                if {$inst ni $ends} {
+                    lappend members $inst
+                }
+            }
+            lappend members [lindex $ends $chain]
             set scan_in [lindex $inputs $port_index]
             set scan_out [lindex $outputs $port_index]
             incr port_index
@@ -190,6 +222,16 @@ proc stitch_scan_chains {chains} {
     foreach line $report {
         puts "scan: chain $line"
     }
+}
+
+# Centre of a port's pin in database units
+proc port_location {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "scan: port $name has no pin placed"
 }
 
 # Drive a scan output from the last flop, through the buffer that held it at a constant

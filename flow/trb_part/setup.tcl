@@ -11,8 +11,8 @@ set clock_period_ps 941.2
 set sdc_func constraints/trb_part.func.sdc
 
 # Floorplan
-set die_width 175.5
-set die_height 90.99
+set die_width 171.72
+set die_height 88.83
 set core_margin_x 0.54
 set core_margin_y 0.27
 set bank_channel 8.0
