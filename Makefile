@@ -69,7 +69,7 @@ trb_part-place: trb_part-floorplan
 trb_part-abstract: trb_part-final
 	@$(STAGE) --name trb_part-abstract --stamp $(PART_DIR)/views.hash --log $(PART_DIR)/views.log \
 	    --inputs "$(PART_DIR)/6_final.odb $(PART_DIR)/6_final.spef flow/abstract.tcl flow/trb_part/setup.tcl constraints/trb_part.func.sdc $(FLOW_LIB)" \
-	    --outputs "$(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_clock_SS.txt" \
+	    --outputs "$(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_SS_early.lib $(PART_DIR)/views/trb_part_TT_early.lib $(PART_DIR)/views/trb_part_FF_early.lib $(PART_DIR)/views/trb_part_clock_SS.txt" \
 	    -- bash -c 'for corner in SS TT FF; do \
 	        BLOCK=trb_part BUILD_DIR=$(PART_DIR) CORNER=$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; \
 	    done'
@@ -77,7 +77,8 @@ trb_part-abstract: trb_part-final
 # Top level, timed against the partition's views
 TOP_DIR := build/trb_top
 TOP_RTL = $(call rtl_files,$(DESIGN_trb_top))
-PART_VIEWS := $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_clock_SS.txt
+PART_VIEWS := $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_FF.lib \
+	$(PART_DIR)/views/trb_part_SS_early.lib $(PART_DIR)/views/trb_part_FF_early.lib $(PART_DIR)/views/trb_part_clock_SS.txt
 
 trb_top: trb_top-gds trb_top-abstract
 
@@ -89,7 +90,7 @@ trb_top-synth: platform
 
 trb_top-floorplan: trb_top-synth trb_part-abstract
 	@$(STAGE) --name trb_top-floorplan --stamp $(TOP_DIR)/2_floorplan.hash --log $(TOP_DIR)/2_floorplan.log \
-	    --inputs "$(TOP_DIR)/1_synth.v $(PART_VIEWS) flow/trb_top/floorplan.tcl flow/trb_top/setup.tcl $(FLOW_LIB)" \
+	    --inputs "$(TOP_DIR)/1_synth.v $(PART_VIEWS) flow/trb_top/floorplan.tcl flow/trb_top/setup.tcl flow/lib/outline.tcl $(FLOW_LIB)" \
 	    --outputs $(TOP_DIR)/2_floorplan.odb \
 	    -- env BLOCK=trb_top BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(PART_DIR)/views openroad -no_init -exit flow/trb_top/floorplan.tcl
 
@@ -103,7 +104,7 @@ trb_top-place: trb_top-floorplan
 trb_top-abstract: trb_top-final
 	@$(STAGE) --name trb_top-abstract --stamp $(TOP_DIR)/views.hash --log $(TOP_DIR)/views.log \
 	    --inputs "$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(PART_VIEWS) flow/abstract.tcl flow/trb_top/setup.tcl constraints/trb_top.func.sdc $(FLOW_LIB)" \
-	    --outputs "$(TOP_DIR)/views/trb_top.lef $(TOP_DIR)/views/trb_top_SS.lib $(TOP_DIR)/views/trb_top_TT.lib $(TOP_DIR)/views/trb_top_FF.lib" \
+	    --outputs "$(TOP_DIR)/views/trb_top.lef $(TOP_DIR)/views/trb_top_SS.lib $(TOP_DIR)/views/trb_top_TT.lib $(TOP_DIR)/views/trb_top_FF.lib $(TOP_DIR)/views/trb_top_SS_early.lib $(TOP_DIR)/views/trb_top_TT_early.lib $(TOP_DIR)/views/trb_top_FF_early.lib" \
 	    -- bash -c 'for corner in SS TT FF; do \
 	        BLOCK=trb_top BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(PART_DIR)/views CORNER=$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; \
 	    done'
@@ -129,17 +130,22 @@ $(1)-drt: $(1)-grt
 	    --outputs $(2)/5_2_route.odb \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/drt.tcl
 
-# Threshold-voltage swaps on the routed database for the last hold and setup
-# misses, which move no wire
+# Repairs on the extracted route: buffers for slew, capacitance and larger
+# hold misses with an incremental route, then threshold-voltage swaps for the
+# last hold and setup misses, which move no wire
 $(1)-eco: $(1)-drt
 	@$$(STAGE) --name $(1)-eco --stamp $(2)/5_3_eco.hash --log $(2)/5_3_eco.log \
-	    --inputs "$(2)/5_2_route.odb $(3) flow/eco_rc.tcl flow/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/5_2_route.odb $(3) flow/eco_rc.tcl flow/eco_fix.tcl flow/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_3_eco.odb --fail-on $$(UNMATCHED) \
-	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) bash -c 'openroad -no_init -exit flow/eco_rc.tcl && openroad -no_init -exit flow/eco.tcl'
+	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) bash -c '\
+	        ECO_DB=$(2)/5_2_route.odb ECO_SPEF=$(2)/5_3_pre.spef openroad -no_init -exit flow/eco_rc.tcl && \
+	        openroad -no_init -exit flow/eco_fix.tcl && \
+	        ECO_DB=$(2)/5_3_fix.odb ECO_SPEF=$(2)/5_3_eco.spef openroad -no_init -exit flow/eco_rc.tcl && \
+	        openroad -no_init -exit flow/eco.tcl'
 
 $(1)-final: $(1)-eco
 	@$$(STAGE) --name $(1)-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \
-	    --inputs "$(2)/5_3_eco.odb $(3) flow/final.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/5_3_eco.odb $(3) flow/final.tcl flow/lib/extract.tcl flow/lib/outline.tcl flow/trb_top/setup.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
 	    --outputs "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/final.tcl
 
@@ -216,11 +222,13 @@ handoff: trb_part trb_top
 	@mkdir -p $(HANDOFF_DIR)/trb_part $(HANDOFF_DIR)/trb_top
 	cp $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef $(PART_DIR)/6_final.def $(HANDOFF_DIR)/trb_part/
 	cp $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib \
-	    $(PART_DIR)/views/trb_part_FF.lib $(HANDOFF_DIR)/trb_part/
+	    $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_SS_early.lib $(PART_DIR)/views/trb_part_TT_early.lib \
+	    $(PART_DIR)/views/trb_part_FF_early.lib $(HANDOFF_DIR)/trb_part/
 	cp constraints/trb_part.func.sdc constraints/trb_part.shift.sdc $(HANDOFF_DIR)/trb_part/
 	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.def $(HANDOFF_DIR)/trb_top/
 	cp $(TOP_DIR)/views/trb_top.lef $(TOP_DIR)/views/trb_top_SS.lib $(TOP_DIR)/views/trb_top_TT.lib \
-	    $(TOP_DIR)/views/trb_top_FF.lib $(HANDOFF_DIR)/trb_top/
+	    $(TOP_DIR)/views/trb_top_FF.lib $(TOP_DIR)/views/trb_top_SS_early.lib $(TOP_DIR)/views/trb_top_TT_early.lib \
+	    $(TOP_DIR)/views/trb_top_FF_early.lib $(HANDOFF_DIR)/trb_top/
 	cp constraints/trb_top.func.sdc constraints/trb_top.shift.sdc $(HANDOFF_DIR)/trb_top/
 	cp scripts/setup_platform.sh scripts/latency.sh $(HANDOFF_DIR)/
 	@echo "handoff: views in $(HANDOFF_DIR)"

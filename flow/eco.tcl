@@ -3,9 +3,8 @@
 # The last hold and setup misses are mended by swapping a cell for its twin
 # of another threshold voltage, whose footprint and pins are the same, so no
 # wire moves and no cell is placed again. Hold takes the slower RVT twin of an
-# LVT cell on a failing path, setup the faster SLVT twin. The earlier ECO,
-# which inserted hold buffers and routed again, stopped with DRT-1231 on the
-# partition (runs/part_route.rst).
+# LVT cell on a failing path, setup the faster SLVT twin. Slew, capacitance
+# and larger hold misses were repaired before, with buffers (flow/eco_fix.tcl).
 
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -23,8 +22,8 @@ set eco_rounds 6
 
 # Extraction drops the router's patches from the database in memory, so the
 # parasitics come from a session of their own (flow/eco_rc.tcl), and this one
-# reads the routed database as it is
-read_db $build_dir/5_2_route.odb
+# reads the repaired database as it is
+read_db $build_dir/5_3_fix.odb
 set corners {SS TT FF}
 read_corner_views $corners $macros
 set block [ord::get_db_block]

@@ -7,5 +7,5 @@ source flow/lib/route.tcl
 source flow/lib/extract.tcl
 source flow/$::env(BLOCK)/route.tcl
 
-read_db $build_dir/5_2_route.odb
-extract_rc $build_dir/5_3_eco.spef
+read_db $::env(ECO_DB)
+extract_rc $::env(ECO_SPEF)

@@ -10,6 +10,14 @@ read_db $build_dir/5_3_eco.odb
 global_connect
 check_supplies
 
+# Cut the partition's supply pins to where the top's via stacks land
+if {$design eq "trb_part"} {
+    source flow/lib/outline.tcl
+    set die [[ord::get_db_block] getDieArea]
+    cut_supply_pins [supply_landings [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
+        [top_setting channel_max]]
+}
+
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

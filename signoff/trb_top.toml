@@ -20,7 +20,10 @@ sdc = ["constraints/trb_top.shift.sdc"]
 name = "trb_part"
 lef = "build/trb_part/views/trb_part.lef"
 gds = "build/trb_part/6_final.gds"
-lib = { slow = "build/trb_part/views/trb_part_SS.lib", typical = "build/trb_part/views/trb_part_TT.lib", fast = "build/trb_part/views/trb_part_FF.lib" }
+# Sign-off reads one view a corner. The fast corner takes the early view,
+# whose clock-to-output arrivals are the ones hold is timed against; setup at
+# FF has over 170 ps of slack on the partitions' outputs.
+lib = { slow = "build/trb_part/views/trb_part_SS.lib", typical = "build/trb_part/views/trb_part_TT.lib", fast = "build/trb_part/views/trb_part_FF_early.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,11 +1,12 @@
 # Register file clock pins
 
-# Give each register file a buffer of its own on the leaf net that it was hung
-# on. Its two clock pins loaded the leaf enough to clock that leaf's registers
-# 40 ps after the rest of the tree.
+# Give each register file a strong buffer of its own on the leaf net that it
+# was hung on. Its two clock pins loaded the leaf enough to clock that leaf's
+# registers 40 ps after the rest of the tree, and behind a BUFx4 they came
+# 120 to 160 ps after the registers that write them.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set memory_buffers 0
+set memory_buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macros} continue
     set pins {}
@@ -16,8 +17,9 @@ foreach inst [$block getInsts] {
     }
     set leaf [[lindex $pins 0] getNet]
     lassign [[lindex $pins 0] getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkbuf_memory_$memory_buffers]
-    set net [odb::dbNet_create $block clk_memory_$memory_buffers]
+    set index [llength $memory_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clk_memory_$index]
     $net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -27,9 +29,75 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         $iterm connect $net
     }
-    incr memory_buffers
+    lappend memory_buffers [list $buffer $inst]
 }
-puts "clock: buffered the clock pins of $memory_buffers register files"
+puts "clock: buffered the clock pins of [llength $memory_buffers] register files"
+
+# Hang each register file's buffer where its clock pins meet the registers
+# that write it. On the leaf, the buffer put the pins 75 to 85 ps after those
+# registers, and the write data missed hold at FF by up to 11.7 ps (T8). The
+# buffer's input climbs the tree a level at a time while the pins are late.
+proc writer_arrival {memory} {
+    set queue {}
+    foreach iterm [$memory getITerms] {
+        if {[regexp {^(wdata_in|waddr_in|wen_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend queue [list [$iterm getNet] 0]
+        }
+    }
+    set seen {}
+    set arrivals {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net depth
+        if {[dict exists $seen [$net getName]] || $depth > 8} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                lappend arrivals [get_property [get_pins [$driver getName]/CLK] arrival_max_rise]
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend queue [list [$input getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        error "clock: no register writes [$memory getName]"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+estimate_parasitics -placement
+foreach item $memory_buffers {
+    lassign $item buffer inst
+    set target [writer_arrival $inst]
+    set arrival [get_property [get_pins [$inst getName]/wclk] arrival_max_rise]
+    set before $arrival
+    set climbs 0
+    while {$arrival > $target + 5 && $climbs < 12} {
+        set input [[$buffer findITerm A] getNet]
+        set parent {}
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set parent [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$parent eq {} || $parent eq "NULL"} break
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $parent
+        incr climbs
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/wclk] arrival_max_rise]
+    }
+    puts [format "clock: %s clock pins from %.1f to %.1f ps after %d levels, its writers at %.1f ps" \
+        [$inst getName] $before $arrival $climbs $target]
+}
 
 proc top_register_arrival {} {
     set arrivals {}

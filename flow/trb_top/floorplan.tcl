@@ -2,6 +2,7 @@
 
 source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
+source flow/lib/outline.tcl
 source flow/trb_top/setup.tcl
 
 # Read the netlist with the partition's abstract
@@ -12,18 +13,15 @@ link_design $design
 # Swap in scan flops before any cell is placed
 replace_scan_flops scan_en
 
-# Size the die from the partition: two partitions side by side with a strip
-# on either side and a channel between them, each at most the channel limit,
-# and half that width in height, in whole rows
+# Size the die from the partition
 set db [ord::get_db]
 set part_master [$db findMaster $partition]
 set part_width [ord::dbu_to_microns [$part_master getWidth]]
 set part_height [ord::dbu_to_microns [$part_master getHeight]]
-set die_height [expr {floor(($part_width + 1.5 * $channel_max) / 0.27) * 0.27}]
-set die_width [expr {2 * $die_height}]
-set gap [expr {($die_width - 2 * $part_width) / 3}]
-set west_column_x [expr {floor($gap / 0.048) * 0.048}]
-set east_column_x [expr {floor(($west_column_x + $part_width + $gap) / 0.048) * 0.048}]
+set outline [top_outline $part_width $part_height $channel_max]
+dict with outline {}
+set west_column_x $west_x
+set east_column_x $east_x
 puts "floorplan: die $die_width x $die_height um, partitions at x $west_column_x and $east_column_x"
 
 # Die, core and rows. The partitions stand flush with the die edges, so the
@@ -53,7 +51,6 @@ foreach inst [$block getInsts] {
 if {[dict size $parts] != 4} {
     error "floorplan: expected u_part0 to u_part3, found [dict values $parts]"
 }
-set north_y [expr {floor(($die_height - $part_height) / 0.048) * 0.048}]
 place_macro -macro_name [dict get $parts 0] -location [list $west_column_x $north_y] -orientation R0
 place_macro -macro_name [dict get $parts 1] -location [list $east_column_x $north_y] -orientation R0
 place_macro -macro_name [dict get $parts 2] -location [list $west_column_x 0] -orientation MX
@@ -76,8 +73,10 @@ set regfile_width [ord::dbu_to_microns [$regfile_master getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile_master getHeight]]
 set regfile_x [expr {round(($die_width - $strip_width + $regfile_logic_width) / 0.054) * 0.054}]
 set tuning_room 16.0
-set column_foot 4.0
-set regfile_gap [expr {($die_height - $tuning_room - $column_foot - 8 * $regfile_height) / 7}]
+
+# Stack the register files halo to halo. Rows between them were fed only by
+# short M5 straps that pdngen could not repair (PDN-0179).
+set regfile_gap [expr {2 * $macro_halo}]
 set index 0
 foreach name $regfiles {
     set y [expr {$die_height - $tuning_room - ($index + 1) * $regfile_height - $index * $regfile_gap}]
@@ -88,8 +87,12 @@ foreach name $regfiles {
 # Cut rows around the macros, remove the slivers left between the register
 # files and the east die edge, and add taps. pdngen would feed each sliver's
 # rails by a strap of its own at the die edge, where the M3 and M4 pads of its
-# via stacks shorted the symbol pins (T6's last routing violations).
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# via stacks shorted the symbol pins (T6's last routing violations). Rows stop
+# two rows further from the macros' north and south edges than the halo, as
+# the channels' M5 straps end at the halo and could not reach the outermost
+# rails with a via (T8's worst drop, 230 mV, was on those rails).
+set row_height 0.27
+cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + 2 * $row_height}]
 set sliver_max [ord::microns_to_dbu 2.0]
 set slivers 0
 foreach row [$block getRows] {
@@ -118,9 +121,9 @@ set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1
 
-# Power grid: M1 and M2 rails and M5 straps in the channels, M8 and M9 straps
-# over the whole die with the M9 straps as supply pins. The partitions' M5
-# supply pins and the register files' M4 pins are joined from above. The via
+# Power grid: M1 and M2 rails and M5 straps in the channels, M8 and M9
+# straps over the whole die with the M9 straps as supply pins. The partitions'
+# M5 supply pins and the register files' M4 pins are joined from above. The via
 # stacks take wider cut pitches than pdngen's, whose V6 and V8 arrays break the
 # deck's cut spacing. The stacks down to M5 are cut to four rows, since a stack
 # the full height of an M8 strap walls off every M6 track under it, and global
@@ -132,23 +135,59 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+
+# Place one M5 pair in the middle of the rows between the east partitions and
+# the register files, which no other strap reaches
+set m5_pitch 5.4
+set m5_pair 0.312
+set band_west [expr {$east_column_x + $part_width + $macro_halo}]
+set band_east [expr {$regfile_x - $macro_halo}]
+set m5_offset [expr {fmod(($band_west + $band_east - $m5_pair) / 2, $m5_pitch)}]
+set m5_offset [expr {round($m5_offset / 0.002) * 0.002}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+
+# Lay the M8 straps where the partitions' supply pins stand: VSS on each
+# partition's centre line and VDD half a pitch off, alternating
+set landings [supply_landings $part_width $part_height $channel_max]
+set m8_pitch [dict get $landings pitch]
+set m8_first [expr {$part_height / 2 - floor(($part_height / 2 - $supply_strap_width) / $m8_pitch) * $m8_pitch}]
+add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing [expr {$m8_pitch / 2 - $supply_strap_width}] \
+    -pitch $m8_pitch -offset [expr {$m8_first - $supply_strap_width / 2}] -starts_with GROUND
+
+# Centre an M9 pair over the register files
+set m9_pitch 21.6
+set m9_offset [expr {fmod($regfile_x + $regfile_width / 2 - 2.6, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $m9_pitch -offset $m9_offset
+puts [format "floorplan: M5 offset %.3f, M8 pitch %.3f from %.3f, M9 offset %.3f um" \
+    $m5_offset $m8_pitch $m8_first $m9_offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
 # The core grid's M5 straps stop a halo short of the partitions' north and
 # south edges. Ending 0.1 um from the edge, they stood in line with the
 # partitions' M5 pins there, and the top's wires to those pins shorted them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
     -halo [list 0 $macro_halo 0 $macro_halo]
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+
+# Give each register file a mesh of its own. Each draws about 8 mA through
+# M4 pins across its width, which the channel's M5 straps and an M8 strap
+# every 5 um fed with up to 141 mV of drop (T8).
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M8 -width 1.0 -spacing 1.16 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
+
+# Every rail and pin must reach the straps
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 count_instances floorplan
 write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,132 @@
+# Routed ECO: slew, capacitance and hold repair with new buffers
+#
+# Global routing estimates some long nets well below their extracted slew
+# (T8: 279 against 377 ps), so the routed database is repaired once more on its
+# own extraction. New and resized cells are legalized with every other cell
+# locked, and only the nets whose pins changed are routed again.
+
+source flow/lib/openroad.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/route.tcl
+source flow/$::env(BLOCK)/route.tcl
+
+# Hold slack that the repair reaches at the fast corner in ps. Smaller misses
+# are left to the threshold-voltage swaps that follow.
+set eco_hold_floor -2.0
+set eco_hold_margin 4.0
+
+read_db $build_dir/5_2_route.odb
+set corners {SS TT FF}
+read_corner_views $corners $macros
+mark_dont_use
+set block [ord::get_db_block]
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_pre.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Count the misses on the extracted route
+proc eco_misses {} {
+    set hold {}
+    foreach mode {func shift} {
+        set ::clock_tree_built 1
+        read_sdc [string map [list .func. .$mode.] $::sdc_func]
+        set_propagated_clock [all_clocks]
+        if {$mode eq "shift"} {
+            unset_case_analysis [get_ports scan_en]
+        }
+        lappend hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    }
+    read_sdc $::sdc_func
+    set_propagated_clock [all_clocks]
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [tcl::mathfunc::min {*}$hold]]
+}
+lassign [eco_misses] slews caps hold
+puts [format "eco: extracted route has %d slew and %d capacitance misses, hold WNS %.1f ps" $slews $caps $hold]
+
+if {$slews == 0 && $caps == 0 && $hold >= $eco_hold_floor} {
+    puts "eco: nothing to repair with buffers"
+    write_db $build_dir/5_3_fix.odb
+    exit
+}
+
+# Record the cells as routed, and lock them so that legalization moves only
+# the cells that the repair adds or resizes
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Repair on the extracted parasitics of untouched nets
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+if {$hold < $eco_hold_floor} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+foreach inst $locked {
+    if {![catch {$inst getName}]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Take the wires off every net whose cells were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength [dict keys $touched]] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_fix_congestion.rpt
+
+# Route again and fill
+detailed_route -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after the repair"
+}
+count_instances eco
+write_db $build_dir/5_3_fix.odb
