@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown by a failing case, and the plan was fixed before the RTL was written. A
-second reading of the plan added S1 and S2. The table names the project's own
+second reading of the plan added S1 and S2. The closure work on the routed
+levels (runs P8 and T8) added C1 to C7. The table names the project's own
 test or run that covers each finding; bench runs are named by their plusargs
 (test=NAME) in the top-level testbench.
 
@@ -59,8 +60,35 @@ S1   At power-up the tuning request flip-flop can   serious  The clk reset clear
                                                                                                             requires tune_req and tune_word defined after
                                                                                                             both resets.
 S2   At the top the partitions are macros whose     serious  Each trb_part counts with its own sign-off     Top IR run with the partitions' power listed in
-     Liberty carries no power, so the top's IR run           run's power on the sustained workload, which   the run record. Not run yet.
-     would leave out 104,000 cells and 16 banks.             is the sign-off command's default for a
-                                                             hardened block. No macro_mw is set for
+     Liberty carries no power, so the top's IR run           run's power on the sustained workload, which   the run record. T8's total of 166.9 mW is four
+     would leave out 104,000 cells and 16 banks.             is the sign-off command's default for a        times P8's 25.7 mW plus 64.1 mW of the top's
+                                                             hardened block. No macro_mw is set for         own instances. The feed points are C3.
                                                              trb_part.
+C1   The 52% outline kept the partition's height,   serious  The partition's aspect is derived with the     The floorplan check holds the partition to 52%
+     so the top sized from the partition's width             top: 171.72 x 88.83 µm gives a 379.08 x        within three points and every channel of the
+     had a 3.2 µm central channel.                           189.54 µm top with channels of 11.83 to        top to 12 µm. Runs P9 and T9.
+                                                             11.90 µm.
+C2   T8's static drop was 32.9% on VDD: the         serious  Rows stop two rows beyond the halo. M8 straps  Own IR probe on T8's layout and on the new
+     channel's M5 straps ended a halo short of the           alternate VSS and VDD every 5.035 µm, with     floorplan (runs/top_grid.rst), then the top's
+     partitions and missed the outermost rails, and          VSS on every partition's centre line. Each     sign-off ir check (run T9).
+     each register file was fed by two thin M5               register file has its own M5 and M8 mesh
+     straps (141 mV).                                        under a centred M9 pair.
+C3   The partition's current entered the top's      serious  The partition's supply pins are the 1.2 µm     Partition IR fed at the pins (own probe 0.64%
+     analysis at the middle of each 90 µm M5 pin,            lengths of its straps where the top's stacks   on P8), the sign-off ir checks of P9 and T9.
+     and its own analysis fed the pins over their            land, so both analyses feed and draw the
+     whole length (S2's remaining half).                     current at the same points.
+C4   Register-file write data missed hold at FF by  serious  Each register file's clock buffer is a         The clock-tree stage reports each register
+     11.7 ps: a BUFx4 on a leaf net put their clock          BUFx16f that climbs the tree until the pins    file's arrival against its writers; sign-off
+     pins 75 to 85 ps after the writing registers.           arrive no later than their writers.            hold at FF (run T9).
+C5   Slew passed 320 ps on 14 to 18 pins after      serious  The top repairs slew at global route with a    Sign-off electrical check (run T9); the eco
+     extraction, where global routing read up to             30% margin, and the eco stage repairs slew,    stage's report of misses on the extracted
+     35% less (279 against 377 ps).                          capacitance and hold misses below -2 ps with   route.
+                                                             buffers on the extracted route.
+C6   The partition's views read boundary paths up   serious  The views are written with the clock slew      Top on the views against flat timing on T8's
+     to 38 ps better than flat timing: an ideal              that the top delivers, without the 5 fF load,  layout (runs/views.rst); flat timing of T9
+     clock edge, a 5 fF load in every table, only            with derated check tables over data slew, and  with P9.
+     the late arrival and underated checks.                  as a late and an early view per corner.
+C7   The flow's shift hold repair held scan_en at   minor    scan_en is freed in the shift pass of the      Shift hold in the flow's reports and at
+     1, where no clock edge passes a clock gate, so          tree and global-route stages, as the eco       sign-off (runs P9 and T9).
+     gated registers were left untimed.                      stage does.
 ==== ============================================== ======== ============================================== ==============================================

@@ -221,15 +221,19 @@ Insertion delay
 
 The limit is 595 ps from the top clock pin to any flip-flop, with 100 ps of
 skew over all flip-flops of the block. The budget at SS is 250 ps from the top
-clock pin to a partition clock pin and 150 to 200 ps inside a partition. The
-top's own flip-flops and register files are balanced to the partitions'
-flip-flops. SRAM clock pins join the register tree.
+clock pin to a partition clock pin and 150 to 200 ps inside a partition.
+The partition's tree came out longer (a mean of 211 ps at SS in run P8), and
+the top's branch to the partitions is shortened to match, within the same
+limit. The top's own flip-flops are balanced to the partitions' flip-flops.
+The banks' clock pins join the register tree. Each register file has a buffer
+of its own, hung on the tree where its clock pins arrive no later than the
+registers that write it.
 
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 386.64 by 193.32 µm (716 rows of 0.27 µm).
-The four partitions (175.5 by 90.99 µm each) form a 2 x 2 array, and every
+The top is a 2:1 rectangle of 379.08 by 189.54 µm (702 rows of 0.27 µm).
+The four partitions (171.72 by 88.83 µm each) form a 2 x 2 array, and every
 other part of the die is a channel of at most 12 µm.
 
 ===========  ==========  ===========  ==============================
@@ -242,15 +246,20 @@ u_part3      south-east  MX           6 and 7
 ===========  ==========  ===========  ==============================
 
 The south edge of every partition faces the central horizontal channel
-(11.26 µm), which holds the acquisition, loop, configuration and status logic
+(11.83 µm), which holds the acquisition, loop, configuration and status logic
 beside the partitions' estimate, phase and control pins. A 12 µm strip along
 the west edge holds the input registers next to the sample pins. A 12 µm
-strip along the east edge holds the eight register files (6.08 by 16.8 µm,
-134.4 µm in one column) with their pins facing west, and the output registers.
-The vertical channel between the columns is 12 µm, and it carries the clock
+strip along the east edge holds the eight register files (6.08 by 16.8 µm),
+stacked halo to halo in one column with their pins facing west, the tuning
+logic above them and the output registers beside and below them. The
+vertical channel between the columns is 12 µm, and it carries the clock
 trunk from the north edge to the centre. Samples for the east column and
 symbols from the west column cross the partitions on M6 and M7, where the top
 can place no buffer, so those hops run from register to register.
+
+Rows stop two rows further from the partitions' north and south edges than
+the 1 µm halo, because the channels' M5 straps end at the halo and cannot
+reach the outermost rails with a via.
 
 Partition
 ~~~~~~~~~
@@ -264,41 +273,30 @@ pair, and the interpolators run along the south half from the sample pins in
 the west to the symbol pins in the east.
 
 The plan's outline of about 157 by 82 µm came from its estimate of 26,000
-cells at 0.163 µm² each. The first synthesis at L = 8 gave 44,511 cells and
-5,538 µm² of cell area (runs/sizing.rst), so the outline follows from that
-area with 24% added for scan, the clock tree, repair and hold buffers:
+cells. The first synthesis at L = 8 gave about 44,900 cells (runs/sizing.rst),
+and the top's own logic about 17,200 against the planned 11,000. The outline
+is derived from the routed partition of run P8, whose cells, taps and banks
+cover 7,834 µm². At 52% utilization that area needs a core of 15,066 µm².
+The partition's aspect is chosen together with the top, which must stay a
+2:1 rectangle with every channel at most 12 µm after the column and row
+positions are rounded to the 48 nm track grid of the pins:
 
-=====================================  ============
-Item                                   Area
-=====================================  ============
-Outline 175.5 x 90.99 µm               15,969 µm²
-Four banks                             1,444 µm²
-Cells, 5,538 µm² x 1.24                6,867 µm²
-Utilization                            52%
-=====================================  ============
+==========================  ==================  ==================
+Item                        P8                  At 52%
+==========================  ==================  ==================
+Partition die               175.5 x 90.99 µm    171.72 x 88.83 µm
+Sites by rows               3,250 by 337        3,180 by 329
+Core                        174.42 x 90.45 µm   170.64 x 88.29 µm
+Core area                   15,776 µm²          15,066 µm²
+Utilization (routed)        49.7%               52.0%
+Top die                     386.64 x 193.32 µm  379.08 x 189.54 µm
+Channels                    11.26 to 11.94 µm   11.83 to 11.90 µm
+==========================  ==================  ==================
 
-The height is 337 rows of 0.27 µm.
-
-At RTL freeze the outline was derived again from the routed partition of run
-P6 (runs/part_route.rst), whose cells, taps and banks cover 7,815 µm² of the
-core (49.5% in its sign-off run). At 52% that area needs a core of 15,028 µm².
-With the height kept and the width rounded to whole sites, the outline for
-52% is:
-
-=====================  ==================  ==================
-Item                   Now (P6)            At 52%
-=====================  ==================  ==================
-Die                    175.5 x 90.99 µm    167.238 x 90.99 µm
-Die area               15,969 µm²          15,217 µm²
-Core                   174.42 x 90.45 µm   166.158 x 90.45 µm
-Core area              15,776 µm²          15,029 µm²
-Utilization            49.5%               52.0%
-=====================  ==================  ==================
-
-The die area of 15,217 µm² is the figure that can join the limits as a goal
-on die_area_um2. The layouts of this release still use the outline of 175.5
-by 90.99 µm, so the partition stands at 49.5%, and the top's die is sized
-from that width.
+The die areas, 15,254 µm² and 71,851 µm², lie inside the goals on
+die_area_um2 (15,400 and 72,500 µm²). The floorplan check holds the
+partition's utilization to 52% within three points, since placement holds
+about two points less than routing, and measures every channel of the top.
 
 Partitions route on M1 to M5. The top routes signals on M1 to M7 and uses M8
 and M9 for power.
@@ -306,11 +304,26 @@ and M9 for power.
 Power grid
 ----------
 
-Each partition has M2 rails and M5 straps, with its supply pins on M5 over its
-whole area and straps over every bank. The top reaches them from M8 through
-via stacks, carries M8 and M9 straps over the whole die, and takes its supply
-from its M9 straps, which the chip grid continues. The 2% static drop per rail
-is shared as 1.2% inside a partition and 0.8% at the top.
+Each partition has M2 rails and M5 straps (0.12 µm at a 5.4 µm pitch) over
+its whole area and every bank. The top carries M8 straps (1.6 µm) that
+alternate VSS and VDD at half their pitch, with a VSS strap on the centre line
+of every partition, and M9 straps (1.6 µm at 21.6 µm) that are its supply
+pins, which the chip grid continues. The M8 pitch divides the 100.704 µm
+between the partition rows into ten, which gives 10.070 µm, so the pattern is
+the same over a partition in R0 and in MX. The partition's supply pins are the
+1.2 µm lengths of its M5 straps where the top's via stacks land, nine for VSS
+and eight for VDD on each strap. The partition's own analysis is fed at those
+pins, and the top's analysis draws the partition's current there, so the two
+drops add up to the whole. The 2% static drop per rail is shared as 1.0%
+inside a partition and 1.0% at the top.
+
+Three parts of the top need straps of their own. The central channel gets
+VSS on its centre line and VDD on both edges from the M8 pattern. One M5 pair
+stands in the middle of the rows between the east partitions and the register
+files, which the 5.4 µm pattern would miss, and an M9 pair is centred over the
+register-file column. Each register file draws about 8 mA through M4 pins
+across its width, so it has a mesh of its own: M5 straps at a 1.08 µm pitch
+and M8 straps at 4.32 µm, joined to the M9 pair above.
 
 The analysis must count at least 3 mW for every active 128x64 bank and 1 mW
 for every 32x46 register file. The kit's Liberty views give each clock pin
@@ -321,7 +334,7 @@ for every 32x46 register file. The kit's Liberty views give each clock pin
 Macro              Liberty gives    macro_mw    Reason
 =================  ===============  ==========  ===============================
 fakeram7_128x64    2.99 mW          0.02        brings the bank to 3.0 mW
-fakeregfile_32x46  5.72 mW (rclk    0           Liberty alone exceeds the 1 mW
+fakeregfile_32x46  5.72 mW (rclk    none        Liberty alone exceeds the 1 mW
                    and wclk)                    of the requirements
 =================  ===============  ==========  ===============================
 
