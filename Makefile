@@ -24,7 +24,7 @@ ROUTE_LIB := $(FLOW_LIB) flow/lib/route.tcl
 UNMATCHED := 'WARNING STA-[0-9]+\] [a-z ]+ .[^ ]+. not found'
 
 .PHONY: all flow platform check-withdrawn check-floorplan check-vt check-scan check-reset latency \
-	check-flat check-clock checks check-faults signoff handoff clean-flow \
+	check-flat check-clock checks check-faults signoff signoff-trb_part signoff-trb_top handoff clean-flow \
 	trb_part trb_part-synth trb_part-floorplan trb_part-place trb_part-abstract \
 	trb_part-cts trb_part-grt trb_part-drt trb_part-eco trb_part-final trb_part-gds \
 	trb_top trb_top-synth trb_top-floorplan trb_top-place \
@@ -185,7 +185,8 @@ check-reset:
 
 # Both latency bounds on the top level RTL
 latency:
-	@scripts/latency.sh
+	@mkdir -p build/checks
+	@set -o pipefail; scripts/latency.sh | tee build/checks/latency.txt
 
 # Flat timing and clock insertion across the hierarchy, every corner
 check-flat:
@@ -210,11 +211,18 @@ check-faults:
 	! tests/cases/flat_missing_part.sh
 	! tests/cases/clock_late_partition.sh
 
-# Sign-off of every level, partition first, then the project's own checks
-signoff: trb_part trb_top
-	signoff run signoff/trb_part.toml -j $(THREADS)
-	signoff run signoff/trb_top.toml -j $(THREADS)
+# Sign-off of every level, then the project's own checks and the hand-off
+# views. With make -j2 the partition's sign-off runs while the top is built.
+SIGNOFF_THREADS ?= $(THREADS)
+signoff-trb_part: trb_part
+	signoff run signoff/trb_part.toml -j $(SIGNOFF_THREADS)
+
+signoff-trb_top: trb_top
+	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS)
+
+signoff: signoff-trb_part signoff-trb_top
 	$(MAKE) checks check-faults
+	$(MAKE) handoff
 
 # Hand-off views of each level
 HANDOFF_DIR := build/handoff
@@ -230,7 +238,9 @@ handoff: trb_part trb_top
 	    $(TOP_DIR)/views/trb_top_FF.lib $(TOP_DIR)/views/trb_top_SS_early.lib $(TOP_DIR)/views/trb_top_TT_early.lib \
 	    $(TOP_DIR)/views/trb_top_FF_early.lib $(HANDOFF_DIR)/trb_top/
 	cp constraints/trb_top.func.sdc constraints/trb_top.shift.sdc $(HANDOFF_DIR)/trb_top/
-	cp scripts/setup_platform.sh scripts/latency.sh $(HANDOFF_DIR)/
+	cp scripts/setup_platform.sh $(HANDOFF_DIR)/
+	@if [ -r build/checks/latency.txt ]; then cp build/checks/latency.txt $(HANDOFF_DIR)/; \
+	else echo "handoff: no latency report yet, run make latency"; fi
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
 clean-flow:

@@ -69,14 +69,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair on the extracted parasitics of untouched nets
+# Repair on the extracted parasitics of untouched nets. scan_en is freed,
+# since the repair leaves a net held constant alone, and the scan enable's
+# own nets were the partition's slew misses (P9).
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 if {$hold < $eco_hold_floor} {
-    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin
-    set_case_analysis 0 [get_ports scan_en]
 }
+set_case_analysis 0 [get_ports scan_en]
 foreach inst $locked {
     if {![catch {$inst getName}]} {
         $inst setPlacementStatus PLACED

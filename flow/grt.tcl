@@ -27,10 +27,14 @@ report_stage 5_1_grt_before_repair
 # Repair slew and capacitance on the routed wires. Incremental routes run
 # without the resistance-aware mode, whose 3D maze stage stopped the
 # partition's hold repair with a heap underflow (GRT-0183) on a signal net.
+# scan_en is freed for the repair, which leaves a net held constant alone:
+# the partition's slew misses after extraction were its scan-enable nets (P9).
 if {![info exists slew_margin]} {
     set slew_margin 10
 }
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt

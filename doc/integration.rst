@@ -1,0 +1,598 @@
+Integration notes for the timing recovery bank
+==============================================
+
+trb_top is a hard block of the coherent access modem DSP that sits between
+the subcarrier demultiplexer and the symbol-rate stages. It takes a 512-bit
+AXI4-Stream of samples on its west edge, returns a 256-bit AXI4-Stream of
+symbols on its east edge, and sends a 24-bit tuning word to the sample-clock
+synthesizer from its north edge. It runs on clk at 1.0625 GHz (941.2 ps at SS,
+0.63 V, 100 °C) on ASAP7, with refclk at 156.25 MHz for the tuning handshake
+only. Inside are four instances of the hardened partition trb_part (u_part0
+to u_part3), 16 fakeram7_128x64 pilot banks in the partitions and eight
+fakeregfile_32x46 deskew buffers at the top. Neither stream has tready, so
+your source cannot be held off and your sink must take each beat.
+
+These notes give what your chip top must provide and what it can rely on. The
+ports, registers and the cycle of each event are specified in Interface of
+the timing recovery bank, and the budgets and the physical plan in Timing
+recovery bank specification. Figures measured on a layout name the run that
+made them, as listed in the table of runs (Runs).
+
+Status
+------
+
+The design is not signed off. The layouts of runs P8 and T8 use the earlier
+outline (partition 175.5 by 90.99 µm, top 386.64 by 193.32 µm). Both levels
+are now being rebuilt on the outline for 52% partition utilization, with a new
+power grid at the top, and that build has no recorded result yet. Sizes in
+these notes follow from the new outline. Measured figures come from P8 or T8
+until the closing runs replace them.
+
+.. FIGURE: sign-off verdict, setup and hold of the closing runs of both levels
+===========  ====  ====================  ================================================
+Level        Run   Sign-off              Timing
+===========  ====  ====================  ================================================
+trb_part     P8    SIGNOFF PASS          setup +25.0 ps at SS, hold +0.8 ps (worst mode
+                   (27 checks)           and corner)
+trb_top      T8    SIGNOFF FAIL (ir      setup +9.3 ps at SS, hold -11.7 ps at FF
+                   fails, slack and
+                   electrical open)
+===========  ====  ====================  ================================================
+
+The partition's pass belongs to the database of P8 and must be repeated on the
+new outline. The open items and their figures are listed under Open items
+below.
+
+Layout and pins
+---------------
+
+Outline
+~~~~~~~
+
+The top is a 2:1 rectangle sized from the partition. Its height is the
+partition width plus one and a half channels of at most 12 µm, rounded down to
+whole rows of 0.27 µm. The partitions stand flush with the die edges in a
+2 x 2 array, and the space between and around them is channels of about
+11.9 µm.
+
+==============================  ======================  ======================
+Item                            New outline             Runs P8 and T8
+==============================  ======================  ======================
+Partition die                   171.72 x 88.83 µm       175.5 x 90.99 µm
+Partition area                  15,253.9 µm²            15,968.7 µm²
+Partition rows                  329                     337
+Top die                         379.08 x 189.54 µm      386.64 x 193.32 µm
+Top area                        71,850.8 µm²            74,745.2 µm²
+Top rows                        702                     716
+West strip                      11.856 µm               11.856 µm
+Column channel                  11.880 µm               11.844 µm
+East strip                      11.904 µm               11.940 µm
+Row channel                     11.874 µm               11.256 µm
+==============================  ======================  ======================
+
+The figures of the new outline are derived from the floorplan scripts. The
+row channel of T8 is 0.042 µm narrower than its derivation, because the south
+partitions were placed 0.042 µm above the south edge, and the new layout can
+differ from the derivation by as much. The specification's goals cap the die
+areas at 15,400 µm² for the partition and 72,500 µm² for the top.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+The south row is mirrored about the x axis, so that the south edge of each
+partition, which holds its clock, reset, scan, estimate, phase and control
+pins, faces the row channel in the middle of the die. The west and east edges
+keep their sides in both rows, so samples enter each partition from the west
+and symbols leave it to the east.
+
+=========  ==========  ===========  ============================  ===========
+Instance   Position    Orientation  Origin on the new outline     Subcarriers
+=========  ==========  ===========  ============================  ===========
+u_part0    north-west  R0           x 11.856 µm, y 100.704 µm     0 and 1
+u_part1    north-east  R0           x 195.456 µm, y 100.704 µm    2 and 3
+u_part2    south-west  MX           x 11.856 µm, south edge       4 and 5
+u_part3    south-east  MX           x 195.456 µm, south edge      6 and 7
+=========  ==========  ===========  ============================  ===========
+
+The eight register files stand in one column in the east strip with their
+pins facing west, below 16 µm of room for the tuning logic at the north end.
+The input registers occupy the west strip beside the sample pins. The
+acquisition, loop, configuration and status logic lies in the row channel
+beside the partitions' south pins.
+
+Pins of trb_top
+~~~~~~~~~~~~~~~
+
+The signal pins sit on the die edge. Pins on the west and east edges are
+on M4, and pins on the north edge are on M5. The positions along an edge are
+chosen by the pin placer inside the regions below and will move with the
+new outline, so take them from the LEF or DEF of the closing run.
+
+==========================================  =====  =====  =====  ==============================================
+Ports                                       Pins   Edge   Layer  Region on the new outline
+==========================================  =====  =====  =====  ==============================================
+s_axis_tdata, s_axis_tvalid, s_axis_tuser   514    west   M4     along the edge, at least 1 µm from the corners
+m_axis_tdata, m_axis_tvalid, m_axis_tuser   258    east   M4     along the edge, at least 1 µm from the corners
+clk                                         1      north  M5     x = 189.516 µm, the middle of the column
+                                                                 channel
+rst_n, scan_en, scan_in, scan_out           42     north  M5     x = 184.076 to 194.956 µm, over the column
+                                                                 channel
+refclk, ref_rst_n, tune_word, tune_req,     28     north  M5     x = 367.676 to 378.58 µm, over the east strip
+tune_ack
+==========================================  =====  =====  =====  ==============================================
+
+No north pin lies over a partition. Run T8 has the same 843 signal pins on
+these edges and layers.
+
+Pins of trb_part
+~~~~~~~~~~~~~~~~
+
+You only meet these pins when you use the partition's own views, for example
+to time the hierarchy flat. The partition's clk pin is on M5 at the middle of
+its south edge (x = 85.884 µm on the new outline), and the other south pins
+lie within 45 µm of it.
+
+==========================================  =====  =====  =====
+Ports                                       Pins   Edge   Layer
+==========================================  =====  =====  =====
+s_tdata, s_tvalid, s_tuser                  130    west   M4
+m_tdata, m_tvalid                           65     east   M4
+clk, rst_n, scan_en, scan_in, scan_out,     137    south  M5
+est_*, ph_*, ctl_*
+==========================================  =====  =====  =====
+
+Layers
+~~~~~~
+
+The partitions route on M1 to M5, and their LEF blocks M1 to M5 over the
+whole partition. The top routes signals on M1 to M7 and uses M8 and M9 for
+power. Its LEF blocks all layers from M1 to M9 over the whole die, so you
+cannot route a signal across the block and reach it only at its pins.
+
+Clocks
+------
+
+clk
+~~~
+
+clk drives all registers of the block but the refclk side of the tuning
+handshake. At the top, one tree serves the top's registers, and a separate
+branch drives the four partitions' clk pins from a driver in the row channel.
+The flow balances the branch so that the partitions' registers, at their pin's
+arrival plus the mean latency of the partition's clock view, meet the top's
+registers. The clock pins of the SRAM banks hang on the register tree inside
+each partition. The flops of both levels then fall inside one window.
+
+.. FIGURE: clock insertion and skew over all flops, mean arrival and port skew at the top's port registers, and refclk insertion, per corner, from the closing runs
+======  =========  =========  =======  ===============  =========  ===============
+Corner  Earliest   Latest     Skew     Mean at the      Port skew  refclk flops
+        flop       flop                port registers
+======  =========  =========  =======  ===============  =========  ===============
+SS      344.9 ps   409.1 ps   64.2 ps  362.4 ps         19.1 ps    55.1 to 56.0 ps
+TT      267.2 ps   311.7 ps   44.5 ps  275.0 ps         16.1 ps    41.0 to 41.7 ps
+FF      224.4 ps   259.4 ps   35.0 ps  225.6 ps         14.4 ps    33.2 to 33.9 ps
+======  =========  =========  =======  ===============  =========  ===============
+
+Insertion is counted from the clk pin, driven by BUFx4_ASAP7_75t_L, to each
+register clock pin with the functional derates. The first three columns and
+the refclk column come from the clock insertion check of run T8 with P8
+(``make check-clock``, 21,046 flops on clk and 31 on refclk). The mean and the
+port skew come from the sign-off run of T8 (812 port registers on clk). The
+specification limits insertion to 595 ps and skew to 100 ps, and sign-off
+allows a port register 47.06 ps from the mean in functional mode.
+
+.. FIGURE: clock pins of the register files and the SRAM banks at SS, from the closing runs
+The register files' clock pins sit later than any flop, at 483.3 to 495.0 ps
+at SS in T8, and the SRAM banks' at 384.0 to 400.1 ps. The register files'
+lateness causes the top's open hold misses (see Open items). Macro clock pins
+are not held to the insertion limit.
+
+Balancing the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample and symbol buses cross to the demultiplexer and the symbol-rate
+stages without retiming. Their budgets count from the mean clock arrival at
+the block's port registers, which is the chip's arrival at the clk pin plus
+the mean in the table above. Clock the demultiplexer's launching registers and
+the capturing registers of the symbol-rate stages at that arrival, at each
+corner.
+
+A launching clock later than the mean, or a capturing clock earlier, takes the
+difference from the 376 ps and 424 ps budgets. A launching clock earlier, or a
+capturing clock later, must be covered by minimum delay on your side of the
+pins, because the block was signed off for hold with 0 ps outside.
+
+refclk and the tuning handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+refclk (156.25 MHz, 6.4 ns) is asynchronous to clk and clocks only the refclk
+side of the tuning handshake. tune_word, tune_req and tune_ack form a
+four-phase handshake on refclk:
+
+======  ==================================================  ==================
+Step    Bank                                                Synthesizer
+======  ==================================================  ==================
+1       raises tune_req with a new tune_word
+2                                                           raises tune_ack
+3       lowers tune_req
+4                                                           lowers tune_ack
+======  ==================================================  ==================
+
+tune_word changes only while tune_req is low, so you can take it on any
+refclk edge while tune_req is high. tune_ack is taken by a refclk register in
+the bank and timed against refclk, so drive it from the refclk domain within
+its budget. A transfer falls due at each update of the loop, which comes once
+per 4,096-symbol pilot period while the subcarriers track. If one falls due
+while a transfer is outstanding, it waits, and a later tuning word replaces
+it.
+
+Shift clock
+~~~~~~~~~~~
+
+In shift mode (scan_en high) both clk and refclk carry the scan shift clock of
+100 MHz (10 ns). The two stay asynchronous to each other, and no scan chain
+mixes them. scan_en selects the scan input of all flops and holds all clock
+gates open.
+
+Resets
+------
+
+rst_n resets the clk domain and ref_rst_n the refclk domain. Both are active
+low and asynchronous at the pins. Each passes a two-flop synchronizer in its
+own domain and then acts synchronously, so its clock must run while it is
+asserted. The clk domain is in reset from the second cycle after rst_n is
+sampled low until the second cycle after it is sampled high.
+
+At power-up you must assert both resets together. They must overlap for at
+least two refclk cycles and two clk cycles after both synchronizers have taken
+them in, so that the clk side sees the refclk side in reset and clears the
+tuning request and word. At the pins this takes an overlap of at least five
+refclk cycles (32 ns) with both clocks running: one for the sampling edge, two
+for the synchronizer and two of overlap.
+
+A reset of one domain alone behaves as follows (a is the first clk cycle with
+rst_n low, r the first with rst_n high, both counted at the clk pin):
+
+===================  ============================================================
+Reset                Effect
+===================  ============================================================
+rst_n alone          Sample and configuration beats are dropped while it
+                     lasts. The first beat accepted is the one in cycle r + 2.
+                     All configuration registers, states, counters, delay
+                     lines and the frame counter return to their reset values, and
+                     windows, passes and estimates in flight are dropped.
+                     m_axis_tvalid, m_axis_tuser and m_axis_tdata are held low
+                     from cycle a + 3 through cycle r + 12. The tuning word and
+                     the request of an outstanding transfer are kept until its
+                     acknowledge returns, and the request then falls as usual.
+ref_rst_n alone      tune_req and the acknowledge fall, tune_word becomes zero
+                     and tune_ack is ignored while it lasts. A request still
+                     high when it ends is taken again, so the same word is sent
+                     once more.
+===================  ============================================================
+
+The partitions' logic enters and leaves reset two cycles after the top's.
+Their boundary registers carry no reset and follow the top's registers, which
+are low in reset. No port accepts a transfer while the logic behind it is in
+reset, so a beat that you send during a reset is lost. Interface of the timing
+recovery bank (section Resets) gives the full rules.
+
+Port timing
+-----------
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's port registers. Inside, sign-off uses 28 ps of setup and 8 ps
+of hold uncertainty and 5% derates on cells and wires at all corners. The
+inputs of trb_top are driven by BUFx4_ASAP7_75t_L and the outputs loaded with
+10 fF, in both modes.
+
+=======================================  ======  =========  ==========  ===========
+Ports of trb_top                         Clock   Input max  Output max  Min
+=======================================  ======  =========  ==========  ===========
+s_axis_tdata, s_axis_tvalid,             clk     376 ps                 0 ps
+s_axis_tuser
+m_axis_tdata, m_axis_tvalid,             clk                424 ps      0 ps
+m_axis_tuser
+scan_en, scan_in[0] to scan_in[18]       clk     376 ps                 0 ps
+scan_out[0] to scan_out[18]              clk                424 ps      0 ps
+tune_ack, scan_in[19]                    refclk  3.2 ns                 0 ps
+tune_word, tune_req, scan_out[19]        refclk             3.2 ns      0 ps
+rst_n                                    clk     376 ps                 no hold
+ref_rst_n                                refclk  376 ps                 no hold
+data ports but resets, shift mode        either  3 ns       3 ns        0 ps
+=======================================  ======  =========  ==========  ===========
+
+The table gives the functional mode unless it says shift. In shift mode the
+budget is 30% of the 10 ns shift period on the port's own clock. The resets are
+also held to one clk period (941.2 ps) from the pin to the first stage of
+their synchronizers, and clk and refclk are bounded to one clk period in each
+direction, without hold checks, where they meet in the handshake.
+
+The partition's ports are budgeted from the top's registers on both sides.
+The top's side takes 550 ps of the period, and the partition keeps the rest.
+
+================================  =====  ======  ==================  ========
+Ports of trb_part                 Min    Max     Driver or load      Mode
+================================  =====  ======  ==================  ========
+every input but clk               20 ps  550 ps  BUFx4_ASAP7_75t_L   func
+every output                      20 ps  550 ps  5 fF                func
+all ports but clk                 0 ps   3 ns    as above            shift
+================================  =====  ======  ==================  ========
+
+Scan
+----
+
+The block has 20 scan chains, all with their ports on the north edge. Chain
+4p to 4p + 3 runs through u_partp, chains 16 to 18 through the top's clk
+registers and chain 19 through its refclk registers. scan_en is common to all
+of them, and the shift clock of 100 MHz enters on clk and refclk (see Shift
+clock).
+
+.. FIGURE: scan chain lengths from the scan flush of the closing runs
+==========  =========================  ======  =====================
+Chains      Through                    Clock   Flops per chain
+==========  =========================  ======  =====================
+0 to 15     u_part0 to u_part3         clk     1,093 (even chains),
+                                               1,094 (odd chains)
+16 and 17   trb_top                    clk     1,183
+18          trb_top                    clk     1,184
+19          trb_top (tuning side)      refclk  31
+==========  =========================  ======  =====================
+
+These lengths come from the scan flush of runs T8 and P8, which traced all
+21,077 scan flops and shifted each chain through. Some chains invert
+between scan_in and scan_out, so take the polarity of each chain from the
+netlist that you test (scripts/scan_flush.sh prints it). The chains are
+stitched by the flow after synthesis, so the RTL drives each scan_out low
+and equivalence is checked with scan_en low.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The top takes its supply from its M9 straps, which run the full height of the
+die and are its VDD and VSS pins. Continue them at the same pitch and offset
+in the chip grid. Below them, M8 straps run across the die at the same pitch,
+and the top reaches the partitions' M5 straps from M8 through via stacks. The
+LEF and DEF also show VDD and VSS shapes where the M1, M2 and M8 rails and
+straps meet the west and east die edges. The IR analysis fed the supply
+through the M9 straps alone.
+
+.. FIGURE: M9 and M8 strap width, spacing, pitch, offset and count of the new top grid
+==========  ========  ========  =========  ============================  =========
+Layer       Width     Spacing   Pitch      First strap                   Straps
+==========  ========  ========  =========  ============================  =========
+M9          1.6 µm    2.0 µm    21.6 µm    VSS at x = 3.2 µm, VDD at     18 each
+                                           x = 6.8 µm
+M8          1.6 µm    2.0 µm    21.6 µm    VSS at y = 3.2 µm, VDD at     9 each
+                                           y = 6.8 µm
+==========  ========  ========  =========  ============================  =========
+
+The table gives the grid of run T8. The top's grid is being replaced in the
+rebuild, so take the straps of the closing run from its LEF. Each partition
+has M1 and M2 rails and M5 straps (0.12 µm wide, 5.4 µm pitch), and its supply pins
+are its M5 straps over the whole partition.
+
+Current and IR drop
+~~~~~~~~~~~~~~~~~~~
+
+The power below comes from the sustained workload of the testbench at TT
+(0.7 V) and rests on typical-only SRAM models, so it is an estimate. The
+current per rail follows from it at 0.7 V.
+
+.. FIGURE: power at TT and current per rail of both levels, from the sign-off runs of the closing build
+==========================  ========  =========  ================
+Level                       Run       Power      Current per rail
+==========================  ========  =========  ================
+trb_part (one instance)     P8        25.7 mW    36.7 mA
+trb_top (whole block)       T8        166.9 mW   238.4 mA
+==========================  ========  =========  ================
+
+The specification allows a static drop of 2% per rail, and because the drops
+of the levels add, it is shared as 1.0% inside a partition and 1.0% at the
+top (7 mV each at 0.7 V). The analysis assumes ideal supplies at the M9
+straps, so any drop in your grid up to those straps falls outside this share.
+
+.. FIGURE: static IR drop per rail of both levels, from the sign-off runs of the closing build
+==========  ======  ==============  ==============  ===========  ========
+Level       Run     VDD             VSS             Share        Verdict
+==========  ======  ==============  ==============  ===========  ========
+trb_part    P8      0.45% (3.2 mV)  0.53% (3.7 mV)  1.0%         pass
+trb_top     T8      32.9% (230 mV)  20.1% (141 mV)  1.0%         fail
+==========  ======  ==============  ==============  ===========  ========
+
+Both runs were judged against the earlier split of 1.2% and 0.8%. P8 passes
+either split. The worst drop of T8 lies at a clock buffer in the row channel
+(VDD) and at register file u_deskew4 (VSS).
+
+Macro powers
+~~~~~~~~~~~~
+
+The specification requires the analysis to count at least 3 mW for each
+active 128x64 bank and 1 mW for each 32x46 register file. The kit's Liberty
+gives each clock pin 1.345 pJ per edge (2.86 mW at 1.0625 GHz), and the bank
+also 128.9 µW of leakage. The analysis therefore used:
+
+.. FIGURE: power of one trb_part as counted at the top, from the sign-off run of the closing partition
+=================  ========================  ===========  ================
+Macro              Liberty gives             Added        Counted
+=================  ========================  ===========  ================
+fakeram7_128x64    2.99 mW                   0.02 mW      3.0 mW
+fakeregfile_32x46  5.72 mW (rclk and wclk)   none         5.72 mW
+trb_part           no power                  none         25.7 mW (P8)
+=================  ========================  ===========  ================
+
+The register file's Liberty exceeds the specification's 1 mW, so nothing is
+added to it. At the top, each partition counts with the power of its own
+sign-off run on the workload, banks included.
+
+Memory release
+--------------
+
+The release withdrew the single-port fakeram_256x64 of the kit. The pilot
+buffer of each subcarrier is built from two fakeram7_128x64 banks instead, and
+no netlist or DEF of either level may contain the withdrawn shape.
+
+scripts/setup_platform.sh makes a run-time copy of the installed ASAP7
+platform ($FLOW_HOME/platforms/asap7) without three files:
+
+- lef/fakeram_256x64.lef
+- lib/NLDM/fakeram_256x64.lib
+- verilog/fakeram_256x64.v
+
+It stops with an error if the installed kit lacks any of the three, so that a
+kit that renames them cannot pass unnoticed. After copying it compares the
+copy with the kit file by file, and it fails if they differ in anything else
+or if any file of the copy still names fakeram_256x64. The Makefile exports
+PLATFORM_DIR as build/flow/platform/asap7, and the stages take the ASAP7
+technology, cells and macros only from that folder. Synthesis also reads two
+generic files of the installation (the prefix adder map of platforms/common
+and the ABC script), which hold no macro.
+
+To build against another install of the kit, set FLOW_HOME:
+
+::
+
+   make FLOW_HOME=/path/to/flow trb_top
+
+The platform stage is stamped with the content of the kit's tree, so a
+different kit makes a new copy and rebuilds the stages after it. To make only
+the copy, run the script with a target folder:
+
+::
+
+   FLOW_HOME=/path/to/flow scripts/setup_platform.sh /path/to/copy
+
+It prints its progress and ends with "setup_platform: done".
+``make check-withdrawn`` then reads both levels' synthesized and final netlists and
+final DEF and fails on any instance of the withdrawn shape.
+
+Hand-off views
+--------------
+
+``make handoff`` builds any stage of either level that is out of date, which can
+take hours, and then copies the views to build/handoff:
+
+==============================  ===========================================================
+File                            Content
+==============================  ===========================================================
+6_final.gds                     layout, with the partitions' GDS merged into the top's
+<level>.lef                     abstract with pins, supply straps and blockages
+<level>_SS.lib                  timing model at SS, 0.63 V, 100 °C
+<level>_TT.lib                  timing model at TT, 0.70 V, 25 °C
+<level>_FF.lib                  timing model at FF, 0.77 V, 0 °C
+6_final.v                       routed netlist, with tap, fill and decap cells
+6_final.spef                    parasitics extracted from the routed database
+6_final.def                     routed database
+<level>.func.sdc                functional constraints
+<level>.shift.sdc               shift-mode constraints
+==============================  ===========================================================
+
+Each level has its own folder (build/handoff/trb_top and
+build/handoff/trb_part), and the folder above them holds
+scripts/setup_platform.sh and scripts/latency.sh.
+
+Read the views as follows:
+
+- The Liberty models are written from the routed and extracted database with
+  propagated clocks, one corner a session, so the clock insertion of the
+  block is inside the arcs from clk. They carry the scan arcs but no power.
+  Use the power figures above instead.
+- The SRAM banks and register files have only typical timing views in the
+  kit, so paths through them are estimates and are derated by 10% instead of
+  5%. Their cells are empty in the GDS, because the kit's memories have no
+  layout.
+- The top's netlist instantiates trb_part as a cell. To simulate it or to time
+  the hierarchy flat, bind the partition's netlist to all four instances and
+  read the partition's SPEF at each of u_part0 to u_part3. The kit's cell
+  models and the behavioural memory models in models/ complete it.
+  scripts/flat_timing.sh and scripts/clock_tree.sh do this and take
+  --top-dir and --part-dir, so you can point them at the hand-off folders.
+- One set of RC rules serves the slow and the fast corner in extraction.
+- The SDC files source /opt/signoff/sdc.tcl, whose at_mean_arrival sets each
+  budget against the clock pin of the register nearest the mean arrival. They
+  constrain the block on its own. At the chip level, time the block through
+  its Liberty model with your own constraints.
+
+Checks you can run
+------------------
+
+Latency
+~~~~~~~
+
+The specification bounds two latencies. Input to output must stay within 16
+cycles plus the programmed deskew, and the last pilot sample to the new phase
+at each interpolator within 300 cycles. ``make latency`` checks both:
+
+::
+
+   make latency
+   scripts/latency.sh -j 8
+   scripts/latency.sh --log saved_bench_output.txt
+
+The script reads both bounds from the goals of the top's sign-off limits, runs
+the top-level testbench on the RTL with Verilator (runs workload, deskew,
+skews, edges and config, four threads unless you give -j), and holds each
+figure of each run to its bound. With --log it judges a saved output of
+tb/run.sh instead of running the bench. It prints one line per figure and ends
+with "latency: PASS, both bounds met in every run". The deskew run locks no
+subcarrier, so it gives no phase figure. Run it from a checkout of the
+repository, because it takes the testbench and the limits from there. The copy
+in the hand-off folder is for reference.
+
+.. FIGURE: worst input-to-output latency and pilot-to-phase latency from the sign-off bench of the closing top run
+The sign-off bench of run T8 gives at most 14 cycles beyond the deskew
+(13 in the workload) and 280 cycles from the last pilot sample to the new
+phase, and ``make latency`` on the same RTL gives the same worst cases (14 in
+the edges run, 280 in each run that locks). Interface of the timing recovery
+bank (section Latency) gives 11 + floor(D/2) + D\ :sub:`k` cycles for a
+symbol, where D is the integer delay of the phase word and D\ :sub:`k` the
+lane's deskew, with a sample beat in each cycle. Each idle cycle or
+configuration beat that falls while a symbol waits adds one cycle.
+
+Other checks
+~~~~~~~~~~~~
+
+==================================  ==========================================================
+Command                             What it checks
+==================================  ==========================================================
+``make check-withdrawn``              no fakeram_256x64 in any netlist or DEF of either level
+``make check-scan``                   a flush through each chain of both routed netlists
+``make check-reset``                  no control output unknown after reset (four-state Icarus)
+``make check-flat``                   setup and hold of both levels timed flat, all corners
+``make check-clock``                  insertion and skew over the flops of both levels
+``make checks``                       all of the above with the SLVT share and floorplan checks
+==================================  ==========================================================
+
+Open items
+----------
+
+The top is not signed off, and neither level has been built on the new
+outline. The sign-off items still open are those of the pending list in
+signoff/, and flat timing across both levels fails at the partition boundary.
+
+.. FIGURE: every open item with its figure after the closing runs
+========================  ================================  ===========  ===============================================
+Item                      Figure                            Run          Cause as recorded
+========================  ================================  ===========  ===============================================
+Hold, top, both modes     -11.7 ps at FF, 5 of 8,346        T8           register files' write data, whose clock
+                          endpoints                                      pins sit 75 to 85 ps after the flops
+Slew, top                 14 to 18 pins over 320 ps after   T8           the flow repairs slew on global-route
+                          extraction, worst 377 ps at SS                 estimates only
+Static IR drop, top       32.9% on VDD (230 mV), 20.1% on   T8           not found in the top's grid, which the
+                          VSS (141 mV)                                   rebuild replaces
+Flat setup                -19.3 ps at SS, partition         T8 with P8   the partition's view times these paths as
+                          registers to scan_out[3]                       met at the top
+                          (functional mode)
+Flat hold                 -6.7 ps at FF, from               T8 with P8   a partition output that the top alone reads
+                          u_part0/est_lag[8] to the top's                as met
+                          acquisition registers
+========================  ================================  ===========  ===============================================
+
+Flat timing also shows the top's register-file hold misses. Beyond these,
+``make signoff`` has not run end to end from a clean checkout, and the
+partition's sign-off has to pass again on the new outline. Until the closing
+runs pass at both levels, treat the views in the hand-off folder as coming
+from a block that is not signed off.
