@@ -221,8 +221,8 @@ signoff-trb_top: trb_top
 	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS)
 
 signoff: signoff-trb_part signoff-trb_top
-	$(MAKE) checks check-faults
-	$(MAKE) handoff
+	$(MAKE) -j1 checks check-faults
+	$(MAKE) -j1 handoff
 
 # Hand-off views of each level
 HANDOFF_DIR := build/handoff
