@@ -213,12 +213,14 @@ check-faults:
 
 # Sign-off of every level, then the project's own checks and the hand-off
 # views. With make -j2 the partition's sign-off runs while the top is built.
+# --record writes each level's figures to runs/signoff.csv
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS ?= --record
 signoff-trb_part: trb_part
-	signoff run signoff/trb_part.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/trb_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-trb_top: trb_top
-	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-trb_part signoff-trb_top
 	$(MAKE) -j1 checks check-faults
