@@ -248,3 +248,26 @@ check of that P8 failed on them:
 The same run passed slack in every mode (36 of 36 items). The stage now
 extracts in a session of its own (flow/eco_rc.tcl, commit f2edd2c); the
 swaps and the partition's views came out byte for byte the same.
+
+The partition on the 52% outline (P9)
+-------------------------------------
+
+P9 is `make trb_part` on commit 97654a4 and its successors up to 043790e:
+the outline of 171.72 x 88.83 µm, chains that end on the flop nearest their
+scan_out pin, and the shift hold repair with scan_en free. Its build folder
+was on a machine that was later replaced; the figures are from its final
+report as written down when it ran.
+
+::
+
+   6_final: setup WNS +11.9 ps at SS, hold WNS +4.3 ps, 47,066 logic cells
+   registers' clock latency at SS: mean 229.3 ps
+
+Its first eco stage left 11 pins over the slew limit on the extracted
+route. All 11 were nets of the scan enable: the flow holds scan_en at 0 by
+case analysis in functional mode, and repair_design leaves a net held
+constant alone, at global route and in the eco stage alike. The eco stage
+now frees scan_en for its repair (flow/eco_fix.tcl); rerun on P9's route it
+added one buffer and rerouted two nets with no violation. Global route had
+the same cause and frees scan_en for its repair from commit 4a6dd53, which
+the closing run builds; P9 was not rebuilt with it.

@@ -268,3 +268,15 @@ ir/VDD.voltage.csv, the worst drops lie in the central channel (VDD up to
 west strip and the column channel reach 14 mV, twice the 5.6 mV limit. An
 M8 strap of each net crosses the central channel, so the cause is not yet
 known; the channel's M5 straps reach M8 through stacks cut to four rows.
+
+Buffer repair on the extracted route (probe on T8)
+--------------------------------------------------
+
+flow/eco_fix.tcl, the eco stage's buffer repair, was first run on a copy of
+T8's routed database outside the build folder. On the extracted route it
+found 25 pins over the slew limit and hold at -16.8 ps at FF, and inserted
+8 buffers for slew and 21 for hold, touching 54 nets. Its incremental
+detailed route did not end within the hour allowed on 4 threads, and the
+probe was stopped there; the closing run's eco stage (runs/runs.rst) runs
+on the rebuilt top, whose global route repairs slew with a 30% margin.
+The probe's folder was on a machine that was later replaced.
