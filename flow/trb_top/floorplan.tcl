@@ -56,8 +56,8 @@ place_macro -macro_name [dict get $parts 1] -location [list $east_column_x $nort
 place_macro -macro_name [dict get $parts 2] -location [list $west_column_x 0] -orientation MX
 place_macro -macro_name [dict get $parts 3] -location [list $east_column_x 0] -orientation MX
 
-# Place the deskew register files in one column in the east strip, pins
-# facing west, subcarrier 0 at the top, below room for the tuning logic
+# Place the deskew register files in the east strip, pins facing west,
+# subcarrier 0 at the top, below room for the tuning logic
 set regfiles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
@@ -74,12 +74,22 @@ set regfile_height [ord::dbu_to_microns [$regfile_master getHeight]]
 set regfile_x [expr {round(($die_width - $strip_width + $regfile_logic_width) / 0.054) * 0.054}]
 set tuning_room 16.0
 
-# Stack the register files halo to halo. Rows between them were fed only by
-# short M5 straps that pdngen could not repair (PDN-0179).
+# Stack the register files halo to halo, four north of the central channel
+# and four mirrored south of it, so that the symbol bus reaches the east pins
+# through the channel's mouth. With one column of eight, u_deskew4 stood
+# across the mouth and global routing overflowed M6 over it (T10). Rows
+# between files were fed only by short M5 straps that pdngen could not repair
+# (PDN-0179), hence no gap but the halos.
 set regfile_gap [expr {2 * $macro_halo}]
+set south_top [ord::dbu_to_microns [[[$block findInst [dict get $parts 2]] getBBox] yMax]]
+set channel_centre [expr {($south_top + $north_y) / 2}]
 set index 0
 foreach name $regfiles {
-    set y [expr {$die_height - $tuning_room - ($index + 1) * $regfile_height - $index * $regfile_gap}]
+    set slot [expr {$index < 4 ? $index : 7 - $index}]
+    set y [expr {$die_height - $tuning_room - ($slot + 1) * $regfile_height - $slot * $regfile_gap}]
+    if {$index >= 4} {
+        set y [expr {round((2 * $channel_centre - $y - $regfile_height) / 0.001) * 0.001}]
+    }
     place_macro -macro_name $name -location [list $regfile_x $y] -orientation R0
     incr index
 }
