@@ -11,9 +11,12 @@ source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/route.tcl
 source flow/$::env(BLOCK)/route.tcl
 
-# Slack to reach on every hold path, in ps, and the setup slack that a cell
-# must keep, through any of its pins, before it is slowed down
-set eco_hold_target 5.0
+# Slack to reach on every hold path, in ps (a level's route.tcl can raise
+# it), and the setup slack that a cell must keep, through any of its pins,
+# before it is slowed down
+if {![info exists eco_hold_target]} {
+    set eco_hold_target 5.0
+}
 set eco_setup_keep 20.0
 # Setup slack to reach by SLVT swaps, and the hold slack that a cell must keep
 set eco_setup_target 0.0
