@@ -1,0 +1,86 @@
+Surviving mutants
+=================
+
+The sign-off mutation check, ``signoff run signoff/trb_part.toml --only mutants
+--out build/mut_part -j 2`` and the same for signoff/trb_top.toml into
+build/mut_top, passed at both levels but left six mutants alive:
+
+::
+
+   trb_part  PASS  mutants  all: 90 % (at least 85), 27 of 30 caught; control: 95 % (at least 70), 19 of 20 caught
+   trb_top   PASS  mutants  all: 96.667 % (at least 85), 29 of 30 caught; control: 95 % (at least 70), 19 of 20 caught
+
+Each survivor was matched to its gate in the check's mutated netlist and traced
+through the RTL. A miter of the module and a hand-written mutated copy then
+went to sby in a scratch folder outside the repository, which is not kept,
+with clock gates modeled as the kit's latch and AND. Both
+copies start at zero, reset is held for two cycles and may return at any time,
+and scan_en is low. Valid flags are compared always and their data while they
+are high, and helper invariants tie the copies' registers together. Each miter
+failed on a harmful variant of its mutant or assumption, and covers or a
+bounded run reached the compared events under the assumptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 22 8 38 20
+
+   * - No.
+     - Level
+     - Mutation
+     - Output change
+     - Reason
+     - Proof
+   * - 9
+     - trb_part
+     - SE of the u_correlator0.g_pair[3] clock gate tied high
+     - no
+     - The mutant clocks the last pair's accumulators in every cycle. Every run of terms begins with pilot_first, which overwrites the sum, and the pair is read only in the cycle after its last term.
+     - proved, k-induction, pilot generator with both correlators, any pass sequence (s9)
+   * - 14
+     - trb_part
+     - reset of u_interp_y0.history[6] written to entry 7
+     - yes
+     - Entry 6 keeps its value through a reset. The first beat after it reads the entry with a delay D of 5 to 7 (at D = 7 also with f = 0), where the output must be zero.
+     - disproved, BMC trace at cycle 12 with phase words of 0xE0, and by simulation (s14)
+   * - 15
+     - trb_part
+     - '!rst_n' removed from the clear of u_peak_fit0.found
+     - no
+     - found and right_pending are read only with phi_valid. After a reset no pass reaches the fit before a new capture, whose clear zeroes both.
+     - proved, k-induction, assuming no pair_valid between a reset and the next clear (s15)
+   * - 91
+     - trb_part
+     - u_peak_fit0 gate enable forced high
+     - no
+     - The fit registers load only under phi_valid, fit_start or dividing, which open the gate anyway. The square and phi stages are read only one cycle after a cycle with the gate open.
+     - proved, k-induction, no input assumption (s91)
+   * - 25
+     - trb_top
+     - u_part2.u_peak_fit0.top_lag[5] set on gated edges without phi_valid
+     - no
+     - top_lag is read only at fit_start. A pass ends its terms by word 251, so the last pair_valid comes at most two cycles after window_end, and the last gated edge before the fit is the last compare.
+     - proved, PDR (176 s) and k-induction, assuming a pair_valid in the 7 cycles up to window_end, none 3 to 5 cycles after it, and window ends 16 cycles apart (s25)
+   * - 105
+     - trb_top
+     - u_part2.u_pilot_gen0.last_pass loaded in every cycle without pass_start
+     - no
+     - last_pass is read only at address 255. The top changes ctl_last only with ctl_pass or at a capture start, when no pass reads, so the flag taken a cycle late is the pass's own.
+     - proved, k-induction, assuming pass_last changes only with pass_start or while read_enable is low (s105)
+
+Survivor 14 needs a partition-level test. Send at least four sample beats with
+nonzero Y samples of subcarrier 0, reset the partition for one cycle, load
+ph_word 0xE0 with ph_load[0] in the first cycle after the reset and send a
+beat. Icarus on the check's mutated netlist gave Y0 symbol 0000 for that beat
+without the mutant and 1313 with +signoff_mutant=14. The frozen bench reaches
+the partition only through trb_top, which loads a phase word only after a TRACK
+hit, long after entry 6 is refilled. So the mutant cannot change an output
+of trb_top, the delivered block, but it can change one of trb_part. That
+partition-level test is not written yet, and survivor 14 stays open.
+
+The assumptions of 15, 25 and 105 follow from the pilot generator, the
+acquisition RTL and the Interface of the timing recovery bank (sections Ports
+of trb_part and Acquire, confirm and track), but were not proved on the
+composed levels. Scan shift mode was not checked, and power-up states other
+than zero were reached only through later resets. A first miter of 14 that
+compared every cycle stalled in the multipliers for 20 minutes. Neither the
+frozen testbench nor the mutation check was rerun.
