@@ -249,9 +249,11 @@ The south edge of every partition faces the central horizontal channel
 (11.83 µm), which holds the acquisition, loop, configuration and status logic
 beside the partitions' estimate, phase and control pins. A 12 µm strip along
 the west edge holds the input registers next to the sample pins. A 12 µm
-strip along the east edge holds the eight register files (6.08 by 16.8 µm),
-stacked halo to halo in one column with their pins facing west, the tuning
-logic above them and the output registers beside and below them. The
+strip along the east edge holds the eight register files (6.08 by 16.8 µm)
+with their pins facing west, stacked halo to halo in two groups of four
+mirrored about the central channel, so that the channel's mouth stays open
+for the symbol bus to the east pins. The tuning logic sits above the north
+group and the output registers in the mouth and beside the files. The
 vertical channel between the columns is 12 µm, and it carries the clock
 trunk from the north edge to the centre. Samples for the east column and
 symbols from the west column cross the partitions on M6 and M7, where the top

@@ -72,27 +72,45 @@ set regfile_master [$db findMaster fakeregfile_32x46]
 set regfile_width [ord::dbu_to_microns [$regfile_master getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile_master getHeight]]
 set regfile_x [expr {round(($die_width - $strip_width + $regfile_logic_width) / 0.054) * 0.054}]
-set tuning_room 16.0
 
-# Stack the register files halo to halo, four north of the central channel
-# and four mirrored south of it, so that the symbol bus reaches the east pins
+# Stack the register files halo to halo in two groups of four, north and
+# south of the central channel, so that the symbol bus reaches the east pins
 # through the channel's mouth. With one column of eight, u_deskew4 stood
 # across the mouth and global routing overflowed M6 over it (T10). Rows
 # between files were fed only by short M5 straps that pdngen could not repair
 # (PDN-0179), hence no gap but the halos.
 set regfile_gap [expr {2 * $macro_halo}]
+set group_height [expr {4 * $regfile_height + 3 * $regfile_gap}]
+
+# Keep both groups clear of the VDD M8 straps on the channel's edges, which
+# pdngen cuts near a macro grid. Cut there, they left the mouth's VDD rails
+# fed from 10 um away, 17.9 mV below the supply (probe on P10). A strap still
+# stopped 1 um beyond the halo, and 3 um let both run to the east edge.
+set landings [supply_landings $part_width $part_height $channel_max]
+set m8_pitch [dict get $landings pitch]
+set m8_first [expr {$part_height / 2 - floor(($part_height / 2 - $supply_strap_width) / $m8_pitch) * $m8_pitch}]
+set m8_offset [expr {$m8_first - $supply_strap_width / 2}]
 set south_top [ord::dbu_to_microns [[[$block findInst [dict get $parts 2]] getBBox] yMax]]
-set channel_centre [expr {($south_top + $north_y) / 2}]
+set vdd_south [expr {$m8_offset + $m8_pitch / 2 + round(($south_top - $m8_offset - $m8_pitch / 2) / $m8_pitch) * $m8_pitch}]
+set vdd_north [expr {$m8_offset + $m8_pitch / 2 + round(($north_y - $m8_offset - $m8_pitch / 2) / $m8_pitch) * $m8_pitch}]
+set clearance [expr {$supply_strap_width / 2 + $macro_halo + 3.0}]
+set south_group_top [expr {round(($vdd_south - $clearance) / 0.001) * 0.001}]
+set north_group_bottom [expr {round(($vdd_north + $clearance) / 0.001) * 0.001}]
+if {$north_group_bottom + $group_height > $die_height - 12.0} {
+    error "floorplan: the north register files leave under 12 um for the tuning logic"
+}
 set index 0
 foreach name $regfiles {
-    set slot [expr {$index < 4 ? $index : 7 - $index}]
-    set y [expr {$die_height - $tuning_room - ($slot + 1) * $regfile_height - $slot * $regfile_gap}]
-    if {$index >= 4} {
-        set y [expr {round((2 * $channel_centre - $y - $regfile_height) / 0.001) * 0.001}]
+    if {$index < 4} {
+        set y [expr {$north_group_bottom + (3 - $index) * ($regfile_height + $regfile_gap)}]
+    } else {
+        set y [expr {$south_group_top - $regfile_height - ($index - 4) * ($regfile_height + $regfile_gap)}]
     }
     place_macro -macro_name $name -location [list $regfile_x $y] -orientation R0
     incr index
 }
+puts [format "floorplan: register files from %.3f to %.3f and from %.3f to %.3f um" \
+    [expr {$south_group_top - $group_height}] $south_group_top $north_group_bottom [expr {$north_group_bottom + $group_height}]]
 
 # Cut rows around the macros, remove the slivers left between the register
 # files and the east die edge, and add taps. pdngen would feed each sliver's
@@ -156,13 +174,16 @@ set m5_offset [expr {fmod(($band_west + $band_east - $m5_pair) / 2, $m5_pitch)}]
 set m5_offset [expr {round($m5_offset / 0.002) * 0.002}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 
+# Place one more M5 pair 1.4 um from the east edge. The mouth's output
+# buffers sit at the symbol pins, 4.5 um beyond the last pair of the pattern.
+set edge_offset [expr {round(($die_width - 1.4 - $m5_pair) / 0.002) * 0.002}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $edge_offset \
+    -number_of_straps 1
+
 # Lay the M8 straps where the partitions' supply pins stand: VSS on each
 # partition's centre line and VDD half a pitch off, alternating
-set landings [supply_landings $part_width $part_height $channel_max]
-set m8_pitch [dict get $landings pitch]
-set m8_first [expr {$part_height / 2 - floor(($part_height / 2 - $supply_strap_width) / $m8_pitch) * $m8_pitch}]
 add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing [expr {$m8_pitch / 2 - $supply_strap_width}] \
-    -pitch $m8_pitch -offset [expr {$m8_first - $supply_strap_width / 2}] -starts_with GROUND
+    -pitch $m8_pitch -offset $m8_offset -starts_with GROUND
 
 # Centre an M9 pair over the register files
 set m9_pitch 21.6
