@@ -3,7 +3,9 @@
 # Global routing estimates some long nets well below their extracted slew
 # (T8: 279 against 377 ps), so the routed database is repaired once more on its
 # own extraction. New and resized cells are legalized with every other cell
-# locked, and only the nets whose pins changed are routed again.
+# locked, and only the nets whose pins changed are routed again. The stage
+# runs twice, since the new routes can push a neighbouring net over the limit
+# (a probe of the top on P10's views: one pin at 338.7 ps after one round).
 
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -15,13 +17,13 @@ source flow/$::env(BLOCK)/route.tcl
 set eco_hold_floor -2.0
 set eco_hold_margin 4.0
 
-read_db $build_dir/5_2_route.odb
+read_db $::env(ECO_IN)
 set corners {SS TT FF}
 read_corner_views $corners $macros
 mark_dont_use
 set block [ord::get_db_block]
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_3_pre.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -50,7 +52,7 @@ puts [format "eco: extracted route has %d slew and %d capacitance misses, hold W
 
 if {$slews == 0 && $caps == 0 && $hold >= $eco_hold_floor} {
     puts "eco: nothing to repair with buffers"
-    write_db $build_dir/5_3_fix.odb
+    write_db $::env(ECO_OUT)
     exit
 }
 
@@ -119,10 +121,10 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [llength [dict keys $touched]] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_fix_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/[file rootname [file tail $::env(ECO_OUT)]]_congestion.rpt
 
 # Route again and fill
-detailed_route -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/[file rootname [file tail $::env(ECO_OUT)]]_drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 check_supplies
@@ -131,4 +133,4 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets after the repair"
 }
 count_instances eco
-write_db $build_dir/5_3_fix.odb
+write_db $::env(ECO_OUT)
