@@ -76,7 +76,37 @@ foreach inst [$block getInsts] {
 # own nets were the partition's slew misses (P9).
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
 repair_design -slew_margin 5 -cap_margin 5
+
+# Size up the drivers that repair_design leaves over the slew limit. It reads
+# slew from estimated parasitics, which took two extracted misses as met
+# (T11: an INVx1 into u_part0/ph_load[0] at 337.6 ps).
+set drive_steps {1 2 3 4 5 6 8 10 11 12 13 16 20 24}
+foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst findITerm $pin] isOutputSignal]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne $master} continue
+    if {![regexp {^(.*x)(\d+)(\D.*)$} $master -> head strength tail]} continue
+    set stronger ""
+    foreach step $drive_steps {
+        if {$step < 3 * $strength} continue
+        if {[[ord::get_db] findMaster $head$step$tail] ne "NULL"} {
+            set stronger $head$step$tail
+            break
+        }
+    }
+    if {$stronger eq ""} {
+        puts "eco: no stronger cell for $name ($master)"
+        continue
+    }
+    puts "eco: $name $master -> $stronger for slew at $pin"
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+}
 if {$hold < $eco_hold_floor} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
