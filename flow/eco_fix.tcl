@@ -12,9 +12,12 @@ source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/route.tcl
 source flow/$::env(BLOCK)/route.tcl
 
-# Hold slack that the repair reaches at the fast corner in ps. Smaller misses
-# are left to the threshold-voltage swaps that follow.
-set eco_hold_floor -2.0
+# Hold slack below which the repair inserts buffers, and the slack that it
+# reaches, at the fast corner in ps. Smaller misses are left to the
+# threshold-voltage swaps that follow (a level's route.tcl can raise the floor).
+if {![info exists eco_hold_floor]} {
+    set eco_hold_floor -2.0
+}
 set eco_hold_margin 4.0
 
 read_db $::env(ECO_IN)

@@ -176,9 +176,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch 
 
 # Place one more M5 pair 1.4 um from the east edge. The mouth's output
 # buffers sit at the symbol pins, 4.5 um beyond the last pair of the pattern.
+# Two more pairs between them carry the mouth's VSS current to the one VSS
+# M8 strap that crosses the mouth (T11: 8.56 mV at the mouth's south end).
 set edge_offset [expr {round(($die_width - 1.4 - $m5_pair) / 0.002) * 0.002}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $edge_offset \
-    -number_of_straps 1
+foreach back {0 1.4 5.4} {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+        -offset [expr {$edge_offset - $back}] -number_of_straps 1
+}
 
 # Lay the M8 straps where the partitions' supply pins stand: VSS on each
 # partition's centre line and VDD half a pitch off, alternating
@@ -205,13 +209,15 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_r
 
 # Give each register file a mesh of its own. Each draws about 8 mA through
 # M4 pins across its width, which the channel's M5 straps and an M8 strap
-# every 5 um fed with up to 141 mV of drop (T8).
+# every 5 um fed with up to 141 mV of drop (T8). Its stacks to M8 are cut to
+# four rows, since a full stack's M6 pad broke the 640 nm maximum width of
+# M6 (M6.W.2, T11).
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid regfiles -layer M8 -width 1.0 -spacing 1.16 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 

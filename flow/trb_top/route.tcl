@@ -32,3 +32,6 @@ proc read_corner_views {corners macros} {
         }
     }
 }
+# Hold slack below which the eco stage inserts buffers. T11's last misses
+# (-1.4 ps) ran from flop to scan input with no cell to swap between them.
+set eco_hold_floor 0.0
