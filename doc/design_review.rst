@@ -5,9 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown by a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan added S1 and S2. The closure work on the routed
-levels (runs P8 and T8) added C1 to C7. The table names the project's own
-test or run that covers each finding; bench runs are named by their plusargs
-(test=NAME) in the top-level testbench.
+levels (runs P8 to P11 and T8 to T11) added C1 to C14. The table names the
+project's own test or run that covers each finding; bench runs are named by
+their plusargs (test=NAME) in the top-level testbench.
 
 ==== ============================================== ======== ============================================== ==============================================
 #    Failing case                                   Severity Fix or reason for none                         Test or run
@@ -64,31 +64,66 @@ S2   At the top the partitions are macros whose     serious  Each trb_part count
      would leave out 104,000 cells and 16 banks.             is the sign-off command's default for a        times P8's 25.7 mW plus 64.1 mW of the top's
                                                              hardened block. No macro_mw is set for         own instances. The feed points are C3.
                                                              trb_part.
-C1   The 52% outline kept the partition's height,   serious  The partition's aspect is derived with the     The floorplan check holds the partition to 52%
-     so the top sized from the partition's width             top: 171.72 x 88.83 µm gives a 379.08 x        within three points and every channel of the
-     had a 3.2 µm central channel.                           189.54 µm top with channels of 11.83 to        top to 12 µm. Runs P9 and T9.
-                                                             11.90 µm.
+C1   The 52% outline kept the partition's height,   serious  The partition's aspect is derived with the     The floorplan check holds the partition to
+     so the top sized from the partition's width             top: 171.72 x 88.83 µm gives a 379.08 x        52% within three points and every channel of
+     had a 3.2 µm central channel.                           189.54 µm top with channels of 11.86 to 11.90  the top to 12 µm (closing run, P11 and T11).
+                                                             µm.
 C2   T8's static drop was 32.9% on VDD: the         serious  Rows stop two rows beyond the halo. M8 straps  Own IR probe on T8's layout and on the new
      channel's M5 straps ended a halo short of the           alternate VSS and VDD every 5.035 µm, with     floorplan (runs/top_grid.rst), then the top's
-     partitions and missed the outermost rails, and          VSS on every partition's centre line. Each     sign-off ir check (run T9).
-     each register file was fed by two thin M5               register file has its own M5 and M8 mesh
+     partitions and missed the outermost rails,              VSS on every partition's centre line. Each     sign-off ir check (T10b, T11).
+     and each register file was fed by two thin M5           register file has its own M5 and M8 mesh
      straps (141 mV).                                        under a centred M9 pair.
 C3   The partition's current entered the top's      serious  The partition's supply pins are the 1.2 µm     Partition IR fed at the pins (own probe 0.64%
-     analysis at the middle of each 90 µm M5 pin,            lengths of its straps where the top's stacks   on P8), the sign-off ir checks of P9 and T9.
-     and its own analysis fed the pins over their            land, so both analyses feed and draw the
+     analysis at the middle of each 90 µm M5 pin,            lengths of its straps where the top's stacks   on P8), the sign-off ir checks of P10, P11
+     and its own analysis fed the pins over their            land, so both analyses feed and draw the       and T11.
      whole length (S2's remaining half).                     current at the same points.
 C4   Register-file write data missed hold at FF by  serious  Each register file's clock buffer is a         The clock-tree stage reports each register
-     11.7 ps: a BUFx4 on a leaf net put their clock          BUFx16f that climbs the tree until the pins    file's arrival against its writers; sign-off
-     pins 75 to 85 ps after the writing registers.           arrive no later than their writers.            hold at FF (run T9).
-C5   Slew passed 320 ps on 14 to 18 pins after      serious  The top repairs slew at global route with a    Sign-off electrical check (run T9); the eco
-     extraction, where global routing read up to             30% margin, and the eco stage repairs slew,    stage's report of misses on the extracted
+     11.7 ps: a BUFx4 on a leaf net put their                BUFx16f that climbs the tree until the pins    file's arrival against its writers; sign-off
+     clock pins 75 to 85 ps after the writing                arrive no later than their writers.            hold at FF (T11) and flat timing.
+     registers.
+C5   Slew passed 320 ps on 14 to 18 pins after      serious  The top repairs slew at global route with a    Sign-off electrical check (T10b, T11); the
+     extraction, where global routing read up to             30% margin, and the eco stage repairs slew,    eco stage's report of misses on the extracted
      35% less (279 against 377 ps).                          capacitance and hold misses below -2 ps with   route.
                                                              buffers on the extracted route.
 C6   The partition's views read boundary paths up   serious  The views are written with the clock slew      Top on the views against flat timing on T8's
-     to 38 ps better than flat timing: an ideal              that the top delivers, without the 5 fF load,  layout (runs/views.rst); flat timing of T9
-     clock edge, a 5 fF load in every table, only            with derated check tables over data slew, and  with P9.
+     to 38 ps better than flat timing: an ideal              that the top delivers, without the 5 fF load,  layout (runs/views.rst); flat timing of T11
+     clock edge, a 5 fF load in every table, only            with derated check tables over data slew, and  with P11.
      the late arrival and underated checks.                  as a late and an early view per corner.
-C7   The flow's shift hold repair held scan_en at   minor    scan_en is freed in the shift pass of the      Shift hold in the flow's reports and at
-     1, where no clock edge passes a clock gate, so          tree and global-route stages, as the eco       sign-off (runs P9 and T9).
-     gated registers were left untimed.                      stage does.
+C7   The flow's shift hold repair held scan_en at   minor    scan_en is freed in the shift pass of the      Shift hold in the flow's reports and at sign-
+     1, where no clock edge passes a clock gate,             tree and global-route stages, as the eco       off (P10, P11 and T11).
+     so gated registers were left untimed.                   stage does.
+C8   The partition's extracted route had 11 slew    serious  Global route and the eco stage free scan_en    The eco stage of P10 and P11 finds no slew
+     misses, all on scan-enable nets (P9):                   for repair_design.                             miss on the extracted route; sign-off
+     repair_design leaves a net held constant by                                                            electrical check of P11.
+     case analysis alone, and the flow held
+     scan_en at 0.
+C9   Two register-tree leaves of the partition      serious  Every leaf driver that takes an SRAM clock     Sign-off clocks check of P11.
+     (BUFx8) took both SRAM clock pins of a pilot            pin is sized to BUFx16f before the tree's
+     buffer and three flops each, and six clock              timing repair (42.9 ps on P10's database).
+     pins reached 66.5 ps of slew at TT against 60
+     ps (P10).
+C10  With the register files in one column,         serious  Register files in two groups of four, north    Global route of the probe T10b (no overflow
+     u_deskew4 stood across the mouth of the                 and south of the channel, leaving the mouth    after 6 iterations) and of T11.
+     central channel, and the top's global route             to the symbol bus.
+     ended with one M6 overflow where the symbol
+     bus crossed its mesh (T10).
+C11  With the mouth open, the top's drop was 2.55%  serious  Both groups stand 3 µm clear of those straps,  Sign-off ir check of T11.
+     on VDD and 1.37% on VSS at the output buffers           and one more M5 pair stands 1.4 µm from the
+     by the east pins: pdngen cut the VDD M8                 east edge.
+     straps on the channel's edges near the files'
+     grids, and the nearest M5 pair stood 4.5 µm
+     from the edge (T10b).
+C12  One pin passed the slew limit (338.7 ps)       minor    The eco stage repairs with buffers in two      Sign-off electrical check of T11.
+     after the eco stage's incremental route,                rounds, each on its own extraction.
+     which had repaired the misses of the first
+     extraction (T10b).
+C13  Six mutants survived at the two levels after   minor    Five are proved unable to change an output by  runs/mutants.rst lists the proofs and the
+     the testbench's fit phase.                              module miters. Survivor 14 changes a           stimulus that kills 14; the partition-level
+                                                             partition output only after a partition reset  test for it is not written yet.
+                                                             followed at once by a phase load with delay
+                                                             7, which trb_top never drives.
+C14  Flat timing missed setup by 19.3 ps on         serious  Each chain ends on the flop nearest its        Flat timing of T11 with P11; the scan flush
+     partition registers to scan_out, because scan           scan_out pin.                                  through every chain.
+     chains ended far from their scan_out pins (T8
+     with P8).
 ==== ============================================== ======== ============================================== ==============================================

@@ -21,27 +21,13 @@ made them, as listed in the table of runs (Runs).
 Status
 ------
 
-The design is not signed off. The layouts of runs P8 and T8 use the earlier
-outline (partition 175.5 by 90.99 µm, top 386.64 by 193.32 µm). Both levels
-are now being rebuilt on the outline for 52% partition utilization, with a new
-power grid at the top, and that build has no recorded result yet. Sizes in
-these notes follow from the new outline. Measured figures come from P8 or T8
-until the closing runs replace them.
+Release 1.0 is built on the outline for 52% partition utilization. The
+closing run (runs P11 and T11) built both levels from an empty build folder
+with ``make signoff``.
 
-.. FIGURE: sign-off verdict, setup and hold of the closing runs of both levels
-===========  ====  ====================  ================================================
-Level        Run   Sign-off              Timing
-===========  ====  ====================  ================================================
-trb_part     P8    SIGNOFF PASS          setup +25.0 ps at SS, hold +0.8 ps (worst mode
-                   (27 checks)           and corner)
-trb_top      T8    SIGNOFF FAIL (ir      setup +9.3 ps at SS, hold -11.7 ps at FF
-                   fails, slack and
-                   electrical open)
-===========  ====  ====================  ================================================
+@@STATUS_TABLE@@
 
-The partition's pass belongs to the database of P8 and must be repeated on the
-new outline. The open items and their figures are listed under Open items
-below.
+Open items and their figures are listed under Open items below.
 
 Layout and pins
 ---------------
@@ -55,26 +41,26 @@ whole rows of 0.27 µm. The partitions stand flush with the die edges in a
 2 x 2 array, and the space between and around them is channels of about
 11.9 µm.
 
-==============================  ======================  ======================
-Item                            New outline             Runs P8 and T8
-==============================  ======================  ======================
-Partition die                   171.72 x 88.83 µm       175.5 x 90.99 µm
-Partition area                  15,253.9 µm²            15,968.7 µm²
-Partition rows                  329                     337
-Top die                         379.08 x 189.54 µm      386.64 x 193.32 µm
-Top area                        71,850.8 µm²            74,745.2 µm²
-Top rows                        702                     716
-West strip                      11.856 µm               11.856 µm
-Column channel                  11.880 µm               11.844 µm
-East strip                      11.904 µm               11.940 µm
-Row channel                     11.874 µm               11.256 µm
-==============================  ======================  ======================
+==============================  ==========================
+Item                            Runs P11 and T11
+==============================  ==========================
+Partition die                   171.72 x 88.83 µm
+Partition area                  15,253.9 µm²
+Partition rows                  329
+Top die                         379.08 x 189.54 µm
+Top area                        71,850.8 µm²
+Top rows                        702
+West strip                      11.856 µm
+Column channel                  11.880 µm
+East strip                      11.904 µm
+Row channel                     11.832 µm
+==============================  ==========================
 
-The figures of the new outline are derived from the floorplan scripts. The
-row channel of T8 is 0.042 µm narrower than its derivation, because the south
-partitions were placed 0.042 µm above the south edge, and the new layout can
-differ from the derivation by as much. The specification's goals cap the die
-areas at 15,400 µm² for the partition and 72,500 µm² for the top.
+The channel widths are read from the placed partitions of T11. The row
+channel is 0.042 µm narrower than its derivation, because the south
+partitions stand 0.042 µm above the south edge on the row grid. The
+specification's goals cap the die areas at 15,400 µm² for the partition and
+72,500 µm² for the top.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -86,51 +72,53 @@ keep their sides in both rows, so samples enter each partition from the west
 and symbols leave it to the east.
 
 =========  ==========  ===========  ============================  ===========
-Instance   Position    Orientation  Origin on the new outline     Subcarriers
+Instance   Position    Orientation  Origin                        Subcarriers
 =========  ==========  ===========  ============================  ===========
 u_part0    north-west  R0           x 11.856 µm, y 100.704 µm     0 and 1
 u_part1    north-east  R0           x 195.456 µm, y 100.704 µm    2 and 3
-u_part2    south-west  MX           x 11.856 µm, south edge       4 and 5
-u_part3    south-east  MX           x 195.456 µm, south edge      6 and 7
+u_part2    south-west  MX           x 11.856 µm, y 0.042 µm       4 and 5
+u_part3    south-east  MX           x 195.456 µm, y 0.042 µm      6 and 7
 =========  ==========  ===========  ============================  ===========
 
-The eight register files stand in one column in the east strip with their
-pins facing west, below 16 µm of room for the tuning logic at the north end.
-The input registers occupy the west strip beside the sample pins. The
-acquisition, loop, configuration and status logic lies in the row channel
-beside the partitions' south pins.
+The eight register files stand in the east strip with their pins facing
+west, in two groups of four: u_deskew0 to u_deskew3 from y 103.824 to
+177.024 µm, with the tuning logic above them, and u_deskew4 to u_deskew7
+from y 10.944 to 84.144 µm. The mouth of the row channel between the groups
+holds the output registers and the symbol pins' buffers. The input registers
+occupy the west strip beside the sample pins. The acquisition, loop,
+configuration and status logic lies in the row channel beside the
+partitions' south pins.
 
 Pins of trb_top
 ~~~~~~~~~~~~~~~
 
 The signal pins sit on the die edge. Pins on the west and east edges are
-on M4, and pins on the north edge are on M5. The positions along an edge are
-chosen by the pin placer inside the regions below and will move with the
-new outline, so take them from the LEF or DEF of the closing run.
+on M4, and pins on the north edge are on M5. The pin placer sets their
+positions inside the regions of the floorplan script. The spans below are
+those of T11; take exact positions from the LEF or DEF of the hand-off.
 
-==========================================  =====  =====  =====  ==============================================
-Ports                                       Pins   Edge   Layer  Region on the new outline
-==========================================  =====  =====  =====  ==============================================
-s_axis_tdata, s_axis_tvalid, s_axis_tuser   514    west   M4     along the edge, at least 1 µm from the corners
-m_axis_tdata, m_axis_tvalid, m_axis_tuser   258    east   M4     along the edge, at least 1 µm from the corners
+==========================================  =====  =====  =====  ==========================================
+Ports                                       Pins   Edge   Layer  Span in T11
+==========================================  =====  =====  =====  ==========================================
+s_axis_tdata, s_axis_tvalid, s_axis_tuser   514    west   M4     y = 73.356 to 122.604 µm
+m_axis_tdata, m_axis_tvalid, m_axis_tuser   258    east   M4     y = 77.868 to 102.540 µm
 clk                                         1      north  M5     x = 189.516 µm, the middle of the column
                                                                  channel
-rst_n, scan_en, scan_in, scan_out           42     north  M5     x = 184.076 to 194.956 µm, over the column
-                                                                 channel
-refclk, ref_rst_n, tune_word, tune_req,     28     north  M5     x = 367.676 to 378.58 µm, over the east strip
-tune_ack
-==========================================  =====  =====  =====  ==============================================
+rst_n, scan_en, scan_in, scan_out           42     north  M5     x = 184.140 to 194.892 µm, over the
+                                                                 column channel
+refclk, ref_rst_n, tune_word, tune_req,     28     north  M5     x = 367.692 to 370.284 µm, over the east
+tune_ack                                                         strip
+==========================================  =====  =====  =====  ==========================================
 
-No north pin lies over a partition. Run T8 has the same 843 signal pins on
-these edges and layers.
+No north pin lies over a partition.
 
 Pins of trb_part
 ~~~~~~~~~~~~~~~~
 
 You only meet these pins when you use the partition's own views, for example
 to time the hierarchy flat. The partition's clk pin is on M5 at the middle of
-its south edge (x = 85.884 µm on the new outline), and the other south pins
-lie within 45 µm of it.
+its south edge (x = 85.884 µm), and the other south pins lie from x = 40.908
+to 92.172 µm.
 
 ==========================================  =====  =====  =====
 Ports                                       Pins   Edge   Layer
@@ -354,26 +342,26 @@ Supply pins
 
 The top takes its supply from its M9 straps, which run the full height of the
 die and are its VDD and VSS pins. Continue them at the same pitch and offset
-in the chip grid. Below them, M8 straps run across the die at the same pitch,
-and the top reaches the partitions' M5 straps from M8 through via stacks. The
-LEF and DEF also show VDD and VSS shapes where the M1, M2 and M8 rails and
-straps meet the west and east die edges. The IR analysis fed the supply
-through the M9 straps alone.
+in the chip grid. Below them, M8 straps run across the die, VSS on the
+centre line of every partition and VDD half a pitch off, and the top reaches
+the partitions' M5 supply pins from M8 through via stacks. The channels have
+M5 pairs every 5.4 µm, and each register file has its own mesh (M5 every
+1.08 µm, M8 every 4.32 µm) joined to the M9 pair above it. The LEF and DEF
+also show VDD and VSS shapes where the M1, M2 and M8 rails and straps meet
+the west and east die edges. The IR analysis fed the supply through the M9
+straps alone.
 
-.. FIGURE: M9 and M8 strap width, spacing, pitch, offset and count of the new top grid
-==========  ========  ========  =========  ============================  =========
-Layer       Width     Spacing   Pitch      First strap                   Straps
-==========  ========  ========  =========  ============================  =========
-M9          1.6 µm    2.0 µm    21.6 µm    VSS at x = 3.2 µm, VDD at     18 each
-                                           x = 6.8 µm
-M8          1.6 µm    2.0 µm    21.6 µm    VSS at y = 3.2 µm, VDD at     9 each
-                                           y = 6.8 µm
-==========  ========  ========  =========  ============================  =========
+==========  ========  ==========  ==========================================
+Layer       Width     Pitch       First strap of each net
+==========  ========  ==========  ==========================================
+M9          1.6 µm    21.6 µm     VSS from x = 3.852 µm, VDD from x = 7.452 µm
+M8          1.6 µm    10.070 µm   VSS from y = 2.535 µm, VDD from y = 7.570 µm
+==========  ========  ==========  ==========================================
 
-The table gives the grid of run T8. The top's grid is being replaced in the
-rebuild, so take the straps of the closing run from its LEF. Each partition
-has M1 and M2 rails and M5 straps (0.12 µm wide, 5.4 µm pitch), and its supply pins
-are its M5 straps over the whole partition.
+Each net has 18 M9 straps. Each partition has M1 and M2 rails and M5 straps
+(0.12 µm wide, 5.4 µm pitch), and its supply pins are the 1.2 µm lengths of
+those straps where the top's M8 straps land (256 VDD and 288 VSS shapes), so
+that both levels' analyses feed the partition at the same points.
 
 Current and IR drop
 ~~~~~~~~~~~~~~~~~~~

@@ -67,3 +67,139 @@ had to cross a register file whose M5 and M8 mesh takes most of M6. The top's
 floorplan now stacks the register files in two groups of four, mirrored
 about the channel's centre line, which leaves the mouth open (11.16 µm
 between u_deskew3 and u_deskew4).
+
+The partition of the closing run (P11)
+--------------------------------------
+
+Commit cc336b7, cloned into an empty folder with an empty build folder:
+`make -j2 signoff THREADS=10 SIGNOFF_THREADS=4`. The partition reached its
+views in 50 minutes, beside a probe of the top on 6 threads (detailed route
+27.5 minutes, 0 violations). The clock-tree stage sized the two leaves that
+take the SRAM clock pins to BUFx16f, and the eco stage found no slew or
+capacitance miss on the extracted route and made 12 threshold-voltage swaps.
+Sign-off:
+
+::
+
+   PASS  clocks       10 of 10 items passed
+         slew/func/TT 41.776 ps (at most 60), u_pilot_buffer1.read_data[24]$_DFF_P_/CLK; 0 of 4374 pins over
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.51014 % (at most 1), 3.57 mV at clkbuf_5_27__f_clk_regs (126.522, 66.96)
+         drop/VSS 0.42171 % (at most 1), 2.95 mV at clkbuf_5_27__f_clk_regs (126.522, 67.23)
+   SIGNOFF PASS trb_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+======================  ==============  ==============
+Figure                  P10             P11
+======================  ==============  ==============
+Setup slack at SS       +11.8 ps        +6.1 ps
+Hold slack (worst)      +3.4 ps         +3.3 ps
+Clock pin slew at TT    66.5 ps (fail)  41.8 ps
+Clock skew              44.0 ps         29.8 ps
+Static drop VDD / VSS   0.48% / 0.42%   0.51% / 0.42%
+Utilization             51.85%          51.84%
+Placed cells            47,064          47,028
+Power at TT             25.7 mW         25.7 mW
+======================  ==============  ==============
+
+The worst hold path in both modes, u_pilot_buffer0.read_data[36] to the
+scan input of a correlator accumulator, has no cell between the two flops,
+so the eco stage's swaps could not raise it to the 8 ps they aim at; only a
+buffer would, and the eco stage inserts buffers only below -2 ps.
+
+Top probe on P10's views (T10b)
+-------------------------------
+
+Commit 0e9d3ee's top (register files in two groups) on P10's views, in a
+build folder of its own on 6 threads: global route converged after 6
+iterations with no overflow (setup +5.2 ps, hold +10.0 ps), detailed route
+in 37 minutes with 0 violations. The eco stage found 4 slew misses and hold
+at -8.0 ps (register-file write data) on the extracted route, inserted 4
+buffers for slew and 28 for hold, rerouted 70 nets, and made 210 swaps. The
+flow's final report read setup +1.1 ps and hold +4.4 ps. Sign-off of the
+timing, electrical, clock, power and IR checks only (`--only`, so no
+sign-off):
+
+::
+
+   PASS  clocks       16 of 16 items passed
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst place4975/Y 0.3387 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed
+         fail pending/hold/*: nothing fails under the pending row trb_top:slack:hold/*: remove the row
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.5531 % (at most 1), 17.9 mV at output6757 (378.837, 98.01)
+         fail drop/VSS: 1.3704 % (at most 1), 9.59 mV at output6757 (378.837, 98.28)
+
+Every timing item passed (setup +1.1 ps, hold +4.4 ps), and the register
+files' hold is closed. The drop sits in the channel's mouth, now open, where
+the output buffers stand by the east pins: VDD buckets of 4 µm read 17.9 mV
+at x 376 to 380 µm and fall to 8 mV at x 356 µm. The VDD M8 straps on the
+channel's edges (y 88.13 to 89.73 and 98.20 to 99.80 µm) stopped at
+x = 369.39 µm, the last M5 strap before the register files' grids, so the
+mouth's VDD rails were fed over 10 µm of M1 and M2, and the nearest M5 pair
+of either net stood 4.5 µm from the edge. Moving the files 1 µm beyond their
+halo let the north strap run through and 3 µm let both, and the top now
+also gets one M5 pair 1.4 µm from the east edge (commit fd4f7c1). The slew
+miss came from the first buffer round's new routes, so the eco stage now
+runs two rounds (commit e17dbec).
+
+The top of the closing run (T11)
+--------------------------------
+
+Commit e17dbec in the same clone and build folder as P11: the stages whose
+inputs had not changed were taken from the build folder by their content
+hashes, and the partition's views came out byte for byte the same, so the
+top was built from placement on P11's views (place 1.5, clock tree 3,
+global route 6, detailed route 27 minutes on 10 threads, 0 violations). The
+register files' mesh and the mouth's grid are those of commit fd4f7c1.
+
+::
+
+   5_1_grt: setup WNS 5.0 ps, TNS 0.0 ps, hold WNS 10.0 ps   (no overflow after 12 iterations)
+   eco: extracted route has 2 slew and 0 capacitance misses, hold WNS -1.4 ps
+   eco: 2 nets to route again
+   eco: extracted route has 2 slew and 0 capacitance misses, hold WNS -1.4 ps
+   eco: 0 nets to route again
+
+Sign-off gave SIGNOFF FAIL with 24 checks passed:
+
+::
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst _15240_/Y 0.3376 ns (at most 0.32), _15249_/Y 0.3318 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.001436 ns (at least 0), u_status.g_lane[0].marker_index[8]$_SDFF_PN0_/QN
+         to u_deskew0.beat_count[3]$_SDFFE_PN0P_/SI; 6 of 8346 endpoints miss, by 0.003951 ns in all
+   OPEN  ir           1 of 2 items passed
+         drop/VDD: 0.96543 % (at most 1), 6.76 mV at wire7191 (10.26, 144.45)
+         fail drop/VSS: 1.2233 % (at most 1), 8.56 mV at output6947 (378.837, 86.4)
+   FAIL  drc          3 of 4 items passed
+         fail rule/M6.W.2: 270 of 'Max. vertical width of M6 : 640nm' at (371.71, 80.80) in trb_top,
+         (372.79, 80.80) in trb_top, (373.87, 80.80) in trb_top and 267 more; stock blocks have none
+   SIGNOFF FAIL trb_top (not signed off): 24 passed; failed: drc; open: ir, slack, electrical
+
+Setup was +0.3 ps at SS, clock latency 383.6 ps and skew 82.2 ps at the
+top's registers, port skew 28.2 ps (limit 47.1 ps), power 166.3 mW at TT,
+mutants 96.7% and 95%, coverage 99.3% of lines and 97.6% of branches, and
+the goals held (die 71,851 µm², latency 14 cycles, phase update 280
+cycles). Each miss has its own cause:
+
+- The two slew pins are INVx1 cells driving u_part0 and another partition's
+  ph_load inputs across the channel. repair_design judges slew on estimated
+  parasitics, which read both nets as met, so both eco rounds left them. The
+  eco stage now sizes up any driver that the repair leaves over the limit on
+  the extraction (INVx1 to INVx3 clears both, commit 2d1b7a1).
+- The hold misses run from flop to scan input with no cell between them, so
+  the threshold-voltage swaps had nothing to slow, and the buffer round
+  starts only below -2 ps. At the top it now starts below 0 ps.
+- The VSS drop sits at the mouth's south end, 8 µm along the M5 straps from
+  the only VSS M8 strap that crosses the mouth. VDD passed there, since two
+  VDD M8 straps now cross the mouth; the worst VDD point is in the west strip.
+  Two more M5 pairs now stand in the mouth.
+- M6.W.2 comes from the register files' own mesh, whose M5 to M8 stacks were
+  not cut to four rows like the core grid's, so their M6 pads stood the full
+  1 µm width of the mesh's M8 straps. They are now cut to four rows.
+
+These three changes are commit c6df829. A run of commit 2d1b7a1 (T12) was
+stopped in its eco stage once the DRC and drop results of T11 had shown that
+its top would fail as well.
