@@ -25,7 +25,15 @@ Release 1.0 is built on the outline for 52% partition utilization. The
 closing run (runs P11 and T11) built both levels from an empty build folder
 with ``make signoff``.
 
-@@STATUS_TABLE@@
+===========  ====  ==========================  ===================================================
+Level        Run   Sign-off                    Timing
+===========  ====  ==========================  ===================================================
+trb_part     P11   SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
+                                               corner)
+trb_top      T11   SIGNOFF FAIL (24 passed;    setup +0.3 ps at SS, hold -1.4 ps at FF
+                   DRC fails; ir, slack and
+                   electrical open)
+===========  ====  ==========================  ===================================================
 
 Open items and their figures are listed under Open items below.
 
@@ -151,29 +159,29 @@ arrival plus the mean latency of the partition's clock view, meet the top's
 registers. The clock pins of the SRAM banks hang on the register tree inside
 each partition. The flops of both levels then fall inside one window.
 
-.. FIGURE: clock insertion and skew over all flops, mean arrival and port skew at the top's port registers, and refclk insertion, per corner, from the closing runs
-======  =========  =========  =======  ===============  =========  ===============
-Corner  Earliest   Latest     Skew     Mean at the      Port skew  refclk flops
-        flop       flop                port registers
-======  =========  =========  =======  ===============  =========  ===============
-SS      344.9 ps   409.1 ps   64.2 ps  362.4 ps         19.1 ps    55.1 to 56.0 ps
-TT      267.2 ps   311.7 ps   44.5 ps  275.0 ps         16.1 ps    41.0 to 41.7 ps
-FF      224.4 ps   259.4 ps   35.0 ps  225.6 ps         14.4 ps    33.2 to 33.9 ps
-======  =========  =========  =======  ===============  =========  ===============
+======  =========  =========  ========  ===============  =========  ===============
+Corner  Earliest   Latest     Skew      Mean at the      Port skew  refclk flops
+        flop       flop                 port registers
+======  =========  =========  ========  ===============  =========  ===============
+SS      334.3 ps   466.8 ps   132.6 ps  383.6 ps         28.2 ps    54.0 to 55.1 ps
+TT      257.5 ps   357.6 ps   100.2 ps  290.8 ps         20.9 ps    40.1 to 41.2 ps
+FF      214.9 ps   296.2 ps   81.3 ps   238.3 ps         20.5 ps    32.5 to 33.6 ps
+======  =========  =========  ========  ===============  =========  ===============
 
 Insertion is counted from the clk pin, driven by BUFx4_ASAP7_75t_L, to each
-register clock pin with the functional derates. The first three columns and
-the refclk column come from the clock insertion check of run T8 with P8
+register clock pin with the functional derates. The first four columns and
+the refclk column come from the clock insertion check of T11 with P11
 (``make check-clock``, 21,046 flops on clk and 31 on refclk). The mean and the
-port skew come from the sign-off run of T8 (812 port registers on clk). The
+port skew come from the sign-off run of T11 (811 port registers on clk). The
 specification limits insertion to 595 ps and skew to 100 ps, and sign-off
-allows a port register 47.06 ps from the mean in functional mode.
+allows a port register 47.06 ps from the mean in functional mode. The skew
+fails at SS and TT: the register files' clock buffers, moved up the tree to
+meet their writers, load upper tree nets and delay sibling leaves, so the
+top's flops spread from 379.6 to 466.8 ps at SS (see Open items).
 
-.. FIGURE: clock pins of the register files and the SRAM banks at SS, from the closing runs
-The register files' clock pins sit later than any flop, at 483.3 to 495.0 ps
-at SS in T8, and the SRAM banks' at 384.0 to 400.1 ps. The register files'
-lateness causes the top's open hold misses (see Open items). Macro clock pins
-are not held to the insertion limit.
+The register files' clock pins sit at 392.9 to 418.1 ps at SS in T11, no
+later than the registers that write them, and the SRAM banks' at 360.6 to
+375.3 ps. Macro clock pins are not held to the insertion limit.
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,23 +324,24 @@ registers and chain 19 through its refclk registers. scan_en is common to all
 of them, and the shift clock of 100 MHz enters on clk and refclk (see Shift
 clock).
 
-.. FIGURE: scan chain lengths from the scan flush of the closing runs
 ==========  =========================  ======  =====================
 Chains      Through                    Clock   Flops per chain
 ==========  =========================  ======  =====================
-0 to 15     u_part0 to u_part3         clk     1,093 (even chains),
-                                               1,094 (odd chains)
-16 and 17   trb_top                    clk     1,183
-18          trb_top                    clk     1,184
+0 to 15     u_part0 to u_part3         clk     1,090, 1,095, 1,094
+                                               and 1,095 in each
+16 and 17   trb_top                    clk     1,184
+18          trb_top                    clk     1,182
 19          trb_top (tuning side)      refclk  31
 ==========  =========================  ======  =====================
 
-These lengths come from the scan flush of runs T8 and P8, which traced all
-21,077 scan flops and shifted each chain through. Some chains invert
-between scan_in and scan_out, so take the polarity of each chain from the
-netlist that you test (scripts/scan_flush.sh prints it). The chains are
-stitched by the flow after synthesis, so the RTL drives each scan_out low
-and equivalence is checked with scan_en low.
+These lengths come from the scan flush of T11 and P11 (``make check-scan``),
+which traced all 21,077 scan flops and shifted each chain through. Each
+chain ends on the flop nearest its scan_out pin, and no chain ends on a
+synchronizer's first stage. Some chains invert between scan_in and scan_out,
+so take the polarity of each chain from the netlist that you test
+(scripts/scan_flush.sh prints it). The chains are stitched by the flow after
+synthesis, so the RTL drives each scan_out low and equivalence is checked
+with scan_en low.
 
 Power
 -----
@@ -370,12 +379,11 @@ The power below comes from the sustained workload of the testbench at TT
 (0.7 V) and rests on typical-only SRAM models, so it is an estimate. The
 current per rail follows from it at 0.7 V.
 
-.. FIGURE: power at TT and current per rail of both levels, from the sign-off runs of the closing build
 ==========================  ========  =========  ================
 Level                       Run       Power      Current per rail
 ==========================  ========  =========  ================
-trb_part (one instance)     P8        25.7 mW    36.7 mA
-trb_top (whole block)       T8        166.9 mW   238.4 mA
+trb_part (one instance)     P11       25.7 mW    36.8 mA
+trb_top (whole block)       T11       166.3 mW   237.6 mA
 ==========================  ========  =========  ================
 
 The specification allows a static drop of 2% per rail, and because the drops
@@ -383,17 +391,18 @@ of the levels add, it is shared as 1.0% inside a partition and 1.0% at the
 top (7 mV each at 0.7 V). The analysis assumes ideal supplies at the M9
 straps, so any drop in your grid up to those straps falls outside this share.
 
-.. FIGURE: static IR drop per rail of both levels, from the sign-off runs of the closing build
-==========  ======  ==============  ==============  ===========  ========
-Level       Run     VDD             VSS             Share        Verdict
-==========  ======  ==============  ==============  ===========  ========
-trb_part    P8      0.45% (3.2 mV)  0.53% (3.7 mV)  1.0%         pass
-trb_top     T8      32.9% (230 mV)  20.1% (141 mV)  1.0%         fail
-==========  ======  ==============  ==============  ===========  ========
+==========  ======  ===============  ===============  ======  ==========
+Level       Run     VDD              VSS              Share   Verdict
+==========  ======  ===============  ===============  ======  ==========
+trb_part    P11     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
+trb_top     T11     0.97% (6.76 mV)  1.22% (8.56 mV)  1.0%    VSS fails
+==========  ======  ===============  ===============  ======  ==========
 
-Both runs were judged against the earlier split of 1.2% and 0.8%. P8 passes
-either split. The worst drop of T8 lies at a clock buffer in the row channel
-(VDD) and at register file u_deskew4 (VSS).
+The partition's analysis feeds its supply at the landings of the top's M8
+straps, where the top's analysis draws the partition's current, so the two
+drops add up to the whole. The top's worst VSS drop lies at the output
+buffers at the south end of the central channel's mouth, and its worst VDD
+drop in the west strip.
 
 Macro powers
 ~~~~~~~~~~~~
@@ -403,13 +412,12 @@ active 128x64 bank and 1 mW for each 32x46 register file. The kit's Liberty
 gives each clock pin 1.345 pJ per edge (2.86 mW at 1.0625 GHz), and the bank
 also 128.9 µW of leakage. The analysis therefore used:
 
-.. FIGURE: power of one trb_part as counted at the top, from the sign-off run of the closing partition
 =================  ========================  ===========  ================
 Macro              Liberty gives             Added        Counted
 =================  ========================  ===========  ================
 fakeram7_128x64    2.99 mW                   0.02 mW      3.0 mW
 fakeregfile_32x46  5.72 mW (rclk and wclk)   none         5.72 mW
-trb_part           no power                  none         25.7 mW (P8)
+trb_part           no power                  none         25.7 mW (P11)
 =================  ========================  ===========  ================
 
 The register file's Liberty exceeds the specification's 1 mW, so nothing is
@@ -471,6 +479,7 @@ File                            Content
 <level>_SS.lib                  timing model at SS, 0.63 V, 100 °C
 <level>_TT.lib                  timing model at TT, 0.70 V, 25 °C
 <level>_FF.lib                  timing model at FF, 0.77 V, 0 °C
+<level>_<corner>_early.lib      early (hold) timing model at each corner
 6_final.v                       routed netlist, with tap, fill and decap cells
 6_final.spef                    parasitics extracted from the routed database
 6_final.def                     routed database
@@ -480,14 +489,18 @@ File                            Content
 
 Each level has its own folder (build/handoff/trb_top and
 build/handoff/trb_part), and the folder above them holds
-scripts/setup_platform.sh and scripts/latency.sh.
+scripts/setup_platform.sh and latency.txt, the report of ``make latency`` that
+``make signoff`` runs before it writes the hand-off.
 
 Read the views as follows:
 
 - The Liberty models are written from the routed and extracted database with
   propagated clocks, one corner a session, so the clock insertion of the
-  block is inside the arcs from clk. They carry the scan arcs but no power.
-  Use the power figures above instead.
+  block is inside the arcs from clk. clk is driven with the slew that the
+  top's partition branch delivers, and the checks are derated over the data
+  slew. Each corner has a late view, for setup, and an early view, for hold,
+  since a view written by write_timing_model keeps one arrival per arc. They
+  carry the scan arcs but no power. Use the power figures above instead.
 - The SRAM banks and register files have only typical timing views in the
   kit, so paths through them are estimates and are derated by 10% instead of
   5%. Their cells are empty in the GDS, because the kit's memories have no
@@ -527,18 +540,17 @@ figure of each run to its bound. With --log it judges a saved output of
 tb/run.sh instead of running the bench. It prints one line per figure and ends
 with "latency: PASS, both bounds met in every run". The deskew run locks no
 subcarrier, so it gives no phase figure. Run it from a checkout of the
-repository, because it takes the testbench and the limits from there. The copy
-in the hand-off folder is for reference.
+repository, because it takes the testbench and the limits from there. The
+hand-off folder keeps its report, latency.txt.
 
-.. FIGURE: worst input-to-output latency and pilot-to-phase latency from the sign-off bench of the closing top run
-The sign-off bench of run T8 gives at most 14 cycles beyond the deskew
+The sign-off bench of T11 gives at most 14 cycles beyond the deskew
 (13 in the workload) and 280 cycles from the last pilot sample to the new
-phase, and ``make latency`` on the same RTL gives the same worst cases (14 in
-the edges run, 280 in each run that locks). Interface of the timing recovery
-bank (section Latency) gives 11 + floor(D/2) + D\ :sub:`k` cycles for a
-symbol, where D is the integer delay of the phase word and D\ :sub:`k` the
-lane's deskew, with a sample beat in each cycle. Each idle cycle or
-configuration beat that falls while a symbol waits adds one cycle.
+phase, and ``make latency`` on the same commit gives the same worst cases
+(14 in the edges and config runs, 280 in each run that locks). Interface of
+the timing recovery bank (section Latency) gives 11 + floor(D/2) + D\ :sub:`k`
+cycles for a symbol, where D is the integer delay of the phase word and
+D\ :sub:`k` the lane's deskew, with a sample beat in each cycle. Each idle
+cycle or configuration beat that falls while a symbol waits adds one cycle.
 
 Other checks
 ~~~~~~~~~~~~
@@ -557,30 +569,27 @@ Command                             What it checks
 Open items
 ----------
 
-The top is not signed off, and neither level has been built on the new
-outline. The sign-off items still open are those of the pending list in
-signoff/, and flat timing across both levels fails at the partition boundary.
+The top is not signed off. Its open items, and the misses of the project's
+own checks across both levels, are:
 
-.. FIGURE: every open item with its figure after the closing runs
-========================  ================================  ===========  ===============================================
-Item                      Figure                            Run          Cause as recorded
-========================  ================================  ===========  ===============================================
-Hold, top, both modes     -11.7 ps at FF, 5 of 8,346        T8           register files' write data, whose clock
-                          endpoints                                      pins sit 75 to 85 ps after the flops
-Slew, top                 14 to 18 pins over 320 ps after   T8           the flow repairs slew on global-route
-                          extraction, worst 377 ps at SS                 estimates only
-Static IR drop, top       32.9% on VDD (230 mV), 20.1% on   T8           not found in the top's grid, which the
-                          VSS (141 mV)                                   rebuild replaces
-Flat setup                -19.3 ps at SS, partition         T8 with P8   the partition's view times these paths as
-                          registers to scan_out[3]                       met at the top
-                          (functional mode)
-Flat hold                 -6.7 ps at FF, from               T8 with P8   a partition output that the top alone reads
-                          u_part0/est_lag[8] to the top's                as met
-                          acquisition registers
-========================  ================================  ===========  ===============================================
+========================  ==================================  ====  ================================================
+Item                      Figure                              Run   Cause
+========================  ==================================  ====  ================================================
+DRC, top                  270 markers of M6.W.2 (M6 wider     T11   the register files' M5 to M8 via stacks were
+                          than 640 nm)                              not cut to four rows like the core grid's
+Static IR drop, top       1.22% on VSS (8.56 mV); VDD 0.97%   T11   the mouth's output buffers sit 8 µm along M5
+                                                                    from the one VSS M8 strap across the mouth
+Hold, top, both modes     -1.4 ps at FF, 6 of 8,346           T11   flop to scan input with no cell to slow, below
+                          endpoints                                 the eco stage's buffer floor
+Slew, top                 2 pins at 337.6 and 331.8 ps        T11   repair_design read both nets as met on its
+                                                                    estimates
+Flat setup                -0.6 ps at SS inside the            T11   the partition's clock inside the top, +6.1 ps
+                          partitions                          P11   alone
+Flat hold                 -15.4 ps at SS, -10.1 ps at FF on   T11   flat timing takes its port reference from all
+                          sample-port paths                   P11   flops, the partitions' included
+Clock skew across levels  132.6 ps at SS, 100.2 ps at TT      T11   the register files' clock buffers load upper
+                                                              P11   tree nets and delay sibling leaves
+========================  ==================================  ====  ================================================
 
-Flat timing also shows the top's register-file hold misses. Beyond these,
-``make signoff`` has not run end to end from a clean checkout, and the
-partition's sign-off has to pass again on the new outline. Until the closing
-runs pass at both levels, treat the views in the hand-off folder as coming
-from a block that is not signed off.
+Until the top passes sign-off, treat the views in the hand-off folder as
+coming from a block that is not signed off.

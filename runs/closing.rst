@@ -203,3 +203,7 @@ cycles). Each miss has its own cause:
 These three changes are commit c6df829. A run of commit 2d1b7a1 (T12) was
 stopped in its eco stage once the DRC and drop results of T11 had shown that
 its top would fail as well.
+
+The pictures runs/images/trb_top_route.png (and the README's smaller copy)
+and runs/images/trb_part_route.png were drawn from the GDS of T11 and P11
+with scripts/route_png.py.

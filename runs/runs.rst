@@ -23,7 +23,15 @@ P10   trb_part  8   GDS, signoff FAIL (clock slew)  47,064  +11.8   0         +3
 T10   trb_top   8   global route, 1 overflow        n/r     n/r     n/r       n/r      1         n/r  n/r    closing.rst
 T10b  trb_top   8   GDS, probe (IR, slew open)      n/r     +1.1    0         +4.4     0         0    n/r    closing.rst
 P11   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
+T11   trb_top   8   GDS, signoff FAIL (DRC)         23,002  +0.3    0         -1.4     0         0    90.8%  closing.rst
 ====  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
+
+P9 to T11 are the closure runs on the 52% outline (runs/closing.rst). For
+P10, P11 and T11, WNS, hold and cells are sign-off's (setup at SS, hold in
+the worst mode and corner, placed logic cells without taps and fill); for
+T10b they are the flow's final report; P9's come from its final report and
+its build folder was lost with the machine it ran on. The top's utilization
+counts the partitions and register files as macros over the whole core.
 
 P7 and P8 come from commits 0ea5be3 (P7, from P6's placement) and
 244ac36 and f2edd2c (P8, P7's route with the eco stage); their WNS and hold
