@@ -207,3 +207,13 @@ its top would fail as well.
 The pictures runs/images/trb_top_route.png (and the README's smaller copy)
 and runs/images/trb_part_route.png were drawn from the GDS of T11 and P11
 with scripts/route_png.py.
+
+Hand-off views of T11 and P11
+-----------------------------
+
+`make signoff` stopped at T11's sign-off, before its own `make handoff`
+step, so `make handoff` was run by hand in the same clone at commit e17dbec.
+It wrote build/handoff/trb_top and build/handoff/trb_part, each with the
+GDS, LEF, the late and early Liberty views at SS, TT and FF, the netlist,
+SPEF, DEF and both SDC files, and beside them setup_platform.sh and
+latency.txt, the report of `make latency` from the same build.

@@ -72,6 +72,7 @@ recorded in runs/closing.rst. The design is not signed off.
 - The project's own checks on T11 and P11: flat timing and clock skew across
   the levels fail; the scan flush, the four-state reset run, the SLVT share,
   the floorplan, the withdrawn SRAM and both latency bounds pass.
+- `make handoff` wrote the hand-off views of T11 and P11 (runs/closing.rst).
 - `.ci/run` passed on a clean clone of commit e17dbec with an empty HOME in
   15 minutes.
 
