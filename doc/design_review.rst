@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown by a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan added S1 and S2. The closure work on the routed
-levels (runs P8 to P11 and T8 to T11) added C1 to C18. The table names the
+levels (runs P8 to P11 and T8 to T13) added C1 to C19. The table names the
 project's own test or run that covers each finding; bench runs are named by
 their plusargs (test=NAME) in the top-level testbench.
 
@@ -107,16 +107,16 @@ C10  With the register files in one column,         serious  Register files in t
      central channel, and the top's global route             to the symbol bus.
      ended with one M6 overflow where the symbol
      bus crossed its mesh (T10).
-C11  With the mouth open, the top's drop was 2.55%  serious  Both groups stand 3 µm clear of those straps,  Sign-off ir check of T11: VDD passes at
-     on VDD and 1.37% on VSS at the output buffers           and one more M5 pair stands 1.4 µm from the    0.97%, VSS still fails at 1.22% at the
-     by the east pins: pdngen cut the VDD M8                 east edge.                                     mouth's south end; two more M5 pairs in the
-     straps on the channel's edges near the files'                                                          mouth (commit c6df829) are not yet signed
-     grids, and the nearest M5 pair stood 4.5 µm                                                            off.
+C11  With the mouth open, the top's drop was 2.55%  serious  Both groups stand 3 µm clear of those straps,  Sign-off ir check: T11 VSS 1.22%; with two
+     on VDD and 1.37% on VSS at the output buffers           and one more M5 pair stands 1.4 µm from the    more M5 pairs (commit c6df829) T13 reads
+     by the east pins: pdngen cut the VDD M8                 east edge.                                     0.99% VSS, and the mouth is no longer the
+     straps on the channel's edges near the files'                                                          worst point.
+     grids, and the nearest M5 pair stood 4.5 µm
      from the edge (T10b).
-C12  One pin passed the slew limit (338.7 ps)       minor    The eco stage repairs with buffers in two      Sign-off electrical check of T11 (two pins
-     after the eco stage's incremental route,                rounds, each on its own extraction, and sizes  open at 337.6 and 331.8 ps before the sizing
-     which had repaired the misses of the first              up any driver that repair_design leaves over   step); the sizing step cleared both on T11's
-     extraction (T10b).                                      the limit (T11: INVx1 into partition inputs,   extraction.
+C12  One pin passed the slew limit (338.7 ps)       minor    The eco stage repairs with buffers in two      Sign-off electrical check: two pins open in
+     after the eco stage's incremental route,                rounds, each on its own extraction, and sizes  T11, none in T13.
+     which had repaired the misses of the first              up any driver that repair_design leaves over
+     extraction (T10b).                                      the limit (T11: INVx1 into partition inputs,
                                                              read as met on estimates).
 C13  Six mutants survived at the two levels after   minor    Five are proved unable to change an output by  runs/mutants.rst lists the proofs and the
      the testbench's fit phase.                              module miters. Survivor 14 changes a           stimulus that kills 14; the partition-level
@@ -127,13 +127,13 @@ C14  Flat timing missed setup by 19.3 ps on         serious  Each chain ends on 
      partition registers to scan_out, because scan           scan_out pin.                                  through every chain.
      chains ended far from their scan_out pins (T8
      with P8).
-C15  The register files' own power mesh cut no via  serious  The mesh's M5 to M8 stacks are cut to four     Sign-off drc check of the next top build; not
-     stack to four rows, so each M6 pad stood the            rows, as the core grid's are (commit           yet run.
+C15  The register files' own power mesh cut no via  serious  The mesh's M5 to M8 stacks are cut to four     Sign-off drc check of T13: passes.
+     stack to four rows, so each M6 pad stood the            rows, as the core grid's are (commit
      1 µm width of the mesh's M8 straps and broke            c6df829).
      M6.W.2, the 640 nm maximum width (270 markers
      in T11).
-C16  Six hold misses of -1.4 ps at FF at the top    minor    At the top the eco stage inserts hold buffers  Sign-off slack check of the next top build;
-     ran from a flop to the next flop's scan input           below 0 ps instead of -2 ps (commit c6df829).  not yet run.
+C16  Six hold misses of -1.4 ps at FF at the top    minor    At the top the eco stage inserts hold buffers  Sign-off slack check of T13: hold +4.2 ps.
+     ran from a flop to the next flop's scan input           below 0 ps instead of -2 ps (commit c6df829).
      with no cell between them, so the eco stage's
      swaps had nothing to slow (T11).
 C17  Flat timing read sample-port hold 15.4 ps      serious  Not fixed. Flat timing should take the         scripts/flat_timing.sh on T11 with P11
@@ -147,4 +147,9 @@ C18  Clock skew across the levels reached 132.6 ps  serious  Not fixed. The clim
      moved up the tree to meet their writers, load           they load.
      upper tree nets and delay sibling leaves
      (u_deskew0's registers at 466.8 ps, T11).
+C19  After the mouth's fixes, the top's worst VDD   serious  Not fixed. The west strip needs an M5 pair     Sign-off ir check of T13 (listed in
+     drop moved to a repeater in the west strip,             beside the partitions' halo, as the mouth got  signoff/pending).
+     2.8 µm from the strip's last M5 pair beside             one beside the east edge.
+     the partitions' halo: 1.0034% against 1.0%
+     (T13).
 ==== ============================================== ======== ============================================== ==============================================

@@ -22,18 +22,21 @@ Status
 ------
 
 Release 1.0 is built on the outline for 52% partition utilization. The
-closing run (runs P11 and T11) built both levels from an empty build folder
-with ``make signoff``.
+closing runs (P11 for the partition, T11 and T13 for the top) built both
+levels with ``make signoff``, as runs/closing.rst describes.
 
 ===========  ====  ==========================  ===================================================
 Level        Run   Sign-off                    Timing
 ===========  ====  ==========================  ===================================================
 trb_part     P11   SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
                                                corner)
-trb_top      T11   SIGNOFF FAIL (24 passed;    setup +0.3 ps at SS, hold -1.4 ps at FF
-                   DRC fails; ir, slack and
-                   electrical open)
+trb_top      T13   SIGNOFF FAIL (27 passed;    setup +4.1 ps at SS, hold +4.2 ps (worst mode and
+                   ir fails by 0.02 mV)        corner)
 ===========  ====  ==========================  ===================================================
+
+The clock, scan and flat-timing figures below come from the project's checks
+on T11 with P11, whose top differs from T13 only in the eco stage's repairs
+and the register files' and mouth's power grid.
 
 Open items and their figures are listed under Open items below.
 
@@ -383,7 +386,7 @@ current per rail follows from it at 0.7 V.
 Level                       Run       Power      Current per rail
 ==========================  ========  =========  ================
 trb_part (one instance)     P11       25.7 mW    36.8 mA
-trb_top (whole block)       T11       166.3 mW   237.6 mA
+trb_top (whole block)       T13       166.4 mW   237.6 mA
 ==========================  ========  =========  ================
 
 The specification allows a static drop of 2% per rail, and because the drops
@@ -395,14 +398,14 @@ straps, so any drop in your grid up to those straps falls outside this share.
 Level       Run     VDD              VSS              Share   Verdict
 ==========  ======  ===============  ===============  ======  ==========
 trb_part    P11     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
-trb_top     T11     0.97% (6.76 mV)  1.22% (8.56 mV)  1.0%    VSS fails
+trb_top     T13     1.00% (7.02 mV)  0.99% (6.94 mV)  1.0%    VDD fails
 ==========  ======  ===============  ===============  ======  ==========
 
 The partition's analysis feeds its supply at the landings of the top's M8
 straps, where the top's analysis draws the partition's current, so the two
-drops add up to the whole. The top's worst VSS drop lies at the output
-buffers at the south end of the central channel's mouth, and its worst VDD
-drop in the west strip.
+drops add up to the whole. The top's worst VDD drop lies at a repeater in
+the west strip, 0.02 mV over its share, and its worst VSS drop at register
+file u_deskew7.
 
 Macro powers
 ~~~~~~~~~~~~
@@ -575,19 +578,13 @@ own checks across both levels, are:
 ========================  ==================================  ====  ================================================
 Item                      Figure                              Run   Cause
 ========================  ==================================  ====  ================================================
-DRC, top                  270 markers of M6.W.2 (M6 wider     T11   the register files' M5 to M8 via stacks were
-                          than 640 nm)                              not cut to four rows like the core grid's
-Static IR drop, top       1.22% on VSS (8.56 mV); VDD 0.97%   T11   the mouth's output buffers sit 8 µm along M5
-                                                                    from the one VSS M8 strap across the mouth
-Hold, top, both modes     -1.4 ps at FF, 6 of 8,346           T11   flop to scan input with no cell to slow, below
-                          endpoints                                 the eco stage's buffer floor
-Slew, top                 2 pins at 337.6 and 331.8 ps        T11   repair_design read both nets as met on its
-                                                                    estimates
-Flat setup                -0.6 ps at SS inside the            T11   the partition's clock inside the top, +6.1 ps
+Static IR drop, top       1.0034% on VDD (7.02 mV)            T13   a repeater in the west strip 2.8 µm from the
+                                                                    strip's last M5 pair
+Flat setup                -0.4 ps at SS inside the            T13   the partition's clock inside the top, +6.1 ps
                           partitions                          P11   alone
-Flat hold                 -15.4 ps at SS, -10.1 ps at FF on   T11   flat timing takes its port reference from all
+Flat hold                 -33.2 ps at SS, -18.4 ps at FF on   T13   flat timing takes its port reference from all
                           sample-port paths                   P11   flops, the partitions' included
-Clock skew across levels  132.6 ps at SS, 100.2 ps at TT      T11   the register files' clock buffers load upper
+Clock skew across levels  124.9 ps at SS                      T13   the register files' clock buffers load upper
                                                               P11   tree nets and delay sibling leaves
 ========================  ==================================  ====  ================================================
 

@@ -217,3 +217,93 @@ It wrote build/handoff/trb_top and build/handoff/trb_part, each with the
 GDS, LEF, the late and early Liberty views at SS, TT and FF, the netlist,
 SPEF, DEF and both SDC files, and beside them setup_platform.sh and
 latency.txt, the report of `make latency` from the same build.
+
+The top with the fixes of T11 (T13)
+-----------------------------------
+
+Commit c6df829 in the second clone, whose build folder had been seeded from
+the first one's: `make -j2 signoff THREADS=10 SIGNOFF_THREADS=5`. The
+partition's eco stage ran again, since its script had changed, and gave the
+same netlist and views byte for byte, and P11's database signed off again
+with SIGNOFF PASS. The top was built from its floorplan (detailed route 24
+minutes, 0 violations):
+
+::
+
+   eco: extracted route has 1 slew and 0 capacitance misses, hold WNS -2.4 ps
+   eco: 24 nets to route again
+   eco: extracted route has 0 slew and 0 capacitance misses, hold WNS 4.2 ps
+   eco: nothing to repair with buffers
+   eco: 230 threshold-voltage swaps, 0 cells refused
+   6_final: setup WNS 4.1 ps, TNS 0.0 ps, hold WNS 4.3 ps
+
+Sign-off:
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  ir           1 of 2 items passed
+         fail drop/VDD: 1.0034 % (at most 1), 7.02 mV at wire7191 (10.26, 144.45)
+         drop/VSS: 0.99114 % (at most 1), 6.94 mV at u_deskew7.u_rf.u_regfile (374.452, 18.72)
+   SIGNOFF FAIL trb_top (not signed off): 27 passed; failed: ir
+
+=======================  ====================  ====================
+Figure                   T11                   T13
+=======================  ====================  ====================
+Setup slack at SS        +0.3 ps               +4.1 ps
+Hold slack (worst)       -1.4 ps               +4.2 ps
+Slew misses              2                     0
+DRC (judged rules)       270 M6.W.2            0
+Drop VDD                 0.97% (6.76 mV)       1.003% (7.02 mV)
+Drop VSS                 1.22% (8.56 mV)       0.99% (6.94 mV)
+Clock skew, top          82.2 ps               78.7 ps
+Power at TT              166.3 mW              166.4 mW
+=======================  ====================  ====================
+
+DRC, slew and hold are closed and the mouth's VSS drop fell from 8.56 to
+about 6 mV. What is left is VDD at one long-wire repeater in the west strip,
+0.02 mV over the limit. That cell sits 2.8 µm east of the strip's last M5
+pair and 0.6 µm from the partitions' halo, where no strap reaches; VSS at
+the register files is 0.06 mV under. The grid has been changed three times
+on the same cause, rails far from an M5 strap (T10b, T11, T13), and each
+change met the region it aimed at. The west strip needs the same treatment
+as the mouth, an M5 pair beside the partitions' halo, which is not built
+yet.
+
+The project's checks on T13 with P11 (`make -k check-flat check-clock
+check-scan check-vt check-floorplan check-withdrawn` in the same clone):
+
+::
+
+   Corner Mode    Setup WNS    Setup TNS   Hold WNS     Hold TNS  Unannotated  Verdict
+   SS     func         -0.4         -1.2      -33.2        -64.7            0  FAIL (setup, hold)
+   SS     shift       504.8          0.0      -29.0        -47.9            0  FAIL (hold)
+   TT     func        157.4          0.0      -22.3        -38.0            0  FAIL (hold)
+   TT     shift       601.5          0.0      -20.4        -26.1            0  FAIL (hold)
+   FF     func        216.1          0.0      -18.4       -568.7            0  FAIL (hold)
+   FF     shift       664.1          0.0      -17.6       -430.5            0  FAIL (hold)
+
+   clk     flop   all       21046    334.6    459.5    124.9    SS: FAIL
+   clk     flop   all       21046    258.8    351.1     92.3    TT: PASS
+   clk     flop   all       21046    216.4    290.4     74.0    FF: PASS
+
+   SCAN FLUSH PASS: 4 chains
+   SCAN FLUSH PASS: 20 chains
+   check_vt: PASS, 2 netlists checked (SLVT 2.13% and 2.02%)
+   check_floorplan: PASS on trb_part, PASS on trb_top
+   check_withdrawn: PASS, 6 files checked
+
+The setup misses are the same partition path as in T11 (u_partN/
+u_pilot_gen1.pilot_first[2] to a correlator accumulator, +6.1 ps in the
+partition alone). The hold misses start at sample ports
+(s_axis_tdata[229] to u_input_stage.beat_data[229]): in the flat netlist
+at_mean_arrival takes its reference from the mean over all 21,046 flops, so
+it picks a partition register about 90 ps before the top's input registers,
+while the top's own sign-off, with the partitions as blocks, met the same
+paths at +4.2 ps. The four-state reset run and the latency bounds ran on
+T11's commit, with the same RTL and bench (both pass).
+
+runs/signoff.csv holds the figures that `signoff run --record` wrote for
+P11 (at commit c6df829) and T13.

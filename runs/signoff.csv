@@ -3,32 +3,32 @@ trb_part,bench_latency_cycles,13
 trb_part,bench_phase_update_cycles,280
 trb_part,bench_stream_symbols_per_cycle,1
 trb_part,bench_update_interval_symbols,4096
-trb_part,cell_area_um2,6326.93
-trb_part,core_area_um2,15776.3
-trb_part,die_area_um2,15968.7
+trb_part,cell_area_um2,6303.91
+trb_part,core_area_um2,15065.8
+trb_part,die_area_um2,15253.9
 trb_part,excepted_endpoints,0
 trb_part,exceptions,2
-trb_part,hold_slack_ns,0.0008
+trb_part,hold_slack_ns,0.003276
 trb_part,period_ns,0.9412
-trb_part,power_mw,25.7016
-trb_part,setup_slack_ns,0.025035
+trb_part,power_mw,25.7328
+trb_part,setup_slack_ns,0.006127
 trb_part,synth_cells,44870
 trb_part,timed_endpoints,18378
-trb_part,wire_length_um,221727
+trb_part,wire_length_um,224138
 trb_top,bench_latency_cycles,13
 trb_top,bench_phase_update_cycles,280
 trb_top,bench_stream_symbols_per_cycle,1
 trb_top,bench_update_interval_symbols,4096
-trb_top,cell_area_um2,3415.58
-trb_top,core_area_um2,74745.2
-trb_top,die_area_um2,74745.2
+trb_top,cell_area_um2,3295.72
+trb_top,core_area_um2,71850.8
+trb_top,die_area_um2,71850.8
 trb_top,excepted_endpoints,116
 trb_top,exceptions,14
-trb_top,hold_slack_ns,-0.011746
+trb_top,hold_slack_ns,0.004232
 trb_top,max_delays_ns,0.9412
 trb_top,period_ns,0.9412
-trb_top,power_mw,166.914
-trb_top,setup_slack_ns,0.009259
+trb_top,power_mw,166.352
+trb_top,setup_slack_ns,0.004116
 trb_top,synth_cells,17162
 trb_top,timed_endpoints,17308
-trb_top,wire_length_um,388816
+trb_top,wire_length_um,372194

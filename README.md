@@ -24,89 +24,88 @@ partition.
 
 ## Targets and results
 
-All figures come from the closing run (runs/closing.rst): P11 is the
-partition (commit cc336b7) and T11 the top (commit e17dbec), built by
-`make -j2 signoff` in one clone, and the project's checks (`make checks`)
-ran on that build. The pictures were drawn from the GDS of T11 and P11 by
+All figures come from the closing runs (runs/closing.rst). P11 is the
+partition (commit cc336b7, signed off again unchanged at c6df829) and T13
+the top (commit c6df829), built by `make -j2 signoff`. Flat timing, clock
+insertion and skew, the scan flush, the SLVT share, the floorplan and the
+withdrawn SRAM were checked on T13 with P11; the four-state reset run and
+the latency bounds ran on commit e17dbec, whose RTL and bench are the
+same. The pictures were drawn from the GDS of T11 and P11 by
 scripts/route_png.py.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 941.2 ps at SS | setup +6.1 ps at SS, hold +3.3 ps (worst mode and corner) | P11, signoff |
-| Clock, top | 941.2 ps at SS | setup +0.3 ps at SS; hold -1.4 ps at FF on 6 of 8,346 endpoints (flop to scan input) | T11, signoff |
-| Clock, flat | 941.2 ps at SS | setup -0.6 ps at SS inside the partitions; hold -15.4 ps at SS and -10.1 ps at FF on sample-port paths | T11 and P11, check-flat |
-| Insertion across levels | 595 ps from clk to every flop | 466.8 ps at SS | T11 and P11, check-clock |
-| Skew across levels | 100 ps | 132.6 ps at SS, 100.2 ps at TT, 81.3 ps at FF (fails) | T11 and P11, check-clock |
-| Clock tree, top | | 383.6 ps mean latency, 82.2 ps skew, 28.2 ps port skew (limit 47.1) | T11, signoff clocks |
-| Clock pin slew | 60 ps at TT | 41.8 ps (partition), 28.2 ps (top) | P11 and T11, signoff clocks |
+| Clock, top | 941.2 ps at SS | setup +4.1 ps at SS, hold +4.2 ps (worst mode and corner) | T13, signoff |
+| Clock, flat | 941.2 ps at SS | setup -0.4 ps at SS inside the partitions; hold -33.2 ps at SS and -18.4 ps at FF on sample-port paths (fails) | T13 and P11, check-flat |
+| Insertion across levels | 595 ps from clk to every flop | 459.5 ps at SS | T13 and P11, check-clock |
+| Skew across levels | 100 ps | 124.9 ps at SS (fails), 92.3 ps at TT, 74.0 ps at FF | T13 and P11, check-clock |
+| Clock tree, top | | 382.3 ps mean latency, 78.7 ps skew, 30.3 ps port skew (limit 47.1) | T13, signoff clocks |
+| Clock pin slew | 60 ps at TT | 41.8 ps (partition), 28.2 ps (top) | P11 and T13, signoff clocks |
 | Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench, both levels |
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench |
 | Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | `make latency` on T11's commit |
 | Pilot to phase | 300 cycles | 280 | `make latency` on T11's commit |
 | Partition utilization | 52% | 51.8% | P11, check-floorplan |
-| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P11 and T11, signoff goals |
-| Top channels | at most 12 µm | 11.832 to 11.904 µm | T11, check-floorplan |
-| Top shape | 2:1 | 379.08 x 189.54 µm | T11, check-floorplan |
-| SLVT share | at most 25% per level | 2.13% (partition), 1.91% (top) | P11 and T11, check-vt |
+| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P11 and T13, signoff goals |
+| Top channels | at most 12 µm | 11.832 to 11.904 µm | T13, check-floorplan |
+| Top shape | 2:1 | 379.08 x 189.54 µm | T13, check-floorplan |
+| SLVT share | at most 25% per level | 2.13% (partition), 2.02% (top) | P11 and T13, check-vt |
 | Withdrawn 256x64 | no instance | none in either level's netlists and DEF | check-withdrawn |
-| Static IR drop | 1.0% per level | 0.51% VDD, 0.42% VSS (partition); 0.97% VDD, 1.22% VSS (top, fails) | P11 and T11, signoff ir |
-| Power | | 25.7 mW (partition), 166.3 mW (top with four partitions) on the workload at TT | P11 and T11, signoff power |
-| DRC | none beyond a stock block's | 0 (partition); 270 M6.W.2 markers in the register files' mesh (top, fails) | P11 and T11, signoff drc |
-| Slew | 320 ps | met (partition); 2 pins at 337.6 and 331.8 ps (top) | P11 and T11, signoff electrical |
-| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition), 96.7% and 95.0% (top) | signoff, both levels |
-| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 97.6% (top) | signoff, both levels |
-| Scan | every chain shifts | 4 chains (partition) and 20 chains (top) flushed | T11 and P11, check-scan |
+| Static IR drop | 1.0% per level | 0.51% VDD, 0.42% VSS (partition); 1.003% VDD (fails by 0.02 mV), 0.99% VSS (top) | P11 and T13, signoff ir |
+| Power | | 25.7 mW (partition), 166.4 mW (top with four partitions) on the workload at TT | P11 and T13, signoff power |
+| DRC | none beyond a stock block's | 0 at both levels (markers in rules that stock blocks break are not judged) | P11 and T13, signoff drc |
+| Slew, capacitance | Liberty's limits | met at both levels | P11 and T13, signoff electrical |
+| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition), 96.7% and 95.0% (top) | P11 and T13, signoff |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 97.6% (top) | P11 and T13, signoff |
+| Scan | every chain shifts | 4 chains (partition) and 20 chains (top) flushed | T13 and P11, check-scan |
 | Reset | no control output unknown | 9 signals defined after both resets | check-reset |
-| Cells | at most 52,000 and 22,000 | 44,870 and 17,162 synthesized; 47,028 and 23,002 logic cells placed | P11 and T11 |
+| Cells | at most 52,000 and 22,000 | 44,870 and 17,162 synthesized; 47,028 and 23,038 logic cells placed | P11 and T13 |
 
 ## Release 1.0
 
-Release 1.0 is the commit that this README lands with. Its closing run is
+Release 1.0 is the commit that this README lands with. Its closing runs are
 recorded in runs/closing.rst. The design is not signed off.
 
 - trb_part is signed off: `signoff run` gives SIGNOFF PASS with 27 checks
-  on P11 (commits cc336b7 and e17dbec, the same database).
-- trb_top is not: T11 gives SIGNOFF FAIL with 24 checks passed, failed on
-  DRC and open on slack, electrical and ir (figures in the table and in
-  signoff/pending).
-- The project's own checks on T11 and P11: flat timing and clock skew across
-  the levels fail; the scan flush, the four-state reset run, the SLVT share,
-  the floorplan, the withdrawn SRAM and both latency bounds pass.
+  on P11 (commit cc336b7, and again at c6df829 on the same database).
+- trb_top is not: T13 gives SIGNOFF FAIL with 27 checks passed and one
+  failed, ir, where VDD drops 1.0034% (7.02 mV) against 1.0% at one
+  repeater in the west strip. Timing, slew, DRC, LVS, the bench, gate
+  simulation, equivalence, crossings, coverage and mutants all pass.
+- The project's own checks: flat timing and clock skew across the levels
+  fail on T13 with P11; the scan flush, the SLVT share, the floorplan and the
+  withdrawn SRAM pass on T13 with P11, and
+  the four-state reset run and both latency bounds pass (commit e17dbec).
 - `make handoff` wrote the hand-off views of T11 and P11 (runs/closing.rst).
 - `.ci/run` passed on a clean clone of commit e17dbec with an empty HOME in
-  15 minutes.
+  15 minutes; the later commits change the top's floorplan, the eco stage
+  and documents, none of which CI builds.
 
-The closing run was one `make -j2 signoff THREADS=10 SIGNOFF_THREADS=4`
-from a clone with an empty build folder (commit cc336b7, P11), then repeated
-in the same clone at commits fd4f7c1 and e17dbec after fixes to the top's
-floorplan and eco stage (T11). Each stage reran only where its inputs'
-content changed, so the partition's database is the first run's. Commit
-c6df829 carries the fixes for T11's DRC, VSS drop and hold misses; its top
-(T13) had not finished sign-off when this README was written.
+The closing runs began as one `make -j2 signoff` from a clone with an empty
+build folder (commit cc336b7, P11) and went on in that clone and a second
+one seeded from it, at commits e17dbec (T11) and c6df829 (T13), after fixes
+to the top's floorplan and eco stage. Each stage reran only where the
+content of its inputs changed. No single run from an empty folder has
+reached the end of `make signoff` on the release commit.
 
-Open items, each with its figure and cause in signoff/pending:
+Open items, each with its figure and cause in signoff/pending and
+runs/closing.rst:
 
-- top DRC: 270 markers of M6.W.2 (the 640 nm maximum width of M6) in the
-  register files' own power mesh, whose M5 to M8 via stacks were not cut to
-  four rows like the core grid's;
-- top static drop on VSS: 1.22% (8.56 mV) at the output buffers at the
-  south end of the central channel's mouth, 8 µm along the M5 straps from
-  the one VSS M8 strap that crosses the mouth; VDD passes at 0.97%, which
-  leaves no margin;
-- top hold: -1.4 ps at FF on six flop-to-scan-input paths, which the eco
-  stage's swaps cannot slow and its buffers did not reach (they started
-  below -2 ps);
-- top slew: two INVx1 drivers into partition inputs at 337.6 and 331.8 ps,
-  which repair_design read as met on its estimates;
-- flat timing: setup -0.6 ps at SS on a path inside each partition that
-  has +6.1 ps alone, and hold misses on sample-port paths (-15.4 ps at SS),
-  because flat timing takes its port reference from the mean over all
-  21,046 flops, the partitions' included (a partition register at 309.7 ps
-  against the top's input registers at 400 ps);
-- clock skew across the levels: 132.6 ps at SS against 100 ps. The top's
-  flops spread from 379.6 to 466.8 ps, because the register files' clock
-  buffers, moved up the tree to meet their writers, load upper tree nets and
-  delay their sibling leaves (u_deskew0's registers at 466.8 ps);
+- top static drop on VDD: 1.0034% (7.02 mV) at a long-wire repeater in the
+  west strip, 2.8 µm from the strip's last M5 pair, where the rails reach
+  no strap; VSS is 0.99%. Three grid changes on the same cause (T10b, T11,
+  T13) each closed the region they aimed at; the west strip's extra M5
+  pair is not built yet;
+- flat timing (T13 with P11): setup -0.4 ps at SS on a path inside each
+  partition that has +6.1 ps alone, and hold misses on sample-port paths
+  (-33.2 ps at SS), because flat timing takes its port reference from the
+  mean over all 21,046 flops, the partitions' included (a partition
+  register at 309.7 ps against the top's input registers at 400 ps);
+- clock skew across the levels (T13 with P11): 124.9 ps at SS against
+  100 ps. The top's flops spread from 375.9 to 459.5 ps, because the
+  register files' clock buffers, moved up the tree to meet their writers,
+  load upper tree nets and delay their sibling leaves;
 - survivor 14 of the partition's mutants needs a partition-level test
   (runs/mutants.rst).
 
@@ -120,7 +119,8 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   scan input with no cell between them), which flat timing can read a few
   ps lower. The eco stage's swaps aim at 8 ps but have no cell to slow on
   such a path.
-- Setup at the top has no margin (+0.3 ps at SS).
+- The top's setup and hold margins are about 4 ps, and both rails' drops
+  sit within 0.1% of the limit.
 - The register files' and the SRAM banks' timing views are typical only,
   so paths through them are estimates with a 10% derate.
 - Pilot seeds are phases of one m-sequence, so a pilot made with a seed that
