@@ -75,8 +75,8 @@ recorded in runs/closing.rst. The design is not signed off.
   simulation, equivalence, crossings, coverage and mutants all pass.
 - The project's own checks: flat timing and clock skew across the levels
   fail on T13 with P11; the scan flush, the SLVT share, the floorplan and the
-  withdrawn SRAM pass on T13 with P11, and
-  the four-state reset run and both latency bounds pass (commit e17dbec).
+  withdrawn SRAM pass on T13 with P11, and the four-state reset run and both
+  latency bounds pass (commit e17dbec).
 - `make handoff` wrote the hand-off views of T11 and P11 (runs/closing.rst).
 - `.ci/run` passed on a clean clone of commit e17dbec with an empty HOME in
   15 minutes; the later commits change the top's floorplan, the eco stage
@@ -100,7 +100,7 @@ runs/closing.rst:
 - flat timing (T13 with P11): setup -0.4 ps at SS on a path inside each
   partition that has +6.1 ps alone, and hold misses on sample-port paths
   (-33.2 ps at SS), because flat timing takes its port reference from the
-  mean over all 21,046 flops, the partitions' included (a partition
+  mean over all 21,046 flops, the partitions' included (in T11 a partition
   register at 309.7 ps against the top's input registers at 400 ps);
 - clock skew across the levels (T13 with P11): 124.9 ps at SS against
   100 ps. The top's flops spread from 375.9 to 459.5 ps, because the
