@@ -64,11 +64,52 @@ if {$::env(TOP_SPEF) ne ""} {
 
 # Read the constraints of the mode. The port budgets of /opt/signoff/sdc.tcl
 # count from the propagated tree only once clock_tree_built is set.
+#
+# Port budgets count from the register nearest the mean clock arrival, which
+# at_mean_arrival of /opt/signoff/sdc.tcl picks from every register of the
+# session. The top's sign-off reads the partitions and the register files as
+# timing views, so its mean is that of the top's own flops. Flat timing takes
+# its reference from the same flops, leaving out those inside u_part0 to
+# u_part3 and the macros, so that it times the top's ports on the budgets
+# that the top's sign-off timed, and compares the partitions' views with
+# their netlists rather than two port budgets. Over all 21,046 flops the mean
+# moved 25 ps and the sample ports missed hold by 33.2 ps at SS (T13 with P11),
+# where the top alone met them at +4.2 ps.
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 if {$propagated} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    global macro_names
+    set found {}
+    foreach object [::sta::all_registers_flat {*}$args] {
+        set instance [expr {"-clock_pins" in $args ? [$object instance] : $object}]
+        if {[string match u_part* [get_full_name $instance]]} continue
+        if {[[$instance cell] name] in $macro_names} continue
+        lappend found $object
+    }
+    return $found
+}
+set failed [catch {read_sdc $::env(SDC)} message options]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$failed} {
+    return -options $options $message
+}
+set references {}
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        regexp {^([^,]+),(.*)$} $key -> clock label
+        if {[string match u_part* $label]} {
+            error "port reference of $clock is $label, inside a partition"
+        }
+        lappend references "$clock at $label"
+    }
+}
+if {$propagated && ![llength $references]} {
+    error "no port reference register was chosen in $::env(SDC)"
+}
 if {$propagated} {
     foreach clock [all_clocks] {
         if {![$clock is_propagated]} {
@@ -147,6 +188,7 @@ puts $channel "Top netlist        $::env(TOP_NETLIST)"
 puts $channel "Partition netlist  $::env(PART_NETLIST) at [join $partitions {, }]"
 puts $channel "Constraints        $::env(SDC)"
 puts $channel "Clocks             $::env(CLOCKS)"
+puts $channel "Port references    [expr {[llength $references] ? [join $references {, }] : {clock edges (ideal)}}]"
 if {[llength $spef_read]} {
     puts $channel "Parasitics         [join $spef_read "\n                   "]"
 } else {

@@ -73,15 +73,44 @@ proc writer_arrival {memory} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# The buffer's input reaches the tree through a tap buffer of its own, which
+# climbs with it and stands beside the driver of the net that it joins. Joined
+# directly, the register file's buffer hung a wire of up to 90 um on an upper
+# tree net (33.5 fF on clkbuf_5_27_0_clk_regs in T13), and that net's other
+# leaves clocked their registers 50 ps after the rest of the top's (T13: skew
+# 124.9 ps at SS across the levels).
+proc tap_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    return {}
+}
+
 estimate_parasitics -placement
+set tap_index 0
 foreach item $memory_buffers {
     lassign $item buffer inst
     set target [writer_arrival $inst]
+    set leaf [[$buffer findITerm A] getNet]
+    set tap [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clktap_memory_$tap_index]
+    set tap_net [odb::dbNet_create $block clk_memory_tap_$tap_index]
+    incr tap_index
+    $tap_net setSigType CLOCK
+    $tap setLocation {*}[tap_location $leaf]
+    $tap setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap_net
+    [$tap findITerm Y] connect $tap_net
+    [$tap findITerm A] connect $leaf
+    estimate_parasitics -placement
     set arrival [get_property [get_pins [$inst getName]/wclk] arrival_max_rise]
     set before $arrival
     set climbs 0
     while {$arrival > $target + 5 && $climbs < 12} {
-        set input [[$buffer findITerm A] getNet]
+        set input [[$tap findITerm A] getNet]
         set parent {}
         foreach iterm [$input getITerms] {
             if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -89,14 +118,15 @@ foreach item $memory_buffers {
             }
         }
         if {$parent eq {} || $parent eq "NULL"} break
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $parent
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $parent
+        $tap setLocation {*}[tap_location $parent]
         incr climbs
         estimate_parasitics -placement
         set arrival [get_property [get_pins [$inst getName]/wclk] arrival_max_rise]
     }
-    puts [format "clock: %s clock pins from %.1f to %.1f ps after %d levels, its writers at %.1f ps" \
-        [$inst getName] $before $arrival $climbs $target]
+    puts [format "clock: %s clock pins from %.1f to %.1f ps after %d levels, its writers at %.1f ps, tap on %s" \
+        [$inst getName] $before $arrival $climbs $target [[[$tap findITerm A] getNet] getName]]
 }
 
 proc top_register_arrival {} {
@@ -185,25 +215,62 @@ puts [format "clock: %d delay stages ahead of clock gates, top registers at %.1f
 # Partition clock branch
 
 # The partitions' clock pins hang on a branch of their own from the clock
-# port, a driver in the row channel behind a chain of buffers. The chain grows
-# until the mean clock arrival at the partitions' registers, their pin's
-# arrival plus their own latency from the views, meets that of the top's
-# registers.
+# port: a driver beside each partition's clock pin, fed by a driver in the row
+# channel behind a chain of buffers. The chain grows until the mean clock
+# arrival at the partitions' registers, their pin's arrival plus their own
+# latency from the views, meets that of the top's registers. One driver for
+# all four pins gave them an 87 ps edge at SS (T13), against the sharp edge of
+# the partition's own sign-off, and the partition's first clock buffers then
+# took 10 ps more on the late path than on the early one; flat timing missed
+# setup inside the partitions by 0.4 ps where the partition alone met 6.1 ps.
 set channel [open $::env(VIEW_DIR)/${partition}_clock_SS.txt]
 if {![regexp {mean ([0-9.]+)} [read $channel] -> partition_latency]} {
     error "clock: no mean latency in $::env(VIEW_DIR)/${partition}_clock_SS.txt"
 }
 close $channel
 
+# The branch's trunk runs 90 to 100 um from the channel to each partition,
+# and the router lays it on M6 (T13: 184 of 208 um). Timed on M5, as the
+# tree's short nets are, the trunk put the partitions' pins at 176.5 ps,
+# against 120.4 ps after routing, and the delay stages then added at the port
+# left the partitions' registers 50 ps ahead of the top's. The pins' arrival
+# is measured with clock wires on M6, and the estimate goes back to M5.
 proc partition_pin_arrival {pins} {
+    set_wire_rc -clock -layer M6
+    estimate_parasitics -placement
     set arrivals {}
     foreach pin $pins {
         lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
     }
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Place the driver amid the partitions' clock pins
+# A point 2.5 um outside the edge of an instance nearest to a pin
+proc outside_point {inst x y} {
+    set box [$inst getBBox]
+    set step [ord::microns_to_dbu 2.5]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side 0
+    set best [lindex $gaps 0]
+    foreach index {1 2 3} {
+        if {[lindex $gaps $index] < $best} {
+            set best [lindex $gaps $index]
+            set side $index
+        }
+    }
+    switch $side {
+        0 { return [list [expr {[$box xMin] - $step}] $y] }
+        1 { return [list [expr {[$box xMax] + $step}] $y] }
+        2 { return [list $x [expr {[$box yMin] - $step}]] }
+        3 { return [list $x [expr {[$box yMax] + $step}]] }
+    }
+}
+
+# Place the channel's driver amid the partitions' clock pins, and one driver
+# outside each partition beside its pin
 set sum_x 0
 set sum_y 0
 set pins {}
@@ -222,8 +289,19 @@ set driver [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf
 $driver setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
 $driver setPlacementStatus PLACED
 [$driver findITerm Y] connect $branch
+set index 0
 foreach item $held {
-    [lindex $item 0] connect $branch
+    set iterm [lindex $item 0]
+    lassign [$iterm getAvgXY] found x y
+    set local [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_partition_$index]
+    set local_net [odb::dbNet_create $block clk_partition_$index]
+    $local_net setSigType CLOCK
+    $local setLocation {*}[outside_point [$iterm getInst] $x $y]
+    $local setPlacementStatus PLACED
+    [$local findITerm A] connect $branch
+    [$local findITerm Y] connect $local_net
+    $iterm connect $local_net
+    incr index
 }
 set root [[$block findBTerm clk] getNet]
 [$driver findITerm A] connect $root
@@ -244,7 +322,8 @@ while {$arrival < $target - 10 && $stages < 40} {
 puts [format "clock: partition pins at %.1f ps after %d delay stages, due at %.1f ps" $arrival $stages $target]
 
 # Delay the rest of the tree at the port where the partitions are late even
-# without a chain. Each stage drives whatever else the port's net drives.
+# without a chain. Each stage drives whatever else the port's net drives, and
+# the lighter port net brings the partitions' pins earlier too.
 set port_location [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_location xMin] + [$port_location xMax]) / 2}]]
 set port_y [expr {[ord::dbu_to_microns [$port_location yMin]] - 2.0}]
@@ -262,6 +341,7 @@ while {$stages == 0 && [top_register_arrival] + 10 < $arrival + $partition_laten
         -buffer_cell $clock_root_buffer -location [list $port_x $port_y] \
         -buffer_name clkdelay_tree_$tree_stages -net_name clk_tree_delay_$tree_stages
     estimate_parasitics -placement
+    set arrival [partition_pin_arrival $pins]
 }
 puts [format "clock: top registers at %.1f ps after %d delay stages at the port, partition registers at %.1f ps" \
     [top_register_arrival] $tree_stages [expr {[partition_pin_arrival $pins] + $partition_latency}]]

@@ -184,6 +184,14 @@ foreach back {0 1.4 5.4} {
         -offset [expr {$edge_offset - $back}] -number_of_straps 1
 }
 
+# Place one more M5 pair in the west strip 0.4 um short of the west
+# partitions' halo. The pattern's last pair there stands at 7.3 um, and the
+# repeaters between it and the halo, fed along the rails, dropped VDD by
+# 7.02 mV (T13: 1.0034% at wire7191, x = 10.26 um).
+set west_offset [expr {round(($west_column_x - $macro_halo - 0.4 - $m5_pair) / 0.002) * 0.002}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+    -offset $west_offset -number_of_straps 1
+
 # Lay the M8 straps where the partitions' supply pins stand: VSS on each
 # partition's centre line and VDD half a pitch off, alternating
 add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing [expr {$m8_pitch / 2 - $supply_strap_width}] \
