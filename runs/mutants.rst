@@ -41,7 +41,7 @@ bounded run reached the compared events under the assumptions.
      - reset of u_interp_y0.history[6] written to entry 7
      - yes
      - Entry 6 keeps its value through a reset. The first beat after it reads the entry with a delay D of 5 to 7 (at D = 7 also with f = 0), where the output must be zero.
-     - disproved, BMC trace at cycle 12 with phase words of 0xE0, and by simulation (s14)
+     - disproved, BMC trace at cycle 12 with phase words of 0xE0, and by simulation (s14); killed by tb/trb_part_tb.sv
    * - 15
      - trb_part
      - '!rst_n' removed from the clear of u_peak_fit0.found
@@ -67,20 +67,36 @@ bounded run reached the compared events under the assumptions.
      - last_pass is read only at address 255. The top changes ctl_last only with ctl_pass or at a capture start, when no pass reads, so the flag taken a cycle late is the pass's own.
      - proved, k-induction, assuming pass_last changes only with pass_start or while read_enable is low (s105)
 
-Survivor 14 needs a partition-level test. Send at least four sample beats with
-nonzero Y samples of subcarrier 0, reset the partition for one cycle, load
-ph_word 0xE0 with ph_load[0] in the first cycle after the reset and send a
-beat. Icarus on the check's mutated netlist gave Y0 symbol 0000 for that beat
-without the mutant and 1313 with +signoff_mutant=14. The frozen bench reaches
-the partition only through trb_top, which loads a phase word only after a TRACK
-hit, long after entry 6 is refilled. So the mutant cannot change an output
-of trb_top, the delivered block, but it can change one of trb_part. That
-partition-level test is not written yet, and survivor 14 stays open.
+Survivor 14 is killed by a partition-level testbench, tb/trb_part_tb.sv,
+run by the partition's sign-off as an extra bench (signoff/trb_part.toml).
+It sends ten beats with nonzero samples, resets the partition for one cycle
+in mid-traffic, loads ph_word 0xE0 on ph_load[0] in the first cycle after
+the reset, and compares every symbol of both subcarriers with the
+interpolator's equation over history cleared by the reset. The frozen bench
+reaches the partition only through trb_top, which loads a phase word only
+after a TRACK hit, long after entry 6 is refilled, so only this bench can
+see the mutant. ``signoff run signoff/trb_part.toml --only mutants --out
+build/mut14_mutants -j 2`` at commit 78dc629 with the bench added:
+
+::
+
+   14,all,caught,trb_part_tb.test=reset,"bit 0 of a constant inverted in 'memwr_v2', in the logic of u_interp_y0.history ..."
+   PASS mutants  all: 93.333 % (28 of 30 caught); control: 95 % (19 of 20 caught)
+   all: 90.0% by the design's own bench alone, which is what binds at a release
+
+Its log gives Y symbol e4c7 where 0000 is expected for the first beat after
+the reset. An extra bench does not count at a release, so the release figure
+stays at 90%. The bench leaves two points unjudged, as the Interface of the
+timing recovery bank does not state them: the outputs of beats already
+inside the partition when rst_n falls, and whether a beat in the first cycle
+after a reset is taken. It checks delays of 3, 4 and 7 but not 5 and 6 on
+their own, with one set of sample values, and it runs only in Verilator
+(Icarus rejects its associative arrays).
 
 The assumptions of 15, 25 and 105 follow from the pilot generator, the
 acquisition RTL and the Interface of the timing recovery bank (sections Ports
 of trb_part and Acquire, confirm and track), but were not proved on the
 composed levels. Scan shift mode was not checked, and power-up states other
 than zero were reached only through later resets. A first miter of 14 that
-compared every cycle stalled in the multipliers for 20 minutes. Neither the
-frozen testbench nor the mutation check was rerun.
+compared every cycle stalled in the multipliers for 20 minutes. The frozen
+testbench was not changed, and the top's mutation check was not rerun.

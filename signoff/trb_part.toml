@@ -52,3 +52,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# Partition reset with a phase load in the first cycle after it, which trb_top never drives
+[[extra_bench]]
+top = "trb_part_tb"
+files = ["tb/trb_tb_pkg.sv", "tb/trb_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset"]
