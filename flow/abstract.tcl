@@ -39,9 +39,12 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # Drive clk as the top does. The view's clock arcs are scalars, so clk gets
-# the slew, late and early, that the top's partition branch gives the four
-# clock pins. An ideal edge left the registers 26 ps early at SS.
-set clock_pin_slews {trb_part {SS {169 159} TT {155 150} FF {151 149}}}
+# the slew, late and early, that the top's driver beside each partition gives
+# its clock pin (flat timing of the top of commit 78dc629 with P11). An ideal
+# edge left the registers 26 ps early at SS. The slews of the earlier single
+# driver (169 ps at SS, 151 ps at FF) made the early view's clock-to-output
+# arcs 10 ps late at FF, and the top read hold 10 ps better than flat timing.
+set clock_pin_slews {trb_part {SS {18.7 17.4} TT {12.8 12.3} FF {10.5 10.2}}}
 if {[dict exists $clock_pin_slews $design]} {
     lassign [dict get $clock_pin_slews $design $corner] slew_late slew_early
     set_input_transition -max $slew_late [get_ports clk]
