@@ -307,3 +307,83 @@ T11's commit, with the same RTL and bench (both pass).
 
 runs/signoff.csv holds the figures that `signoff run --record` wrote for
 P11 (at commit c6df829) and T13.
+
+The top's clock branches and the west strip (T14)
+-------------------------------------------------
+
+Reading T13 with P11 gave one cause for each of the three open misses:
+
+- The partitions' four clock pins hung on one BUFx16f in the channel, whose
+  net ran 208 µm (184 µm of it on M6) to the four pins. The pins saw an 87 ps
+  edge at SS, and the wire after the driver, which has no reconvergence
+  credit because it is no common pin of the launch and capture paths, was
+  derated both ways. Flat timing read setup inside the partitions 6.5 ps
+  worse than the partition alone.
+- The clock-tree stage timed that trunk with clock wires on M5, as it does
+  the tree's short nets. The estimate put the partitions' pins at 176.5 ps,
+  routing gave 120.4 ps, and the delay stages added at the port for the
+  rest of the tree left the partitions' registers about 50 ps ahead of the
+  top's.
+- Each register file's clock buffer joined an upper tree net directly. Its
+  wire of up to 90 µm loaded that net (33.5 fF on clkbuf_5_27_0_clk_regs)
+  and clocked the net's other leaves 50 to 60 ps late (u_deskew0's
+  registers at 459.5 ps against 380 to 430 ps for most of the top).
+
+flow/trb_top/clock.tcl now puts a BUFx16f beside each partition's clock pin,
+fed from the channel's driver, times the pins' arrival with clock wires on
+M6, and measures it again after each delay stage at the port, since the
+lighter port net also brings the pins earlier. Each register file's buffer
+reaches the tree through a tap buffer that climbs with it and stands beside
+the driver of the net it joins. flow/trb_top/floorplan.tcl adds one M5 pair
+0.4 µm short of the west partitions' halo. scripts/flat_timing.tcl takes
+its port reference from the top's own flops, as the top's sign-off does
+(commit 78dc629).
+
+T14 is that commit's top on P11's views in a build folder of its own, on 8
+threads (a probe, not a closing run):
+
+::
+
+   clock: top registers at 346.9 ps, partition latency 229.1 ps, so partition pins are due at 117.8 ps
+   clock: partition pins at 154.3 ps after 0 delay stages, due at 117.8 ps
+   clock: top registers at 372.5 ps after 1 delay stages at the port, partition registers at 367.7 ps
+   5_1_grt: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 10.0 ps   (no overflow)
+   eco: extracted route has 2 slew and 0 capacitance misses, hold WNS 2.2 ps
+   eco: extracted route has 0 slew and 0 capacitance misses, hold WNS 1.3 ps
+
+Its sign-off passed every check that judges the layout (setup +0.5 ps at
+SS, hold +2.3 ps, slew, DRC, LVS, IR) and failed three that the probe's
+folder could not meet: ir only because the pending row for VDD now had
+nothing under it, levels because no sign-off of the partition had run in
+that folder, and record, whose power of 63.1 mW leaves out the partitions
+for the same reason. The drops:
+
+::
+
+   drop/VDD  6.47 mV (0.924%) at wire7202 (279.72, 90.99), the central channel's south edge
+   drop/VSS  6.94 mV (0.991%) at u_deskew0.u_rf.u_regfile (374.452, 168.0)
+
+The project's checks on T14 with P11:
+
+::
+
+   clk     flop   all       21046    337.0    390.8     53.7    SS: PASS
+
+   Corner Mode    Setup WNS    Setup TNS   Hold WNS     Hold TNS  Unannotated  Verdict
+   SS     func          0.5          0.0       22.3          0.0            0  PASS
+   TT     func        147.9          0.0       11.1          0.0            0  PASS
+   FF     func        209.2          0.0       -0.2         -0.2            0  FAIL (hold)
+
+The same flat timing script on T13 with P11 read hold +5.4 ps at SS and
+-3.7 ps at FF, against -33.2 and -18.4 ps with the mean over all flops, and
+its references matched the top's sign-off (u_acquisition.g_lane[4].lag[5]
+at SS, u_input_stage.beat_data[362] at FF). T14's worst setup path in flat
+timing is now the top's own (u_acquisition.g_lane[7].error[0] to
+report_error_sum[49], +0.5 ps as in sign-off). The one hold miss runs from
+u_part2/est_edge[0] to u_acquisition.g_lane[4].edge_flag, which the top's
+sign-off read at +10.2 ps. The partition's early view gave that arc 185.9
+ps at FF, against 177 ps in flat timing, because flow/abstract.tcl wrote the
+views with the 151 to 169 ps clock pin slews of the single driver. With the
+new drivers' slews measured on T14 (10.5, 12.8 and 18.7 ps late at FF, TT
+and SS), the early arc is 175.7 ps and the partition's mean register
+latency at SS 208.5 ps in place of 229.1 ps (commit f0325f9).
