@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown by a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan added S1 and S2. The closure work on the routed
-levels (runs P8 to P11 and T8 to T13) added C1 to C19. The table names the
+levels (runs P8 to P12 and T8 to T15) added C1 to C22. The table names the
 project's own test or run that covers each finding; bench runs are named by
 their plusargs (test=NAME) in the top-level testbench.
 
@@ -118,11 +118,12 @@ C12  One pin passed the slew limit (338.7 ps)       minor    The eco stage repai
      which had repaired the misses of the first              up any driver that repair_design leaves over
      extraction (T10b).                                      the limit (T11: INVx1 into partition inputs,
                                                              read as met on estimates).
-C13  Six mutants survived at the two levels after   minor    Five are proved unable to change an output by  runs/mutants.rst lists the proofs and the
-     the testbench's fit phase.                              module miters. Survivor 14 changes a           stimulus that kills 14; the partition-level
-                                                             partition output only after a partition reset  test for it is not written yet.
-                                                             followed at once by a phase load with delay
-                                                             7, which trb_top never drives.
+C13  Six mutants survived at the two levels after   minor    Five are proved unable to change an output by  runs/mutants.rst lists the proofs.
+     the testbench's fit phase.                              module miters. Survivor 14 changes a           tb/trb_part_tb.sv, the partition's extra
+                                                             partition output only after a partition reset  bench, catches 14 (28 of 30 with it; an extra
+                                                             followed at once by a phase load with delay    bench does not count at a release).
+                                                             7, which trb_top never drives, so a
+                                                             partition-level testbench now drives it.
 C14  Flat timing missed setup by 19.3 ps on         serious  Each chain ends on the flop nearest its        Flat timing of T11 with P11; the scan flush
      partition registers to scan_out, because scan           scan_out pin.                                  through every chain.
      chains ended far from their scan_out pins (T8
@@ -136,20 +137,40 @@ C16  Six hold misses of -1.4 ps at FF at the top    minor    At the top the eco 
      ran from a flop to the next flop's scan input           below 0 ps instead of -2 ps (commit c6df829).
      with no cell between them, so the eco stage's
      swaps had nothing to slow (T11).
-C17  Flat timing read sample-port hold 15.4 ps      serious  Not fixed. Flat timing should take the         scripts/flat_timing.sh on T11 with P11
-     short at SS, because the port reference that            reference registers that the top's own sign-   (listed in signoff/pending).
-     at_mean_arrival picks in a flat netlist is              off chose.
-     the register nearest the mean of all 21,046
-     flops, 90 ps before the top's input registers
+C17  Flat timing read sample-port hold 15.4 ps      serious  Flat timing takes its reference from the       scripts/flat_timing.sh on T13 with P11: hold
+     short at SS, because the port reference that            top's own flops, as the top's sign-off reads   from -33.2 to +5.4 ps at SS. On T15 with P12
+     at_mean_arrival picks in a flat netlist is              the partitions and register files as views     every hold check passes (+4.0 ps at FF).
+     the register nearest the mean of all 21,046             (commit 78dc629). Its references match sign-
+     flops, 90 ps before the top's input registers           off's.
      (T11 with P11).
-C18  Clock skew across the levels reached 132.6 ps  serious  Not fixed. The climbing buffers need a branch  scripts/clock_tree.sh on T11 with P11 (listed
-     at SS: the register files' clock buffers,               of their own or a rebalance of the leaves      in signoff/pending).
-     moved up the tree to meet their writers, load           they load.
-     upper tree nets and delay sibling leaves
-     (u_deskew0's registers at 466.8 ps, T11).
-C19  After the mouth's fixes, the top's worst VDD   serious  Not fixed. The west strip needs an M5 pair     Sign-off ir check of T13 (listed in
-     drop moved to a repeater in the west strip,             beside the partitions' halo, as the mouth got  signoff/pending).
-     2.8 µm from the strip's last M5 pair beside             one beside the east edge.
+C18  Clock skew across the levels reached 132.6 ps  serious  Each register file's buffer joins the tree     scripts/clock_tree.sh on T15 with P12: 71.1
+     at SS: the register files' clock buffers,               through a tap buffer beside the driver of the  ps at SS, 57.4 at TT, 48.5 at FF; insertion
+     moved up the tree to meet their writers, load           net it joins, and the partition branch is      at most 406.7 ps.
+     upper tree nets and delay sibling leaves                timed with its trunk on M6, where the router
+     (u_deskew0's registers at 466.8 ps, T11).               lays it (commit 78dc629).
+C19  After the mouth's fixes, the top's worst VDD   serious  One M5 pair stands 0.4 µm short of the west    Sign-off ir check of T15: VDD 0.915%, VSS
+     drop moved to a repeater in the west strip,             partitions' halo (commit 78dc629).             0.991%.
+     2.8 µm from the strip's last M5 pair beside
      the partitions' halo: 1.0034% against 1.0%
      (T13).
+C20  Flat timing missed setup by 0.4 ps inside the  serious  A BUFx16f stands beside each partition's       scripts/flat_timing.sh on T15 with P12: the
+     partitions where the partition alone met 6.1            clock pin, fed from the channel's driver       one setup miss (TNS equal to WNS, -1.3 ps) is
+     ps: one driver gave the four partitions'                (commit 78dc629).                              the top's port path of C22, and no partition
+     clock pins an 87 ps edge at SS over 208 µm of                                                          path fails.
+     wire, which is derated both ways with no
+     reconvergence credit (T13 with P11).
+C21  The partition's early views were written with  serious  flow/abstract.tcl drives clk with the new      Early arc 175.7 ps against 177 ps in flat
+     the 151 to 169 ps clock pin slews of the old            drivers' slews, 10.5 to 18.7 ps (commit        timing. Flat hold on T15 with P12 passes at
+     single driver, so their clock-to-output arcs            f0325f9).                                      every corner.
+     came 10 ps late at FF, and the top read hold
+     on u_part2/est_edge[0] at +10.2 ps where flat
+     timing read -0.2 ps (T14).
+C22  The top missed setup by 1.3 ps at SS from      serious  Not fixed. The eco stage needs a setup repair  Sign-off slack check of T15 (listed in
+     s_axis_tvalid to                                        with buffers on the extracted route, timed     signoff/pending).
+     u_config.acq_threshold_write, whose D pin               with one corner loaded so that its port
+     sits at the end of a 44 fF wire with a 297.5            reference is sign-off's.
+     ps edge (T15). The eco stage judges port
+     paths against a reference chosen with three
+     corners loaded, and its final report read -19
+     ps on another port path.
 ==== ============================================== ======== ============================================== ==============================================

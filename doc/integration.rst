@@ -22,21 +22,22 @@ Status
 ------
 
 Release 1.0 is built on the outline for 52% partition utilization. The
-closing runs (P11 for the partition, T11 and T13 for the top) built both
-levels with ``make signoff``, as runs/closing.rst describes.
+closing run built both levels with one ``make signoff`` from an empty build
+folder (P12 for the partition, T15 for the top), as runs/closing.rst
+describes.
 
 ===========  ====  ==========================  ===================================================
 Level        Run   Sign-off                    Timing
 ===========  ====  ==========================  ===================================================
-trb_part     P11   SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
+trb_part     P12   SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
                                                corner)
-trb_top      T13   SIGNOFF FAIL (27 passed;    setup +4.1 ps at SS, hold +4.2 ps (worst mode and
-                   ir fails by 0.02 mV)        corner)
+trb_top      T15   SIGNOFF FAIL (27 passed;    setup -1.3 ps at SS on one port path, hold +4.1 ps
+                   slack fails by 1.3 ps)      (worst mode and corner)
 ===========  ====  ==========================  ===================================================
 
-The clock, scan and flat-timing figures below come from the project's checks
-on T11 with P11, whose top differs from T13 only in the eco stage's repairs
-and the register files' and mouth's power grid.
+The clock and flat-timing figures below come from the project's checks on
+T15 with P12. The layout figures (channels, pin spans) were read on T11,
+whose floorplan differs from T15's only in its power grid.
 
 Open items and their figures are listed under Open items below.
 
@@ -156,7 +157,8 @@ clk
 
 clk drives all registers of the block but the refclk side of the tuning
 handshake. At the top, one tree serves the top's registers, and a separate
-branch drives the four partitions' clk pins from a driver in the row channel.
+branch drives the four partitions' clk pins: a driver in the row channel
+feeds one BUFx16f beside each partition's clk pin.
 The flow balances the branch so that the partitions' registers, at their pin's
 arrival plus the mean latency of the partition's clock view, meet the top's
 registers. The clock pins of the SRAM banks hang on the register tree inside
@@ -166,25 +168,26 @@ each partition. The flops of both levels then fall inside one window.
 Corner  Earliest   Latest     Skew      Mean at the      Port skew  refclk flops
         flop       flop                 port registers
 ======  =========  =========  ========  ===============  =========  ===============
-SS      334.3 ps   466.8 ps   132.6 ps  383.6 ps         28.2 ps    54.0 to 55.1 ps
-TT      257.5 ps   357.6 ps   100.2 ps  290.8 ps         20.9 ps    40.1 to 41.2 ps
-FF      214.9 ps   296.2 ps   81.3 ps   238.3 ps         20.5 ps    32.5 to 33.6 ps
+SS      335.6 ps   406.7 ps   71.1 ps   346.6 ps         19.6 ps    see below
+TT      256.1 ps   313.6 ps   57.4 ps   263.2 ps         n/r        see below
+FF      211.6 ps   260.1 ps   48.5 ps   216.1 ps         n/r        see below
 ======  =========  =========  ========  ===============  =========  ===============
 
 Insertion is counted from the clk pin, driven by BUFx4_ASAP7_75t_L, to each
-register clock pin with the functional derates. The first four columns and
-the refclk column come from the clock insertion check of T11 with P11
-(``make check-clock``, 21,046 flops on clk and 31 on refclk). The mean and the
-port skew come from the sign-off run of T11 (811 port registers on clk). The
-specification limits insertion to 595 ps and skew to 100 ps, and sign-off
-allows a port register 47.06 ps from the mean in functional mode. The skew
-fails at SS and TT: the register files' clock buffers, moved up the tree to
-meet their writers, load upper tree nets and delay sibling leaves, so the
-top's flops spread from 379.6 to 466.8 ps at SS (see Open items).
+register clock pin with the functional derates. The first three columns come
+from the clock insertion check of T15 with P12 (``make check-clock``, 21,046
+flops on clk and 31 on refclk). The mean at the port registers comes from
+the clock arrival figures of T15's sign-off at each corner, and the port skew
+from its one port skew figure, which it does not give by corner.
+The specification limits insertion to 595 ps and skew to 100 ps, and
+sign-off allows a port register 47.06 ps from the mean in functional mode.
+The refclk flops arrive from 54.6 to 55.6 ps at SS, 40.6 to 41.4 ps at TT
+and 32.8 to 33.6 ps at FF.
 
-The register files' clock pins sit at 392.9 to 418.1 ps at SS in T11, no
-later than the registers that write them, and the SRAM banks' at 360.6 to
-375.3 ps. Macro clock pins are not held to the insertion limit.
+Each register file's clock buffer joins the register tree through a tap
+buffer placed beside the driver of the net that it joins, so that its pins
+sit no later than the registers that write them without loading that net.
+Macro clock pins are not held to the insertion limit.
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +340,7 @@ Chains      Through                    Clock   Flops per chain
 19          trb_top (tuning side)      refclk  31
 ==========  =========================  ======  =====================
 
-These lengths come from the scan flush of T11 and P11 (``make check-scan``),
+These lengths come from the scan flush of T15 and P12 (``make check-scan``),
 which traced all 21,077 scan flops and shifted each chain through. Each
 chain ends on the flop nearest its scan_out pin, and no chain ends on a
 synchronizer's first stage. Some chains invert between scan_in and scan_out,
@@ -385,8 +388,8 @@ current per rail follows from it at 0.7 V.
 ==========================  ========  =========  ================
 Level                       Run       Power      Current per rail
 ==========================  ========  =========  ================
-trb_part (one instance)     P11       25.7 mW    36.8 mA
-trb_top (whole block)       T13       166.4 mW   237.6 mA
+trb_part (one instance)     P12       25.7 mW    36.8 mA
+trb_top (whole block)       T15       166.7 mW   238.1 mA
 ==========================  ========  =========  ================
 
 The specification allows a static drop of 2% per rail, and because the drops
@@ -397,15 +400,15 @@ straps, so any drop in your grid up to those straps falls outside this share.
 ==========  ======  ===============  ===============  ======  ==========
 Level       Run     VDD              VSS              Share   Verdict
 ==========  ======  ===============  ===============  ======  ==========
-trb_part    P11     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
-trb_top     T13     1.00% (7.02 mV)  0.99% (6.94 mV)  1.0%    VDD fails
+trb_part    P12     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
+trb_top     T15     0.92% (6.41 mV)  0.99% (6.94 mV)  1.0%    pass
 ==========  ======  ===============  ===============  ======  ==========
 
 The partition's analysis feeds its supply at the landings of the top's M8
 straps, where the top's analysis draws the partition's current, so the two
-drops add up to the whole. The top's worst VDD drop lies at a repeater in
-the west strip, 0.02 mV over its share, and its worst VSS drop at register
-file u_deskew7.
+drops add up to the whole. The top's worst VDD drop lies at a clock buffer
+on the south edge of the row channel, and its worst VSS drop at register
+file u_deskew0, 0.06 mV inside its share.
 
 Macro powers
 ~~~~~~~~~~~~
@@ -500,7 +503,9 @@ Read the views as follows:
 - The Liberty models are written from the routed and extracted database with
   propagated clocks, one corner a session, so the clock insertion of the
   block is inside the arcs from clk. clk is driven with the slew that the
-  top's partition branch delivers, and the checks are derated over the data
+  top's driver beside each partition delivers (10.5 ps late at FF, 12.8 ps
+  at TT, 18.7 ps at SS). If your clock reaches the pin with a slower edge,
+  the arcs from clk come later than the views say. The checks are derated over the data
   slew. Each corner has a late view, for setup, and an early view, for hold,
   since a view written by write_timing_model keeps one arrival per arc. They
   carry the scan arcs but no power. Use the power figures above instead.
@@ -546,9 +551,9 @@ subcarrier, so it gives no phase figure. Run it from a checkout of the
 repository, because it takes the testbench and the limits from there. The
 hand-off folder keeps its report, latency.txt.
 
-The sign-off bench of T11 gives at most 14 cycles beyond the deskew
+The sign-off bench of T15 gives at most 14 cycles beyond the deskew
 (13 in the workload) and 280 cycles from the last pilot sample to the new
-phase, and ``make latency`` on the same commit gives the same worst cases
+phase, and ``make latency`` in the same run gives the same worst cases
 (14 in the edges and config runs, 280 in each run that locks). Interface of
 the timing recovery bank (section Latency) gives 11 + floor(D/2) + D\ :sub:`k`
 cycles for a symbol, where D is the integer delay of the phase word and
@@ -578,14 +583,11 @@ own checks across both levels, are:
 ========================  ==================================  ====  ================================================
 Item                      Figure                              Run   Cause
 ========================  ==================================  ====  ================================================
-Static IR drop, top       1.0034% on VDD (7.02 mV)            T13   a repeater in the west strip 2.8 µm from the
-                                                                    strip's last M5 pair
-Flat setup                -0.4 ps at SS inside the            T13   the partition's clock inside the top, +6.1 ps
-                          partitions                          P11   alone
-Flat hold                 -33.2 ps at SS, -18.4 ps at FF on   T13   flat timing takes its port reference from all
-                          sample-port paths                   P11   flops, the partitions' included
-Clock skew across levels  124.9 ps at SS                      T13   the register files' clock buffers load upper
-                                                              P11   tree nets and delay sibling leaves
+Setup at SS, top          -1.3 ps from s_axis_tvalid to       T15   the capture pin ends a 44 fF wire (297.5 ps
+                          u_config.acq_threshold_write              edge), and the eco stage has no setup repair
+                                                                    with buffers
+Flat setup                -1.3 ps at SS on the same path      T15   the top's own miss
+                                                              P12
 ========================  ==================================  ====  ================================================
 
 Until the top passes sign-off, treat the views in the hand-off folder as

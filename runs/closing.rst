@@ -387,3 +387,110 @@ views with the 151 to 169 ps clock pin slews of the single driver. With the
 new drivers' slews measured on T14 (10.5, 12.8 and 18.7 ps late at FF, TT
 and SS), the early arc is 175.7 ps and the partition's mean register
 latency at SS 208.5 ps in place of 229.1 ps (commit f0325f9).
+
+The closing run (P12, T15)
+--------------------------
+
+Commit f0325f9 was cloned into an empty folder with an empty build folder,
+and `make -j2 signoff THREADS=10 SIGNOFF_THREADS=4` ran from 22:48 to 01:34,
+2 hours 46 minutes. At 23:14, while the partition was being routed, the
+clone was brought to commit 7d345ca (signoff/pending without the VDD row,
+and the record of T14 above). No input of any stage changed, and both
+sign-offs ran at 7d345ca. The top's sign-off failed, so make stopped there,
+and `make -k checks check-faults` and `make handoff` followed in the same
+clone.
+
+The partition (P12) went from RTL to its views in 50 minutes. Its final
+database is byte for byte that of P11, and its views are those that the
+probe wrote from P11 with the new clock pin slews. Its sign-off gave
+SIGNOFF PASS with 27 checks (setup +6.1 ps at SS, hold +3.3 ps, IR 0.51%
+and 0.42%, power 25.7 mW, mutants 90% and 95%, coverage 100% and 100%).
+
+The top (T15) took 78 minutes from floorplan to views (clock tree 4, global
+route 6, detailed route 44 and eco stage 20 minutes, 0 violations):
+
+::
+
+   clock: top registers at 347.3 ps, partition latency 208.5 ps, so partition pins are due at 138.8 ps
+   clock: partition pins at 154.3 ps after 0 delay stages, due at 138.8 ps
+   clock: top registers at 372.9 ps after 1 delay stages at the port, partition registers at 347.1 ps
+   5_1_grt: setup WNS -3.0 ps, TNS -3.0 ps, hold WNS 10.0 ps   (no overflow)
+   eco: extracted route has 5 slew and 0 capacitance misses, hold WNS -1.3 ps
+   eco: 28 nets to route again
+   eco: extracted route has 0 slew and 0 capacitance misses, hold WNS 4.1 ps
+   eco: 159 threshold-voltage swaps, 0 cells refused
+   6_final: setup WNS -19.0 ps, TNS -19.0 ps, hold WNS 4.1 ps
+
+Sign-off:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 270 s
+         fail setup/func/SS: -0.001314 ns (at least 0), s_axis_tvalid to u_config.acq_threshold_write$_DFF_P_/D; 1 of 8351 endpoints miss, by 0.001314 ns in all
+   PASS  ir           2 of 2 items passed, 461 s
+   PASS  drc          3 of 3 items passed, 2283 s
+   SIGNOFF FAIL trb_top (not signed off): 27 passed; failed: slack
+
+=======================  ====================  ====================
+Figure                   T13                   T15
+=======================  ====================  ====================
+Setup slack at SS        +4.1 ps               -1.3 ps
+Hold slack (worst)       +4.2 ps               +4.1 ps
+Slew misses              0                     0
+DRC (judged rules)       0                     0
+Drop VDD                 1.003% (7.02 mV)      0.915% (6.41 mV)
+Drop VSS                 0.99% (6.94 mV)       0.991% (6.94 mV)
+Clock latency, top       382.3 ps              346.6 ps
+Clock skew, top          78.7 ps               54.8 ps
+Port skew                30.3 ps               19.6 ps
+Power at TT              166.4 mW              166.7 mW
+Placed cells             23,038                22,812
+=======================  ====================  ====================
+
+The west strip's M5 pair closed the VDD drop. Its worst point moved to a
+clock buffer at the central channel's south edge (clkbuf_5_25_0_clk_regs,
+289.98, 90.99). VSS is still worst at the register files, as in every run
+since T13.
+
+The one setup miss runs from the sample port s_axis_tvalid through an
+OR and AND tree to u_config.acq_threshold_write. Every cell on it is SLVT
+already, and its last buffer, place4658 (BUFx8), drives a 44 fF wire whose
+far end reaches the D pin with a 297.5 ps edge, 98.8 ps of wire delay and a
+53.6 ps setup time. The eco stage repairs setup only by threshold-voltage
+swaps, so it had nothing left to change there, and it times port paths
+against the register nearest the mean with three corners loaded. That
+reference differs from the one that sign-off picks at SS alone
+(u_loop.g_phase[1].load_word[7], 370.6 ps), so the flow's final report read
+-19.0 ps on another port path and did not see this one as the worst. The
+fix is a setup repair with buffers on the extracted route, timed with one
+corner loaded. It is not built.
+
+The project's checks on T15 with P12:
+
+::
+
+   clk     flop   all       21046    335.6    406.7     71.1    SS: PASS
+   clk     flop   all       21046    256.1    313.6     57.4    TT: PASS
+   clk     flop   all       21046    211.6    260.1     48.5    FF: PASS
+
+   Corner Mode    Setup WNS    Setup TNS   Hold WNS     Hold TNS  Unannotated  Verdict
+   SS     func         -1.3         -1.3       24.6          0.0            0  FAIL (setup)
+   SS     shift       450.8          0.0       26.7          0.0            0  PASS
+   TT     func        111.8          0.0       13.2          0.0            0  PASS
+   TT     shift       549.0          0.0       14.9          0.0            0  PASS
+   FF     func        170.8          0.0        4.0          0.0            0  PASS
+   FF     shift       613.5          0.0        4.1          0.0            0  PASS
+
+Flat timing's one miss is the top's own (the same path at -1.3 ps, with the
+same reference register). Skew across the levels fell from 124.9 to 71.1 ps
+at SS, and insertion from 459.5 to 406.7 ps. The scan flush (4 and 20
+chains), the four-state reset run, both latency bounds (14 of 16 and 280
+of 300 cycles), the SLVT share (2.13% and 1.72%), the floorplan (channels
+11.832 to 11.904 µm, ratio 2.000, utilization 51.8%) and the withdrawn
+SRAM pass, and every own check failed on its bad input. `make handoff` then
+wrote the hand-off views of T15 and P12 in the same clone.
+
+runs/signoff.csv holds the figures that `signoff run --record` wrote for
+P12 and T15, and runs/signoff_trb_part.txt and runs/signoff_trb_top.txt the
+two sign-off runs' check lines. runs/images/trb_top_route.png and the
+README's smaller copy were drawn from T15's GDS with scripts/route_png.py.

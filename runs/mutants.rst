@@ -76,7 +76,8 @@ interpolator's equation over history cleared by the reset. The frozen bench
 reaches the partition only through trb_top, which loads a phase word only
 after a TRACK hit, long after entry 6 is refilled, so only this bench can
 see the mutant. ``signoff run signoff/trb_part.toml --only mutants --out
-build/mut14_mutants -j 2`` at commit 78dc629 with the bench added:
+build/mut14_mutants -j 2`` on the working tree of commit f9312b0, which adds
+the bench:
 
 ::
 
@@ -86,7 +87,8 @@ build/mut14_mutants -j 2`` at commit 78dc629 with the bench added:
 
 Its log gives Y symbol e4c7 where 0000 is expected for the first beat after
 the reset. An extra bench does not count at a release, so the release figure
-stays at 90%. The bench leaves two points unjudged, as the Interface of the
+stays at 90%. The partition's sign-off in the closing run (P12) gave the
+same: 93.3% in all, 90.0% by the design's own bench. The bench leaves two points unjudged, as the Interface of the
 timing recovery bank does not state them: the outputs of beats already
 inside the partition when rst_n falls, and whether a beat in the first cycle
 after a reset is taken. It checks delays of 3, 4 and 7 but not 5 and 6 on

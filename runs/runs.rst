@@ -26,11 +26,14 @@ P11   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3
 T11   trb_top   8   GDS, signoff FAIL (DRC)         23,002  +0.3    0         -1.4     0         0    90.8%  closing.rst
 T12   trb_top   8   eco stage, stopped              n/r     n/r     n/r       n/r      0         0    n/r    closing.rst
 T13   trb_top   8   GDS, signoff FAIL (IR)          23,038  +4.1    0         +4.2     0         0    90.8%  closing.rst
+T14   trb_top   8   GDS, probe on P11 (views)       n/r     +0.5    0         +2.3     0         0    90.8%  closing.rst
+P12   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
+T15   trb_top   8   GDS, signoff FAIL (setup)       22,812  -1.3    -1.3      +4.1     0         0    90.8%  closing.rst
 ====  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
-P9 to T11 are the closure runs on the 52% outline (runs/closing.rst). For
-P10, P11, T11 and T13, WNS, hold and cells are sign-off's (setup at SS, hold in
-the worst mode and corner, placed logic cells without taps and fill); for
+P9 to T15 are the closure runs on the 52% outline (runs/closing.rst). For
+P10 to T15, WNS, hold and cells are sign-off's (setup at SS, hold in the
+worst mode and corner, placed cells as sign-off counts them); for
 T10b they are the flow's final report; P9's come from its final report and
 its build folder was lost with the machine it ran on. The top's utilization
 counts the partitions and register files as macros over the whole core.
