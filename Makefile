@@ -131,11 +131,12 @@ $(1)-drt: $(1)-grt
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/drt.tcl
 
 # Repairs on the extracted route: two rounds of buffers for slew, capacitance
-# and larger hold misses with an incremental route, then threshold-voltage
-# swaps for the last hold and setup misses, which move no wire
+# and larger hold misses with an incremental route, threshold-voltage swaps
+# for the last hold and setup misses, which move no wire, and repeaters on the
+# long wires of the setup misses that remain, timed at the slow corner alone
 $(1)-eco: $(1)-drt
 	@$$(STAGE) --name $(1)-eco --stamp $(2)/5_3_eco.hash --log $(2)/5_3_eco.log \
-	    --inputs "$(2)/5_2_route.odb $(3) flow/eco_rc.tcl flow/eco_fix.tcl flow/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
+	    --inputs "$(2)/5_2_route.odb $(3) flow/eco_rc.tcl flow/eco_fix.tcl flow/eco_setup.tcl flow/eco.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_3_eco.odb --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) bash -c '\
 	        ECO_DB=$(2)/5_2_route.odb ECO_SPEF=$(2)/5_3_pre.spef openroad -no_init -exit flow/eco_rc.tcl && \
@@ -143,7 +144,8 @@ $(1)-eco: $(1)-drt
 	        ECO_DB=$(2)/5_3_fix1.odb ECO_SPEF=$(2)/5_3_fix1.spef openroad -no_init -exit flow/eco_rc.tcl && \
 	        ECO_IN=$(2)/5_3_fix1.odb ECO_SPEF=$(2)/5_3_fix1.spef ECO_OUT=$(2)/5_3_fix.odb openroad -no_init -exit flow/eco_fix.tcl && \
 	        ECO_DB=$(2)/5_3_fix.odb ECO_SPEF=$(2)/5_3_eco.spef openroad -no_init -exit flow/eco_rc.tcl && \
-	        openroad -no_init -exit flow/eco.tcl'
+	        openroad -no_init -exit flow/eco.tcl && \
+	        ECO_IN=$(2)/5_3_swap.odb ECO_SPEF=$(2)/5_3_eco.spef ECO_OUT=$(2)/5_3_eco.odb openroad -no_init -exit flow/eco_setup.tcl'
 
 $(1)-final: $(1)-eco
 	@$$(STAGE) --name $(1)-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \

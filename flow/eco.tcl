@@ -4,7 +4,8 @@
 # of another threshold voltage, whose footprint and pins are the same, so no
 # wire moves and no cell is placed again. Hold takes the slower RVT twin of an
 # LVT cell on a failing path, setup the faster SLVT twin. Slew, capacitance
-# and larger hold misses were repaired before, with buffers (flow/eco_fix.tcl).
+# and larger hold misses were repaired before, with buffers (flow/eco_fix.tcl),
+# and setup misses that the swaps leave get repeaters after (flow/eco_setup.tcl).
 
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -219,4 +220,4 @@ puts "eco: [dict size $swaps] threshold-voltage swaps, [dict size $refused] cell
 
 global_connect
 check_supplies
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_3_swap.odb

@@ -3,13 +3,15 @@
 # Global routing estimates some long nets well below their extracted slew
 # (T8: 279 against 377 ps), so the routed database is repaired once more on its
 # own extraction. New and resized cells are legalized with every other cell
-# locked, and only the nets whose pins changed are routed again. The stage
+# locked, and only the nets whose cells or pins changed are routed again
+# (flow/lib/eco.tcl). The stage
 # runs twice, since the new routes can push a neighbouring net over the limit
 # (a probe of the top on P10's views: one pin at 338.7 ps after one round).
 
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/route.tcl
+source flow/lib/eco.tcl
 source flow/$::env(BLOCK)/route.tcl
 
 # Hold slack below which the repair inserts buffers, and the slack that it
@@ -59,25 +61,13 @@ if {$slews == 0 && $caps == 0 && $hold >= $eco_hold_floor} {
     exit
 }
 
-# Record the cells as routed, and lock them so that legalization moves only
-# the cells that the repair adds or resizes
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Record the cells as routed and lock them (flow/lib/eco.tcl)
+set snapshot [eco_begin]
+set before [lindex $snapshot 0]
 
 # Repair on the extracted parasitics of untouched nets. scan_en is freed,
 # since the repair leaves a net held constant alone, and the scan enable's
 # own nets were the partition's slew misses (P9).
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -114,56 +104,4 @@ if {$hold < $eco_hold_floor} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 set_case_analysis 0 [get_ports scan_en]
-foreach inst $locked {
-    if {![catch {$inst getName}]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Take the wires off every net whose cells were added, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [llength [dict keys $touched]] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/[file rootname [file tail $::env(ECO_OUT)]]_congestion.rpt
-
-# Route again and fill
-detailed_route -output_drc $build_dir/reports/[file rootname [file tail $::env(ECO_OUT)]]_drc.rpt -verbose 1
-filler_placement $fill_cells
-global_connect
-check_supplies
-check_placement -verbose
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets after the repair"
-}
-count_instances eco
-write_db $::env(ECO_OUT)
+eco_end $snapshot $::env(ECO_OUT)
