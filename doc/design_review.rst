@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown by a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan added S1 and S2. The closure work on the routed
-levels (runs P8 to P12 and T8 to T15) added C1 to C22. The table names the
+levels (runs P8 to P13 and T8 to T16) added C1 to C22. The table names the
 project's own test or run that covers each finding; bench runs are named by
 their plusargs (test=NAME) in the top-level testbench.
 
@@ -165,12 +165,12 @@ C21  The partition's early views were written with  serious  flow/abstract.tcl d
      came 10 ps late at FF, and the top read hold
      on u_part2/est_edge[0] at +10.2 ps where flat
      timing read -0.2 ps (T14).
-C22  The top missed setup by 1.3 ps at SS from      serious  Not fixed. The eco stage needs a setup repair  Sign-off slack check of T15 (listed in
-     s_axis_tvalid to                                        with buffers on the extracted route, timed     signoff/pending).
-     u_config.acq_threshold_write, whose D pin               with one corner loaded so that its port
-     sits at the end of a 44 fF wire with a 297.5            reference is sign-off's.
-     ps edge (T15). The eco stage judges port
-     paths against a reference chosen with three
-     corners loaded, and its final report read -19
-     ps on another port path.
+C22  The top missed setup by 1.3 ps at SS from      serious  flow/eco_setup.tcl ends the eco stage: it      Probe T15r: sign-off setup +4.8 ps at SS,
+     s_axis_tvalid to                                        times the extracted route at SS alone, as      every path met. Closing run T16 (the same
+     u_config.acq_threshold_write, whose D pin               sign-off does, and puts a repeater halfway     database): SIGNOFF PASS; flat timing on T16
+     sits at the end of a 44 fF wire with a 297.5            along each wire of a path within 5 ps of its   with P13 passes in both modes at every
+     ps edge (T15). The eco stage judges port                limit that takes more than 30 ps from its      corner.
+     paths against a reference chosen with three             driver to the path's load pin (commit
+     corners loaded, and its final report read -19           ca3b452). On T15's database it added two, on
+     ps on another port path.                                the miss's wires of 98.8 and 32.2 ps.
 ==== ============================================== ======== ============================================== ==============================================

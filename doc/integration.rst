@@ -23,21 +23,21 @@ Status
 
 Release 1.0 is built on the outline for 52% partition utilization. The
 closing run built both levels with one ``make signoff`` from an empty build
-folder (P12 for the partition, T15 for the top), as runs/closing.rst
-describes.
+folder (P13 for the partition, T16 for the top), as runs/closing.rst
+describes. Both levels are signed off.
 
 ===========  ====  ==========================  ===================================================
 Level        Run   Sign-off                    Timing
 ===========  ====  ==========================  ===================================================
-trb_part     P12   SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
+trb_part     P13   SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
                                                corner)
-trb_top      T15   SIGNOFF FAIL (27 passed;    setup -1.3 ps at SS on one port path, hold +4.1 ps
-                   slack fails by 1.3 ps)      (worst mode and corner)
+trb_top      T16   SIGNOFF PASS (28 checks)    setup +4.8 ps at SS, hold +4.1 ps (worst mode and
+                                               corner)
 ===========  ====  ==========================  ===================================================
 
 The clock and flat-timing figures below come from the project's checks on
-T15 with P12. The layout figures (channels, pin spans) were read on T11,
-whose floorplan differs from T15's only in its power grid.
+T16 with P13. The layout figures (channels, pin spans) were read on T11,
+whose floorplan differs from T16's only in its power grid.
 
 Open items and their figures are listed under Open items below.
 
@@ -168,16 +168,16 @@ each partition. The flops of both levels then fall inside one window.
 Corner  Earliest   Latest     Skew      Mean at the      Port skew  refclk flops
         flop       flop                 port registers
 ======  =========  =========  ========  ===============  =========  ===============
-SS      335.6 ps   406.7 ps   71.1 ps   346.6 ps         19.6 ps    see below
-TT      256.1 ps   313.6 ps   57.4 ps   263.2 ps         n/r        see below
+SS      335.6 ps   406.7 ps   71.1 ps   346.7 ps         19.0 ps    see below
+TT      256.1 ps   313.6 ps   57.4 ps   263.3 ps         n/r        see below
 FF      211.6 ps   260.1 ps   48.5 ps   216.1 ps         n/r        see below
 ======  =========  =========  ========  ===============  =========  ===============
 
 Insertion is counted from the clk pin, driven by BUFx4_ASAP7_75t_L, to each
 register clock pin with the functional derates. The first three columns come
-from the clock insertion check of T15 with P12 (``make check-clock``, 21,046
+from the clock insertion check of T16 with P13 (``make check-clock``, 21,046
 flops on clk and 31 on refclk). The mean at the port registers comes from
-the clock arrival figures of T15's sign-off at each corner, and the port skew
+the clock arrival figures of T16's sign-off at each corner, and the port skew
 from its one port skew figure, which it does not give by corner.
 The specification limits insertion to 595 ps and skew to 100 ps, and
 sign-off allows a port register 47.06 ps from the mean in functional mode.
@@ -340,7 +340,7 @@ Chains      Through                    Clock   Flops per chain
 19          trb_top (tuning side)      refclk  31
 ==========  =========================  ======  =====================
 
-These lengths come from the scan flush of T15 and P12 (``make check-scan``),
+These lengths come from the scan flush of T16 and P13 (``make check-scan``),
 which traced all 21,077 scan flops and shifted each chain through. Each
 chain ends on the flop nearest its scan_out pin, and no chain ends on a
 synchronizer's first stage. Some chains invert between scan_in and scan_out,
@@ -388,8 +388,8 @@ current per rail follows from it at 0.7 V.
 ==========================  ========  =========  ================
 Level                       Run       Power      Current per rail
 ==========================  ========  =========  ================
-trb_part (one instance)     P12       25.7 mW    36.8 mA
-trb_top (whole block)       T15       166.7 mW   238.1 mA
+trb_part (one instance)     P13       25.7 mW    36.8 mA
+trb_top (whole block)       T16       166.7 mW   238.1 mA
 ==========================  ========  =========  ================
 
 The specification allows a static drop of 2% per rail, and because the drops
@@ -400,8 +400,8 @@ straps, so any drop in your grid up to those straps falls outside this share.
 ==========  ======  ===============  ===============  ======  ==========
 Level       Run     VDD              VSS              Share   Verdict
 ==========  ======  ===============  ===============  ======  ==========
-trb_part    P12     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
-trb_top     T15     0.92% (6.41 mV)  0.99% (6.94 mV)  1.0%    pass
+trb_part    P13     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
+trb_top     T16     0.92% (6.41 mV)  0.99% (6.94 mV)  1.0%    pass
 ==========  ======  ===============  ===============  ======  ==========
 
 The partition's analysis feeds its supply at the landings of the top's M8
@@ -551,7 +551,7 @@ subcarrier, so it gives no phase figure. Run it from a checkout of the
 repository, because it takes the testbench and the limits from there. The
 hand-off folder keeps its report, latency.txt.
 
-The sign-off bench of T15 gives at most 14 cycles beyond the deskew
+The sign-off bench of T16 gives at most 14 cycles beyond the deskew
 (13 in the workload) and 280 cycles from the last pilot sample to the new
 phase, and ``make latency`` in the same run gives the same worst cases
 (14 in the edges and config runs, 280 in each run that locks). Interface of
@@ -577,18 +577,8 @@ Command                             What it checks
 Open items
 ----------
 
-The top is not signed off. Its open items, and the misses of the project's
-own checks across both levels, are:
-
-========================  ==================================  ====  ================================================
-Item                      Figure                              Run   Cause
-========================  ==================================  ====  ================================================
-Setup at SS, top          -1.3 ps from s_axis_tvalid to       T15   the capture pin ends a 44 fF wire (297.5 ps
-                          u_config.acq_threshold_write              edge), and the eco stage has no setup repair
-                                                                    with buffers
-Flat setup                -1.3 ps at SS on the same path      T15   the top's own miss
-                                                              P12
-========================  ==================================  ====  ================================================
-
-Until the top passes sign-off, treat the views in the hand-off folder as
-coming from a block that is not signed off.
+None. Both levels pass sign-off on T16 and P13, and every project check
+passes on them. The margins that are thinnest, and worth watching when
+either level changes, are the top's setup at SS (+4.8 ps), the
+partition's hold (+3.3 ps, a flop into the next flop's scan input), and the
+top's VSS drop at the register files (0.99% of the 1.0% share).

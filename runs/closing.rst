@@ -494,3 +494,185 @@ runs/signoff.csv holds the figures that `signoff run --record` wrote for
 P12 and T15, and runs/signoff_trb_part.txt and runs/signoff_trb_top.txt the
 two sign-off runs' check lines. runs/images/trb_top_route.png and the
 README's smaller copy were drawn from T15's GDS with scripts/route_png.py.
+
+The repeater step, probed on T15 (T15r)
+---------------------------------------
+
+T15's one miss needed a setup repair that adds cells on the extracted
+route, timed with the slow corner alone. Three ways were tried on copies of
+T15's eco-stage databases, in a build folder of their own:
+
+1. The resizer's repair_timing -setup on the first repaired route
+   (5_3_fix1.odb, before the swaps), inside an incremental global route. It
+   read 19 endpoints at SS below the margin, worst -79.1 ps (the swaps had
+   not yet run), and stopped on its first buffer: RSZ-0074, "Failed to build
+   tree from global routes for pin '_28506_/Y'", a net of the miss's own
+   path whose global route did not reach every pin.
+2. flow/eco_setup.tcl at the same point: a repeater halfway along every wire
+   of a path within 5 ps of the margin whose delay from its driver to the
+   path's load pin exceeds 30 ps. It found 20 such wires, 30.4 to 98.7 ps,
+   most of them between the placement's buffers along the central channel
+   (place5800 to place5799, place4498 to u_output_stage.write_marker[5]).
+   The incremental detailed route went from 649 violations to 2 (one M3
+   spacing, one M4 short) in its 11th iteration, kept the 2 through the
+   42nd, and was stopped in the 43rd, about 50 minutes in.
+3. The same step after the threshold-voltage swaps (the order that the eco
+   stage now has, commit ca3b452), on T15's 5_3_eco.odb and its
+   parasitics. A swap keeps every pin in place, so the parasitics of the
+   repaired route still hold. At SS alone it read -1.3 ps, as sign-off does,
+   and found two wires on the one failing path:
+
+::
+
+   eco: extracted route: setup WNS -1.3 ps, TNS -1.3 ps, hold WNS 24.6 ps at SS (functional mode)
+   eco: repeater eco_setup_0 at (38.2, 110.2) um: wire1465/Y to _27147_/A, 32.2 ps of wire, path slack -1.3 ps
+   eco: repeater eco_setup_1 at (86.9, 102.5) um: place4658/Y to u_config.acq_threshold_write$_DFF_P_/D, 98.8 ps of wire, path slack -1.3 ps
+   eco: 4 nets to route again
+
+Both halfway points lie inside u_part0, so legalization moved the two
+BUFx8 repeaters into the central channel (the second to (87.59, 98.55)).
+The incremental route ended with 0 violations after 6 iterations, 24
+minutes for the step on 8 threads,
+and the final database, GDS and sign-off followed in the same folder. The
+sign-off of this top on P12's views:
+
+::
+
+   FAIL  slack        36 of 37 items passed, 265 s
+         fail pending/setup/func/SS: nothing fails under the pending row trb_top:slack:setup/func/SS: remove the row
+   PASS  ir           2 of 2 items passed, 517 s
+   PASS  mutants      2 of 2 items passed, 2408 s
+   PASS  drc          3 of 3 items passed, 2463 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail trb_part: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       18 of 19 items passed, 0 s
+         fail power_mw: 63.738, recorded as 166.67 (within 3.33)
+   SIGNOFF FAIL trb_top (not signed off): 26 passed; failed: slack, levels, record
+
+Every setup path met: +4.8 ps at SS (u_acquisition.report_error_sum[26]
+to u_loop.update_sum[15], a path between the top's own flops), +129.4 ps
+at TT and +200.0 ps at FF; hold +4.1 ps at FF as on T15; IR 0.92% and 0.99%
+as on T15. The other two failures belong to the probe's folder, which held
+no sign-off of the partition: levels wants the partition's GDS judged by a
+run of its own, and without that run the top's power leaves out the four
+partitions (63.7 mW against 166.7 mW recorded, four times 25.7 mW less).
+The pending row went (commit adf3155). Flat timing of this top with P12
+(scripts/flat_timing.sh) passed at every corner in both modes, worst setup
++4.8 ps at SS on the same path and worst hold +4.0 ps at FF.
+
+The probe also showed where the top's slow wires are. Of the 20 wires over
+30 ps on near-critical paths before the swaps, 18 have their halfway point
+in the central channel, and every one is driven by a buffer that the
+placement's repair inserted (place*). T15's global route read -3.0 ps of
+worst setup with three corners loaded, and the first repaired route
+(5_3_fix1), before the swaps, -79.1 ps at SS alone: the swaps and now the
+repeaters mend what only extraction shows.
+
+The closing run (P13, T16)
+--------------------------
+
+Commit ca3b452 was cloned into an empty folder with an empty build folder,
+and `make -j2 signoff THREADS=10 SIGNOFF_THREADS=4` ran from 04:14 to
+07:55, 3 hours 40 minutes. At 04:33, while the partition was being routed, the
+clone was brought to commit adf3155 (signoff/pending without the top's
+setup row, which the probe above had met). No input of any stage changed,
+and both sign-offs ran at adf3155. Both levels passed, so `make signoff`
+went on to `make checks check-faults` and `make handoff` in the same clone,
+and ended with status 0.
+
+The partition (P13) went from RTL to its views in 57 minutes (its detailed
+route took 30 minutes on 10 threads beside the probe's sign-off). Its final
+database is byte for byte that of P12, and its eco stage read +6.1 ps at SS
+alone, above the repeater step's floor, so the step changed nothing.
+Its sign-off gave SIGNOFF PASS with 27 checks, with P12's figures (setup
++6.1 ps at SS, hold +3.3 ps, IR 0.51% and 0.42%, power 25.7 mW, mutants
+90% and 95% by its own bench, 93.3% with its extra bench, coverage 100% and
+100%).
+
+The top (T16) took 113 minutes from floorplan to views (clock tree 5, global
+route 7, detailed route 54 and eco stage 41 minutes, 0 violations). Its
+databases up to the swaps (5_3_swap.odb) are byte for byte T15's (its
+5_3_eco.odb), and its eco stage's database is byte for byte the probe
+T15r's, so the repeater step made the same two repeaters:
+
+::
+
+   5_1_grt: setup WNS -3.0 ps, TNS -3.0 ps, hold WNS 10.0 ps   (no overflow)
+   eco: extracted route has 5 slew and 0 capacitance misses, hold WNS -1.3 ps
+   eco: 28 nets to route again
+   eco: extracted route has 0 slew and 0 capacitance misses, hold WNS 4.1 ps
+   eco: 159 threshold-voltage swaps, 0 cells refused
+   eco: extracted route: setup WNS -1.3 ps, TNS -1.3 ps, hold WNS 24.6 ps at SS (functional mode)
+   eco: repeater eco_setup_0 at (38.2, 110.2) um: wire1465/Y to _27147_/A, 32.2 ps of wire, path slack -1.3 ps
+   eco: repeater eco_setup_1 at (86.9, 102.5) um: place4658/Y to u_config.acq_threshold_write$_DFF_P_/D, 98.8 ps of wire, path slack -1.3 ps
+   eco: 4 nets to route again
+   6_final: setup WNS -13.3 ps, TNS -30.6 ps, hold WNS 4.1 ps
+
+The flow's final report still reads port paths with three corners loaded,
+so its -13.3 ps is not sign-off's figure: its worst path starts at
+s_axis_tvalid and is timed against a reference register whose clock
+arrives at 388.9 ps at SS, where sign-off's reference at SS alone
+(u_loop.integrator_read[3]) has 370.7 ps.
+
+Sign-off:
+
+::
+
+   PASS  slack        36 of 36 items passed, 295 s
+   PASS  ir           2 of 2 items passed, 564 s
+   PASS  mutants      2 of 2 items passed, 2322 s
+   PASS  drc          3 of 3 items passed, 2408 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS trb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=======================  ====================  ====================
+Figure                   T15                   T16
+=======================  ====================  ====================
+Setup slack at SS        -1.3 ps               +4.8 ps
+Hold slack (worst)       +4.1 ps               +4.1 ps
+Slew misses              0                     0
+DRC (judged rules)       0                     0
+Drop VDD                 0.915% (6.41 mV)      0.915% (6.41 mV)
+Drop VSS                 0.991% (6.94 mV)      0.991% (6.94 mV)
+Clock latency, top       346.6 ps              346.7 ps
+Clock skew, top          54.8 ps               54.8 ps
+Port skew                19.6 ps               19.0 ps
+Power at TT              166.7 mW              166.7 mW
+Placed cells             22,812                22,814
+=======================  ====================  ====================
+
+T16's worst setup path at SS runs between the top's own flops,
+u_acquisition.report_error_sum[26] to u_loop.update_sum[15] (+4.8 ps); the
+port path of T15's miss now has its two repeaters. Hold, IR drop and the
+clock figures are T15's within 0.6 ps, as the eco stage's step added two
+cells and touched four nets.
+
+The project's checks on T16 with P13:
+
+::
+
+   clk     flop   all       21046    335.6    406.7     71.1    SS: PASS
+   clk     flop   all       21046    256.1    313.6     57.4    TT: PASS
+   clk     flop   all       21046    211.6    260.1     48.5    FF: PASS
+
+   Corner Mode    Setup WNS    Setup TNS   Hold WNS     Hold TNS  Unannotated  Verdict
+   SS     func          4.8          0.0       24.6          0.0            0  PASS
+   SS     shift       450.8          0.0       26.7          0.0            0  PASS
+   TT     func        129.4          0.0       13.2          0.0            0  PASS
+   TT     shift       549.0          0.0       14.9          0.0            0  PASS
+   FF     func        200.0          0.0        4.0          0.0            0  PASS
+   FF     shift       613.5          0.0        4.1          0.0            0  PASS
+
+Every project check passes on T16 with P13: flat timing in both modes at
+every corner, clock insertion (406.7 ps at most against 595 ps) and skew
+across the levels (71.1 ps at SS), the scan flush (4 and 20 chains), the
+four-state reset run, both latency bounds (14 of 16 and 280 of 300
+cycles), the SLVT share (2.13% and 1.73%), the floorplan (channels 11.832
+to 11.904 µm, ratio 2.000, utilization 51.8%) and the withdrawn SRAM; every
+own check failed on its bad input. `make handoff` then wrote the hand-off
+views of T16 and P13 in the same clone.
+
+runs/signoff.csv holds the figures that `signoff run --record` wrote for
+P13 and T16, and runs/signoff_trb_part.txt and runs/signoff_trb_top.txt the
+two sign-off runs' check lines. runs/images/trb_top_route.png and the
+README's smaller copy were drawn from T16's GDS with scripts/route_png.py.

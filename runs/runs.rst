@@ -29,13 +29,18 @@ T13   trb_top   8   GDS, signoff FAIL (IR)          23,038  +4.1    0         +4
 T14   trb_top   8   GDS, probe on P11 (views)       n/r     +0.5    0         +2.3     0         0    90.8%  closing.rst
 P12   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
 T15   trb_top   8   GDS, signoff FAIL (setup)       22,812  -1.3    -1.3      +4.1     0         0    90.8%  closing.rst
+T15r  trb_top   8   GDS, probe of repeater step     22,814  +4.8    0         +4.1     0         0    90.8%  closing.rst
+P13   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
+T16   trb_top   8   GDS, SIGNOFF PASS               22,814  +4.8    0         +4.1     0         0    90.8%  closing.rst
 ====  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
-P9 to T15 are the closure runs on the 52% outline (runs/closing.rst). For
-P10 to T15, WNS, hold and cells are sign-off's (setup at SS, hold in the
+P9 to T16 are the closure runs on the 52% outline (runs/closing.rst). For
+P10 to T16, WNS, hold and cells are sign-off's (setup at SS, hold in the
 worst mode and corner, placed cells as sign-off counts them); for
 T10b they are the flow's final report; P9's come from its final report and
-its build folder was lost with the machine it ran on. The top's utilization
+its build folder was lost with the machine it ran on. T15r is a probe of
+the eco stage's repeater step on copies of T15's databases, with P12's
+views, in a build folder of its own. The top's utilization
 counts the partitions and register files as macros over the whole core.
 
 P7 and P8 come from commits 0ea5be3 (P7, from P6's placement) and

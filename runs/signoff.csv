@@ -19,16 +19,16 @@ trb_top,bench_latency_cycles,13
 trb_top,bench_phase_update_cycles,280
 trb_top,bench_stream_symbols_per_cycle,1
 trb_top,bench_update_interval_symbols,4096
-trb_top,cell_area_um2,3283.5
+trb_top,cell_area_um2,3283.85
 trb_top,core_area_um2,71850.8
 trb_top,die_area_um2,71850.8
 trb_top,excepted_endpoints,116
 trb_top,exceptions,14
-trb_top,hold_slack_ns,0.004053
+trb_top,hold_slack_ns,0.004057
 trb_top,max_delays_ns,0.9412
 trb_top,period_ns,0.9412
 trb_top,power_mw,166.669
-trb_top,setup_slack_ns,-0.001314
+trb_top,setup_slack_ns,0.004799
 trb_top,synth_cells,17162
 trb_top,timed_endpoints,17308
-trb_top,wire_length_um,378724
+trb_top,wire_length_um,378753
