@@ -226,30 +226,41 @@ signoff-trb_part: trb_part
 signoff-trb_top: trb_top
 	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-trb_part signoff-trb_top
-	$(MAKE) -j1 checks check-faults
+signoff: signoff-trb_part signoff-trb_top signoff-trb_top-eco1
+	$(MAKE) -j1 checks checks-eco1 check-faults
 	$(MAKE) -j1 handoff
 
-# Hand-off views of each level
+# Hand-off views: release 1.1 takes the top from ECO 1, and release 1.0's
+# views stay buildable by handoff-1.0
 HANDOFF_DIR := build/handoff
-handoff: trb_part trb_top
-	@mkdir -p $(HANDOFF_DIR)/trb_part $(HANDOFF_DIR)/trb_top
-	cp $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef $(PART_DIR)/6_final.def $(HANDOFF_DIR)/trb_part/
+
+# Copy the views of both levels: $(1) top folder, $(2) hand-off folder, $(3) latency report
+define handoff_views
+	@mkdir -p $(2)/trb_part $(2)/trb_top
+	cp $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef $(PART_DIR)/6_final.def $(2)/trb_part/
 	cp $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib \
 	    $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_SS_early.lib $(PART_DIR)/views/trb_part_TT_early.lib \
-	    $(PART_DIR)/views/trb_part_FF_early.lib $(HANDOFF_DIR)/trb_part/
-	cp constraints/trb_part.func.sdc constraints/trb_part.shift.sdc $(HANDOFF_DIR)/trb_part/
-	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.def $(HANDOFF_DIR)/trb_top/
-	cp $(TOP_DIR)/views/trb_top.lef $(TOP_DIR)/views/trb_top_SS.lib $(TOP_DIR)/views/trb_top_TT.lib \
-	    $(TOP_DIR)/views/trb_top_FF.lib $(TOP_DIR)/views/trb_top_SS_early.lib $(TOP_DIR)/views/trb_top_TT_early.lib \
-	    $(TOP_DIR)/views/trb_top_FF_early.lib $(HANDOFF_DIR)/trb_top/
-	cp constraints/trb_top.func.sdc constraints/trb_top.shift.sdc $(HANDOFF_DIR)/trb_top/
-	cp scripts/setup_platform.sh $(HANDOFF_DIR)/
-	@if [ -r build/checks/latency.txt ]; then cp build/checks/latency.txt $(HANDOFF_DIR)/; \
+	    $(PART_DIR)/views/trb_part_FF_early.lib $(2)/trb_part/
+	cp constraints/trb_part.func.sdc constraints/trb_part.shift.sdc $(2)/trb_part/
+	cp $(1)/6_final.gds $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.def $(2)/trb_top/
+	cp $(1)/views/trb_top.lef $(1)/views/trb_top_SS.lib $(1)/views/trb_top_TT.lib \
+	    $(1)/views/trb_top_FF.lib $(1)/views/trb_top_SS_early.lib $(1)/views/trb_top_TT_early.lib \
+	    $(1)/views/trb_top_FF_early.lib $(2)/trb_top/
+	cp constraints/trb_top.func.sdc constraints/trb_top.shift.sdc $(2)/trb_top/
+	cp scripts/setup_platform.sh $(2)/
+	@if [ -r $(3) ]; then cp $(3) $(2)/latency.txt; \
 	else echo "handoff: no latency report yet, run make latency"; fi
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@echo "handoff: views in $(2)"
+endef
+
+handoff: trb_part eco1
+	$(call handoff_views,$(ECO_DIR),$(HANDOFF_DIR),build/checks/latency_eco1.txt)
+
+handoff-1.0: trb_part trb_top
+	$(call handoff_views,$(TOP_DIR),build/handoff-1.0,build/checks/latency.txt)
 
 clean-flow:
 	rm -rf $(PART_DIR) $(TOP_DIR) build/flow/platform build/flow/platform.*
 
+include eco.mk
 include ci.mk

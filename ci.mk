@@ -9,11 +9,13 @@ ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: every check passed"
 
 # Bench, coverage and mutants on the RTL of both levels
-ci-function:
+ci-function: eco1-src
 	@echo "ci: function of trb_part"
 	signoff run signoff/trb_part.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_part.function -j $(THREADS)
 	@echo "ci: function of trb_top"
 	signoff run signoff/trb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top.function -j $(THREADS)
+	@echo "ci: function of trb_top after ECO 1"
+	signoff run signoff/trb_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top_eco1.function -j $(THREADS)
 
 # Partition through placement, in a folder of its own
 ci-flow:
@@ -26,13 +28,19 @@ ci-top-synth: ci-flow
 	$(MAKE) trb_top-synth
 
 # Constraints and taps before routing
-ci-early: ci-flow ci-top-synth
+ci-early: ci-flow ci-top-synth eco1-src
 	@echo "ci: early checks"
 	signoff run signoff/trb_part.toml --early $(CI_PART_DIR)/3_place.odb --out $(CI_DIR)/trb_part.early -j $(THREADS)
 	signoff run signoff/trb_top.toml --early build/trb_top/1_synth.v --out $(CI_DIR)/trb_top.early -j $(THREADS)
+	$(MAKE) eco1-synth
+	signoff run signoff/trb_top_eco1.toml --early build/eco1/1_synth.v --out $(CI_DIR)/trb_top_eco1.early -j $(THREADS)
+	@echo "ci: the ECO's cone search must fail on two equal netlists, and its copy on a patch that does not apply"
+	! python3 eco/cones.py build/trb_top/1_synth.v build/trb_top/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	    --tcl $(CI_DIR)/cones_equal.tcl --report $(CI_DIR)/cones_equal.txt
+	! eco/apply.sh tests/cases/eco_stale.patch designs/trb_top.json $(CI_DIR)/eco_stale
 
 # Floorplan, scan and memory release
-ci-checks: ci-flow ci-top-synth
+ci-checks: ci-flow ci-top-synth eco1-src
 	@echo "ci: floorplan and scan of the placed partition"
 	env BLOCK=trb_part BUILD_DIR=$(CI_DIR)/check DB=$(CI_PART_DIR)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	@echo "ci: the floorplan check must fail on a turned bank and a moved pin"
@@ -55,5 +63,8 @@ ci-checks: ci-flow ci-top-synth
 	! tests/cases/reset_x_unreset.sh +ref_unknown
 	@echo "ci: latency bounds, and recorded runs beyond them"
 	scripts/latency.sh
+	@echo "ci: four-state reset run and latency bounds after ECO 1"
+	scripts/reset_x.sh -d build/eco1/trb_top.json
+	scripts/latency.sh -d build/eco1/trb_top.json
 	! scripts/latency.sh --log tests/cases/latency_over.txt
 	! scripts/latency.sh --log tests/cases/latency_missing.txt

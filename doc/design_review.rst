@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown by a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan added S1 and S2. The closure work on the routed
-levels (runs P8 to P13 and T8 to T16) added C1 to C22. The table names the
+levels (runs P8 to P13 and T8 to T16) added C1 to C22. ECO 1 (release 1.1)
+changes the loop's period rule, and a reading of the changed specification,
+with cases worked through it before the patch was written, added E1 to E6. The table names the
 project's own test or run that covers each finding; bench runs are named by
 their plusargs (test=NAME) in the top-level testbench.
 
@@ -173,4 +175,30 @@ C22  The top missed setup by 1.3 ps at SS from      serious  flow/eco_setup.tcl 
      paths against a reference chosen with three             driver to the path's load pin (commit
      corners loaded, and its final report read -19           ca3b452). On T15's database it added two, on
      ps on another port path.                                the miss's wires of 98.8 and 32.2 ps.
+E1   With subcarriers 0 and 1 tracking 1,000 beats  serious  The period check is also made in the first     test=acquire clears ENABLE of subcarrier 5
+     apart, clearing ENABLE of subcarrier 1 while            cycle in which a subcarrier that ENABLE took   while the period waits only for it, and the
+     the period waited for its report, with no               out of TRACK holds IDLE (report_cycle in       period ends at that check. The model without
+     estimate of it in flight, left the period open          trb_acquisition, ECO 1).                       the check fails the run.
+     until subcarrier 0 reported again: 7,192
+     beats, against F + S.
+E2   The transfer bound took a handshake of about   minor    The interface document gives the handshake's   None: no run leaves a handshake outstanding at
+     60 cycles, but nothing bounded tune_ack: with           length with tune_ack answering each edge       a period end.
+     tune_ack 700 refclk cycles late, transfers              within one refclk cycle, and states that every
+     were more than 4,760 cycles apart.                      handshake must end within one pilot period for
+                                                             the bound.
+E3   P named both the pilot period and the number   minor    The pilot period is F.                         None needed (wording).
+     of passes, which made t_e - t_last read
+     1,048,592 cycles.
+E4   A period with no hit sends no transfer, so one minor    The specification sends the word once in every test=acquire measures tune_interval_symbols
+     tracking subcarrier with an edge miss had               pilot period in which a tracked subcarrier     only while every TRACK window hits, and
+     transfers 8,193 beats apart, against "once              hits, and the bound counts transfers of        restarts after a miss.
+     every pilot period".                                    consecutive periods that each hold a hit.
+E5   The list of what a clk reset clears did not    minor    A clk reset clears them, as the RTL and model  test=reset_clk, with the model compared at
+     name the loop's reported flags and sums, so a           already did.                                   every port.
+     check after a mid-period reset had two
+     readings.
+E6   Subcarrier 0's window steps one beat later     minor    None in ECO 1: the rule is release 1.0's and   None beyond the model comparison; no run makes
+     after an edge miss, so seven others report              stated (reports twice in a period are summed   a subcarrier report twice in a period.
+     twice in the next period: 15 hits with n held           twice), and a wider n reaches the loop's
+     at 8 give a mean twice the true one.                    multiplier. Stays open.
 ==== ============================================== ======== ============================================== ==============================================

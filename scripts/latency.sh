@@ -6,12 +6,14 @@ cd "$(dirname "$0")/.."
 
 threads=4
 recorded=
+design=designs/trb_top.json
 while [ $# -gt 0 ]; do
   case "$1" in
     -j) threads=$2; shift 2 ;;
+    -d) design=$2; shift 2 ;;
     --log) recorded=$2; shift 2 ;;
     -h|--help)
-      echo "usage: scripts/latency.sh [-j THREADS] [--log FILE]"
+      echo "usage: scripts/latency.sh [-j THREADS] [-d designs/NAME.json] [--log FILE]"
       echo "With --log, the figures are read from FILE, a saved output of tb/run.sh, and no bench is run."
       exit 0 ;;
     *) echo "latency: unknown option $1"; exit 2 ;;
@@ -66,9 +68,15 @@ else
       ln -sfn "$PWD/$entry" "$tree/$entry"
     fi
   done
+  # Link the folder of a design description that lies under build
+  case "$design" in
+    build/*)
+      part=$(echo "$design" | cut -d/ -f2)
+      ln -sfn "$PWD/build/$part" "$tree/build/$part" ;;
+  esac
   output=$folder/bench.out
-  echo "latency: running $runs on designs/trb_top.json with $threads threads"
-  "$tree/tb/run.sh" -d designs/trb_top.json -j "$threads" $runs | tee "$output" || bench_status=$?
+  echo "latency: running $runs on $design with $threads threads"
+  "$tree/tb/run.sh" -d "$design" -j "$threads" $runs | tee "$output" || bench_status=$?
   echo "latency: bench logs in $tree/build/tb/run/trb_top"
 fi
 

@@ -5,14 +5,21 @@ set -eu
 cd "$(dirname "$0")/.."
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
-    echo "usage: scripts/reset_x.sh [+cycles=N] [+no_reset] [+ref_unknown]"
+    echo "usage: scripts/reset_x.sh [-d designs/NAME.json] [+cycles=N] [+no_reset] [+ref_unknown]"
     echo "Runs trb_top's RTL in Icarus from unknown registers through the power-up reset."
     exit 0
 fi
 
 design=designs/trb_top.json
+if [ "${1:-}" = "-d" ]; then
+    design=$2
+    shift 2
+fi
 run=$(echo "${*:-power_up}" | tr -d '+' | tr -c 'A-Za-z0-9_=\n' '_')
 work=build/dft/reset_x/$run
+if [ "$design" != designs/trb_top.json ]; then
+    work=build/dft/reset_x/$(basename "$(dirname "$design")")_$run
+fi
 mkdir -p "$work"
 rm -f "$work/reset_x.vvp" "$work/reset_x.log"
 

@@ -55,22 +55,31 @@ verilator --binary --timing -j "$threads" --timescale "$timescale" \
   $(jq -r '.bench.files | join(" ")' "$design") > "$folder/build.log" 2>&1 \
   || { grep -m 5 '%Error' "$folder/build.log"; echo "tb/run.sh: the bench does not build, see $folder/build.log"; exit 1; }
 
-# Make each run, named or listed in the design's bench.
+# Make each run, named or listed in the design's bench. A listed run keeps
+# its other plusargs (seeds, lanes), and its log and row are named after them.
 if [ $# -eq 0 ]; then
-  set -- $(jq -r '.bench.plusargs[]' "$design" | sed 's/.*+test=\([^ ]*\).*/\1/')
+  jq -r '.bench.plusargs[]' "$design" > "$folder/runs.txt"
+else
+  printf '+test=%s\n' "$@" > "$folder/runs.txt"
 fi
 failures=0
-for run in "$@"; do
-  log=$folder/$run.log
-  "$folder/obj/bench" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || true
+total=0
+while read -r plusargs; do
+  total=$((total + 1))
+  run=$(echo "$plusargs" | sed 's/.*+test=\([^ ]*\).*/\1/')
+  extra=$(echo "$plusargs" | sed 's/+test=[^ ]*//' | tr -s ' ')
+  label=$run$(echo "$extra" | tr -d '+' | sed 's/^ *//; s/ *$//; s/ /_/g; s/^\(.\)/_\1/')
+  log=$folder/$label.log
+  # shellcheck disable=SC2086
+  "$folder/obj/bench" "+test=$run" $extra "+period_ns=$period" > "$log" 2>&1 < /dev/null || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
-  printf '%-10s %-11s %6s s  %s\n' "$run" "${verdict:-no verdict}" "${seconds:-?}" \
+  printf '%-10s %-11s %6s s  %s\n' "$label" "${verdict:-no verdict}" "${seconds:-?}" \
     "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
   if [ "$verdict" != "BENCH PASS" ]; then
     grep -m 1 'error:' "$log" || true
     failures=$((failures + 1))
   fi
-done
-echo "tb/run.sh: $failures of $# runs failed; logs in $folder"
+done < "$folder/runs.txt"
+echo "tb/run.sh: $failures of $total runs failed; logs in $folder"
 [ "$failures" -eq 0 ]

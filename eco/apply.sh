@@ -1,0 +1,56 @@
+#!/bin/bash
+# Patched copy of the frozen design
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+if [ $# -ne 3 ]; then
+    echo "usage: eco/apply.sh PATCH DESIGN FOLDER" >&2
+    echo "Copies the design's RTL, model, bench and documents into FOLDER/src, applies PATCH there," >&2
+    echo "and writes FOLDER/NAME.json, a design description that names the patched files." >&2
+    exit 2
+fi
+patch_file=$1
+design=$2
+folder=$3
+
+# Copy the files that the patch may touch
+rm -rf "$folder/src"
+mkdir -p "$folder/src"
+files=$(jq -r '[.files[], .bench.files[], .spec, .model] | join(" ")' "$design")
+for file in $files doc/interface.rst doc/spec.rst; do
+    mkdir -p "$folder/src/$(dirname "$file")"
+    cp "$file" "$folder/src/$file"
+done
+
+# Apply the patch, which must apply exactly
+echo "apply: $patch_file onto $folder/src"
+patch -p1 --forward --no-backup-if-mismatch -d "$folder/src" < "$patch_file"
+if find "$folder/src" -name '*.rej' -o -name '*.orig' | grep -q .; then
+    echo "apply: the patch left rejects in $folder/src" >&2
+    exit 1
+fi
+
+# Name the patched copy of every file that the patch changed
+python3 - "$design" "$folder" <<'EOF'
+import filecmp, json, os, sys
+design_path, folder = sys.argv[1], sys.argv[2]
+design = json.load(open(design_path))
+
+def place(path):
+    copy = os.path.join(folder, "src", path)
+    if not filecmp.cmp(path, copy, shallow=False):
+        print(f"apply: {path} changed")
+        return copy
+    return path
+
+design["files"] = [place(path) for path in design["files"]]
+design["bench"]["files"] = [place(path) for path in design["bench"]["files"]]
+design["spec"] = place(design["spec"])
+design["model"] = place(design["model"])
+out = os.path.join(folder, os.path.basename(design_path))
+with open(out, "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
+print(f"apply: design description {out}")
+EOF

@@ -1,0 +1,536 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 8f9cfcb..481b3c3 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -251,7 +251,9 @@ ACQUIRE    peak ≥ ACQ_THRESHOLD                        CONFIRM, hits = 0,
+                                                        o = o + (m >> 1) - (L >> 2) (modulo 4,096)
+ ACQUIRE    otherwise                                   o = o + P·L/2 (56 at L = 8)
+ CONFIRM    hit (peak ≥ TRK_THRESHOLD and no edge)      hits + 1, TRACK with misses = 0 and wrap
+-                                                       count 0 when hits reach SEQUENCE[3:0]
++                                                       count 0 when hits reach SEQUENCE[3:0];
++                                                       the estimate that enters TRACK reports
++                                                       to the loop without a hit
+ CONFIRM    otherwise                                   ACQUIRE, o unchanged
+ TRACK      hit                                         misses = 0, the estimate goes to the loop
+ TRACK      otherwise                                   misses + 1, ACQUIRE when they reach
+@@ -295,12 +297,18 @@ such wrap slips one symbol and counts one slip. A φ still outside 0 to 511 is
+ clamped to that range. The new phase word is W = φ\ :sub:`k`\ [8:1], and it is
+ sent to both interpolators of the subcarrier.
+ 
+-A period of the loop ends when every subcarrier in TRACK has reported an
+-estimate (hit or miss) since the last period ended, and at least one has. The
+-check is made only in cycle t\ :sub:`e` + 2 of an estimate of any subcarrier
+-(one that arrives in IDLE too, which is not itself a report), against the
+-states and reported flags held in that cycle, and it clears the reported flags
+-and the sums. A subcarrier that leaves TRACK keeps its reported flag until the
++A period of the loop ends when every subcarrier in TRACK has reported since
++the last period ended, and at least one subcarrier has reported. A report is
++an estimate taken in TRACK (hit or miss), or the estimate with which a
++subcarrier enters TRACK from CONFIRM. The entering estimate reports no hit and
++no error, so it adds nothing to n or E and makes no phase word, but the
++period in progress no longer waits for the subcarrier's first TRACK window.
++The check is made in cycle t\ :sub:`e` + 2 of an estimate of any subcarrier
++(one that arrives in IDLE too, which is not itself a report), and in the first
++cycle in which a subcarrier that was in TRACK holds IDLE because its ENABLE
++was cleared. When both fall in one cycle they are one check. It is made
++against the states and reported flags held in that cycle, and it clears the
++reported flags and the sums. A subcarrier that leaves TRACK keeps its reported flag until the
+ period ends. With
+ n ≥ 1 hits in the period, whose errors sum to E:
+ 
+@@ -316,6 +324,40 @@ after reset. n counts at most to 8 and R\ :sub:`8` serves beyond. A tuning
+ transfer of T is then due. A period with misses only ends without an update. Hit errors and counts of a subcarrier that reports twice in a period
+ are summed twice.
+ 
++Period length
++~~~~~~~~~~~~~
++
++Let F = 4,096 sample beats (the pilot period) and S = (L/2 - 1) >>> 1, the
++largest step by which a miss at the upper edge of its lags moves a TRACK
++window later (1 symbol at L = 8). A miss at the lower edge moves it earlier.
++With continuous sample beats, and while at least one subcarrier stays in
++TRACK, consecutive period ends are at most F + S sample beats apart, also
++while other subcarriers enter or leave TRACK. When every TRACK window hits, no
++offset moves and the bound is F.
++
++The bound follows from the rule above. Every estimate of a CONFIRM or TRACK
++window is counted the same number of cycles after the window's last beat, so
++reports are ordered as the last beats of their windows. Take a period that
++ends with the report of a window whose last beat is b. Each subcarrier that is
++in TRACK at that end has reported in the period, from a window that ended at
++or before b, and its next window ends at most F + S beats after that one. A
++subcarrier that enters TRACK later has reported by entering. One that leaves
++TRACK by a miss has reported, and one that leaves because its ENABLE was
++cleared makes a check of its own. So by the report of the window that ends at
++b + F + S, every subcarrier then in TRACK has reported, and the period ends at
++that check or earlier.
++
++A period without a hit ends without an update and without a transfer. A
++period with at least one hit makes its transfer due in t\ :sub:`e` + 6 (see
++below), and the request rises in the next cycle unless the previous handshake
++is still outstanding. With tune_ack following each edge of tune_req within one
++refclk cycle, a handshake takes about 12 refclk cycles (82 clk cycles), and
++every handshake must end within one pilot period for the bound below. The
++request reaches tune_req two or three refclk cycles after it rises, so at the
++port the transfers of two consecutive periods that each hold a hit are at
++most F + S + 7 sample beats apart, one refclk period being 6.8 clk cycles. At
++L = 8 that is 4,104 sample beats, and 4,103 when every TRACK window hits.
++
+ Schedule of an estimate
+ ~~~~~~~~~~~~~~~~~~~~~~~
+ 
+@@ -427,8 +469,9 @@ A reset of the clk domain alone:
+   first beat accepted is the one at port cycle r + 2, where r is the first
+   cycle in which rst_n is high;
+ - returns every configuration register, state, counter, delay line and the
+-  frame counter to its reset value, and drops the windows, passes and
+-  estimates in flight;
++  frame counter to its reset value, drops the windows, passes and
++  estimates in flight, and clears the loop's reported flags and the sums n
++  and E of the period in progress;
+ - holds the output low (m_axis_tvalid, m_axis_tuser and m_axis_tdata) from
+   cycle a + 3, where a is the first cycle in which rst_n is low, through
+   cycle r + 12, so the slots of the beats dropped in reset carry nothing;
+diff --git a/doc/spec.rst b/doc/spec.rst
+index fc138e5..5554be0 100644
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -6,7 +6,9 @@ symbol-rate stages of the coherent access modem DSP. It takes the eight
+ digital subcarriers at two samples per symbol, finds the pilot of each
+ subcarrier, and resamples both polarizations of every subcarrier to one symbol
+ per clock at the symbol centre. It also sends a 24-bit tuning word to the
+-sample-clock synthesizer once every pilot period.
++sample-clock synthesizer once in every pilot period in which a tracked
++subcarrier hits, also while other subcarriers enter or leave tracking (within
++the bound of the interface document's Period length).
+ 
+ The bank runs on clk at 1.0625 GHz (941.2 ps) at the slow corner (SS, 0.63 V,
+ 100 °C) on ASAP7. refclk at 156.25 MHz serves only the tuning handshake. The
+diff --git a/model/trb_model.sv b/model/trb_model.sv
+index 11a2f45..f4ec9ea 100644
+--- a/model/trb_model.sv
++++ b/model/trb_model.sv
+@@ -50,6 +50,7 @@ module trb_model
+   localparam int REPORT_NONE = 0;
+   localparam int REPORT_MISS = 1;
+   localparam int REPORT_HIT = 2;
++  localparam int REPORT_ENTRY = 3;
+ 
+   assign scan_out = '0;
+ 
+@@ -139,6 +140,9 @@ module trb_model
+   logic reported [SUBCARRIERS];
+   int error_sum;
+   int hit_count;
++  logic [1:0] state_held [SUBCARRIERS];
++  logic exit_check_valid;
++  logic [63:0] exit_check_cycle;
+ 
+   // loop state
+   int theta;
+@@ -285,6 +289,7 @@ module trb_model
+     beat_count = 0;
+     error_sum = 0;
+     hit_count = 0;
++    exit_check_valid = 1'b0;
+     // Start theta and the integrator at zero, for want of stated reset values.
+     theta = 0;
+     mean_error = 0;
+@@ -610,6 +615,12 @@ module trb_model
+       end
+     end
+ 
++    // check on leaving TRACK by ENABLE
++    if (exit_check_valid && exit_check_cycle == cycle) begin
++      check = 1'b1;
++      exit_check_valid = 1'b0;
++    end
++
+     // end the period
+     if (check) begin
+       logic complete;
+@@ -759,6 +770,7 @@ module trb_model
+                   state[k] = ST_TRACK;
+                   misses[k] = 0;
+                   wraps[k] = 0;
++                  report_kind[k] = REPORT_ENTRY;
+                 end
+               end else begin
+                 state[k] = ST_ACQUIRE;
+@@ -804,6 +816,12 @@ module trb_model
+               // Drop a window that is armed but not started, and let a started
+               // one run to its estimate, which is then ignored.
+               if (!lane[32]) begin
++                // Check the period in the first IDLE cycle of a subcarrier that
++                // was in TRACK as the cycle began, before any decision of it.
++                if (state_held[k] == ST_TRACK) begin
++                  exit_check_valid = 1'b1;
++                  exit_check_cycle = cycle + 1;
++                end
+                 state[k] = ST_IDLE;
+                 armed[k] = 1'b0;
+                 if (window_stage[k] != STAGE_NONE) window_ignored[k] = 1'b1;
+@@ -896,6 +914,7 @@ module trb_model
+       run_loop();
+       raise_status();
+       apply_loop();
++      for (int k = 0; k < SUBCARRIERS; k++) state_held[k] = state[k];
+       decide();
+       apply_configuration();
+     end
+diff --git a/rtl/trb_acquisition.sv b/rtl/trb_acquisition.sv
+index 634b47b..b582ae4 100644
+--- a/rtl/trb_acquisition.sv
++++ b/rtl/trb_acquisition.sv
+@@ -58,6 +58,7 @@ module trb_acquisition
+   assign misses_needed = track_misses == 4'd0 ? 4'd1 : track_misses;
+ 
+   logic [7:0]       estimate_arrived;
++  logic [7:0]       track_left;
+   logic [7:0][11:0] hit_error;
+ 
+   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+@@ -234,18 +235,20 @@ module trb_acquisition
+     end
+ 
+     // Report to the loop
++    // The estimate that enters TRACK reports too, without a hit, so that the
++    // period in progress does not wait for the subcarrier's first TRACK window.
+     always_ff @(posedge clk) begin
+       if (!rst_n)
+         report_valid[lane] <= 1'b0;
+       else
+-        report_valid[lane] <= taken && state_q == ST_TRACK;
++        report_valid[lane] <= (taken && state_q == ST_TRACK) || track_start[lane];
+     end
+ 
+     // Zero the error of every report but a TRACK hit
+     assign hit_error[lane] = taken && state_q == ST_TRACK && hit ? error : '0;
+ 
+     always_ff @(posedge clk) begin
+-      report_hit[lane] <= hit;
++      report_hit[lane] <= hit && state_q == ST_TRACK;
+       report_error[lane] <= hit_error[lane];
+     end
+ 
+@@ -253,6 +256,7 @@ module trb_acquisition
+     assign estimate_peak[lane] = peak;
+     assign track_start[lane] = taken && state_q == ST_CONFIRM && hit && confirmed;
+     assign estimate_arrived[lane] = est_valid_q & in_flight;
++    assign track_left[lane] = state_q == ST_TRACK && !enable_lane;
+     assign state[lane] = state_q;
+     assign offset[lane] = offset_q;
+     assign armed[lane] = armed_q;
+@@ -336,11 +340,13 @@ module trb_acquisition
+   end
+ 
+   // Trigger the period check in the cycle after the decision
++  // A subcarrier that ENABLE takes out of TRACK triggers one too, since the
++  // period may be waiting for it alone.
+   always_ff @(posedge clk) begin
+     if (!rst_n)
+       report_cycle <= 1'b0;
+     else
+-      report_cycle <= |estimate_arrived;
++      report_cycle <= (|estimate_arrived) || (|track_left);
+   end
+ 
+ endmodule
+diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
+index 1ea43b6..a3bdde5 100644
+--- a/tb/trb_tb.sv
++++ b/tb/trb_tb.sv
+@@ -117,6 +117,7 @@ module trb_tb;
+       return;
+     failed = 1'b1;
+     $display("cycle %0d: error: %s", cycle, message);
++    show_tune_interval();
+     $display("BENCH FAIL");
+     $error("%s", message);
+     $finish;
+@@ -349,6 +350,13 @@ module trb_tb;
+   int hits_since_transfer = 0;
+   int hit_tune_base = 32'h800000;
+ 
++  // periods of the loop
++  bit period_reported [LANES];
++  int period_hits = 0;
++  bit period_check = 1'b0;
++  int period_end_cycle = -1;
++  int track_exit_cycle = -1;
++
+   // phase words seen at the outputs
+   logic [255:0] phase_set [LANES];
+   int checked_beat [LANES];
+@@ -394,6 +402,14 @@ module trb_tb;
+   int packets = 0;
+   int replies = 0;
+ 
++  // The tuning interval counts sample beats between consecutive new transfers while some subcarrier is in TRACK and
++  // every TRACK window hits. A miss or a time with no subcarrier in TRACK starts the count again.
++  localparam int TUNE_INTERVAL_BOUND = 4104;
++  bit interval_check = 1'b0;
++  bit interval_shown = 1'b0;
++  int interval_last_beat = -1;
++  int tune_interval_max = -1;
++
+   initial begin
+     for (int lane = 0; lane < LANES; lane++) begin
+       tx_pilot[lane] = 1'b0;
+@@ -467,6 +483,11 @@ module trb_tb;
+     reg_sequence = 32'h32;
+     pending_cycle = -1;
+     pending_latest = -1;
++    for (int lane = 0; lane < LANES; lane++)
++      period_reported[lane] = 1'b0;
++    period_hits = 0;
++    period_check = 1'b0;
++    interval_last_beat = -1;
+     // A request raised before the reset is kept until its acknowledge returns, so its word may still rise at the port.
+     hits_since_transfer = (hits_since_transfer > 0 && last_hit_estimate + 7 < cycle - 1) ? 1 : 0;
+   endfunction
+@@ -652,6 +673,12 @@ module trb_tb;
+         window_seed_y[lane] = pass_seed_y[lane];
+       end
+ 
++    // end the period
++    if (period_check)
++      check_period();
++    if (track_mask() == '0)
++      interval_last_beat = -1;
++
+     // windows and phase words
+     if (input_taken[slot] && input_kind[slot] == KIND_SAMPLE) begin
+       for (int lane = 0; lane < LANES; lane++) begin
+@@ -665,6 +692,44 @@ module trb_tb;
+     record_states();
+   endfunction
+ 
++  function automatic logic [7:0] track_mask();
++    logic [7:0] mask;
++    for (int lane = 0; lane < LANES; lane++)
++      mask[lane] = (sequence_state[lane] == int'(ST_TRACK));
++    return mask;
++  endfunction
++
++  function automatic logic [7:0] reported_mask();
++    logic [7:0] mask;
++    for (int lane = 0; lane < LANES; lane++)
++      mask[lane] = period_reported[lane];
++    return mask;
++  endfunction
++
++  // Check against the states held in this cycle, after its decisions and register writes.
++  function automatic void check_period();
++    period_check = 1'b0;
++    if (reported_mask() == '0 || (track_mask() & ~reported_mask()) != '0)
++      return;
++    $display("cycle %0d: period ends, %0d hits, reports from subcarriers %08b", cycle, period_hits, reported_mask());
++    period_end_cycle = cycle;
++    for (int lane = 0; lane < LANES; lane++)
++      period_reported[lane] = 1'b0;
++    period_hits = 0;
++  endfunction
++
++  // the one TRACK subcarrier that the period in progress waits for, or -1
++  function automatic int period_waits_for();
++    logic [7:0] waiting;
++    if (reported_mask() == '0)
++      return -1;
++    waiting = track_mask() & ~reported_mask();
++    for (int lane = 0; lane < LANES; lane++)
++      if (waiting == 8'(1 << lane))
++        return lane;
++    return -1;
++  endfunction
++
+   function automatic void record_states();
+     for (int lane = 0; lane < LANES; lane++) begin
+       state_ring[lane][cycle & (CYCLES - 1)] = sequence_state[lane];
+@@ -689,6 +754,11 @@ module trb_tb;
+       status_event(cycle);
+       $display("cycle %0d: subcarrier %0d IDLE -> ACQUIRE at window offset %0d", cycle, lane, sequence_offset[lane]);
+     end else if (!enable && sequence_state[lane] != int'(ST_IDLE)) begin
++      // The check follows the state held in the cycle before, ahead of a decision that falls in this one.
++      if (state_ring[lane][(cycle - 1) & (CYCLES - 1)] == int'(ST_TRACK)) begin
++        period_check = 1'b1;
++        track_exit_cycle = cycle;
++      end
+       sequence_state[lane] = int'(ST_IDLE);
+       window_armed[lane] = 1'b0;
+       previous_hit_beat[lane] = -1;
+@@ -818,6 +888,7 @@ module trb_tb;
+     int previous_offset;
+     int needed;
+     window_outstanding[lane] = 1'b0;
++    period_check = 1'b1;
+     if (window_stale[lane] || sequence_state[lane] == int'(ST_IDLE)) begin
+       window_stale[lane] = 1'b0;
+       window_armed[lane] = (sequence_state[lane] != int'(ST_IDLE));
+@@ -850,6 +921,7 @@ module trb_tb;
+             sequence_state[lane] = int'(ST_TRACK);
+             sequence_misses[lane] = 0;
+             lane_wraps[lane] = 0;
++            period_reported[lane] = 1'b1;
+           end
+         end else begin
+           sequence_state[lane] = int'(ST_ACQUIRE);
+@@ -858,14 +930,17 @@ module trb_tb;
+       default: begin
+         estimate_threshold[lane] = reg_trk_threshold;
+         needed = ((reg_sequence >> 4) & 15) == 0 ? 1 : ((reg_sequence >> 4) & 15);
++        period_reported[lane] = 1'b1;
+         if (hit && lag > 0 && lag < LAGS - 1) begin
+           sequence_misses[lane] = 0;
+           apply_error[lane] = error;
++          period_hits++;
+           track_hit(lane);
+         end else begin
+           // An update interval spans only windows that the stimulus lets hit.
+           sequence_misses[lane]++;
+           previous_hit_beat[lane] = -1;
++          interval_last_beat = -1;
+           if (sequence_misses[lane] >= needed)
+             sequence_state[lane] = int'(ST_ACQUIRE);
+           if (hit && (lag == 0 || lag == LAGS - 1))
+@@ -1330,6 +1405,8 @@ module trb_tb;
+         end
+         last_transfer_beat = tx_count;
+         $display("cycle %0d: tuning word %06h", cycle, dut_tune_word);
++        if (interval_check)
++          measure_tune_interval();
+       end
+       last_word = dut_tune_word;
+       have_word = 1'b1;
+@@ -1339,6 +1416,27 @@ module trb_tb;
+     prev_word = dut_tune_word;
+   endfunction
+ 
++  function automatic void measure_tune_interval();
++    int interval;
++    if (interval_last_beat >= 0) begin
++      interval = tx_count - interval_last_beat;
++      if (interval > tune_interval_max)
++        tune_interval_max = interval;
++      $display("cycle %0d: %0d sample beats since the last tuning transfer", cycle, interval);
++      if (interval > TUNE_INTERVAL_BOUND)
++        fail($sformatf("tuning transfers %0d sample beats apart while every TRACK window hits, the bound is %0d",
++                       interval, TUNE_INTERVAL_BOUND));
++    end
++    interval_last_beat = tx_count;
++  endfunction
++
++  function automatic void show_tune_interval();
++    if (!interval_check || interval_shown || tune_interval_max < 0)
++      return;
++    $display("FIGURE tune_interval_symbols %0d", tune_interval_max);
++    interval_shown = 1'b1;
++  endfunction
++
+   // The synthesizer answers four-phase, a few refclk cycles after each edge of tune_req.
+   function automatic void drive_refclk_side();
+     bit leaving_reset;
+@@ -1575,12 +1673,15 @@ module trb_tb;
+ 
+   // Pilots near the end of the search range, found from a few windows before them. Subcarrier 6 finds its pilot at
+   // the last lags of its first window. The low acquisition threshold lets subcarrier 2 take the quarter peak of a
+-  // pilot one sample past its first window.
++  // pilot one sample past its first window. Subcarrier 5 tracks first, and the others enter TRACK about half a period
++  // after its reports, so each period ends with its report. The run then goes on to entries into TRACK and exits
++  // from it within single periods, and measures the interval of the tuning transfers throughout.
+   task automatic run_acquire();
+     int phase [LANES] = '{4032, 4095, 4064, 4070, 30, 2000, 4033, 4050};
+     int ahead [LANES] = '{2 * ACQ_STEP + 20, ACQ_STEP + 7, ACQ_STEP, 3 * ACQ_STEP - 6, 126, 10, ACQ_STEP - 1, 2 * ACQ_STEP - 10};
+     int delay [LANES] = '{8, 0, 0, 12, 4, 20, 0, 16};
+     cycle_limit = 23000;
++    interval_check = 1'b1;
+     for (int lane = 0; lane < LANES; lane++) begin
+       tx_pilot[lane] = 1'b1;
+       tx_phase[lane] = phase[lane];
+@@ -1605,6 +1706,71 @@ module trb_tb;
+     wait_states(8'hff, int'(ST_TRACK));
+     wait_cycles(100);
+     read_status();
++    run_acquire_entries();
++  endtask
++
++  // Subcarriers 1, 3, 4 and 7 leave TRACK while the period waits for subcarrier 5 alone, and acquire again on moved
++  // pilots. Three periods later subcarrier 3 enters TRACK before the reports of subcarriers 0, 2 and 6, subcarrier 7
++  // among them and subcarrier 1 after them, all ahead of the report of subcarrier 5 that ends the period. Subcarrier
++  // 4 searches one window more and enters in the next period. Last, subcarrier 5 is disabled with no estimate in
++  // flight while the period waits for it alone, which must end the period in its first IDLE cycle.
++  task automatic run_acquire_entries();
++    logic [7:0] moved;
++    int transfers;
++    moved = 8'h9a;
++    cycle_limit = cycle + 28000;
++
++    // leave TRACK after the reports of the period
++    $display("cycle %0d: subcarriers 1, 3, 4 and 7 leave TRACK once the period waits for subcarrier 5 alone", cycle);
++    while (period_waits_for() != 5)
++      @(posedge clk);
++    for (int lane = 0; lane < LANES; lane++)
++      lane_value[lane] = 0;
++    write_lanes(REG_ENABLE, moved);
++    wait_queue();
++    wait_cycles(4);
++    if (period_end_cycle == track_exit_cycle)
++      fail("the period must go on waiting for subcarrier 5 when other subcarriers leave TRACK");
++
++    // move the pilots of the next search
++    // Pilots are placed by the number of symbols from the pilot of subcarrier 5, so that the entries fall at the same
++    // distance from its reports.
++    tx_phase[3] = tx_phase[5] + 1000;
++    tx_phase[4] = tx_phase[5] + 1500;
++    tx_phase[1] = tx_phase[5] + 3000;
++
++    // Start the search after the first windows of this period would have begun, so that every search starts in the next.
++    wait_cycles(900);
++    for (int lane = 0; lane < LANES; lane++)
++      lane_value[lane] = frame_of(tx_phase[lane] - tx_offset - (lane == 4 ? ACQ_STEP + 20 : 20));
++    write_lanes(REG_ACQ_START, moved);
++    for (int lane = 0; lane < LANES; lane++)
++      lane_value[lane] = 1;
++    write_lanes(REG_ENABLE, moved);
++    wait_states(8'h8a, int'(ST_TRACK));
++    wait_states(8'h10, int'(ST_TRACK));
++
++    // disable the subcarrier that the period waits for
++    while (!(period_waits_for() == 5 && window_armed[5] && !window_capturing[5] && !window_outstanding[5]))
++      @(posedge clk);
++    $display("cycle %0d: the period waits for subcarrier 5 alone, which is disabled", cycle);
++    transfers = new_transfers;
++    config_new();
++    config_write(5, REG_ENABLE, 0);
++    config_push();
++    wait_queue();
++    wait_cycles(4);
++    if (period_end_cycle != track_exit_cycle)
++      fail("the period must end in the first IDLE cycle of subcarrier 5");
++    wait_transfers(transfers + 1);
++    if (cycle > track_exit_cycle + 120)
++      fail($sformatf("the tuning transfer of the period that ended when subcarrier 5 left TRACK comes %0d cycles after it",
++                     cycle - track_exit_cycle));
++
++    // one more period of the remaining subcarriers
++    wait_transfers(transfers + 2);
++    wait_cycles(100);
++    read_status();
+   endtask
+ 
+   // Pilots up to 30 symbols apart, and one subcarrier with none that must stay in ACQUIRE. Pilots are full scale
+@@ -2107,6 +2273,14 @@ module trb_tb;
+       $display("FIGURE update_interval_symbols %0d", update_interval_max);
+     if (phase_update_max >= 0)
+       $display("FIGURE phase_update_cycles %0d", phase_update_max);
++    // An interval still open at the end counts too.
++    if (interval_check && interval_last_beat >= 0 && tx_count - interval_last_beat > TUNE_INTERVAL_BOUND) begin
++      if (tx_count - interval_last_beat > tune_interval_max)
++        tune_interval_max = tx_count - interval_last_beat;
++      show_tune_interval();
++      fail($sformatf("no tuning transfer for %0d sample beats while every TRACK window hits", tx_count - interval_last_beat));
++    end
++    show_tune_interval();
+     if (!failed) begin
+       $display("BENCH PASS");
+       $finish;
