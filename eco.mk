@@ -29,22 +29,26 @@ eco1-synth: eco1-src platform
 	    --outputs $(ECO_DIR)/1_synth.v \
 	    -- env $(ECO_ENV) RTL_FILES="$(eco_rtl)" yosys -c flow/synth.tcl
 
-# Cones whose function the patch changes, against the routed netlist
+# Cones whose function the patch changes, against the routed netlist. The
+# scan outputs are left out, since the flow stitches the chains after synthesis.
 eco1-cones: eco1-synth trb_top-final
 	@$(STAGE) --name eco1-cones --stamp $(ECO_DIR)/cones.hash --log $(ECO_DIR)/cones.log \
 	    --inputs "eco/cones.py $(TOP_DIR)/6_final.v $(ECO_DIR)/1_synth.v $(PLATFORM_STAMP)" \
 	    --outputs "$(ECO_DIR)/cones.tcl $(ECO_DIR)/cones.txt" \
 	    -- python3 eco/cones.py $(TOP_DIR)/6_final.v $(ECO_DIR)/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	        --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
+	        --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt --ignore-ports 'scan_out*'
 
 # New cells beside their registers, every start cell locked, and only the
-# nets whose pins changed routed again
+# nets whose pins changed routed again. The edited netlist must then give
+# every sink the function that the changed synthesis gives it.
 eco1-edit: eco1-cones
 	@$(STAGE) --name eco1-edit --stamp $(ECO_DIR)/5_2_edit.hash --log $(ECO_DIR)/5_2_edit.log \
-	    --inputs "$(TOP_DIR)/6_final.odb $(ECO_DIR)/cones.tcl eco/edit.tcl flow/lib/eco.tcl flow/trb_top/setup.tcl flow/trb_top/route.tcl $(ROUTE_LIB)" \
-	    --outputs $(ECO_DIR)/5_2_edit.odb \
-	    -- env $(ECO_ENV) ECO_START=$(TOP_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl ECO_PREFIX=eco1 \
-	        ECO_OUT=$(ECO_DIR)/5_2_edit.odb openroad -no_init -exit eco/edit.tcl
+	    --inputs "$(TOP_DIR)/6_final.odb $(ECO_DIR)/cones.tcl eco/edit.tcl eco/cones.py flow/lib/eco.tcl flow/trb_top/setup.tcl flow/trb_top/route.tcl $(ROUTE_LIB)" \
+	    --outputs "$(ECO_DIR)/5_2_edit.odb $(ECO_DIR)/5_2_edit.v" \
+	    -- bash -c 'env $(ECO_ENV) ECO_START=$(TOP_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl ECO_PREFIX=eco1 \
+	        ECO_OUT=$(ECO_DIR)/5_2_edit.odb openroad -no_init -exit eco/edit.tcl && \
+	        python3 eco/cones.py $(ECO_DIR)/5_2_edit.v $(ECO_DIR)/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	            --check --ignore-ports "scan_out*"'
 
 # Repairs on the extracted route, as the flow's eco stage makes them
 eco1-eco: eco1-edit

@@ -2,6 +2,7 @@
 """Fan-in cones that a changed netlist adds to a routed one."""
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import hashlib
@@ -310,7 +311,7 @@ def pair_registers(routed, changed, routed_only, changed_only):
     """Registers that each netlist kept from a pair that synthesis merged, matched by their next state."""
     def state_word(netlist, name):
         master, pins = netlist.cells[name]
-        return (master.split("_ASAP7")[0], netlist.value[netlist.resolve(pins["D"])]) if "D" in pins else None
+        return netlist.value[netlist.resolve(pins["D"])] if "D" in pins else None
 
     waiting = {}
     for name in sorted(routed_only):
@@ -340,8 +341,11 @@ def main():
     parser.add_argument("routed", help="netlist of the routed database")
     parser.add_argument("changed", help="synthesized netlist of the changed RTL")
     parser.add_argument("--liberty", required=True, help="folder of the cells' Liberty files")
-    parser.add_argument("--tcl", required=True, help="cone description for the layout script")
-    parser.add_argument("--report", required=True, help="list of the changed sinks and the new cells")
+    parser.add_argument("--tcl", help="cone description for the layout script")
+    parser.add_argument("--report", help="list of the changed sinks and the new cells")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare: pass when no sink differs, as after the edit")
+    parser.add_argument("--ignore-ports", default="", help="output ports that the layout added or rewired (scan), as globs")
     arguments = parser.parse_args()
 
     paths = sorted(glob.glob(f"{arguments.liberty}/asap7sc7p5t_*_SS_*.lib*"))
@@ -354,7 +358,8 @@ def main():
     print(f"cones: reading {arguments.changed}", flush=True)
     changed = Netlist(arguments.changed, library)
     for netlist in (routed, changed):
-        unknown = sorted({master for master, _ in netlist.cells.values() if "_ASAP7_75t_" in master and master not in library})
+        unknown = sorted({master for master, pins in netlist.cells.values()
+                          if "_ASAP7_75t_" in master and pins and master not in library})
         if unknown:
             sys.exit(f"cones: cells without Liberty: {' '.join(unknown)}")
 
@@ -373,7 +378,9 @@ def main():
         changed.simulate()
 
     routed_sinks = routed.sinks()
-    changed_sinks = {key: net for key, net in changed.sinks().items() if key[0] not in changed_only}
+    ignored = arguments.ignore_ports.split()
+    changed_sinks = {key: net for key, net in changed.sinks().items() if key[0] not in changed_only
+                     and not (key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in ignored))}
     missing = sorted(key for key in changed_sinks if key not in routed_sinks)
     if missing:
         for key in missing[:20]:
@@ -382,6 +389,15 @@ def main():
     differ = sorted(key for key, net in changed_sinks.items()
                     if changed.value[net] != routed.value[routed_sinks[key]])
     print(f"cones: {len(changed_sinks)} sinks, {len(differ)} with another function", flush=True)
+    if arguments.check:
+        for name, pin in differ:
+            print(f"cones: sink {name} {pin} differs")
+        if differ:
+            sys.exit(f"cones: FAIL, {len(differ)} sinks of {arguments.routed} differ from {arguments.changed}")
+        print(f"cones: PASS, every sink of {arguments.routed} has the function of {arguments.changed}")
+        return
+    if not arguments.tcl or not arguments.report:
+        sys.exit("cones: --tcl and --report are needed unless --check is given")
     if not differ:
         sys.exit("cones: no sink differs between the netlists")
 

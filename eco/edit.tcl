@@ -242,3 +242,6 @@ close $report
 # Legalize the new cells with every other cell locked, route again the nets
 # that changed, fill and write the database (flow/lib/eco.tcl)
 eco_end $snapshot $::env(ECO_OUT)
+
+# Write the netlist for the comparison with the changed synthesis
+write_verilog [file rootname $::env(ECO_OUT)].v
