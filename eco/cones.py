@@ -9,13 +9,15 @@ import hashlib
 import re
 import sys
 
-# Random words of the simulation that compares the netlists. A net of the
-# changed netlist takes an existing net in its place only where that net's
-# word has enough ones and zeros to tell it from a rarely different function;
-# sign-off's equivalence proof then covers every choice.
-WIDTH = 16384
+# Random words of the simulation that compares the netlists. Each leaf's word
+# has five segments, one uniform and four biased towards 0 or 1, so that wide
+# AND and OR terms also take both values. A net of the changed netlist takes
+# an existing net in its place only where both carry the same RTL name and
+# word; sign-off's equivalence proof then covers every choice.
+SEGMENT = 4096
+WIDTH = 5 * SEGMENT
 MASK = (1 << WIDTH) - 1
-ACTIVITY = 256
+ACTIVITY = 64
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdo][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},.;:=]")
 
@@ -56,10 +58,21 @@ def compile_function(text):
 
 def random_word(key):
     seed = hashlib.sha512(repr(key).encode()).digest()
+    uniform = []
+    for _ in range(11):
+        word = 0
+        while word.bit_length() < SEGMENT:
+            seed = hashlib.sha512(seed).digest()
+            word = (word << 512) | int.from_bytes(seed, "big")
+        uniform.append(word & ((1 << SEGMENT) - 1))
+    segment_mask = (1 << SEGMENT) - 1
+    low_eighth = uniform[1] & uniform[2] & uniform[3]
+    high_eighth = uniform[4] | uniform[5] | uniform[6]
+    low_32nd = uniform[7] & uniform[8] & uniform[9] & uniform[10] & uniform[1]
+    high_32nd = (uniform[7] | uniform[8] | uniform[9] | uniform[10] | uniform[2]) & segment_mask
     word = 0
-    while word.bit_length() < WIDTH:
-        seed = hashlib.sha512(seed).digest()
-        word = (word << 512) | int.from_bytes(seed, "big")
+    for part in (uniform[0], low_eighth, high_eighth, low_32nd, high_32nd):
+        word = (word << SEGMENT) | part
     return word & MASK
 
 
@@ -418,8 +431,9 @@ def main():
                 leaves[net] = ["const", kind[1]]
                 continue
             ones = bin(value).count("1")
-            if value in existing and ACTIVITY <= ones <= WIDTH - ACTIVITY:
-                leaves[net] = ["net"] + sorted(existing[value])
+            named = [name for name in existing.get(value, []) if name == net and not net.startswith("_")]
+            if named and ACTIVITY <= ones <= WIDTH - ACTIVITY:
+                leaves[net] = ["net"] + named
                 continue
             if kind is not None and value in existing:
                 leaves[net] = ["net"] + sorted(existing[value])

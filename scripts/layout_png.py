@@ -14,6 +14,8 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1400)
+parser.add_argument("--highlight", help="instance name prefix drawn in black, such as eco1_")
+parser.add_argument("--margin", type=float, help="zoom on the highlighted cells with this margin in um")
 args = parser.parse_args()
 
 platform = os.environ.get("PLATFORM_DIR", "build/flow/platform/asap7")
@@ -36,10 +38,10 @@ components = re.search(r"COMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S).group
 pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
 
 # Group named registers by the unit that holds them, and the flat logic apart
-groups = ["macro", "u_correlator", "u_peak_fit", "u_interp", "u_pilot", "u_capture",
+groups = ["highlight", "macro", "u_correlator", "u_peak_fit", "u_interp", "u_pilot", "u_capture",
           "u_acquisition", "u_loop", "u_status", "u_config", "u_input_stage", "u_output_stage",
           "u_deskew", "u_tune", "logic"]
-colours = ["#404040", "#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd",
+colours = ["#000000", "#404040", "#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd",
            "#1f77b4", "#ff7f0e", "#9467bd", "#8c564b", "#2ca02c", "#d62728",
            "#e377c2", "#17becf", "#c8c8c8"]
 layout = db.Layout()
@@ -57,10 +59,13 @@ for name, master, x, y, orient in pattern.findall(components):
         box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
     else:
         box = db.DBox(int(x) / units, int(y) / units, int(x) / units + height, int(y) / units + width)
-    if master.startswith(("fake", "trb_part")):
+    if args.highlight and name.startswith(args.highlight):
+        group = "highlight"
+        highlighted = box if not counts["highlight"] else highlighted + box
+    elif master.startswith(("fake", "trb_part")):
         group = "macro"
     else:
-        group = next((g for g in groups[1:-1] if name.replace("\\", "").startswith(g)), "logic")
+        group = next((g for g in groups[2:-1] if name.replace("\\", "").startswith(g)), "logic")
     counts[group] += 1
     top.shapes(layers[group]).insert(box)
 print("layout_png: " + ", ".join(f"{g} {n}" for g, n in counts.items() if n))
@@ -82,5 +87,13 @@ for index, name in enumerate(groups + ["outline"]):
 view.max_hier()
 view.zoom_fit()
 height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+
+# Zoom on the highlighted cells
+if args.margin is not None:
+    if not counts["highlight"]:
+        raise SystemExit(f"layout_png: no instance starts with {args.highlight}")
+    area = highlighted.enlarged(args.margin, args.margin)
+    height = int(args.width * area.height() / area.width())
+    view.zoom_box(area)
 view.save_image(args.png_file, args.width, height)
 print(f"layout_png: wrote {args.png_file} ({args.width} x {height})")

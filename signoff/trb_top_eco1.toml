@@ -14,6 +14,8 @@ gds = "build/eco1/6_final.gds"
 [frozen]
 start = "build/trb_top/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["_27108_", "_27109_", "_27110_", "_27174_", "_27423_", "_27553_", "_27676_", "_27808_", "_27937_", "_28164_", "_28379_"]
+reason = "the old cones of report_valid and report_cycle drive nothing once the registers take their new cones, so eco/edit.tcl sweeps them (build/eco1/reports/eco_edit.txt)"
 
 [[mode]]
 name = "func"
