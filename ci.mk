@@ -34,7 +34,9 @@ ci-early: ci-flow ci-top-synth eco1-src
 	signoff run signoff/trb_top.toml --early build/trb_top/1_synth.v --out $(CI_DIR)/trb_top.early -j $(THREADS)
 	$(MAKE) eco1-synth
 	signoff run signoff/trb_top_eco1.toml --early build/eco1/1_synth.v --out $(CI_DIR)/trb_top_eco1.early -j $(THREADS)
-	@echo "ci: the ECO's cone search must fail on two equal netlists, and its copy on a patch that does not apply"
+	@echo "ci: the ECO's comparison must fail on release 1.0's netlist, its cone search on two equal netlists, and its copy on a patch that does not apply"
+	! python3 eco/cones.py build/trb_top/1_synth.v build/eco1/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	    --check --ignore-ports 'scan_out*'
 	! python3 eco/cones.py build/trb_top/1_synth.v build/trb_top/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
 	    --tcl $(CI_DIR)/cones_equal.tcl --report $(CI_DIR)/cones_equal.txt
 	! eco/apply.sh tests/cases/eco_stale.patch designs/trb_top.json $(CI_DIR)/eco_stale

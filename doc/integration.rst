@@ -21,23 +21,26 @@ made them, as listed in the table of runs (Runs).
 Status
 ------
 
-Release 1.0 is built on the outline for 52% partition utilization. The
-closing run built both levels with one ``make signoff`` from an empty build
-folder (P13 for the partition, T16 for the top), as runs/closing.rst
-describes. Both levels are signed off.
+Release 1.1 is release 1.0's partition (P13) with the top after ECO 1
+(T16-eco1), a functional ECO on T16's routed database that changes when
+tuning words are sent (see refclk and the tuning handshake below). Release
+1.0's partition and top were rebuilt from an empty build folder and gave the
+same figures, and the ECO ran on that build, as runs/eco1.rst describes.
+Every level is signed off, also by ``signoff run --release``.
 
-===========  ====  ==========================  ===================================================
-Level        Run   Sign-off                    Timing
-===========  ====  ==========================  ===================================================
-trb_part     P13   SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
-                                               corner)
-trb_top      T16   SIGNOFF PASS (28 checks)    setup +4.8 ps at SS, hold +4.1 ps (worst mode and
-                                               corner)
-===========  ====  ==========================  ===================================================
+===========  ========  ==========================  ===================================================
+Level        Run       Sign-off                    Timing
+===========  ========  ==========================  ===================================================
+trb_part     P13       SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
+                                                   corner)
+trb_top      T16-eco1  SIGNOFF PASS (30 checks)    setup +4.8 ps at SS, hold +4.1 ps (worst mode and
+                                                   corner)
+===========  ========  ==========================  ===================================================
 
 The clock and flat-timing figures below come from the project's checks on
-T16 with P13. The layout figures (channels, pin spans) were read on T11,
-whose floorplan differs from T16's only in its power grid.
+T16-eco1 with P13, which equal T16's. The layout figures (channels, pin
+spans) were read on T11, whose floorplan differs from T16's only in its
+power grid; ECO 1 moved no cell of T16.
 
 Open items and their figures are listed under Open items below.
 
@@ -179,6 +182,9 @@ from the clock insertion check of T16 with P13 (``make check-clock``, 21,046
 flops on clk and 31 on refclk). The mean at the port registers comes from
 the clock arrival figures of T16's sign-off at each corner, and the port skew
 from its one port skew figure, which it does not give by corner.
+The same check on T16-eco1 gives the same skews at every corner, with the
+earliest and latest flops at 335.7 and 406.8 ps at SS, and its sign-off a
+mean of 346.9 ps and a port skew of 19.0 ps at SS.
 The specification limits insertion to 595 ps and skew to 100 ps, and
 sign-off allows a port register 47.06 ps from the mean in functional mode.
 The refclk flops arrive from 54.6 to 55.6 ps at SS, 40.6 to 41.4 ps at TT
@@ -227,6 +233,18 @@ its budget. A transfer falls due at each update of the loop, which comes once
 per 4,096-symbol pilot period while the subcarriers track. If one falls due
 while a transfer is outstanding, it waits, and a later tuning word replaces
 it.
+
+Release 1.1 (ECO 1) changes only when transfers come, not the ports or the
+handshake. In release 1.0 a subcarrier that entered TRACK held the loop's
+period open until its first TRACK window, so while subcarriers entered one
+after another no word was sent for up to several pilot periods (11,753
+sample beats between two transfers in the bench's acquire run). From release
+1.1 on, two transfers of consecutive periods that each hold a hit are at most
+4,104 sample beats apart at the port while at least one subcarrier tracks
+(4,098 in the same run), as long as each handshake ends within one pilot
+period. Answer each edge of tune_req within one refclk cycle and a handshake
+takes about 12 refclk cycles. A period in which no tracking subcarrier hits
+still sends no word.
 
 Shift clock
 ~~~~~~~~~~~
@@ -341,6 +359,7 @@ Chains      Through                    Clock   Flops per chain
 ==========  =========================  ======  =====================
 
 These lengths come from the scan flush of T16 and P13 (``make check-scan``),
+and the flush of T16-eco1 with P13 (``make checks-eco1``) gives the same,
 which traced all 21,077 scan flops and shifted each chain through. Each
 chain ends on the flop nearest its scan_out pin, and no chain ends on a
 synchronizer's first stage. Some chains invert between scan_in and scan_out,
@@ -391,6 +410,8 @@ Level                       Run       Power      Current per rail
 trb_part (one instance)     P13       25.7 mW    36.8 mA
 trb_top (whole block)       T16       166.7 mW   238.1 mA
 ==========================  ========  =========  ================
+
+T16-eco1 gives the same power (166.7 mW) and the same drops as T16 below.
 
 The specification allows a static drop of 2% per rail, and because the drops
 of the levels add, it is shared as 1.0% inside a partition and 1.0% at the
@@ -475,7 +496,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds any stage of either level that is out of date, which can
-take hours, and then copies the views to build/handoff:
+take hours, and then copies the views of release 1.1 to build/handoff: the
+partition's, and the top's from the database of ECO 1 (build/eco1).
+``make handoff-1.0`` copies release 1.0's views, with the top from T16's
+database, to build/handoff-1.0.
 
 ==============================  ===========================================================
 File                            Content
@@ -495,8 +519,10 @@ File                            Content
 
 Each level has its own folder (build/handoff/trb_top and
 build/handoff/trb_part), and the folder above them holds
-scripts/setup_platform.sh and latency.txt, the report of ``make latency`` that
-``make signoff`` runs before it writes the hand-off.
+scripts/setup_platform.sh and latency.txt, the latency report of the RTL
+that the views were built from (``make checks-eco1`` for release 1.1,
+``make latency`` for release 1.0), which ``make signoff`` writes before the
+hand-off.
 
 Read the views as follows:
 
@@ -551,10 +577,12 @@ subcarrier, so it gives no phase figure. Run it from a checkout of the
 repository, because it takes the testbench and the limits from there. The
 hand-off folder keeps its report, latency.txt.
 
-The sign-off bench of T16 gives at most 14 cycles beyond the deskew
-(13 in the workload) and 280 cycles from the last pilot sample to the new
-phase, and ``make latency`` in the same run gives the same worst cases
-(14 in the edges and config runs, 280 in each run that locks). Interface of
+The sign-off bench of release 1.1 (T16-eco1) gives at most 14 cycles beyond
+the deskew (13 in the workload) and at most 295 cycles from the last pilot
+sample to the new phase (280 in the workload, 295 in the skews run; the cause of
+the 15 cycles was not traced), and ``make checks-eco1`` runs
+scripts/latency.sh on the patched RTL with the same worst cases. Release
+1.0's bench gave 280 in every run. Interface of
 the timing recovery bank (section Latency) gives 11 + floor(D/2) + D\ :sub:`k`
 cycles for a symbol, where D is the integer delay of the phase word and
 D\ :sub:`k` the lane's deskew, with a sample beat in each cycle. Each idle
@@ -572,13 +600,18 @@ Command                             What it checks
 ``make check-flat``                   setup and hold of both levels timed flat, all corners
 ``make check-clock``                  insertion and skew over the flops of both levels
 ``make checks``                       all of the above with the SLVT share and floorplan checks
+``make checks-eco1``                  the same checks on the ECO'd top (build/eco1) with the
+                                    partition, and reset and latency on the patched RTL
 ==================================  ==========================================================
 
 Open items
 ----------
 
-None. Both levels pass sign-off on T16 and P13, and every project check
-passes on them. The margins that are thinnest, and worth watching when
+No sign-off item is open. Release 1.1 was not built by one ``make signoff``
+from a clean checkout: release 1.0's levels were rebuilt by one command from
+an empty build folder, and ECO 1's stages, sign-off and checks ran after it
+in the same folder. The margins that are thinnest, and worth watching when
 either level changes, are the top's setup at SS (+4.8 ps), the
 partition's hold (+3.3 ps, a flop into the next flop's scan input), and the
-top's VSS drop at the register files (0.99% of the 1.0% share).
+top's VSS drop at the register files (0.99% of the 1.0% share). The loop
+still counts at most 8 hits in a period (review row E6).

@@ -1,38 +1,42 @@
 Runs
-====  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
-Run   Level     L   Stage reached                   Cells   WNS ps  TNS ps    Hold ps  Overflow  DRC  Util.  Record
-====  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
-P1    trb_part  16  placement, 158.0 x 82.08 µm     72,265  -213.2  -168,779  +31.0    n/r       n/r  81%    part_l16.rst
-P2    trb_part  16  placement, same outline         n/r     -81.1   -3,082    +31.5    n/r       n/r  75%    part_l16.rst
-P3    trb_part  8   placement, 175.5 x 90.99 µm     44,856  -49.3   -756      +31.3    n/r       n/r  48%    part_l8.rst
-P4    trb_part  8   placement                       n/r     -37.9   -230      +31.2    n/r       n/r  47.7%  part_l8.rst
-T1    trb_top   16  placement on P2's views         19,271  -185.5  -15,438   +10.9    n/r       n/r  90%    top_place.rst
-T2    trb_top   8   placement on P3's views         19,230  -148.3  -21,861   +10.9    n/r       n/r  91%    top_place.rst
-T3    trb_top   8   placement, top RTL retimed      18,894  -111.1  -1,031    +11.1    n/r       n/r  90.7%  top_place.rst
-P5    trb_part  8   placement with setup repair     44,729  -1.8    -7.1      +31.2    n/r       n/r  47.7%  part_l8.rst
-T4    trb_top   8   placement with setup repair     19,149  -3.9    -11.0     +10.9    n/r       n/r  90.8%  top_place.rst
-P6    trb_part  8   GDS, signoff OPEN (shift hold)  46,988  +24.0   0         +4.1     0         0    49.5%  part_route.rst
-T5    trb_top   8   global route, not converged     n/r     n/r     n/r       n/r      2,584     n/r  90.8%  top_route.rst
-T6    trb_top   8   detailed route, stopped at 43   23,200  +4.5    0         +5.9     0         43   91.3%  top_route.rst
-P7    trb_part  8   GDS, signoff OPEN (shift hold)  n/r     +25.0   0         -1.6     0         0    n/r    part_route.rst
-T7    trb_top   8   detailed route, probe on P6     n/r     +5.4    0         +10.0    0         0    91.3%  top_route.rst
-P8    trb_part  8   GDS, SIGNOFF PASS               47,254  +25.0   0         +0.8     0         0    49.7%  part_route.rst
-T8    trb_top   8   GDS, signoff (hold, slew)       23,625  +9.3    0         -11.7    0         0    91.3%  top_route.rst
-P9    trb_part  8   GDS, 52% outline                47,066  +11.9   0         +4.3     0         0    n/r    part_route.rst
-P10   trb_part  8   GDS, signoff FAIL (clock slew)  47,064  +11.8   0         +3.4     0         0    51.9%  closing.rst
-T10   trb_top   8   global route, 1 overflow        n/r     n/r     n/r       n/r      1         n/r  n/r    closing.rst
-T10b  trb_top   8   GDS, probe (IR, slew open)      n/r     +1.1    0         +4.4     0         0    n/r    closing.rst
-P11   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
-T11   trb_top   8   GDS, signoff FAIL (DRC)         23,002  +0.3    0         -1.4     0         0    90.8%  closing.rst
-T12   trb_top   8   eco stage, stopped              n/r     n/r     n/r       n/r      0         0    n/r    closing.rst
-T13   trb_top   8   GDS, signoff FAIL (IR)          23,038  +4.1    0         +4.2     0         0    90.8%  closing.rst
-T14   trb_top   8   GDS, probe on P11 (views)       n/r     +0.5    0         +2.3     0         0    90.8%  closing.rst
-P12   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
-T15   trb_top   8   GDS, signoff FAIL (setup)       22,812  -1.3    -1.3      +4.1     0         0    90.8%  closing.rst
-T15r  trb_top   8   GDS, probe of repeater step     22,814  +4.8    0         +4.1     0         0    90.8%  closing.rst
-P13   trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
-T16   trb_top   8   GDS, SIGNOFF PASS               22,814  +4.8    0         +4.1     0         0    90.8%  closing.rst
-====  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
+====
+
+========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
+Run       Level     L   Stage reached                   Cells   WNS ps  TNS ps    Hold ps  Overflow  DRC  Util.  Record
+========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
+P1        trb_part  16  placement, 158.0 x 82.08 µm     72,265  -213.2  -168,779  +31.0    n/r       n/r  81%    part_l16.rst
+P2        trb_part  16  placement, same outline         n/r     -81.1   -3,082    +31.5    n/r       n/r  75%    part_l16.rst
+P3        trb_part  8   placement, 175.5 x 90.99 µm     44,856  -49.3   -756      +31.3    n/r       n/r  48%    part_l8.rst
+P4        trb_part  8   placement                       n/r     -37.9   -230      +31.2    n/r       n/r  47.7%  part_l8.rst
+T1        trb_top   16  placement on P2's views         19,271  -185.5  -15,438   +10.9    n/r       n/r  90%    top_place.rst
+T2        trb_top   8   placement on P3's views         19,230  -148.3  -21,861   +10.9    n/r       n/r  91%    top_place.rst
+T3        trb_top   8   placement, top RTL retimed      18,894  -111.1  -1,031    +11.1    n/r       n/r  90.7%  top_place.rst
+P5        trb_part  8   placement with setup repair     44,729  -1.8    -7.1      +31.2    n/r       n/r  47.7%  part_l8.rst
+T4        trb_top   8   placement with setup repair     19,149  -3.9    -11.0     +10.9    n/r       n/r  90.8%  top_place.rst
+P6        trb_part  8   GDS, signoff OPEN (shift hold)  46,988  +24.0   0         +4.1     0         0    49.5%  part_route.rst
+T5        trb_top   8   global route, not converged     n/r     n/r     n/r       n/r      2,584     n/r  90.8%  top_route.rst
+T6        trb_top   8   detailed route, stopped at 43   23,200  +4.5    0         +5.9     0         43   91.3%  top_route.rst
+P7        trb_part  8   GDS, signoff OPEN (shift hold)  n/r     +25.0   0         -1.6     0         0    n/r    part_route.rst
+T7        trb_top   8   detailed route, probe on P6     n/r     +5.4    0         +10.0    0         0    91.3%  top_route.rst
+P8        trb_part  8   GDS, SIGNOFF PASS               47,254  +25.0   0         +0.8     0         0    49.7%  part_route.rst
+T8        trb_top   8   GDS, signoff (hold, slew)       23,625  +9.3    0         -11.7    0         0    91.3%  top_route.rst
+P9        trb_part  8   GDS, 52% outline                47,066  +11.9   0         +4.3     0         0    n/r    part_route.rst
+P10       trb_part  8   GDS, signoff FAIL (clock slew)  47,064  +11.8   0         +3.4     0         0    51.9%  closing.rst
+T10       trb_top   8   global route, 1 overflow        n/r     n/r     n/r       n/r      1         n/r  n/r    closing.rst
+T10b      trb_top   8   GDS, probe (IR, slew open)      n/r     +1.1    0         +4.4     0         0    n/r    closing.rst
+P11       trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
+T11       trb_top   8   GDS, signoff FAIL (DRC)         23,002  +0.3    0         -1.4     0         0    90.8%  closing.rst
+T12       trb_top   8   eco stage, stopped              n/r     n/r     n/r       n/r      0         0    n/r    closing.rst
+T13       trb_top   8   GDS, signoff FAIL (IR)          23,038  +4.1    0         +4.2     0         0    90.8%  closing.rst
+T14       trb_top   8   GDS, probe on P11 (views)       n/r     +0.5    0         +2.3     0         0    90.8%  closing.rst
+P12       trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
+T15       trb_top   8   GDS, signoff FAIL (setup)       22,812  -1.3    -1.3      +4.1     0         0    90.8%  closing.rst
+T15r      trb_top   8   GDS, probe of repeater step     22,814  +4.8    0         +4.1     0         0    90.8%  closing.rst
+P13       trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0         +3.3     0         0    51.8%  closing.rst
+T16       trb_top   8   GDS, SIGNOFF PASS               22,814  +4.8    0         +4.1     0         0    90.8%  closing.rst
+T16-e1a   trb_top   8   ECO 1 edit, signoff FAIL        n/r     +5.5    0         +4.1     0         n/r  n/r    eco1.rst
+T16-eco1  trb_top   8   ECO 1, GDS, SIGNOFF PASS        23,014  +4.8    0         +4.1     0         0    n/r    eco1.rst
+========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
 P9 to T16 are the closure runs on the 52% outline (runs/closing.rst). For
 P10 to T16, WNS, hold and cells are sign-off's (setup at SS, hold in the
@@ -42,6 +46,11 @@ its build folder was lost with the machine it ran on. T15r is a probe of
 the eco stage's repeater step on copies of T15's databases, with P12's
 views, in a build folder of its own. The top's utilization
 counts the partitions and register files as macros over the whole core.
+T16 and P13 were rebuilt from commit aa19eef on an empty build folder for
+release 1.1 and gave the same sign-off figures. T16-e1a and T16-eco1 are
+ECO 1's two edits of T16's final database (runs/eco1.rst); T16-e1a's WNS
+and hold are the eco stage's at SS, since its sign-off was stopped once
+gatesim and rtl had failed and equiv's open points named three registers.
 
 P7 and P8 come from commits 0ea5be3 (P7, from P6's placement) and
 244ac36 and f2edd2c (P8, P7's route with the eco stage); their WNS and hold

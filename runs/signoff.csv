@@ -32,3 +32,21 @@ trb_top,setup_slack_ns,0.004799
 trb_top,synth_cells,17162
 trb_top,timed_endpoints,17308
 trb_top,wire_length_um,378753
+trb_top-eco1,bench_latency_cycles,13
+trb_top-eco1,bench_phase_update_cycles,280
+trb_top-eco1,bench_stream_symbols_per_cycle,1
+trb_top-eco1,bench_tune_interval_symbols,4098
+trb_top-eco1,bench_update_interval_symbols,4096
+trb_top-eco1,cell_area_um2,3301.95
+trb_top-eco1,core_area_um2,71850.8
+trb_top-eco1,die_area_um2,71850.8
+trb_top-eco1,excepted_endpoints,116
+trb_top-eco1,exceptions,14
+trb_top-eco1,hold_slack_ns,0.004056
+trb_top-eco1,max_delays_ns,0.9412
+trb_top-eco1,period_ns,0.9412
+trb_top-eco1,power_mw,166.684
+trb_top-eco1,setup_slack_ns,0.004752
+trb_top-eco1,synth_cells,17379
+trb_top-eco1,timed_endpoints,17308
+trb_top-eco1,wire_length_um,384871

@@ -14,7 +14,7 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1400)
-parser.add_argument("--highlight", help="instance name prefix drawn in black, such as eco1_")
+parser.add_argument("--highlight", help="instance name prefix drawn in red, such as eco1_")
 parser.add_argument("--margin", type=float, help="zoom on the highlighted cells with this margin in um")
 args = parser.parse_args()
 
@@ -41,7 +41,7 @@ pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\
 groups = ["highlight", "macro", "u_correlator", "u_peak_fit", "u_interp", "u_pilot", "u_capture",
           "u_acquisition", "u_loop", "u_status", "u_config", "u_input_stage", "u_output_stage",
           "u_deskew", "u_tune", "logic"]
-colours = ["#000000", "#404040", "#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd",
+colours = ["#ff0000", "#404040", "#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd",
            "#1f77b4", "#ff7f0e", "#9467bd", "#8c564b", "#2ca02c", "#d62728",
            "#e377c2", "#17becf", "#c8c8c8"]
 layout = db.Layout()

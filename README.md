@@ -11,99 +11,111 @@ level, trb_top, with four instances of one hardened partition, trb_part, and
 fakeregfile_32x46 deskew buffers at the top), on the memory release that
 withdrew the 256x64 SRAM.
 
-![Routed top level, run T16](runs/images/trb_top_route_small.png)
+![Routed top level after ECO 1, run T16-eco1](runs/images/trb_top_eco1_route_small.png)
 
-The routed top level of run T16, drawn from its GDS with the partitions'
-GDS merged in (M3 green, M4 red, M5 blue). u_part0 and u_part1 stand in the
-north row and u_part2 and u_part3, mirrored, in the south row, with the
-central channel between them. The sample pins are on the west edge, and the
-eight deskew register files stand in two groups of four on the east edge,
-either side of the channel's mouth. runs/images/trb_top_route.png and
-runs/images/trb_part_route.png are larger pictures of the top and the
-partition.
+The routed top level of release 1.1 (run T16-eco1), drawn from its GDS with
+the partitions' GDS merged in (M3 green, M4 red, M5 blue). u_part0 and
+u_part1 stand in the north row and u_part2 and u_part3, mirrored, in the
+south row, with the central channel between them. The sample pins are on the
+west edge, and the eight deskew register files stand in two groups of four
+on the east edge, either side of the channel's mouth.
+runs/images/trb_top_eco1_route.png is a larger picture, and
+runs/images/trb_top_eco1.png shows ECO 1's cells in red among the channels'
+logic.
 
 ## Targets and results
 
-All figures come from the closing run (runs/closing.rst): one `make -j2
-signoff THREADS=10 SIGNOFF_THREADS=4` from a clone of commit ca3b452 with an
-empty build folder, which built the partition (P13) and the top (T16), signed
-both off and ran the project's checks. P13's database is byte for byte that
-of P12 and P11. The partition's picture was drawn from P11's GDS.
+Release 1.1 is release 1.0's partition (P13) with the top after ECO 1
+(T16-eco1, runs/eco1.rst). The ECO figures come from the stages of commit a11a240. The
+partition and the top up to T16 were rebuilt for release 1.1 by
+`make -j2 signoff-trb_part signoff-trb_top THREADS=10 SIGNOFF_THREADS=4`
+from a clone of commit aa19eef with an empty build folder, and reproduced
+P13's and T16's figures. `make eco1 THREADS=10` then ran the ECO in the
+same build folder, and its sign-off, `make checks-eco1` and the release runs
+followed (runs/eco1.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 941.2 ps at SS | setup +6.1 ps at SS, hold +3.3 ps (worst mode and corner) | P13, signoff |
-| Clock, top | 941.2 ps at SS | setup +4.8 ps at SS, hold +4.1 ps (worst mode and corner) | T16, signoff |
-| Clock, flat | 941.2 ps at SS | setup +4.8 ps at SS, hold +4.0 ps at FF; met in both modes at every corner | T16 and P13, check-flat |
-| Insertion across levels | 595 ps from clk to every flop | 406.7 ps at SS | T16 and P13, check-clock |
-| Skew across levels | 100 ps | 71.1 ps at SS, 57.4 ps at TT, 48.5 ps at FF | T16 and P13, check-clock |
-| Clock tree, top | | 346.7 ps mean latency, 54.8 ps skew, 19.0 ps port skew (limit 47.1) | T16, signoff clocks |
-| Clock pin slew | 60 ps at TT | 41.8 ps (partition), 22.8 ps (top) | P13 and T16, signoff clocks |
+| Clock, top | 941.2 ps at SS | setup +4.8 ps at SS, hold +4.1 ps (worst mode and corner) | T16-eco1, signoff |
+| Clock, flat | 941.2 ps at SS | setup +4.8 ps at SS, hold +4.0 ps at FF; met in both modes at every corner | T16-eco1 and P13, check-flat |
+| Insertion across levels | 595 ps from clk to every flop | 406.8 ps at SS | T16-eco1 and P13, check-clock |
+| Skew across levels | 100 ps | 71.1 ps at SS, 57.4 ps at TT, 48.5 ps at FF | T16-eco1 and P13, check-clock |
+| Clock tree, top | | 346.9 ps mean latency, 54.8 ps skew, 19.0 ps port skew (limit 47.1) | T16-eco1, signoff clocks |
 | Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench, both levels |
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench |
-| Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | signoff bench, `make latency` |
-| Pilot to phase | 300 cycles | 280 | signoff bench, `make latency` |
+| Tuning transfers while subcarriers enter TRACK | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,098 (11,753 on release 1.0) | signoff bench, acquire run |
+| Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | signoff bench, `make checks-eco1` |
+| Pilot to phase | 300 cycles | 295 at most (skews run; 280 in the workload) | signoff bench, `make checks-eco1` |
 | Partition utilization | 52% | 51.8% | P13, check-floorplan |
-| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13 and T16, signoff goals |
-| Top channels | at most 12 µm | 11.832 to 11.904 µm | T16, check-floorplan |
-| Top shape | 2:1 | 379.08 x 189.54 µm | T16, check-floorplan |
-| SLVT share | at most 25% per level | 2.13% (partition), 1.73% (top) | P13 and T16, check-vt |
-| Withdrawn 256x64 | no instance | none in either level's netlists and DEF | check-withdrawn |
-| Static IR drop | 1.0% per level | 0.51% VDD, 0.42% VSS (partition); 0.92% VDD, 0.99% VSS (top) | P13 and T16, signoff ir |
-| Power | | 25.7 mW (partition), 166.7 mW (top with four partitions) on the workload at TT | P13 and T16, signoff power |
-| DRC | none beyond a stock block's | 0 at both levels (markers in rules that stock blocks break are not judged) | P13 and T16, signoff drc |
-| Slew, capacitance | Liberty's limits | met at both levels | P13 and T16, signoff electrical |
-| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition, by its own bench, which binds at a release; 93.3% with its extra bench), 96.7% and 95.0% (top) | P13 and T16, signoff |
-| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 97.6% (top) | P13 and T16, signoff |
-| Scan | every chain shifts | 4 chains (partition) and 20 chains (top) flushed | T16 and P13, check-scan |
-| Reset | no control output unknown | 9 signals defined after both resets | check-reset on the RTL |
-| Cells | at most 52,000 and 22,000 | 44,870 and 17,162 synthesized; 47,028 and 22,814 cells placed | P13 and T16 |
+| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13 and T16-eco1, signoff goals |
+| Top channels | at most 12 µm | 11.832 to 11.904 µm | T16-eco1, check-floorplan |
+| SLVT share | at most 25% per level | 2.13% (partition), 1.81% (top) | P13 and T16-eco1, check-vt |
+| Withdrawn 256x64 | no instance | none in any netlist or DEF | check-withdrawn |
+| Static IR drop | 1.0% per level | 0.51% (partition); 0.92% VDD, 0.99% VSS (top) | P13 and T16-eco1, signoff ir |
+| Power | | 25.7 mW (partition), 166.7 mW (top with four partitions) on the workload at TT | P13 and T16-eco1, signoff power |
+| DRC | none beyond a stock block's | 0 at both levels | P13 and T16-eco1, signoff drc |
+| Slew, capacitance | Liberty's limits | met at both levels | P13 and T16-eco1, signoff electrical |
+| ECO held to T16 | no start cell moved | 0 cells moved; 211 added, 11 removed (the old cones), 17 resized, 576 nets rerouted | T16-eco1, signoff frozen |
+| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition, at its release run), 93.3% and 95.0% (top) | P13 and T16-eco1, signoff |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 97.6% (top) | P13 and T16-eco1, signoff |
+| Scan | every chain shifts | 4 chains (partition) and 20 chains (top) flushed | T16-eco1 and P13, check-scan |
+| Reset | no control output unknown | 9 signals defined after both resets | check-reset on the patched RTL |
+| Cells | at most 52,000 and 22,000 | 44,870 and 17,379 synthesized; 47,028 and 23,014 cells placed | P13 and T16-eco1 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that this README lands with. Both levels are
-signed off.
+Release 1.1 is the commit that this README lands with. It is release 1.0
+with ECO 1: a subcarrier that enters TRACK no longer holds the loop's period
+open, and a period that waits for a subcarrier whose ENABLE is cleared ends
+at once. Only the timing of the tuning handshake changes at the ports.
 
-- trb_part: `signoff run` gives SIGNOFF PASS with 27 checks on P13.
-- trb_top: `signoff run` gives SIGNOFF PASS with 28 checks on T16,
-  on P13's views, with the partition's own sign-off judging its GDS.
-- The project's own checks on T16 with P13 (`make checks`) pass: flat
-  timing in both modes at every corner, clock insertion and skew across the
-  levels, the scan flush, the four-state reset run, both latency bounds, the
-  SLVT share, the floorplan and the withdrawn SRAM. Each own check failed on
-  its bad input (`make check-faults`).
-- `make handoff` wrote the hand-off views of T16 and P13 at the end of the
-  same run.
-- `.ci/run` passed on a clean clone of commit adf3155 with an empty HOME
-  in 12 minutes; the later commits change only documents and run records.
+- trb_part: `signoff run` gives SIGNOFF PASS with 27 checks on P13, and
+  `signoff run --release` SIGNOFF PASS with 29 checks.
+- trb_top after ECO 1 (signoff/trb_top_eco1.toml, name trb_top-eco1):
+  `signoff run` gives SIGNOFF PASS with 30 checks on T16-eco1, held to
+  T16's database by [frozen] (no start cell moved), and
+  `signoff run --release` SIGNOFF PASS with 31 checks.
+- trb_top of release 1.0 (T16): `signoff run` SIGNOFF PASS with 28 checks,
+  and `signoff run --release` SIGNOFF PASS with 30 checks.
+- The project's checks on T16-eco1 with P13 (`make checks-eco1`):
+  all pass: flat timing in both modes at every corner, clock insertion and skew across the levels, the scan flush of all 20 chains, the four-state reset run and both latency bounds on the patched RTL, the SLVT share, the floorplan and the withdrawn SRAM.
+- `.ci/run` passed on a clean clone of commit @CI_COMMIT@ with an empty HOME.
 
-The closing run began at commit ca3b452 and took 3 hours 40 minutes, checks
-and hand-off included. While the partition was being routed, the clone was
-brought to commit adf3155, which removes the pending row of the top's
-setup miss (a probe of the new eco step had met it). No input of any stage
-changed, and both sign-offs ran at adf3155.
+Not done: one `make signoff` from a clean checkout of release 1.1 was not run
+as a single command. The levels were built by the commands above, in one build
+folder, in this order, and every stage of release 1.0 was unchanged when
+`make eco1` ran. That single run is the next work.
 
-T15's one miss (setup -1.3 ps at SS from s_axis_tvalid to
-u_config.acq_threshold_write) ended on one buffer's wire, which spans
-166 µm, with 98.8 ps of wire delay. The eco stage now ends with a step that times the
-extracted route at SS alone, as sign-off does, and puts a repeater halfway
-along each wire of a failing path that takes more than 30 ps
-(flow/eco_setup.tcl); on T16 it added two. The partition's sign-off
-figures are P12's, since its database is byte for byte the same.
-
-No item is open: signoff/pending is empty.
+No sign-off item is open: signoff/pending is empty.
 
 Known weaknesses, found in runs or by reading and not fixed yet:
 
-- Three surviving mutants of the partition and two of the top are proved
-  unable to change an output by module miters, three of them under input
-  assumptions that were not proved on the composed levels (runs/mutants.rst).
-  The proofs are not kept in the repository. Survivor 14 is caught only by
-  the partition's extra bench, which does not count at a release.
+- After ECO 1 the last pilot sample reaches the new phase in at most 295
+  cycles in the bench's skews run (280 before), against the bound of 300.
+  The cause of the 15 cycles was not traced.
+- The loop counts at most 8 hits in a period, so a period in which several
+  subcarriers report twice (after an edge miss moves a window one beat later)
+  takes a mean error up to twice the true one (review row E6, unchanged from
+  release 1.0).
+- The bench measures the tuning interval only while every TRACK window hits,
+  so the F + S + 7 case of the bound (a window moved at an edge miss) is not
+  measured, and no run leaves a handshake outstanding at a period end.
+- eco/cones.py finds the changed cones by simulating both netlists with
+  random words. Its first edit reused an internal net whose word matched but
+  whose function did not, and only sign-off's equivalence proof showed it
+  (runs/eco1.rst). It now reuses only nets with the same RTL name and biases
+  the words, and sign-off's equiv check remains the proof.
+- Three surviving mutants of the partition and two of the top in release
+  1.0's draw are proved unable to change an output by module miters, three
+  of them under input assumptions that were not proved on the composed
+  levels (runs/mutants.rst). The proofs are not kept in the repository.
+  Survivor 14 is caught only by the partition's extra bench, which does not
+  count at a release.
 - The partition's worst hold slack is +3.3 ps (a flop to the next flop's
   scan input with no cell between them), and the top's sign-off figures
-  are within a few ps of their limits. The top's VSS drop (0.991%) sits at
-  the register files and has been the same in every run since T13.
+  are within a few ps of their limits. The top's VSS drop sits at the
+  register files.
 - The partition's views carry clock pin slews measured on the top's branch
   of T14 (flow/abstract.tcl); a change to that branch needs them measured
   again.
@@ -112,26 +124,29 @@ Known weaknesses, found in runs or by reading and not fixed yet:
 - Pilot seeds are phases of one m-sequence, so a pilot made with a seed that
   is a short even shift of another subcarrier's seed is found by that seed
   with a peak near the default ACQ_THRESHOLD.
-- While subcarriers keep entering TRACK, a loop period cannot end until each
-  new one has reported, so no tuning word is sent in that time (seen in the
-  acquire run).
 - The sample ports also feed configuration registers directly, to meet
-  timing, which adds load on those port nets. T15's setup miss was one of
-  them.
+  timing, which adds load on those port nets.
 - The placement's repair leaves buffers along the top's central channel
-  whose wires extraction reads at 30 to 99 ps, and the global route's
-  repair does not mend them (T15r: 20 such wires on near-critical paths
-  before the swaps).
-  The eco stage mends them only on paths that still fail after the swaps,
-  so the top's setup margin at SS is small (+4.8 ps on T16).
+  whose wires extraction reads at 30 to 99 ps. The eco stage mends them only
+  on paths that still fail after the swaps, so the top's setup margin at SS
+  is small.
 - The flow's own final report (6_final) times port paths with three
-  corners loaded, so its port reference is not sign-off's and its setup
-  figure is not sign-off's (-13.3 ps on T16); the eco stage's last
-  step times the slow corner alone, as sign-off does.
+  corners loaded, so its setup figure is not sign-off's; the eco stage's
+  last step times the slow corner alone, as sign-off does.
 
-The RTL is frozen at commit 89a3c7f. Since the freeze one change followed a
-failing test: the RTL's checks wait for a reset of at least four cycles
-(commit 6aa3da8), which leaves both synthesized netlists unchanged.
+## Release 1.0
+
+Release 1.0 (commit aa19eef) signed off both levels from one `make signoff`
+on an empty build folder: P13 and T16 (runs/closing.rst). Its RTL and flow
+scripts are unchanged in release 1.1, so `make trb_top` still rebuilds T16,
+and `make handoff-1.0` writes its hand-off views. Release 1.0 had no
+`signoff run --release`; it was run on both of its levels for release 1.1 (above).
+Its one functional weakness was the one that ECO 1 removes: while
+subcarriers entered TRACK one after another, no tuning word was sent.
+
+The RTL of release 1.0 is frozen at commit 89a3c7f. ECO 1's change is the
+patch eco/trb_eco1.patch, which `make eco1` applies to a copy under
+build/eco1.
 
 ## Using the repository
 
@@ -140,9 +155,13 @@ failing test: the RTL's checks wait for a reset of at least four cycles
 | `make ci` | the checks of continuous integration (`.ci/run` calls it) |
 | `make trb_part` | the partition from RTL to GDS, with its views for the top |
 | `make trb_top` | the top from RTL to GDS on the partition's views, with its own views |
-| `make signoff` | both levels from a clean checkout, `signoff run` of each, the project's checks and the hand-off views (`make -j2 signoff` signs the partition off while the top is built) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of each level in build/handoff |
-| `make checks` | the project's own checks on the built levels |
+| `make signoff` | both levels and ECO 1 from a clean checkout, `signoff run` of the partition, the top and the ECO'd top, the project's checks on both tops and the hand-off views of release 1.1 (`make -j2 signoff` signs the partition off while the top is built) |
+| `make eco1` | ECO 1: the patch applied to a copy, synthesized, and its cones edited into T16's final database, repaired, with GDS and views (build/eco1) |
+| `make signoff-trb_top-eco1` | `signoff run` of the ECO'd top (signoff/trb_top_eco1.toml) |
+| `make checks-eco1` | the project's checks on the ECO'd top with the partition |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of each level of release 1.1 in build/handoff |
+| `make handoff-1.0` | the same views of release 1.0 (top T16) in build/handoff-1.0 |
+| `make checks` | the project's own checks on release 1.0's levels |
 | `make check-faults` | each own check on its bad input, which must fail |
 | `make latency` | both latency bounds from the top-level testbench |
 | `make check-scan` | scan flush through every chain of both levels |
