@@ -3,17 +3,20 @@
 CI_DIR := build/ci
 CI_PART_DIR := $(CI_DIR)/trb_part
 
-.PHONY: ci ci-function ci-early ci-flow ci-top-synth ci-checks
+.PHONY: ci ci-function ci-function-eco ci-early ci-flow ci-top-synth ci-checks
 
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-function-eco ci-flow ci-early ci-checks
 	@echo "ci: every check passed"
 
 # Bench, coverage and mutants on the RTL of both levels
-ci-function: eco1-src
+ci-function:
 	@echo "ci: function of trb_part"
 	signoff run signoff/trb_part.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_part.function -j $(THREADS)
 	@echo "ci: function of trb_top"
 	signoff run signoff/trb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top.function -j $(THREADS)
+
+# Bench, coverage and mutants on the patched RTL of ECO 1, beside the others
+ci-function-eco: eco1-src
 	@echo "ci: function of trb_top after ECO 1"
 	signoff run signoff/trb_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top_eco1.function -j $(THREADS)
 

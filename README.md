@@ -26,8 +26,8 @@ logic.
 ## Targets and results
 
 Release 1.1 is release 1.0's partition (P13) with the top after ECO 1
-(T16-eco1, runs/eco1.rst). The ECO figures come from the stages of commit a11a240. The
-partition and the top up to T16 were rebuilt for release 1.1 by
+(T16-eco1, runs/eco1.rst). The ECO figures come from the stages of commit
+a11a240. The partition and the top up to T16 were rebuilt for release 1.1 by
 `make -j2 signoff-trb_part signoff-trb_top THREADS=10 SIGNOFF_THREADS=4`
 from a clone of commit aa19eef with an empty build folder, and reproduced
 P13's and T16's figures. `make eco1 THREADS=10` then ran the ECO in the
@@ -79,7 +79,10 @@ at once. Only the timing of the tuning handshake changes at the ports.
 - trb_top of release 1.0 (T16): `signoff run` SIGNOFF PASS with 28 checks,
   and `signoff run --release` SIGNOFF PASS with 30 checks.
 - The project's checks on T16-eco1 with P13 (`make checks-eco1`):
-  all pass: flat timing in both modes at every corner, clock insertion and skew across the levels, the scan flush of all 20 chains, the four-state reset run and both latency bounds on the patched RTL, the SLVT share, the floorplan and the withdrawn SRAM.
+  all pass: flat timing in both modes at every corner, clock insertion and
+  skew across the levels, the scan flush of all 20 chains, the four-state
+  reset run and both latency bounds on the patched RTL, the SLVT share,
+  the floorplan and the withdrawn SRAM.
 - `.ci/run` passed on a clean clone of commit @CI_COMMIT@ with an empty HOME.
 
 Not done: one `make signoff` from a clean checkout of release 1.1 was not run
