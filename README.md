@@ -83,7 +83,9 @@ at once. Only the timing of the tuning handshake changes at the ports.
   skew across the levels, the scan flush of all 20 chains, the four-state
   reset run and both latency bounds on the patched RTL, the SLVT share,
   the floorplan and the withdrawn SRAM.
-- `.ci/run` passed on a clean clone of commit @CI_COMMIT@ with an empty HOME.
+- `.ci/run` passed on a clean clone of commit b736217 with an empty HOME
+  in 15 minutes (three jobs of five threads); the later commit changes only
+  this README.
 
 Not done: one `make signoff` from a clean checkout of release 1.1 was not run
 as a single command. The levels were built by the commands above, in one build
