@@ -169,6 +169,18 @@ module trb_tb;
     return start_index >= tx_seed_switch[lane];
   endfunction
 
+  // Square edges can hide a step of the phase word by 1/32 sample for their whole length. A ramp of four levels, one
+  // symbol apart from part to part, shows a change of the word in its first beat at every delay of the channel.
+  bit ramp_edges = 1'b0;
+
+  function automatic logic [31:0] ramp_symbol(int index);
+    int level [4] = '{-96, -32, 32, 96};
+    logic [31:0] symbol;
+    for (int part = 0; part < 4; part++)
+      symbol[8 * part +: 8] = 8'(level[(index + part) & 3]);
+    return symbol;
+  endfunction
+
   function automatic logic [31:0] tx_symbol(int lane, int index);
     logic [31:0] symbol;
     logic [511:0] bits_x;
@@ -189,6 +201,8 @@ module trb_tb;
       symbol[23:16] = bits_y[2 * offset] ? 8'(-LEVEL_HIGH) : 8'(LEVEL_HIGH);
       symbol[31:24] = bits_y[2 * offset + 1] ? 8'(-LEVEL_HIGH) : 8'(LEVEL_HIGH);
     end else if (index >= steep_first[lane] && index <= steep_last[lane]) begin
+      if (ramp_edges)
+        return ramp_symbol(index);
       for (int part = 0; part < 4; part++) begin
         level = (((index + part) & 2) == 0) ? LEVEL_HIGH : -LEVEL_HIGH;
         symbol[8 * part +: 8] = 8'(level);
@@ -1609,9 +1623,12 @@ module trb_tb;
 
   // Pilots up to 30 symbols apart, and one subcarrier with none that must stay in ACQUIRE. Pilots are full scale
   // on subcarriers 0 to 3, with more than half a sample of delay so that they peak at odd lags, and weak on 4 to 6.
+  // Deskew spans its range, and the edges where the phase words apply are ramps, so that every step is measured.
   task automatic run_skews();
     int skew [LANES] = '{0, 30, 7, 15, 22, 3, 28, 0};
+    int deskew [LANES] = '{30, 0, 31, 5, 30, 0, 17, 30};
     cycle_limit = 19000;
+    ramp_edges = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       tx_pilot[lane] = (lane != 7);
       tx_phase[lane] = 1000 + skew[lane];
@@ -1622,6 +1639,9 @@ module trb_tb;
     power_up();
     traffic = 1'b1;
     write_fitting_thresholds(8'h7f, 32'h31);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_value[lane] = deskew[lane];
+    write_lanes(REG_DESKEW, 8'hff);
     for (int lane = 0; lane < LANES; lane++)
       lane_value[lane] = {6'd0, SEED_X_RESET, 6'd0, SEED_Y_RESET};
     write_lanes(REG_SEED, 8'hff);
@@ -1642,6 +1662,55 @@ module trb_tb;
     wait_cycles(350);
     if (sequence_state[7] != int'(ST_ACQUIRE))
       fail("subcarrier 7 carries no pilot and must stay in ACQUIRE");
+    read_status();
+    run_skews_moves();
+  endtask
+
+  // Windows move at the upper edge of their lags (subcarrier 4) and the lower edge (subcarrier 5), and subcarrier 3
+  // is disabled in the cycle in which its hit is decided and then acquired again. The hits after each move, the hit
+  // of the disabled subcarrier and the first hit after its entry into TRACK are all measured. Entries and exits
+  // lengthen the periods of release 1.0, so the tuning interval is not held from here on.
+  task automatic run_skews_moves();
+    int updates [LANES];
+    cycle_limit = cycle + 27000;
+    transfer_interval_check = 1'b0;
+
+    // move the pilots between windows
+    while (!(window_armed[4] && window_armed[5]))
+      @(posedge clk);
+    $display("cycle %0d: pilots of subcarriers 4 and 5 move one sample past the upper and the lower edge of their lags", cycle);
+    move_pilot(4, LAGS / 2);
+    move_pilot(5, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      updates[lane] = track_updates[lane];
+    wait_updates(8'h10, updates[4] + 1);
+    wait_updates(8'h20, updates[5] + 1);
+    wait_cycles(350);
+
+    // disable subcarrier 3 so that ENABLE falls in t_e + 2 of its next estimate
+    // Push the beat between the edges of the clock, so that it goes out in the cycle held in cycle.
+    while (!window_outstanding[3])
+      @(posedge clk);
+    updates[3] = track_updates[3];
+    while (cycle != window_estimate_cycle[3]) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    $display("cycle %0d: subcarrier 3 is disabled with the configuration beat of its estimate cycle", cycle);
+    config_new();
+    config_write(3, REG_ENABLE, 0);
+    config_push();
+    wait_cycles(8);
+    if (sequence_state[3] != int'(ST_IDLE) || track_updates[3] != updates[3] + 1)
+      fail("subcarrier 3 must be IDLE, with the hit decided before ENABLE fell sent to the loop");
+    wait_cycles(350);
+
+    // acquire subcarrier 3 again
+    lock_lanes(8'h08, 20);
+    wait_states(8'h08, int'(ST_TRACK));
+    updates[3] = track_updates[3];
+    wait_updates(8'h08, updates[3] + 1);
+    wait_cycles(350);
     read_status();
   endtask
 
