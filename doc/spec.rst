@@ -129,21 +129,33 @@ Pilot to phase
 ~~~~~~~~~~~~~~
 
 The bound is 300 cycles from the last pilot sample at the input port to the
-new phase at every interpolator of that subcarrier. In TRACK (P = 1):
+new phase at every interpolator of that subcarrier. It is counted from
+t\ :sub:`last`, the port cycle of the window's last sample beat (word 255),
+and the correlator uses no pilot sample after it. Only a TRACK hit (P = 1)
+loads a phase word, and every TRACK hit takes the same steps:
 
-=================================================  ======
-Step                                               Cycles
-=================================================  ======
-Top input register, partition input register,
-last write                                         3
-Read pass up to word 254, the last that is used    254
-SRAM access, read register, last accumulation      3
-Magnitude of the last lags and peak compare        4
-Parabolic fit, divider and estimate register       8
-Estimate to the top, decision, phase word          6
-Partition input register, phase register           2
-Total                                              280
-=================================================  ======
+=================================================  ======  ========================
+Step                                               Cycles  Held in t\ :sub:`last` +
+=================================================  ======  ========================
+Top input register                                 1       1
+Partition input register, write of word 255        1       2
+Pass start, read of word 0                         1       3
+Read pass up to word 254, the last that is used    254     257
+SRAM access, read register, last accumulation      3       260
+Magnitude, square, sum of squares, peak compare    4       264
+Six divider steps, fit and partition registers     8       272 (t\ :sub:`e`)
+Decision, report, phase sum, wrap, ph_* register   6       278
+Partition input register, phase register           2       280
+Worst case over every TRACK hit                    280
+=================================================  ======  ========================
+
+The count does not change for a window that an edge miss moved by one beat,
+nor for a hit whose ENABLE falls in t\ :sub:`e` + 2, nor with any deskew,
+which follows the interpolators. Free cycles at the input leave it unchanged,
+because the pass and the fit count clock cycles. A period that ends in the
+same cycles changes only later words. The estimate with which a subcarrier
+enters TRACK loads no word, so the subcarrier's first new phase follows its
+first TRACK window by the same 280 cycles.
 
 The 20 cycles of margin are the reason that neither the read path
 nor the fit may take an extra stage.
