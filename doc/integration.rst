@@ -579,10 +579,12 @@ hand-off folder keeps its report, latency.txt.
 
 The sign-off bench of release 1.1 (T16-eco1) gives at most 14 cycles beyond
 the deskew (13 in the workload) and at most 295 cycles from the last pilot
-sample to the new phase (280 in the workload, 295 in the skews run; the cause of
-the 15 cycles was not traced), and ``make checks-eco1`` runs
-scripts/latency.sh on the patched RTL with the same worst cases. Release
-1.0's bench gave 280 in every run. Interface of
+sample to the new phase (280 in the workload, 295 in the skews run), and
+``make checks-eco1`` runs scripts/latency.sh on the patched RTL with the same
+worst cases. The 295 was the bench's, whose square edges hid a step of the
+phase word for 15 beats after the load at 280 (runs/pilot_to_phase.rst). With
+ramp edges in the skews run, tb/run.sh and scripts/latency.sh give 280 cycles
+in every run on both releases. Interface of
 the timing recovery bank (section Latency) gives 11 + floor(D/2) + D\ :sub:`k`
 cycles for a symbol, where D is the integer delay of the phase word and
 D\ :sub:`k` the lane's deskew, with a sample beat in each cycle. Each idle

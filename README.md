@@ -46,7 +46,7 @@ followed (runs/eco1.rst).
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench |
 | Tuning transfers while subcarriers enter TRACK | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,098 (11,753 on release 1.0) | signoff bench, acquire run |
 | Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | signoff bench, `make checks-eco1` |
-| Pilot to phase | 300 cycles | 295 at most (skews run; 280 in the workload) | signoff bench, `make checks-eco1` |
+| Pilot to phase | 300 cycles | 280 in every run of both releases (295 in ECO 1's skews run before its edges were fixed) | `tb/run.sh` and `scripts/latency.sh` at commit 6d23e1c, runs/pilot_to_phase.rst |
 | Partition utilization | 52% | 51.8% | P13, check-floorplan |
 | Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13 and T16-eco1, signoff goals |
 | Top channels | at most 12 µm | 11.832 to 11.904 µm | T16-eco1, check-floorplan |
@@ -96,9 +96,13 @@ No sign-off item is open: signoff/pending is empty.
 
 Known weaknesses, found in runs or by reading and not fixed yet:
 
-- After ECO 1 the last pilot sample reaches the new phase in at most 295
-  cycles in the bench's skews run (280 before), against the bound of 300.
-  The cause of the 15 cycles was not traced.
+- The bench takes a phase update at the first sample beat that shows the new
+  word. Only the skews run sends ramps where a new word applies, which show
+  every step of the word in its first beat. The other runs send square edges,
+  which can hide a step of 1/32 sample for their whole length, as they did
+  for 15 beats in ECO 1's skews run before (295 cycles against a load at 280,
+  runs/pilot_to_phase.rst). A free cycle right after the load also adds one
+  cycle to the figure.
 - The loop counts at most 8 hits in a period, so a period in which several
   subcarriers report twice (after an edge miss moves a window one beat later)
   takes a mean error up to twice the true one (review row E6, unchanged from
