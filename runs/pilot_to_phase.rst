@@ -135,7 +135,26 @@ Command (commit 6d23e1c)                                  Design     Runs      p
 ``tb/run.sh -d build/eco1/trb_top.json -j 2``             ECO 1      12 pass   280 in every run
 ``scripts/latency.sh -j 2``                               1.0        PASS      280 worst (20 margin)
 ``scripts/latency.sh -d build/eco1/trb_top.json -j 2``    ECO 1      PASS      280 worst (20 margin)
+``signoff run signoff/trb_top.toml --only bench``         1.0        16 of 16  280 (bench_max)
+``signoff run signoff/trb_top_eco1.toml --only bench``    ECO 1      16 of 16  280 (bench_max)
 ========================================================  =========  ========  ======================
+
+The sign-off runs were made at commit 825e109, whose bench and RTL are those
+of 6d23e1c, with ``-j 2`` and their own folders (build/so_bench_10 and
+build/so_bench_eco1):
+
+::
+
+   PASS  bench        16 of 16 items passed, 97 s
+   figures: bench_stream_symbols_per_cycle=1 bench_latency_cycles=13 bench_update_interval_symbols=4096 bench_phase_update_cycles=280
+   PASS  bench        16 of 16 items passed, 110 s
+   figures: bench_stream_symbols_per_cycle=1 bench_latency_cycles=13 bench_update_interval_symbols=4096 bench_phase_update_cycles=280 bench_tune_interval_symbols=4098
+
+The new check of the exit was seen to fail once: a scratch copy of the bench
+that sends the disabling beat one cycle early, so that ENABLE falls in
+t\ :sub:`e` + 1 and the estimate is ignored, stops release 1.0's skews run
+with "subcarrier 3 must be IDLE, with the hit decided before ENABLE fell
+sent to the loop".
 
 Not checked
 -----------
@@ -148,5 +167,7 @@ Not checked
 - The bench's figure counts a free cycle in the first slot after the load,
   as the first version of the extended run showed. The specification's count
   ends at the phase register.
+- Coverage, mutants and gate simulation of the sign-off command were not
+  run on the changed bench.
 - L other than 8 was not simulated. The last word that a lag uses is
   N - 1 + L/2 - 1 = 254 at every even L.

@@ -46,7 +46,7 @@ followed (runs/eco1.rst).
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench |
 | Tuning transfers while subcarriers enter TRACK | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,098 (11,753 on release 1.0) | signoff bench, acquire run |
 | Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | signoff bench, `make checks-eco1` |
-| Pilot to phase | 300 cycles | 280 in every run of both releases (295 in ECO 1's skews run before its edges were fixed) | `tb/run.sh` and `scripts/latency.sh` at commit 6d23e1c, runs/pilot_to_phase.rst |
+| Pilot to phase | 300 cycles | 280 in every run of both releases (295 in ECO 1's skews run before its edges were fixed) | signoff bench of both releases at commit 825e109, runs/pilot_to_phase.rst |
 | Partition utilization | 52% | 51.8% | P13, check-floorplan |
 | Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13 and T16-eco1, signoff goals |
 | Top channels | at most 12 µm | 11.832 to 11.904 µm | T16-eco1, check-floorplan |
