@@ -170,7 +170,8 @@ module trb_tb;
   endfunction
 
   // Square edges can hide a step of the phase word by 1/32 sample for their whole length. A ramp of four levels, one
-  // symbol apart from part to part, shows a change of the word in its first beat at every delay of the channel.
+  // symbol apart from part to part, shows any change of the word in its first beat, at every delay of a channel
+  // without held pulses or noise.
   bit ramp_edges = 1'b0;
 
   function automatic logic [31:0] ramp_symbol(int index);
@@ -1687,8 +1688,9 @@ module trb_tb;
     wait_updates(8'h20, updates[5] + 1);
     wait_cycles(350);
 
-    // disable subcarrier 3 so that ENABLE falls in t_e + 2 of its next estimate
-    // Push the beat between the edges of the clock, so that it goes out in the cycle held in cycle.
+    // disable subcarrier 3 after its decision
+    // Push the beat once the rising edge has advanced cycle, so that it goes out in that cycle and ENABLE falls in
+    // t_e + 2 of the estimate.
     while (!window_outstanding[3])
       @(posedge clk);
     updates[3] = track_updates[3];
