@@ -237,7 +237,7 @@ index 634b47b..b582ae4 100644
  
  endmodule
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index f19d0f6..945fd00 100644
+index 96a3b1a..c12ea3a 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
 @@ -117,6 +117,7 @@ module trb_tb;
@@ -248,7 +248,7 @@ index f19d0f6..945fd00 100644
      $display("BENCH FAIL");
      $error("%s", message);
      $finish;
-@@ -363,6 +364,13 @@ module trb_tb;
+@@ -364,6 +365,13 @@ module trb_tb;
    int hits_since_transfer = 0;
    int hit_tune_base = 32'h800000;
  
@@ -262,7 +262,7 @@ index f19d0f6..945fd00 100644
    // phase words seen at the outputs
    logic [255:0] phase_set [LANES];
    int checked_beat [LANES];
-@@ -408,6 +416,14 @@ module trb_tb;
+@@ -409,6 +417,14 @@ module trb_tb;
    int packets = 0;
    int replies = 0;
  
@@ -277,7 +277,7 @@ index f19d0f6..945fd00 100644
    initial begin
      for (int lane = 0; lane < LANES; lane++) begin
        tx_pilot[lane] = 1'b0;
-@@ -481,6 +497,11 @@ module trb_tb;
+@@ -482,6 +498,11 @@ module trb_tb;
      reg_sequence = 32'h32;
      pending_cycle = -1;
      pending_latest = -1;
@@ -289,7 +289,7 @@ index f19d0f6..945fd00 100644
      // A request raised before the reset is kept until its acknowledge returns, so its word may still rise at the port.
      hits_since_transfer = (hits_since_transfer > 0 && last_hit_estimate + 7 < cycle - 1) ? 1 : 0;
    endfunction
-@@ -666,6 +687,12 @@ module trb_tb;
+@@ -667,6 +688,12 @@ module trb_tb;
          window_seed_y[lane] = pass_seed_y[lane];
        end
  
@@ -302,7 +302,7 @@ index f19d0f6..945fd00 100644
      // windows and phase words
      if (input_taken[slot] && input_kind[slot] == KIND_SAMPLE) begin
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -679,6 +706,44 @@ module trb_tb;
+@@ -680,6 +707,44 @@ module trb_tb;
      record_states();
    endfunction
  
@@ -347,7 +347,7 @@ index f19d0f6..945fd00 100644
    function automatic void record_states();
      for (int lane = 0; lane < LANES; lane++) begin
        state_ring[lane][cycle & (CYCLES - 1)] = sequence_state[lane];
-@@ -703,6 +768,11 @@ module trb_tb;
+@@ -704,6 +769,11 @@ module trb_tb;
        status_event(cycle);
        $display("cycle %0d: subcarrier %0d IDLE -> ACQUIRE at window offset %0d", cycle, lane, sequence_offset[lane]);
      end else if (!enable && sequence_state[lane] != int'(ST_IDLE)) begin
@@ -359,7 +359,7 @@ index f19d0f6..945fd00 100644
        sequence_state[lane] = int'(ST_IDLE);
        window_armed[lane] = 1'b0;
        previous_hit_beat[lane] = -1;
-@@ -832,6 +902,7 @@ module trb_tb;
+@@ -833,6 +903,7 @@ module trb_tb;
      int previous_offset;
      int needed;
      window_outstanding[lane] = 1'b0;
@@ -367,7 +367,7 @@ index f19d0f6..945fd00 100644
      if (window_stale[lane] || sequence_state[lane] == int'(ST_IDLE)) begin
        window_stale[lane] = 1'b0;
        window_armed[lane] = (sequence_state[lane] != int'(ST_IDLE));
-@@ -864,6 +935,7 @@ module trb_tb;
+@@ -865,6 +936,7 @@ module trb_tb;
              sequence_state[lane] = int'(ST_TRACK);
              sequence_misses[lane] = 0;
              lane_wraps[lane] = 0;
@@ -375,7 +375,7 @@ index f19d0f6..945fd00 100644
            end
          end else begin
            sequence_state[lane] = int'(ST_ACQUIRE);
-@@ -872,14 +944,17 @@ module trb_tb;
+@@ -873,14 +945,17 @@ module trb_tb;
        default: begin
          estimate_threshold[lane] = reg_trk_threshold;
          needed = ((reg_sequence >> 4) & 15) == 0 ? 1 : ((reg_sequence >> 4) & 15);
@@ -393,7 +393,7 @@ index f19d0f6..945fd00 100644
            if (sequence_misses[lane] >= needed)
              sequence_state[lane] = int'(ST_ACQUIRE);
            if (hit && (lag == 0 || lag == LAGS - 1))
-@@ -1344,6 +1419,8 @@ module trb_tb;
+@@ -1345,6 +1420,8 @@ module trb_tb;
          end
          last_transfer_beat = tx_count;
          $display("cycle %0d: tuning word %06h", cycle, dut_tune_word);
@@ -402,7 +402,7 @@ index f19d0f6..945fd00 100644
        end
        last_word = dut_tune_word;
        have_word = 1'b1;
-@@ -1353,6 +1430,27 @@ module trb_tb;
+@@ -1354,6 +1431,27 @@ module trb_tb;
      prev_word = dut_tune_word;
    endfunction
  
@@ -430,7 +430,7 @@ index f19d0f6..945fd00 100644
    // The synthesizer answers four-phase, a few refclk cycles after each edge of tune_req.
    function automatic void drive_refclk_side();
      bit leaving_reset;
-@@ -1589,12 +1687,15 @@ module trb_tb;
+@@ -1590,12 +1688,15 @@ module trb_tb;
  
    // Pilots near the end of the search range, found from a few windows before them. Subcarrier 6 finds its pilot at
    // the last lags of its first window. The low acquisition threshold lets subcarrier 2 take the quarter peak of a
@@ -447,7 +447,7 @@ index f19d0f6..945fd00 100644
      for (int lane = 0; lane < LANES; lane++) begin
        tx_pilot[lane] = 1'b1;
        tx_phase[lane] = phase[lane];
-@@ -1619,6 +1720,71 @@ module trb_tb;
+@@ -1620,6 +1721,71 @@ module trb_tb;
      wait_states(8'hff, int'(ST_TRACK));
      wait_cycles(100);
      read_status();
@@ -519,7 +519,7 @@ index f19d0f6..945fd00 100644
    endtask
  
    // Pilots up to 30 symbols apart, and one subcarrier with none that must stay in ACQUIRE. Pilots are full scale
-@@ -2176,6 +2342,14 @@ module trb_tb;
+@@ -2178,6 +2344,14 @@ module trb_tb;
        $display("FIGURE update_interval_symbols %0d", update_interval_max);
      if (phase_update_max >= 0)
        $display("FIGURE phase_update_cycles %0d", phase_update_max);
