@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8f9cfcb..481b3c3 100644
+index 8f9cfcb..f4f531f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -251,7 +251,9 @@ ACQUIRE    peak ≥ ACQ_THRESHOLD                        CONFIRM, hits = 0,
@@ -38,7 +38,7 @@ index 8f9cfcb..481b3c3 100644
  period ends. With
  n ≥ 1 hits in the period, whose errors sum to E:
  
-@@ -316,6 +324,40 @@ after reset. n counts at most to 8 and R\ :sub:`8` serves beyond. A tuning
+@@ -316,6 +324,42 @@ after reset. n counts at most to 8 and R\ :sub:`8` serves beyond. A tuning
  transfer of T is then due. A period with misses only ends without an update. Hit errors and counts of a subcarrier that reports twice in a period
  are summed twice.
  
@@ -75,11 +75,29 @@ index 8f9cfcb..481b3c3 100644
 +port the transfers of two consecutive periods that each hold a hit are at
 +most F + S + 7 sample beats apart, one refclk period being 6.8 clk cycles. At
 +L = 8 that is 4,104 sample beats, and 4,103 when every TRACK window hits.
++When tune_ack answers later, the next transfer waits until the open
++handshake ends (Tuning handshake, below), and the bound does not hold.
 +
  Schedule of an estimate
  ~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -427,8 +469,9 @@ A reset of the clk domain alone:
+@@ -400,8 +444,13 @@ side an acknowledge, each crossing through a two-flop synchronizer:
+ 
+ - clk side, idle (request low, synchronized acknowledge low) with a transfer
+   due: the word register takes the latest T, the request rises and the due
+-  flag clears. A transfer that becomes due while one is outstanding waits, and
+-  the later T overwrites the earlier one.
++  flag clears. A transfer that becomes due while one is outstanding (a late
++  tune_ack) waits, and it is sent as soon as the clk side is idle again. If
++  a later period updates T first, the later T overwrites the waiting one,
++  which is then never sent. A launch in the cycle before a new T is held
++  takes the earlier T, and the new one goes in the next handshake. Each
++  handshake thus carries the latest T, and no T is sent twice except after a
++  refclk reset (below).
+ - clk side, request high and synchronized acknowledge high: the request falls.
+ - refclk side, idle and synchronized request high: tune_word takes the word
+   register and tune_req rises.
+@@ -427,8 +476,9 @@ A reset of the clk domain alone:
    first beat accepted is the one at port cycle r + 2, where r is the first
    cycle in which rst_n is high;
  - returns every configuration register, state, counter, delay line and the
@@ -237,7 +255,7 @@ index 634b47b..b582ae4 100644
  
  endmodule
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index 1ea43b6..a3bdde5 100644
+index 1ea43b6..bd6e50a 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
 @@ -117,6 +117,7 @@ module trb_tb;
@@ -248,7 +266,7 @@ index 1ea43b6..a3bdde5 100644
      $display("BENCH FAIL");
      $error("%s", message);
      $finish;
-@@ -349,6 +350,13 @@ module trb_tb;
+@@ -349,6 +350,16 @@ module trb_tb;
    int hits_since_transfer = 0;
    int hit_tune_base = 32'h800000;
  
@@ -257,27 +275,46 @@ index 1ea43b6..a3bdde5 100644
 +  int period_hits = 0;
 +  bit period_check = 1'b0;
 +  int period_end_cycle = -1;
++  int period_end_lane = -1;
++  int periods_with_hit = 0;
++  int report_lane = -1;
 +  int track_exit_cycle = -1;
 +
    // phase words seen at the outputs
    logic [255:0] phase_set [LANES];
    int checked_beat [LANES];
-@@ -394,6 +402,14 @@ module trb_tb;
+@@ -394,6 +405,30 @@ module trb_tb;
    int packets = 0;
    int replies = 0;
  
-+  // The tuning interval counts sample beats between consecutive new transfers while some subcarrier is in TRACK and
-+  // every TRACK window hits. A miss or a time with no subcarrier in TRACK starts the count again.
++  // The tuning interval counts sample beats between the transfers of consecutive periods that each hold a hit. A
++  // period without a hit, a time with no subcarrier in TRACK or a handshake held open by the run starts the count again.
 +  localparam int TUNE_INTERVAL_BOUND = 4104;
 +  bit interval_check = 1'b0;
 +  bit interval_shown = 1'b0;
++  bit interval_paused = 1'b0;
 +  int interval_last_beat = -1;
++  int tune_interval_last = -1;
 +  int tune_interval_max = -1;
++
++  // tuning words of the periods with a hit, in order, with the model's T of each
++  localparam int WORD_UNREAD = 0;
++  localparam int WORD_DUE = 1;
++  localparam int WORD_SENT = 2;
++  localparam int WORD_REPLACED = 3;
++  bit word_check = 1'b0;
++  int word_end [$];
++  int word_value [$];
++  int word_state [$];
++  int words_sent = 0;
++  int words_held = 0;
++  int words_replaced = 0;
++  int ack_fall_cycle = -1;
 +
    initial begin
      for (int lane = 0; lane < LANES; lane++) begin
        tx_pilot[lane] = 1'b0;
-@@ -467,6 +483,11 @@ module trb_tb;
+@@ -467,6 +502,11 @@ module trb_tb;
      reg_sequence = 32'h32;
      pending_cycle = -1;
      pending_latest = -1;
@@ -289,7 +326,7 @@ index 1ea43b6..a3bdde5 100644
      // A request raised before the reset is kept until its acknowledge returns, so its word may still rise at the port.
      hits_since_transfer = (hits_since_transfer > 0 && last_hit_estimate + 7 < cycle - 1) ? 1 : 0;
    endfunction
-@@ -652,6 +673,12 @@ module trb_tb;
+@@ -652,6 +692,13 @@ module trb_tb;
          window_seed_y[lane] = pass_seed_y[lane];
        end
  
@@ -298,11 +335,12 @@ index 1ea43b6..a3bdde5 100644
 +      check_period();
 +    if (track_mask() == '0)
 +      interval_last_beat = -1;
++    read_period_words();
 +
      // windows and phase words
      if (input_taken[slot] && input_kind[slot] == KIND_SAMPLE) begin
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -665,6 +692,44 @@ module trb_tb;
+@@ -665,6 +712,65 @@ module trb_tb;
      record_states();
    endfunction
  
@@ -327,9 +365,30 @@ index 1ea43b6..a3bdde5 100644
 +      return;
 +    $display("cycle %0d: period ends, %0d hits, reports from subcarriers %08b", cycle, period_hits, reported_mask());
 +    period_end_cycle = cycle;
++    period_end_lane = report_lane;
++    if (period_hits == 0)
++      interval_last_beat = -1;
++    else
++      periods_with_hit++;
++    if (word_check && period_hits > 0) begin
++      if (dut_tune_req || tune_ack)
++        $display("cycle %0d: the period's tuning word waits for the handshake in progress", cycle);
++      word_end.push_back(cycle);
++      word_value.push_back(0);
++      word_state.push_back(WORD_UNREAD);
++    end
 +    for (int lane = 0; lane < LANES; lane++)
 +      period_reported[lane] = 1'b0;
 +    period_hits = 0;
++  endfunction
++
++  // T of a period stands in the model from t_e + 6, four cycles after the period ends.
++  function automatic void read_period_words();
++    for (int index = 0; index < word_end.size(); index++)
++      if (word_state[index] == WORD_UNREAD && cycle >= word_end[index] + 8) begin
++        word_value[index] = model.tune_value;
++        word_state[index] = WORD_DUE;
++      end
 +  endfunction
 +
 +  // the one TRACK subcarrier that the period in progress waits for, or -1
@@ -347,7 +406,7 @@ index 1ea43b6..a3bdde5 100644
    function automatic void record_states();
      for (int lane = 0; lane < LANES; lane++) begin
        state_ring[lane][cycle & (CYCLES - 1)] = sequence_state[lane];
-@@ -689,6 +754,11 @@ module trb_tb;
+@@ -689,6 +795,11 @@ module trb_tb;
        status_event(cycle);
        $display("cycle %0d: subcarrier %0d IDLE -> ACQUIRE at window offset %0d", cycle, lane, sequence_offset[lane]);
      end else if (!enable && sequence_state[lane] != int'(ST_IDLE)) begin
@@ -359,7 +418,7 @@ index 1ea43b6..a3bdde5 100644
        sequence_state[lane] = int'(ST_IDLE);
        window_armed[lane] = 1'b0;
        previous_hit_beat[lane] = -1;
-@@ -818,6 +888,7 @@ module trb_tb;
+@@ -818,6 +929,7 @@ module trb_tb;
      int previous_offset;
      int needed;
      window_outstanding[lane] = 1'b0;
@@ -367,19 +426,21 @@ index 1ea43b6..a3bdde5 100644
      if (window_stale[lane] || sequence_state[lane] == int'(ST_IDLE)) begin
        window_stale[lane] = 1'b0;
        window_armed[lane] = (sequence_state[lane] != int'(ST_IDLE));
-@@ -850,6 +921,7 @@ module trb_tb;
+@@ -850,6 +962,8 @@ module trb_tb;
              sequence_state[lane] = int'(ST_TRACK);
              sequence_misses[lane] = 0;
              lane_wraps[lane] = 0;
 +            period_reported[lane] = 1'b1;
++            report_lane = lane;
            end
          end else begin
            sequence_state[lane] = int'(ST_ACQUIRE);
-@@ -858,14 +930,17 @@ module trb_tb;
+@@ -858,9 +972,12 @@ module trb_tb;
        default: begin
          estimate_threshold[lane] = reg_trk_threshold;
          needed = ((reg_sequence >> 4) & 15) == 0 ? 1 : ((reg_sequence >> 4) & 15);
 +        period_reported[lane] = 1'b1;
++        report_lane = lane;
          if (hit && lag > 0 && lag < LAGS - 1) begin
            sequence_misses[lane] = 0;
            apply_error[lane] = error;
@@ -387,37 +448,88 @@ index 1ea43b6..a3bdde5 100644
            track_hit(lane);
          end else begin
            // An update interval spans only windows that the stimulus lets hit.
-           sequence_misses[lane]++;
-           previous_hit_beat[lane] = -1;
-+          interval_last_beat = -1;
-           if (sequence_misses[lane] >= needed)
-             sequence_state[lane] = int'(ST_ACQUIRE);
-           if (hit && (lag == 0 || lag == LAGS - 1))
-@@ -1330,6 +1405,8 @@ module trb_tb;
+@@ -1330,6 +1447,10 @@ module trb_tb;
          end
          last_transfer_beat = tx_count;
          $display("cycle %0d: tuning word %06h", cycle, dut_tune_word);
 +        if (interval_check)
 +          measure_tune_interval();
++        if (word_check)
++          check_word_order();
        end
        last_word = dut_tune_word;
        have_word = 1'b1;
-@@ -1339,6 +1416,27 @@ module trb_tb;
+@@ -1339,6 +1460,82 @@ module trb_tb;
      prev_word = dut_tune_word;
    endfunction
  
 +  function automatic void measure_tune_interval();
 +    int interval;
++    if (interval_paused) begin
++      interval_last_beat = -1;
++      return;
++    end
 +    if (interval_last_beat >= 0) begin
 +      interval = tx_count - interval_last_beat;
++      tune_interval_last = interval;
 +      if (interval > tune_interval_max)
 +        tune_interval_max = interval;
 +      $display("cycle %0d: %0d sample beats since the last tuning transfer", cycle, interval);
 +      if (interval > TUNE_INTERVAL_BOUND)
-+        fail($sformatf("tuning transfers %0d sample beats apart while every TRACK window hits, the bound is %0d",
++        fail($sformatf("tuning transfers of consecutive periods with a hit %0d sample beats apart, the bound is %0d",
 +                       interval, TUNE_INTERVAL_BOUND));
 +    end
 +    interval_last_beat = tx_count;
++  endfunction
++
++  // A new transfer carries T of the latest period that was due at its launch. A period that ended 30 cycles or more
++  // before tune_req is seen to rise was due then, and one that ended 17 to 29 cycles before may have been. Older words
++  // still due were replaced while the previous handshake was open, so the replacing period must have ended within
++  // 30 cycles after that handshake's acknowledge fell.
++  function automatic void check_word_order();
++    int latest;
++    int newest;
++    int chosen;
++    latest = -1;
++    newest = -1;
++    for (int index = 0; index < word_end.size(); index++)
++      if (word_state[index] == WORD_DUE) begin
++        if (word_end[index] <= cycle - 30)
++          latest = index;
++        if (word_end[index] <= cycle - 17)
++          newest = index;
++      end
++    if (newest < 0)
++      fail($sformatf("tuning word %06h rises with no period's word due", dut_tune_word));
++    chosen = (latest >= 0 && int'(dut_tune_word) == word_value[latest]) ? latest : newest;
++    if (int'(dut_tune_word) != word_value[chosen])
++      fail($sformatf("tuning word %06h, but T of the latest period with a hit (ended in cycle %0d) is %06h",
++                     dut_tune_word, word_end[chosen], word_value[chosen]));
++    for (int index = 0; index < chosen; index++)
++      if (word_state[index] == WORD_DUE) begin
++        if (ack_fall_cycle < 0 || word_end[chosen] > ack_fall_cycle + 30)
++          fail($sformatf("T %06h of the period that ended in cycle %0d was never sent, and no handshake was open when the next period ended",
++                         word_value[index], word_end[index]));
++        word_state[index] = WORD_REPLACED;
++        words_replaced++;
++        $display("cycle %0d: T %06h of the period that ended in cycle %0d was replaced by a later period's", cycle,
++                 word_value[index], word_end[index]);
++      end
++    word_state[chosen] = WORD_SENT;
++    words_sent++;
++    if (ack_fall_cycle >= 0 && word_end[chosen] < ack_fall_cycle) begin
++      words_held++;
++      $display("cycle %0d: T of the period that ended in cycle %0d was held until the handshake before it ended in cycle %0d",
++               cycle, word_end[chosen], ack_fall_cycle);
++    end
++  endfunction
++
++  function automatic void check_words_sent();
++    for (int index = 0; index < word_end.size(); index++)
++      if (word_state[index] == WORD_DUE && word_end[index] < cycle - 200 && !dut_tune_req && !tune_ack)
++        fail($sformatf("T %06h of the period that ended in cycle %0d was never sent", word_value[index], word_end[index]));
++    $display("trb_tb: %0d periods with a hit, %0d of their words sent (%0d held for an open handshake), %0d replaced by a later one",
++             word_end.size(), words_sent, words_held, words_replaced);
 +  endfunction
 +
 +  function automatic void show_tune_interval();
@@ -430,28 +542,48 @@ index 1ea43b6..a3bdde5 100644
    // The synthesizer answers four-phase, a few refclk cycles after each edge of tune_req.
    function automatic void drive_refclk_side();
      bit leaving_reset;
-@@ -1575,12 +1673,15 @@ module trb_tb;
+@@ -1368,6 +1565,7 @@ module trb_tb;
+       if (release_after_reset && leaving_reset) begin
+         tune_ack = 1'b0;
+         ack_falls++;
++        ack_fall_cycle = cycle;
+         release_after_reset = 1'b0;
+         release_hold = 1'b0;
+         responder_wait = 0;
+@@ -1376,6 +1574,7 @@ module trb_tb;
+         if (responder_wait >= release_delay) begin
+           tune_ack = 1'b0;
+           ack_falls++;
++          ack_fall_cycle = cycle;
+           responder_wait = 0;
+           if (ref_reset_on_release > 0) begin
+             start_ref_reset(ref_reset_on_release);
+@@ -1575,12 +1774,17 @@ module trb_tb;
  
    // Pilots near the end of the search range, found from a few windows before them. Subcarrier 6 finds its pilot at
    // the last lags of its first window. The low acquisition threshold lets subcarrier 2 take the quarter peak of a
 -  // pilot one sample past its first window.
 +  // pilot one sample past its first window. Subcarrier 5 tracks first, and the others enter TRACK about half a period
 +  // after its reports, so each period ends with its report. The run then goes on to entries into TRACK and exits
-+  // from it within single periods, and measures the interval of the tuning transfers throughout.
++  // from it within single periods, an edge miss and a late tune_ack, and measures the interval of the tuning transfers
++  // throughout. Every tuning word is checked against T of its period in the model.
    task automatic run_acquire();
      int phase [LANES] = '{4032, 4095, 4064, 4070, 30, 2000, 4033, 4050};
      int ahead [LANES] = '{2 * ACQ_STEP + 20, ACQ_STEP + 7, ACQ_STEP, 3 * ACQ_STEP - 6, 126, 10, ACQ_STEP - 1, 2 * ACQ_STEP - 10};
      int delay [LANES] = '{8, 0, 0, 12, 4, 20, 0, 16};
      cycle_limit = 23000;
 +    interval_check = 1'b1;
++    word_check = 1'b1;
      for (int lane = 0; lane < LANES; lane++) begin
        tx_pilot[lane] = 1'b1;
        tx_phase[lane] = phase[lane];
-@@ -1605,6 +1706,71 @@ module trb_tb;
+@@ -1605,6 +1809,151 @@ module trb_tb;
      wait_states(8'hff, int'(ST_TRACK));
      wait_cycles(100);
      read_status();
 +    run_acquire_entries();
++    run_acquire_edge();
++    run_acquire_late_ack();
 +  endtask
 +
 +  // Subcarriers 1, 3, 4 and 7 leave TRACK while the period waits for subcarrier 5 alone, and acquire again on moved
@@ -516,19 +648,99 @@ index 1ea43b6..a3bdde5 100644
 +    wait_transfers(transfers + 2);
 +    wait_cycles(100);
 +    read_status();
++  endtask
++
++  // The subcarrier whose report ends each period finds its pilot one sample past its last lag, so its window moves
++  // one beat later at the edge miss while the others hit. The period after the miss then ends with the report of the
++  // moved window, and the transfers of the two periods are at most F + S + 7 sample beats apart.
++  task automatic run_acquire_edge();
++    int lane;
++    int offset;
++    int transfers;
++    lane = period_end_lane;
++    cycle_limit = cycle + 14000;
++    if (lane < 0 || sequence_state[lane] != int'(ST_TRACK) || tx_delay_at(lane, tx_count) >= 32)
++      fail("the edge miss needs a subcarrier in TRACK whose report ends the period and whose pilot has less than half a sample of delay");
++    $display("cycle %0d: subcarrier %0d, whose report ends the period, finds its pilot one sample past its last lag", cycle, lane);
++
++    // move the pilot of the next window
++    while (!(window_armed[lane] && !window_capturing[lane] && !window_outstanding[lane]))
++      @(posedge clk);
++    move_pilot(lane, LAGS / 2);
++
++    // wait for the edge miss and the two transfers after it
++    offset = sequence_offset[lane];
++    while (sequence_offset[lane] == offset)
++      @(posedge clk);
++    if (period_end_cycle != cycle || period_end_lane != lane)
++      fail($sformatf("the period must end with the edge miss of subcarrier %0d", lane));
++    transfers = new_transfers;
++    wait_transfers(transfers + 2);
++    if (period_end_lane != lane)
++      fail($sformatf("the period after the edge miss must end with the report of the moved window of subcarrier %0d", lane));
++    $display("cycle %0d: transfers across the edge miss %0d sample beats apart, the bound is %0d", cycle,
++             tune_interval_last, TUNE_INTERVAL_BOUND);
++  endtask
++
++  // tune_ack answers late. The handshake of one transfer stays open across the next period end, whose word must wait
++  // and go as soon as the handshake ends. The handshake of that word then stays open across two period ends, so the
++  // later word replaces the earlier and only it is sent. The transfer bound presumes prompt acknowledges, so the
++  // interval is not measured here.
++  task automatic run_acquire_late_ack();
++    int transfers;
++    int periods;
++    int falls;
++    int held;
++    int replaced;
++    cycle_limit = cycle + 22000;
++    held = words_held;
++    replaced = words_replaced;
++    interval_paused = 1'b1;
++    while (dut_tune_req || tune_ack)
++      @(posedge clk);
++    ack_hold = 1'b1;
++    wait_transfers(new_transfers + 1);
++    for (int ends = 1; ends <= 2; ends++) begin
++      periods = periods_with_hit;
++      $display("cycle %0d: tune_ack held across %0d period ends", cycle, ends);
++      while (periods_with_hit < periods + ends)
++        @(posedge clk);
++
++      // answer 500 cycles after the last of those period ends
++      wait_cycles(500);
++      falls = ack_falls;
++      ack_hold = 1'b0;
++      while (ack_falls == falls)
++        @(posedge clk);
++      ack_hold = (ends == 1);
++      transfers = new_transfers;
++      wait_transfers(transfers + 1);
++      if (cycle > ack_fall_cycle + 60)
++        fail($sformatf("the waiting word rises %0d cycles after tune_ack fell", cycle - ack_fall_cycle));
++    end
++    if (words_held - held != 2 || words_replaced - replaced != 1)
++      fail($sformatf("the late acknowledges must hold two words and replace one, not %0d and %0d", words_held - held,
++                     words_replaced - replaced));
++
++    // one period with a prompt acknowledge
++    wait_transfers(new_transfers + 1);
++    wait_cycles(100);
++    read_status();
    endtask
  
    // Pilots up to 30 symbols apart, and one subcarrier with none that must stay in ACQUIRE. Pilots are full scale
-@@ -2107,6 +2273,14 @@ module trb_tb;
+@@ -2107,6 +2456,16 @@ module trb_tb;
        $display("FIGURE update_interval_symbols %0d", update_interval_max);
      if (phase_update_max >= 0)
        $display("FIGURE phase_update_cycles %0d", phase_update_max);
++    if (word_check)
++      check_words_sent();
 +    // An interval still open at the end counts too.
 +    if (interval_check && interval_last_beat >= 0 && tx_count - interval_last_beat > TUNE_INTERVAL_BOUND) begin
 +      if (tx_count - interval_last_beat > tune_interval_max)
 +        tune_interval_max = tx_count - interval_last_beat;
 +      show_tune_interval();
-+      fail($sformatf("no tuning transfer for %0d sample beats while every TRACK window hits", tx_count - interval_last_beat));
++      fail($sformatf("no tuning transfer for %0d sample beats after one of a period with a hit", tx_count - interval_last_beat));
 +    end
 +    show_tune_interval();
      if (!failed) begin
