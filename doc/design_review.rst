@@ -181,18 +181,22 @@ E1   With subcarriers 0 and 1 tracking 1,000 beats  serious  The period check is
      estimate of it in flight, left the period open          trb_acquisition, ECO 1).                       the check fails the run.
      until subcarrier 0 reported again: 7,192
      beats, against F + S.
-E2   The transfer bound took a handshake of about   minor    The interface document gives the handshake's   None: no run leaves a handshake outstanding at
-     60 cycles, but nothing bounded tune_ack: with           length with tune_ack answering each edge       a period end.
-     tune_ack 700 refclk cycles late, transfers              within one refclk cycle, and states that every
-     were more than 4,760 cycles apart.                      handshake must end within one pilot period for
-                                                             the bound.
+E2   The transfer bound took a handshake of about   minor    The interface document gives the handshake's   test=acquire holds tune_ack across one period
+     60 cycles, but nothing bounded tune_ack: with           length with tune_ack answering each edge       end and then across two. The waiting word
+     tune_ack 700 refclk cycles late, transfers              within one refclk cycle, and states that every rises 34 cycles after tune_ack falls, the
+     were more than 4,760 cycles apart.                      handshake must end within one pilot period for later of two words replaces the earlier, and
+                                                             the bound. A transfer that falls due while a   every word equals T of its period in the model
+                                                             late handshake is open waits, and a later T    (15 periods with a hit, 14 transfers).
+                                                             replaces it (Tuning handshake).
 E3   P named both the pilot period and the number   minor    The pilot period is F.                         None needed (wording).
      of passes, which made t_e - t_last read
      1,048,592 cycles.
-E4   A period with no hit sends no transfer, so one minor    The specification sends the word once in every test=acquire measures tune_interval_symbols
-     tracking subcarrier with an edge miss had               pilot period in which a tracked subcarrier     only while every TRACK window hits, and
-     transfers 8,193 beats apart, against "once              hits, and the bound counts transfers of        restarts after a miss.
-     every pilot period".                                    consecutive periods that each hold a hit.
+E4   A period with no hit sends no transfer, so one minor    The specification sends the word once in every test=acquire moves the window of the subcarrier
+     tracking subcarrier with an edge miss had               pilot period in which a tracked subcarrier     whose report ends each period one beat later
+     transfers 8,193 beats apart, against "once              hits, and the bound counts transfers of        at an edge miss while the others hit. The
+     every pilot period".                                    consecutive periods that each hold a hit.      transfers across it are 4,097 sample beats
+                                                                                                            apart, and tune_interval_symbols, now taken
+                                                                                                            across misses, is 4,098 against 4,104.
 E5   The list of what a clk reset clears did not    minor    A clk reset clears them, as the RTL and model  test=reset_clk, with the model compared at
      name the loop's reported flags and sums, so a           already did.                                   every port.
      check after a mid-period reset had two

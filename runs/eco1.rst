@@ -198,3 +198,5 @@ What failed on the way
 Not checked: the tuning interval's F + S + 7 case (a TRACK window moved by
 an edge miss) and a handshake that is still outstanding at a period end have
 no run. The bench measures the interval only while every TRACK window hits.
+The acquire run of the ECO's bench was later extended to both cases (review
+rows E2 and E4).

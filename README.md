@@ -103,9 +103,10 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   subcarriers report twice (after an edge miss moves a window one beat later)
   takes a mean error up to twice the true one (review row E6, unchanged from
   release 1.0).
-- The bench measures the tuning interval only while every TRACK window hits,
-  so the F + S + 7 case of the bound (a window moved at an edge miss) is not
-  measured, and no run leaves a handshake outstanding at a period end.
+- The acquire run of ECO 1's bench measures the tuning interval across an
+  edge miss that moves a window one beat later (4,097 sample beats), but the
+  refclk phases that it meets add at most 2 of the bound's 7 sample beats,
+  so the bound's worst case is not reached in any run.
 - eco/cones.py finds the changed cones by simulating both netlists with
   random words. Its first edit reused an internal net whose word matched but
   whose function did not, and only sign-off's equivalence proof showed it
@@ -116,7 +117,7 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   of them under input assumptions that were not proved on the composed
   levels (runs/mutants.rst). The proofs are not kept in the repository.
   Survivor 14 is caught only by the partition's extra bench, which does not
-  count at a release.
+  count at a release, and no sequence at trb_top's ports can show it.
 - The partition's worst hold slack is +3.3 ps (a flop to the next flop's
   scan input with no cell between them), and the top's sign-off figures
   are within a few ps of their limits. The top's VSS drop sits at the
