@@ -95,6 +95,38 @@ after a reset is taken. It checks delays of 3, 4 and 7 but not 5 and 6 on
 their own, with one set of sample values, and it runs only in Verilator
 (Icarus rejects its associative arrays).
 
+No run of the top-level bench can catch survivor 14, because no sequence at
+the ports of trb_top makes the kept entry show:
+
+- history[6] is read only as window entry 8, and the taps take window
+  entries D to D + 3 (D = phase[7:5]), so only D = 5 to 7 reads it.
+- A reset of the partition writes PHASE_RESET (128, so D = 4 and f = 0)
+  into the phase register, so the first beat after the reset reads history[2]
+  to history[5].
+- That beat shifts history[4], which the reset cleared, into history[6], so
+  the kept value is gone before the second beat.
+- The phase register loads only on ph_load_q, the registered ph_load of the
+  top. trb_loop raises ph_load from its register load, which is reset and
+  rises only after a TRACK hit has reached the loop. Every subcarrier is in
+  IDLE after a reset, so a whole window of 256 sample beats captured after the
+  reset comes before the first phase load.
+- A load in flight when the reset starts reaches the phase register by the
+  cycle in which the partition's reset begins, two cycles after the top's
+  (trb_reset registers part_reset_n and trb_part registers rst_n_q), and that
+  reset then overwrites it.
+
+A copy of trb_interpolator.sv in which every interpolator keeps history[6]
+through a reset was run from a scratch folder on commit 4384682.
+tb/trb_part_tb.sv fails on it, and all twelve runs of the top-level bench,
+``tb/run.sh -d`` with a design description that names the copy, pass:
+
+::
+
+   cycle 28: error: beat 0 after the one-cycle reset: subcarrier 0 X symbol 6f52, expected 0000 (phase word e0)
+   tb/run.sh: 0 of 12 runs failed
+
+The top-level bench was therefore not changed for this survivor.
+
 The assumptions of 15, 25 and 105 follow from the pilot generator, the
 acquisition RTL and the Interface of the timing recovery bank (sections Ports
 of trb_part and Acquire, confirm and track), but were not proved on the
