@@ -214,6 +214,7 @@ check-faults:
 	! tests/cases/flat_missing_spef.sh
 	! tests/cases/flat_missing_part.sh
 	! tests/cases/clock_late_partition.sh
+	! tests/cases/late_ack_lost.sh
 
 # Sign-off of every level, then the project's own checks and the hand-off
 # views. With make -j2 the partition's sign-off runs while the top is built.

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8f9cfcb..f4f531f 100644
+index 8f9cfcb..be88d25 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -251,7 +251,9 @@ ACQUIRE    peak ≥ ACQ_THRESHOLD                        CONFIRM, hits = 0,
@@ -87,13 +87,13 @@ index 8f9cfcb..f4f531f 100644
    due: the word register takes the latest T, the request rises and the due
 -  flag clears. A transfer that becomes due while one is outstanding waits, and
 -  the later T overwrites the earlier one.
-+  flag clears. A transfer that becomes due while one is outstanding (a late
-+  tune_ack) waits, and it is sent as soon as the clk side is idle again. If
-+  a later period updates T first, the later T overwrites the waiting one,
-+  which is then never sent. A launch in the cycle before a new T is held
-+  takes the earlier T, and the new one goes in the next handshake. Each
-+  handshake thus carries the latest T, and no T is sent twice except after a
-+  refclk reset (below).
++  flag clears. A transfer that becomes due while one is outstanding, as with
++  a late tune_ack, waits, and it is sent as soon as the clk side is idle
++  again. If a later period updates T first, the later T overwrites the
++  waiting one, which is then never sent. A launch in the cycle before a new
++  T is held takes the earlier T, and the new one goes in the next handshake.
++  Each handshake thus carries the latest T, and no T is sent twice except
++  after a refclk reset (below).
  - clk side, request high and synchronized acknowledge high: the request falls.
  - refclk side, idle and synchronized request high: tune_word takes the word
    register and tune_req rises.

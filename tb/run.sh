@@ -6,20 +6,23 @@ cd "$(dirname "$0")/.."
 
 design=designs/trb_top.json
 threads=4
+folder=
 while [ $# -gt 0 ]; do
   case "$1" in
     -d) design=$2; shift 2 ;;
     -j) threads=$2; shift 2 ;;
+    -o) folder=$2; shift 2 ;;
     -h|--help)
-      echo "usage: tb/run.sh [-d designs/NAME.json] [-j THREADS] [RUN ...]"
+      echo "usage: tb/run.sh [-d designs/NAME.json] [-j THREADS] [-o FOLDER] [RUN ...]"
       echo "RUN is a test name such as workload; with none, every run of the design's bench is made."
+      echo "The bench and its logs go to FOLDER, by default build/tb/run/NAME."
       exit 0 ;;
     *) break ;;
   esac
 done
 
 name=$(jq -r '.top' "$design")
-folder=build/tb/run/$name
+folder=${folder:-build/tb/run/$name}
 mkdir -p "$folder"
 period=$(jq -r '.clocks[0].period_ns' "$design")
 timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design")
