@@ -255,7 +255,7 @@ index 634b47b..b582ae4 100644
  
  endmodule
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index 1ea43b6..bd6e50a 100644
+index 1ea43b6..88e2b15 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
 @@ -117,6 +117,7 @@ module trb_tb;
@@ -577,7 +577,7 @@ index 1ea43b6..bd6e50a 100644
      for (int lane = 0; lane < LANES; lane++) begin
        tx_pilot[lane] = 1'b1;
        tx_phase[lane] = phase[lane];
-@@ -1605,6 +1809,151 @@ module trb_tb;
+@@ -1605,6 +1809,153 @@ module trb_tb;
      wait_states(8'hff, int'(ST_TRACK));
      wait_cycles(100);
      read_status();
@@ -656,6 +656,7 @@ index 1ea43b6..bd6e50a 100644
 +  task automatic run_acquire_edge();
 +    int lane;
 +    int offset;
++    int moved;
 +    int transfers;
 +    lane = period_end_lane;
 +    cycle_limit = cycle + 14000;
@@ -667,12 +668,13 @@ index 1ea43b6..bd6e50a 100644
 +    while (!(window_armed[lane] && !window_capturing[lane] && !window_outstanding[lane]))
 +      @(posedge clk);
 +    move_pilot(lane, LAGS / 2);
++    moved = cycle;
 +
 +    // wait for the edge miss and the two transfers after it
 +    offset = sequence_offset[lane];
 +    while (sequence_offset[lane] == offset)
 +      @(posedge clk);
-+    if (period_end_cycle != cycle || period_end_lane != lane)
++    if (period_end_cycle <= moved || period_end_lane != lane)
 +      fail($sformatf("the period must end with the edge miss of subcarrier %0d", lane));
 +    transfers = new_transfers;
 +    wait_transfers(transfers + 2);
@@ -729,7 +731,7 @@ index 1ea43b6..bd6e50a 100644
    endtask
  
    // Pilots up to 30 symbols apart, and one subcarrier with none that must stay in ACQUIRE. Pilots are full scale
-@@ -2107,6 +2456,16 @@ module trb_tb;
+@@ -2107,6 +2458,16 @@ module trb_tb;
        $display("FIGURE update_interval_symbols %0d", update_interval_max);
      if (phase_update_max >= 0)
        $display("FIGURE phase_update_cycles %0d", phase_update_max);

@@ -116,7 +116,7 @@ the ports of trb_top makes the kept entry show:
   reset then overwrites it.
 
 A copy of trb_interpolator.sv in which every interpolator keeps history[6]
-through a reset was run from a scratch folder on commit 4384682.
+through a reset was run from a scratch folder on commit 383ab85.
 tb/trb_part_tb.sv fails on it, and all twelve runs of the top-level bench,
 ``tb/run.sh -d`` with a design description that names the copy, pass:
 
