@@ -199,4 +199,17 @@ Not checked: the tuning interval's F + S + 7 case (a TRACK window moved by
 an edge miss) and a handshake that is still outstanding at a period end have
 no run. The bench measures the interval only while every TRACK window hits.
 The acquire run of the ECO's bench was later extended to both cases (review
-rows E2 and E4).
+rows E2 and E4). ``tb/run.sh -d build/eco1/trb_top.json`` on commit 9cbb88a
+passes all twelve runs, and its acquire run gives:
+
+::
+
+   cycle 46550: subcarrier 1 peak at the edge of its lags, window offset 902 -> 903
+   cycle 50670: transfers across the edge miss 4097 sample beats apart, the bound is 4104
+   cycle 59421: T of the period that ended in cycle 58839 was held until the handshake before it ended in cycle 59387
+   cycle 67615: T 8003fa of the period that ended in cycle 62935 was replaced by a later period's
+   trb_tb: 15 periods with a hit, 14 of their words sent (2 held for an open handshake), 1 replaced by a later one
+   FIGURE tune_interval_symbols 4098
+
+The refclk phases of that run add at most 2 of the bound's 7 sample beats,
+so the bound's worst case is still not reached.

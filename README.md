@@ -104,9 +104,10 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   takes a mean error up to twice the true one (review row E6, unchanged from
   release 1.0).
 - The acquire run of ECO 1's bench measures the tuning interval across an
-  edge miss that moves a window one beat later (4,097 sample beats), but the
-  refclk phases that it meets add at most 2 of the bound's 7 sample beats,
-  so the bound's worst case is not reached in any run.
+  edge miss that moves a window one beat later (4,097 sample beats on commit
+  9cbb88a, runs/eco1.rst), but the refclk phases that it meets add at most 2
+  of the bound's 7 sample beats, so the bound's worst case is not reached in
+  any run.
 - eco/cones.py finds the changed cones by simulating both netlists with
   random words. Its first edit reused an internal net whose word matched but
   whose function did not, and only sign-off's equivalence proof showed it
