@@ -125,7 +125,16 @@ tb/trb_part_tb.sv fails on it, and all twelve runs of the top-level bench,
    cycle 28: error: beat 0 after the one-cycle reset: subcarrier 0 X symbol 6f52, expected 0000 (phase word e0)
    tb/run.sh: 0 of 12 runs failed
 
-The top-level bench was therefore not changed for this survivor.
+The top-level bench was therefore not changed for this survivor. The
+partition's mutation check on commit 9cbb88a (``signoff run
+signoff/trb_part.toml --only mutants --out build/so_mut_part -j 2``, 641 s)
+still catches it only with the extra bench:
+
+::
+
+   14,all,caught,trb_part_tb.test=reset,"bit 0 of a constant inverted in 'memwr_v2', in the logic of u_interp_y0.history ..."
+   PASS  mutants      2 of 2 items passed, 641 s
+   all: 90.0% by the design's own bench alone, which is what binds at a release
 
 The assumptions of 15, 25 and 105 follow from the pilot generator, the
 acquisition RTL and the Interface of the timing recovery bank (sections Ports
