@@ -4,17 +4,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-if [ $# -ne 3 ]; then
-    echo "usage: eco/apply.sh PATCH DESIGN FOLDER" >&2
-    echo "Copies the design's RTL, model, bench and documents into FOLDER/src, applies PATCH there," >&2
-    echo "and writes FOLDER/NAME.json, a design description that names the patched files." >&2
+if [ $# -lt 3 ]; then
+    echo "usage: eco/apply.sh PATCH [PATCH...] DESIGN FOLDER" >&2
+    echo "Copies the design's RTL, model, bench and documents into FOLDER/src, applies each PATCH there" >&2
+    echo "in the order given, and writes FOLDER/NAME.json, a design description that names the patched files." >&2
     exit 2
 fi
-patch_file=$1
-design=$2
-folder=$3
+arguments=("$@")
+patches=("${arguments[@]:0:$#-2}")
+design=${arguments[$#-2]}
+folder=${arguments[$#-1]}
 
-# Copy the files that the patch may touch
+# Copy the files that the patches may touch
 rm -rf "$folder/src"
 mkdir -p "$folder/src"
 files=$(jq -r '[.files[], .bench.files[], .spec, .model] | join(" ")' "$design")
@@ -23,15 +24,17 @@ for file in $files doc/interface.rst doc/spec.rst; do
     cp "$file" "$folder/src/$file"
 done
 
-# Apply the patch, which must apply exactly
-echo "apply: $patch_file onto $folder/src"
-patch -p1 --forward --no-backup-if-mismatch -d "$folder/src" < "$patch_file"
-if find "$folder/src" -name '*.rej' -o -name '*.orig' | grep -q .; then
-    echo "apply: the patch left rejects in $folder/src" >&2
-    exit 1
-fi
+# Apply the patches in order, each onto the result of the one before
+for patch_file in "${patches[@]}"; do
+    echo "apply: $patch_file onto $folder/src"
+    patch -p1 --forward --no-backup-if-mismatch -d "$folder/src" < "$patch_file"
+    if find "$folder/src" -name '*.rej' -o -name '*.orig' | grep -q .; then
+        echo "apply: $patch_file left rejects in $folder/src" >&2
+        exit 1
+    fi
+done
 
-# Name the patched copy of every file that the patch changed
+# Name the patched copy of every file that the patches changed
 python3 - "$design" "$folder" <<'EOF'
 import filecmp, json, os, sys
 design_path, folder = sys.argv[1], sys.argv[2]
