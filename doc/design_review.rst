@@ -7,7 +7,10 @@ shown by a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan added S1 and S2. The closure work on the routed
 levels (runs P8 to P13 and T8 to T16) added C1 to C22. ECO 1 (release 1.1)
 changes the loop's period rule, and a reading of the changed specification,
-with cases worked through it before the patch was written, added E1 to E6. The table names the
+with cases worked through it before the patch was written, added E1 to E6.
+ECO 2 counts only the first report of each subcarrier in a period. A reading
+of its rule, with cases worked through it before its RTL was written, added
+F1 to F3, which stay open until the rule is corrected. The table names the
 project's own test or run that covers each finding; bench runs are named by
 their plusargs (test=NAME) in the top-level testbench.
 
@@ -201,4 +204,37 @@ E6   Subcarrier 0's window steps one beat later     minor    None in ECO 1: the 
      after an edge miss, so seven others report              stated (reports twice in a period are summed   a subcarrier report twice in a period.
      twice in the next period: 15 hits with n held           twice), and a wider n reaches the loop's
      at 8 give a mean twice the true one.                    multiplier. Stays open.
+F1   Subcarrier 1 entered TRACK after subcarrier 0  minor    Proposed: count the first hit of each          Open. The rule was worked through cycle by
+     and its windows end one beat after 0's, so              subcarrier in a period rather than its first   cycle from the interface document as patched
+     periods end at 0's report. Subcarrier 1 misses          report. A hit then adds to n and E when its    by ECO 1 and ECO 2. Neither the RTL nor the
+     at the lower edge one cycle after a period              subcarrier has no counted hit in the period,   model implements it yet, so neither was run. A
+     ends, so its next window ends 4,094 beats               which keeps n at most 8 and leaves E6's case   bench case needs a lower-edge miss one cycle
+     later and its hit is its second report of the           as the rule has it. u_loop takes eight counted after a period end.
+     period. The rule counts the miss and drops the          flags, cleared with the reported flags at a
+     hit. If subcarrier 0 misses in that period,             period end and by a clk reset. For each
+     the period ends without an update or a                  partition pair it adds the pair sum, one
+     transfer, where ECO 1 used the hit. An entry            lane's error or nothing, chosen by registered
+     into TRACK followed by a hit in one period,             flags.
+     after an upper-edge miss of the subcarrier
+     that ends the periods, drops the hit in the
+     same way.
+F2   The specification's overview still sends the   minor    Proposed: F1's correction makes the two        Open. The specification and the interface
+     tuning word once in every pilot period in               documents agree again. If the rule stays as    document as patched by ECO 1 and ECO 2 were
+     which a tracked subcarrier hits. Under the              written, the overview says a counted hit, as   read side by side.
+     rule, a period whose hits are all later                 Period length does.
+     reports (F1's case) ends without a transfer,
+     so a testbench written from the specification
+     expects a transfer that the interface document
+     does not send.
+F3   The mean error (E·R(n)) >>> 12 rounds toward   minor    Proposed: round half away from zero by adding  Open. The stated rounding and both of its
+     minus infinity, and at L = 8 the rounded                2,048 to the product before the shift, or      examples were checked against every such sum
+     reciprocals never raise it above E/n rounded            2,047 when E is negative (a constant row and   and are correct. The offset is a property of
+     down. E = -1 with n = 8 gives -1, while E = +1          the sign bit of E in the multiplier). Over the the formula, which release 1.0 already used.
+     gives 0. Over every sum that n hits can give            same sums the mean error then averages within
+     at L = 8 (-224n to 160n), the mean error                0.05 (in 1/64 sample) of E/n. If the floor
+     averages 0.25 to 0.51 (in 1/64 sample) below            stays, the document states the offset that it
+     E/n for n = 2 to 8. The integrator settles              leaves in the loop.
+     where the mean error averages zero, so the
+     loop holds the hits' mean error about half of
+     1/64 sample above zero.
 ==== ============================================== ======== ============================================== ==============================================
