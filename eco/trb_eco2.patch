@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 481b3c3..17019ca 100644
+index 481b3c3..9706028 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -308,9 +308,23 @@ The check is made in cycle t\ :sub:`e` + 2 of an estimate of any subcarrier
+@@ -308,9 +308,26 @@ The check is made in cycle t\ :sub:`e` + 2 of an estimate of any subcarrier
  cycle in which a subcarrier that was in TRACK holds IDLE because its ENABLE
  was cleared. When both fall in one cycle they are one check. It is made
  against the states and reported flags held in that cycle, and it clears the
@@ -12,58 +12,322 @@ index 481b3c3..17019ca 100644
 +reported flags and the sums. A subcarrier that leaves TRACK keeps its reported
 +flag until the period ends.
 +
-+Only the first report of each subcarrier in a period is counted. A TRACK hit
-+adds to n and E when its subcarrier has not reported earlier in the same
-+period, and a report in the cycle in which a period ends belongs to that
-+period. A later report of the subcarrier in the period adds nothing to n or
-+E, whatever the earlier one was (hit, miss or entry into TRACK). It still
-+makes the period check, and a hit still makes its phase word. Each subcarrier
-+therefore adds at most one error to E, and n is at most 8.
++Only the first hit of each subcarrier in a period is counted. A TRACK hit
++adds its error to E and one to n when its subcarrier has no counted hit in
++the period yet, and a report in the cycle in which a period ends belongs to
++that period. A later hit of the subcarrier in the same period adds nothing to
++n or E, but it still makes its phase word. A miss or an entry into TRACK
++counts no hit, so it never takes the place of a later hit. Each subcarrier
++therefore adds at most one error to E, n is at most 8, and every period that
++holds a hit has a counted hit. The counted flags are cleared with the
++reported flags when a period ends.
 +
-+A subcarrier reports twice in a period only after an edge miss. A miss at the
-+lower edge brings its own next window closer (by 2 sample beats at L = 8), and
-+a miss at the upper edge can make a period up to S sample beats longer than F
-+(see Period length). When every TRACK window hits, every report is counted.
++Two reports of one subcarrier fall in one period after an edge miss. A miss
++at the lower edge brings the subcarrier's own next window closer (by 2 sample
++beats at L = 8), and a miss at the upper edge can make a period up to S
++sample beats longer than F (see Period length). When every TRACK window hits,
++every hit is counted.
 +
 +With n ≥ 1 counted hits in the period, whose errors sum to E:
  
  .. math::
  
-@@ -320,9 +334,12 @@ n ≥ 1 hits in the period, whose errors sum to E:
+@@ -320,9 +337,20 @@ n ≥ 1 hits in the period, whose errors sum to E:
     T &\leftarrow \mathrm{usat_{24}}(\mathrm{TUNE\_BASE} + (\bar{e} \ll g_{prop}) + \iota)
  
  in this order, so θ, ι and T use the new ē and T the new ι. θ and ι are 0
 -after reset. n counts at most to 8 and R\ :sub:`8` serves beyond. A tuning
 -transfer of T is then due. A period with misses only ends without an update. Hit errors and counts of a subcarrier that reports twice in a period
 -are summed twice.
-+after reset. The product E·R\ :sub:`n` is exact, and the shift rounds it
-+toward minus infinity. Because R\ :sub:`n` is 4,096/n rounded to the nearest
-+integer, ē is not always E/n rounded down. At L = 8 it is that value or one
-+less, for example ē = 0 for E = 3 with n = 3, and ē = -2 for E = -6 with
-+n = 6. A tuning transfer of T is then due. A period without a counted hit
-+ends without an update.
++after reset. A tuning transfer of T is then due. A period without a hit ends
++without an update.
++
++The product E·R\ :sub:`n` is exact, and the shift rounds it toward minus
++infinity. Because R\ :sub:`n` is 4,096/n rounded to the nearest integer, ē
++is not always E/n rounded down. At L = 8 it is that value or one less, for
++example ē = 0 for E = 3 with n = 3, and ē = -2 for E = -6 with n = 6. Over
++every sum that n hits can give at L = 8 (E from -224n to 160n), ē lies
++between E/n - 1 and E/n, and this is the bound to which a testbench holds the
++applied ē against the mean of the counted errors. The rounding leaves an
++offset in the loop. Averaged over those sums, ē lies 0.25 (n = 2) to 0.51
++(n = 6) below E/n, and exactly at E/n for n = 1. The integrator settles where
++ē averages zero, so the loop holds the mean error of the hits about half of
++1/64 sample above zero.
  
  Period length
  ~~~~~~~~~~~~~
-@@ -347,15 +364,15 @@ cleared makes a check of its own. So by the report of the window that ends at
- b + F + S, every subcarrier then in TRACK has reported, and the period ends at
- that check or earlier.
+@@ -470,8 +498,8 @@ A reset of the clk domain alone:
+   cycle in which rst_n is high;
+ - returns every configuration register, state, counter, delay line and the
+   frame counter to its reset value, drops the windows, passes and
+-  estimates in flight, and clears the loop's reported flags and the sums n
+-  and E of the period in progress;
++  estimates in flight, and clears the loop's reported and counted flags and
++  the sums n and E of the period in progress;
+ - holds the output low (m_axis_tvalid, m_axis_tuser and m_axis_tdata) from
+   cycle a + 3, where a is the first cycle in which rst_n is low, through
+   cycle r + 12, so the slots of the beats dropped in reset carry nothing;
+diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
+index a3bdde5..c2d183f 100644
+--- a/tb/trb_tb.sv
++++ b/tb/trb_tb.sv
+@@ -1811,14 +1811,217 @@ module trb_tb;
+     read_status();
+   endtask
  
--A period without a hit ends without an update and without a transfer. A
--period with at least one hit makes its transfer due in t\ :sub:`e` + 6 (see
--below), and the request rises in the next cycle unless the previous handshake
--is still outstanding. With tune_ack following each edge of tune_req within one
-+A period without a counted hit ends without an update and without a
-+transfer. A period with a counted hit makes its transfer due in
-+t\ :sub:`e` + 6 (see below), and the request rises in the next cycle unless
-+the previous handshake is still outstanding. With tune_ack following each edge of tune_req within one
- refclk cycle, a handshake takes about 12 refclk cycles (82 clk cycles), and
- every handshake must end within one pilot period for the bound below. The
- request reaches tune_req two or three refclk cycles after it rises, so at the
--port the transfers of two consecutive periods that each hold a hit are at
--most F + S + 7 sample beats apart, one refclk period being 6.8 clk cycles. At
-+port the transfers of two consecutive periods that each hold a counted hit are
-+at most F + S + 7 sample beats apart, one refclk period being 6.8 clk cycles. At
- L = 8 that is 4,104 sample beats, and 4,103 when every TRACK window hits.
++  // Loop updates against the first hits of each period
++  // The bench forms the error of every TRACK hit from the beats of its window, by the correlation, peak search and fit
++  // of the interface, and counts only the first hit of a subcarrier in a period. The mean error that the design applied
++  // follows from each new tuning word, given TUNE_BASE, the gains and the integrator that the earlier words imply. The
++  // interface bounds the applied mean error to between E/n - 1 and E/n.
++  localparam real MEAN_BOUND_LSB = 1.0;
++  logic [511:0] mean_beats [PERIOD];
++  bit mean_counted [LANES];
++  int mean_hits = 0;
++  int mean_sum = 0;
++  int mean_queue_hits [$];
++  int mean_queue_sum [$];
++  int mean_integrator = 0;
++  int mean_updates = 0;
++  real mean_excess_max = 0.0;
++
++  // error of the estimate of a TRACK window, or 0 when its peak lies at an edge
++  function automatic bit window_error(int lane, output int error);
++    logic [511:0] bits [2];
++    logic [63:0] data;
++    int received [4][2 * WINDOW];
++    int sum [4];
++    int sign_i;
++    int sign_q;
++    int sample_i;
++    int sample_q;
++    int scaled;
++    longint power [LAGS];
++    longint difference;
++    longint divisor;
++    int peak;
++    int fraction;
++    bits[0] = pilot_bits(window_seed_x[lane]);
++    bits[1] = pilot_bits(window_seed_y[lane]);
++    error = 0;
++
++    // unpack the window into XI, XQ, YI and YQ
++    for (int beat = 0; beat < WINDOW; beat++) begin
++      data = mean_beats[(window_first_beat[lane] + beat) % PERIOD][64 * lane +: 64];
++      for (int which = 0; which < 2; which++)
++        for (int part = 0; part < 4; part++)
++          received[part][2 * beat + which] = int'($signed(data[32 * (part / 2) + 16 * which + 8 * (part % 2) +: 8]));
++    end
++
++    // correlate every lag with the conjugate pilot
++    for (int lag = 0; lag < LAGS; lag++) begin
++      sum = '{default: 0};
++      for (int k = 0; k < TRACK_LENGTH; k++)
++        for (int polarization = 0; polarization < 2; polarization++) begin
++          sign_i = bits[polarization][2 * k] ? -1 : 1;
++          sign_q = bits[polarization][2 * k + 1] ? -1 : 1;
++          sample_i = received[2 * polarization][2 * k + lag];
++          sample_q = received[2 * polarization + 1][2 * k + lag];
++          sum[2 * polarization] += sign_i * sample_i + sign_q * sample_q;
++          sum[2 * polarization + 1] += sign_i * sample_q - sign_q * sample_i;
++        end
++      power[lag] = 0;
++      for (int part = 0; part < 4; part++) begin
++        scaled = int'($signed(17'(sum[part]))) >>> 5;
++        power[lag] += longint'(scaled * scaled);
++      end
++    end
++
++    // find the peak and fit the fraction
++    peak = 0;
++    for (int lag = 1; lag < LAGS; lag++)
++      if (power[lag] > power[peak])
++        peak = lag;
++    if (peak == 0 || peak == LAGS - 1)
++      return 1'b0;
++    difference = power[peak + 1] - power[peak - 1];
++    divisor = 2 * (2 * power[peak] - power[peak - 1] - power[peak + 1]);
++    fraction = 0;
++    if (divisor != 0) begin
++      fraction = int'((64 * (difference < 0 ? -difference : difference)) / divisor);
++      if (fraction > 32)
++        fraction = 32;
++      if (difference < 0)
++        fraction = -fraction;
++    end
++    error = 64 * (peak - LAGS / 2) + fraction;
++    return 1'b1;
++  endfunction
++
++  // Follow hits, period ends and tuning transfers a quarter clk period after each falling edge, once the bench has
++  // made its expectations of the cycle.
++  task automatic watch_mean_error();
++    int seen_updates [LANES];
++    int seen_period;
++    int seen_transfers;
++    int slot;
++    int error;
++    for (int lane = 0; lane < LANES; lane++) begin
++      seen_updates[lane] = track_updates[lane];
++      mean_counted[lane] = 1'b0;
++    end
++    seen_period = period_end_cycle;
++    seen_transfers = new_transfers;
++    forever begin
++      @(negedge clk);
++      #(period_ns / 4.0);
++
++      // keep the sample beats of the last pilot period
++      slot = cycle & (CYCLES - 1);
++      if (cycle >= 0 && input_taken[slot] && input_kind[slot] == KIND_SAMPLE)
++        mean_beats[input_beat[slot] % PERIOD] = input_data[slot];
++
++      // count the first TRACK hit of each subcarrier
++      for (int lane = 0; lane < LANES; lane++)
++        if (track_updates[lane] != seen_updates[lane]) begin
++          seen_updates[lane] = track_updates[lane];
++          if (!window_error(lane, error))
++            fail($sformatf("subcarrier %0d: the window that the bench takes for a hit peaks at an edge of its lags", lane));
++          if (!mean_counted[lane]) begin
++            mean_counted[lane] = 1'b1;
++            mean_hits++;
++            mean_sum += error;
++          end else begin
++            $display("cycle %0d: subcarrier %0d hits again in the period, error %0d not counted", cycle, lane, error);
++          end
++        end
++
++      // close the period
++      if (period_end_cycle != seen_period) begin
++        seen_period = period_end_cycle;
++        if (mean_hits > 0) begin
++          mean_queue_hits.push_back(mean_hits);
++          mean_queue_sum.push_back(mean_sum);
++        end
++        mean_hits = 0;
++        mean_sum = 0;
++        for (int lane = 0; lane < LANES; lane++)
++          mean_counted[lane] = 1'b0;
++      end
++
++      // compare a new tuning word
++      if (new_transfers != seen_transfers) begin
++        seen_transfers = new_transfers;
++        compare_mean_error();
++      end
++    end
++  endtask
++
++  // mean error that a new tuning word applies, against the counted hits of the oldest period not yet sent
++  function automatic void compare_mean_error();
++    int gain_integral;
++    int gain_proportional;
++    int weight;
++    int rest;
++    int applied;
++    real mean;
++    real excess;
++    gain_integral = (reg_loop_gain >> 4) & 7;
++    gain_proportional = (reg_loop_gain >> 8) & 7;
++    weight = (1 << gain_proportional) + (1 << gain_integral);
++    if (mean_queue_hits.size() == 0)
++      fail($sformatf("tuning word %06h with no counted hit in any period since the last transfer", last_word));
++    rest = int'(last_word) - reg_tune_base - mean_integrator;
++    if (rest % weight != 0)
++      fail($sformatf("tuning word %06h is no update of the loop from integrator %0d (TUNE_BASE %06h, gains %03h)",
++                     last_word, mean_integrator, reg_tune_base, reg_loop_gain));
++    applied = rest / weight;
++    mean_integrator += applied * (1 << gain_integral);
++    mean = real'(mean_queue_sum[0]) / real'(mean_queue_hits[0]);
++    excess = (real'(applied) > mean) ? real'(applied) - mean : mean - real'(applied);
++    if (excess > mean_excess_max)
++      mean_excess_max = excess;
++    mean_updates++;
++    $display("cycle %0d: tuning word %06h applies mean error %0d, the %0d counted hits give %0d/%0d = %0.3f", cycle,
++             last_word, applied, mean_queue_hits[0], mean_queue_sum[0], mean_queue_hits[0], mean);
++    void'(mean_queue_hits.pop_front());
++    void'(mean_queue_sum.pop_front());
++  endfunction
++
++  function automatic void show_mean_excess();
++    if (mean_updates == 0)
++      fail("no loop update was compared with the counted hits");
++    $display("FIGURE loop_mean_excess_lsb %0.3f", mean_excess_max);
++    if (mean_excess_max > MEAN_BOUND_LSB)
++      fail($sformatf("a loop update applies a mean error %0.3f LSB from the mean of the first hits of its period, the interface allows %0.1f",
++                     mean_excess_max, MEAN_BOUND_LSB));
++  endfunction
++
++  // Wait until each subcarrier of the mask has made more hits than a given count.
++  task automatic wait_updates_after(logic [7:0] mask, int counts [LANES]);
++    bit done;
++    done = 1'b0;
++    while (!done) begin
++      @(posedge clk);
++      done = 1'b1;
++      for (int lane = 0; lane < LANES; lane++)
++        if (mask[lane] && track_updates[lane] <= counts[lane])
++          done = 1'b0;
++    end
++  endtask
++
+   // Every pilot moves one sample past an end of its tracking lags, so each window re-centres at the edge and then hits.
+-  // New seeds on every subcarrier, weak pilots on four and full-scale ones on two, wraps both ways, pilots lost and
+-  // a disable in flight.
++  // The windows of subcarrier 0 end one beat before the others', so its reports end the periods. Subcarriers 1, 3, 5
++  // and 7 then hit after a lower-edge miss one cycle after a period end, and a second upper-edge miss of subcarrier 0
++  // moves it level with subcarriers 2, 4 and 6, which report twice in the next period. Every loop update is held to
++  // the first hits of its period. New seeds on every subcarrier, weak pilots on four and full-scale ones on two, wraps
++  // both ways, pilots lost and a disable in flight.
+   task automatic run_edges();
+-    cycle_limit = 23000;
++    int updates [LANES];
++    cycle_limit = 34000;
++    fork
++      watch_mean_error();
++    join_none
+     for (int lane = 0; lane < LANES; lane++) begin
+       tx_pilot[lane] = 1'b1;
+-      tx_phase[lane] = 300 + 3 * lane;
++      tx_phase[lane] = (lane == 0) ? 300 : 301;
+       tx_delay[lane] = 2 * lane;
+       tx_gain[lane] = (lane == 4 || lane == 5) ? 136 : ((lane == 2 || lane == 3) ? 64 : 32);
+       set_tx_seeds(lane, SEED_Y_RESET, SEED_X_RESET, 0);
+@@ -1840,6 +2043,14 @@ module trb_tb;
+     write_offsets(450, -300);
+     wait_updates(8'hf0, 1);
  
- Schedule of an estimate
++    // subcarrier 0 misses at the upper edge once more, and its next hit ends the period of the second reports
++    updates[0] = track_updates[0];
++    move_pilot(0, LAGS / 2);
++    while (track_updates[0] == updates[0])
++      @(posedge clk);
++    for (int lane = 0; lane < LANES; lane++)
++      updates[lane] = track_updates[lane];
++
+     // offsets back the other way, and the pilots of subcarriers 0 to 3 move to the other end of their lags
+     wait_cycles(100);
+     write_offsets(-100, 200);
+@@ -1860,18 +2071,19 @@ module trb_tb;
+     config_push();
+ 
+     // subcarriers 4, 6 and 7 lose their pilots and leave TRACK at the first miss
+-    wait_updates(8'hd0, 2);
++    wait_updates_after(8'hd0, updates);
+     wait_cycles(100);
+-    if (track_updates[5] != 1 || sequence_state[5] != int'(ST_ACQUIRE))
++    if (track_updates[5] != updates[5] || sequence_state[5] != int'(ST_ACQUIRE))
+       fail("subcarrier 5 must ignore the estimate that was in flight when it was disabled");
+     tx_pilot[4] = 1'b0;
+     tx_pilot[6] = 1'b0;
+     tx_pilot[7] = 1'b0;
+     write_shared(REG_SEQUENCE, 32'h11);
+     wait_states(8'hd0, int'(ST_ACQUIRE));
+-    wait_updates(8'h0f, 2);
++    wait_updates_after(8'h0f, updates);
+     wait_cycles(300);
+     read_status();
++    show_mean_excess();
+   endtask
+ 
+   // Configuration in mid-traffic: new seeds with a pilot made from them, offsets, gains, a tuning base and status requests.
