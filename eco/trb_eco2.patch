@@ -67,6 +67,149 @@ index 481b3c3..9706028 100644
  - holds the output low (m_axis_tvalid, m_axis_tuser and m_axis_tdata) from
    cycle a + 3, where a is the first cycle in which rst_n is low, through
    cycle r + 12, so the slots of the beats dropped in reset carry nothing;
+diff --git a/model/trb_model.sv b/model/trb_model.sv
+index f4ec9ea..909007f 100644
+--- a/model/trb_model.sv
++++ b/model/trb_model.sv
+@@ -138,6 +138,7 @@ module trb_model
+   int report_kind [SUBCARRIERS];
+   int report_error [SUBCARRIERS];
+   logic reported [SUBCARRIERS];
++  logic counted [SUBCARRIERS];
+   int error_sum;
+   int hit_count;
+   logic [1:0] state_held [SUBCARRIERS];
+@@ -255,6 +256,7 @@ module trb_model
+       window_words[k] = 0;
+       report_valid[k] = 1'b0;
+       reported[k] = 1'b0;
++      counted[k] = 1'b0;
+       phase_word[k] = PHASE_RESET;
+       phase_valid[k] = 1'b0;
+       slips[k] = 0;
+@@ -605,10 +607,14 @@ module trb_model
+     for (int k = 0; k < SUBCARRIERS; k++) begin
+       if (report_valid[k] && report_cycle[k] == cycle) begin
+         check = 1'b1;
++        // Count only the first hit of a subcarrier in the period
+         if (report_kind[k] == REPORT_HIT) begin
+           phase_from_hit(k, report_error[k]);
+-          error_sum += report_error[k];
+-          hit_count++;
++          if (!counted[k]) begin
++            error_sum += report_error[k];
++            hit_count++;
++            counted[k] = 1'b1;
++          end
+         end
+         if (report_kind[k] != REPORT_NONE) reported[k] = 1'b1;
+         report_valid[k] = 1'b0;
+@@ -640,7 +646,10 @@ module trb_model
+           update_count[slot] = hit_count;
+         end
+         if (trace) $display("model %0d: period ends, %0d hits, error sum %0d", cycle, hit_count, error_sum);
+-        for (int k = 0; k < SUBCARRIERS; k++) reported[k] = 1'b0;
++        for (int k = 0; k < SUBCARRIERS; k++) begin
++          reported[k] = 1'b0;
++          counted[k] = 1'b0;
++        end
+         error_sum = 0;
+         hit_count = 0;
+       end
+@@ -652,15 +661,7 @@ module trb_model
+       int reciprocal;
+       int gain_phase, gain_integral, gain_proportional;
+       int mean, new_theta, new_integrator, new_tune;
+-      int count;
+-      count = update_count[slot];
+-      // Hold the count at 8, because R has no entry above it and a subcarrier
+-      // that reports twice in a period can push the count past eight.
+-      if (count > 8) begin
+-        $warning("trb_model: %0d hits in one period, R is taken for 8", count);
+-        count = 8;
+-      end
+-      case (count)
++      case (update_count[slot])
+         1: reciprocal = 4096;
+         2: reciprocal = 2048;
+         3: reciprocal = 1365;
+diff --git a/rtl/trb_loop.sv b/rtl/trb_loop.sv
+index 43ca8d6..c08370c 100644
+--- a/rtl/trb_loop.sv
++++ b/rtl/trb_loop.sv
+@@ -139,6 +139,8 @@ module trb_loop
+   logic [7:0]         in_track;
+   logic [7:0]         reported;
+   logic [7:0]         reported_now;
++  logic [7:0]         counted;
++  logic [7:0]         first_hit;
+   logic [3:0]         hit_count;
+   logic [3:0]         hits_now;
+   logic signed [16:0] error_sum;
+@@ -153,18 +155,35 @@ module trb_loop
+   assign reported_now = reported | report_valid;
+   assign period_end = report_cycle & (|reported_now) & (&(reported_now | ~in_track));
+ 
+-  // Add the hits of this cycle, whose errors come zeroed for other reports
++  // Add the first hit of each subcarrier in the period
++  assign first_hit = report_valid & report_hit & ~counted;
++
+   always_comb begin
+     hits = 5'(hit_count);
+     for (int lane = 0; lane < 8; lane++)
+-      hits = hits + 5'(report_valid[lane] & report_hit[lane]);
++      hits = hits + 5'(first_hit[lane]);
+   end
+ 
+-  // Add the errors as the pair sums of the acquisition
+-  assign sum_now = error_sum + 17'(signed'(report_error_sum[0])) + 17'(signed'(report_error_sum[1])) + 17'(signed'(report_error_sum[2])) + 17'(signed'(report_error_sum[3]));
++  assign hits_now = hits[3:0];
++
++  // Add the errors of the pairs
++  // A pair adds its sum, one lane's error or nothing, as the registered
++  // counted flags choose. Errors come zeroed for every report but a TRACK
++  // hit, so a counted lane without a hit in this cycle changes nothing.
++  logic [3:0][12:0] pair_error;
++
++  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
++    always_comb begin
++      case (counted[2 * pair +: 2])
++        2'b00: pair_error[pair] = report_error_sum[pair];
++        2'b01: pair_error[pair] = 13'(signed'(report_error[2 * pair + 1]));
++        2'b10: pair_error[pair] = 13'(signed'(report_error[2 * pair]));
++        default: pair_error[pair] = '0;
++      endcase
++    end
++  end
+ 
+-  // Hold the count at 8, the last entry of the reciprocal table
+-  assign hits_now = hits > 5'd8 ? 4'd8 : hits[3:0];
++  assign sum_now = error_sum + 17'(signed'(pair_error[0])) + 17'(signed'(pair_error[1])) + 17'(signed'(pair_error[2])) + 17'(signed'(pair_error[3]));
+ 
+   // Tabulate the reciprocals, round(4096 / n)
+   logic [8:0][12:0] reciprocal_table;
+@@ -187,18 +206,21 @@ module trb_loop
+     if (!rst_n) begin
+       update_start <= 1'b0;
+       reported <= '0;
++      counted <= '0;
+       hit_count <= '0;
+       error_sum <= '0;
+     end
+     else if (period_end) begin
+       update_start <= hits_now != 4'd0;
+       reported <= '0;
++      counted <= '0;
+       hit_count <= '0;
+       error_sum <= '0;
+     end
+     else begin
+       update_start <= 1'b0;
+       reported <= reported_now;
++      counted <= counted | first_hit;
+       hit_count <= hits_now;
+       error_sum <= sum_now;
+     end
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
 index a3bdde5..c2d183f 100644
 --- a/tb/trb_tb.sv
