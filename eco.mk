@@ -98,3 +98,30 @@ checks-eco1: eco1 trb_part
 	@set -o pipefail; scripts/latency.sh -d $(ECO_DESIGN) | tee build/checks/latency_eco1.txt
 	@scripts/flat_timing.sh --top-dir $(ECO_DIR) --out build/sta/flat_eco1
 	@scripts/clock_tree.sh --top-dir $(ECO_DIR) --out build/sta/clock_eco1
+
+# ECO 2 on the ECO 1 copy
+#
+# Both patches are applied in order to a fresh copy, and the copy is
+# synthesized. Later stages join once the cone search has a database to
+# work on.
+
+ECO2_DIR := build/eco2
+ECO2_PATCHES := eco/trb_eco1.patch eco/trb_eco2.patch
+ECO2_DESIGN := $(ECO2_DIR)/trb_top.json
+ECO2_ENV := BLOCK=trb_top BUILD_DIR=$(ECO2_DIR) VIEW_DIR=$(PART_DIR)/views
+eco2_rtl = $$(jq -r '.files | join(" ")' $(ECO2_DESIGN))
+
+.PHONY: eco2-src eco2-synth
+
+eco2-src:
+	@mkdir -p $(ECO2_DIR)
+	@$(STAGE) --name eco2-src --stamp $(ECO2_DIR)/src.hash --log $(ECO2_DIR)/src.log \
+	    --inputs "eco/apply.sh $(ECO2_PATCHES) $(DESIGN_trb_top) $(TOP_RTL) model/trb_model.sv tb/trb_tb_pkg.sv tb/trb_tb.sv doc/spec.rst doc/interface.rst" \
+	    --outputs $(ECO2_DESIGN) \
+	    -- eco/apply.sh $(ECO2_PATCHES) $(DESIGN_trb_top) $(ECO2_DIR)
+
+eco2-synth: eco2-src platform
+	@$(STAGE) --name eco2-synth --stamp $(ECO2_DIR)/1_synth.hash --log $(ECO2_DIR)/1_synth.log \
+	    --inputs "$(PLATFORM_STAMP) flow/synth.tcl flow/lib/platform.tcl flow/trb_top/setup.tcl $(ECO2_DESIGN) $(eco2_rtl)" \
+	    --outputs $(ECO2_DIR)/1_synth.v \
+	    -- env $(ECO2_ENV) RTL_FILES="$(eco2_rtl)" yosys -c flow/synth.tcl

@@ -133,11 +133,49 @@ index f4ec9ea..909007f 100644
          1: reciprocal = 4096;
          2: reciprocal = 2048;
          3: reciprocal = 1365;
+diff --git a/rtl/trb_acquisition.sv b/rtl/trb_acquisition.sv
+index b582ae4..67df666 100644
+--- a/rtl/trb_acquisition.sv
++++ b/rtl/trb_acquisition.sv
+@@ -19,6 +19,7 @@ module trb_acquisition
+   input  logic [7:0][FRAC_W-1:0]   est_frac,
+   input  logic [7:0][PEAK_W-1:0]   est_peak,
+   input  logic [7:0]               est_edge,
++  input  logic [7:0]               hit_counts,
+   output logic [7:0]               armed,
+   output logic [7:0][INDEX_W-1:0]  offset,
+   output logic [7:0][1:0]          state,
+@@ -244,12 +245,14 @@ module trb_acquisition
+         report_valid[lane] <= (taken && state_q == ST_TRACK) || track_start[lane];
+     end
+ 
+-    // Zero the error of every report but a TRACK hit
+-    assign hit_error[lane] = taken && state_q == ST_TRACK && hit ? error : '0;
++    // Zero the error of every report but a counted TRACK hit
++    // A later hit of the subcarrier in the same period still makes its phase
++    // word, so the loop takes the error itself ungated.
++    assign hit_error[lane] = taken && state_q == ST_TRACK && hit && hit_counts[lane] ? error : '0;
+ 
+     always_ff @(posedge clk) begin
+       report_hit[lane] <= hit && state_q == ST_TRACK;
+-      report_error[lane] <= hit_error[lane];
++      report_error[lane] <= error;
+     end
+ 
+     assign estimate_taken[lane] = taken;
 diff --git a/rtl/trb_loop.sv b/rtl/trb_loop.sv
-index 43ca8d6..c08370c 100644
+index 43ca8d6..d217177 100644
 --- a/rtl/trb_loop.sv
 +++ b/rtl/trb_loop.sv
-@@ -139,6 +139,8 @@ module trb_loop
+@@ -19,6 +19,7 @@ module trb_loop
+   input  logic [2:0]               gain_prop,
+   input  logic [23:0]              tune_base,
+   input  logic                     tune_acknowledge,
++  output logic [7:0]               hit_counts,
+   output logic [7:0]               ph_load,
+   output logic [7:0][PHASE_W-1:0]  ph_word,
+   output logic [7:0]               slip,
+@@ -139,6 +140,8 @@ module trb_loop
    logic [7:0]         in_track;
    logic [7:0]         reported;
    logic [7:0]         reported_now;
@@ -146,7 +184,7 @@ index 43ca8d6..c08370c 100644
    logic [3:0]         hit_count;
    logic [3:0]         hits_now;
    logic signed [16:0] error_sum;
-@@ -153,18 +155,35 @@ module trb_loop
+@@ -153,18 +156,25 @@ module trb_loop
    assign reported_now = reported | report_valid;
    assign period_end = report_cycle & (|reported_now) & (&(reported_now | ~in_track));
  
@@ -164,31 +202,21 @@ index 43ca8d6..c08370c 100644
 -  // Add the errors as the pair sums of the acquisition
 -  assign sum_now = error_sum + 17'(signed'(report_error_sum[0])) + 17'(signed'(report_error_sum[1])) + 17'(signed'(report_error_sum[2])) + 17'(signed'(report_error_sum[3]));
 +  assign hits_now = hits[3:0];
-+
-+  // Add the errors of the pairs
-+  // A pair adds its sum, one lane's error or nothing, as the registered
-+  // counted flags choose. Errors come zeroed for every report but a TRACK
-+  // hit, so a counted lane without a hit in this cycle changes nothing.
-+  logic [3:0][12:0] pair_error;
-+
-+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-+    always_comb begin
-+      case (counted[2 * pair +: 2])
-+        2'b00: pair_error[pair] = report_error_sum[pair];
-+        2'b01: pair_error[pair] = 13'(signed'(report_error[2 * pair + 1]));
-+        2'b10: pair_error[pair] = 13'(signed'(report_error[2 * pair]));
-+        default: pair_error[pair] = '0;
-+      endcase
-+    end
-+  end
  
 -  // Hold the count at 8, the last entry of the reciprocal table
 -  assign hits_now = hits > 5'd8 ? 4'd8 : hits[3:0];
-+  assign sum_now = error_sum + 17'(signed'(pair_error[0])) + 17'(signed'(pair_error[1])) + 17'(signed'(pair_error[2])) + 17'(signed'(pair_error[3]));
++  // Tell the acquisition which hits decided now will count
++  // A hit decided in the cycle of a period end reports in the next period,
++  // so the end opens every subcarrier at once.
++  assign hit_counts = ~counted | {8{period_end}};
++
++  // Add the errors as the pair sums of the acquisition, which zeroes the
++  // error of every report but a counted TRACK hit
++  assign sum_now = error_sum + 17'(signed'(report_error_sum[0])) + 17'(signed'(report_error_sum[1])) + 17'(signed'(report_error_sum[2])) + 17'(signed'(report_error_sum[3]));
  
    // Tabulate the reciprocals, round(4096 / n)
    logic [8:0][12:0] reciprocal_table;
-@@ -187,18 +206,21 @@ module trb_loop
+@@ -187,18 +197,21 @@ module trb_loop
      if (!rst_n) begin
        update_start <= 1'b0;
        reported <= '0;
@@ -210,11 +238,39 @@ index 43ca8d6..c08370c 100644
        hit_count <= hits_now;
        error_sum <= sum_now;
      end
+diff --git a/rtl/trb_top.sv b/rtl/trb_top.sv
+index 8a02bdd..9684517 100644
+--- a/rtl/trb_top.sv
++++ b/rtl/trb_top.sv
+@@ -116,6 +116,7 @@ module trb_top
+   logic [7:0][11:0]         report_error;
+   logic [3:0][12:0]         report_error_sum;
+   logic                     report_cycle;
++  logic [7:0]               hit_counts;
+ 
+   trb_acquisition u_acquisition (
+     .clk                (clk),
+@@ -134,6 +135,7 @@ module trb_top
+     .est_frac           (est_frac),
+     .est_peak           (est_peak),
+     .est_edge           (est_edge),
++    .hit_counts         (hit_counts),
+     .armed              (armed),
+     .offset             (offset),
+     .state              (state),
+@@ -177,6 +179,7 @@ module trb_top
+     .gain_prop         (gain_prop),
+     .tune_base         (tune_base),
+     .tune_acknowledge  (tune_acknowledge),
++    .hit_counts        (hit_counts),
+     .ph_load           (ph_load),
+     .ph_word           (ph_word),
+     .slip              (slip),
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index a3bdde5..c2d183f 100644
+index a3bdde5..22c2c61 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
-@@ -1811,14 +1811,217 @@ module trb_tb;
+@@ -1811,14 +1811,230 @@ module trb_tb;
      read_status();
    endtask
  
@@ -222,14 +278,17 @@ index a3bdde5..c2d183f 100644
 +  // The bench forms the error of every TRACK hit from the beats of its window, by the correlation, peak search and fit
 +  // of the interface, and counts only the first hit of a subcarrier in a period. The mean error that the design applied
 +  // follows from each new tuning word, given TUNE_BASE, the gains and the integrator that the earlier words imply. The
-+  // interface bounds the applied mean error to between E/n - 1 and E/n.
++  // interface bounds the applied mean error to between E/n - 1 and E/n. A period with a counted hit must send its word
++  // within a handshake or two of its end.
 +  localparam real MEAN_BOUND_LSB = 1.0;
++  localparam int MEAN_TRANSFER_CYCLES = 200;
 +  logic [511:0] mean_beats [PERIOD];
 +  bit mean_counted [LANES];
 +  int mean_hits = 0;
 +  int mean_sum = 0;
 +  int mean_queue_hits [$];
 +  int mean_queue_sum [$];
++  int mean_queue_cycle [$];
 +  int mean_integrator = 0;
 +  int mean_updates = 0;
 +  real mean_excess_max = 0.0;
@@ -346,6 +405,7 @@ index a3bdde5..c2d183f 100644
 +        if (mean_hits > 0) begin
 +          mean_queue_hits.push_back(mean_hits);
 +          mean_queue_sum.push_back(mean_sum);
++          mean_queue_cycle.push_back(cycle);
 +        end
 +        mean_hits = 0;
 +        mean_sum = 0;
@@ -375,6 +435,7 @@ index a3bdde5..c2d183f 100644
 +    weight = (1 << gain_proportional) + (1 << gain_integral);
 +    if (mean_queue_hits.size() == 0)
 +      fail($sformatf("tuning word %06h with no counted hit in any period since the last transfer", last_word));
++    check_mean_transfer();
 +    rest = int'(last_word) - reg_tune_base - mean_integrator;
 +    if (rest % weight != 0)
 +      fail($sformatf("tuning word %06h is no update of the loop from integrator %0d (TUNE_BASE %06h, gains %03h)",
@@ -390,11 +451,19 @@ index a3bdde5..c2d183f 100644
 +             last_word, applied, mean_queue_hits[0], mean_queue_sum[0], mean_queue_hits[0], mean);
 +    void'(mean_queue_hits.pop_front());
 +    void'(mean_queue_sum.pop_front());
++    void'(mean_queue_cycle.pop_front());
++  endfunction
++
++  function automatic void check_mean_transfer();
++    if (mean_queue_cycle.size() > 0 && cycle - mean_queue_cycle[0] > MEAN_TRANSFER_CYCLES)
++      fail($sformatf("the period that ended in cycle %0d with %0d counted hits sent no tuning word", mean_queue_cycle[0],
++                     mean_queue_hits[0]));
 +  endfunction
 +
 +  function automatic void show_mean_excess();
 +    if (mean_updates == 0)
 +      fail("no loop update was compared with the counted hits");
++    check_mean_transfer();
 +    $display("FIGURE loop_mean_excess_lsb %0.3f", mean_excess_max);
 +    if (mean_excess_max > MEAN_BOUND_LSB)
 +      fail($sformatf("a loop update applies a mean error %0.3f LSB from the mean of the first hits of its period, the interface allows %0.1f",
@@ -436,7 +505,7 @@ index a3bdde5..c2d183f 100644
        tx_delay[lane] = 2 * lane;
        tx_gain[lane] = (lane == 4 || lane == 5) ? 136 : ((lane == 2 || lane == 3) ? 64 : 32);
        set_tx_seeds(lane, SEED_Y_RESET, SEED_X_RESET, 0);
-@@ -1840,6 +2043,14 @@ module trb_tb;
+@@ -1840,6 +2056,14 @@ module trb_tb;
      write_offsets(450, -300);
      wait_updates(8'hf0, 1);
  
@@ -451,7 +520,7 @@ index a3bdde5..c2d183f 100644
      // offsets back the other way, and the pilots of subcarriers 0 to 3 move to the other end of their lags
      wait_cycles(100);
      write_offsets(-100, 200);
-@@ -1860,18 +2071,19 @@ module trb_tb;
+@@ -1860,18 +2084,19 @@ module trb_tb;
      config_push();
  
      // subcarriers 4, 6 and 7 lose their pilots and leave TRACK at the first miss
