@@ -8,11 +8,12 @@ second reading of the plan added S1 and S2. The closure work on the routed
 levels (runs P8 to P13 and T8 to T16) added C1 to C22. ECO 1 (release 1.1)
 changes the loop's period rule, and a reading of the changed specification,
 with cases worked through it before the patch was written, added E1 to E6.
-ECO 2 counts only the first report of each subcarrier in a period. A reading
-of its rule, with cases worked through it before its RTL was written, added
-F1 to F3, which stay open until the rule is corrected. The table names the
-project's own test or run that covers each finding; bench runs are named by
-their plusargs (test=NAME) in the top-level testbench.
+ECO 2 counts only the first hit of each subcarrier in a period. A reading of
+its first rule, which counted the first report, with cases worked through it
+before its RTL was written, added F1 to F3, and the rule was corrected for
+them. The table names the project's own test or run that covers each
+finding; bench runs are named by their plusargs (test=NAME) in the top-level
+testbench.
 
 ==== ============================================== ======== ============================================== ==============================================
 #    Failing case                                   Severity Fix or reason for none                         Test or run
@@ -200,41 +201,45 @@ E5   The list of what a clk reset clears did not    minor    A clk reset clears 
      name the loop's reported flags and sums, so a           already did.                                   every port.
      check after a mid-period reset had two
      readings.
-E6   Subcarrier 0's window steps one beat later     minor    None in ECO 1: the rule is release 1.0's and   None beyond the model comparison; no run makes
-     after an edge miss, so seven others report              stated (reports twice in a period are summed   a subcarrier report twice in a period.
-     twice in the next period: 15 hits with n held           twice), and a wider n reaches the loop's
-     at 8 give a mean twice the true one.                    multiplier. Stays open.
-F1   Subcarrier 1 entered TRACK after subcarrier 0  minor    Proposed: count the first hit of each          Open. The rule was worked through cycle by
-     and its windows end one beat after 0's, so              subcarrier in a period rather than its first   cycle from the interface document as patched
-     periods end at 0's report. Subcarrier 1 misses          report. A hit then adds to n and E when its    by ECO 1 and ECO 2. Neither the RTL nor the
-     at the lower edge one cycle after a period              subcarrier has no counted hit in the period,   model implements it yet, so neither was run. A
-     ends, so its next window ends 4,094 beats               which keeps n at most 8 and leaves E6's case   bench case needs a lower-edge miss one cycle
-     later and its hit is its second report of the           as the rule has it. u_loop takes eight counted after a period end.
-     period. The rule counts the miss and drops the          flags, cleared with the reported flags at a
-     hit. If subcarrier 0 misses in that period,             period end and by a clk reset. For each
-     the period ends without an update or a                  partition pair it adds the pair sum, one
-     transfer, where ECO 1 used the hit. An entry            lane's error or nothing, chosen by registered
-     into TRACK followed by a hit in one period,             flags.
+E6   Subcarrier 0's window steps one beat later     minor    None in ECO 1: the rule is release 1.0's and   test=edges (ECO 2): an upper-edge miss of
+     after an edge miss, so seven others report              stated (reports twice in a period are summed   subcarrier 0, whose reports end the periods,
+     twice in the next period: 15 hits with n held           twice), and a wider n reaches the loop's       makes subcarriers 2, 4 and 6 report twice in
+     at 8 give a mean twice the true one.                    multiplier. Fixed in ECO 2, which counts only  the next period. The bench holds each tuning
+                                                             the first hit of each subcarrier in a period   word's mean error to the first hits (FIGURE
+                                                             (F1), so n stays at most 8 and E holds one     loop_mean_excess_lsb): 48.375 on release 1.1's
+                                                             error per subcarrier.                          RTL, which fails the run, and 1.000 with ECO
+                                                                                                            2.
+F1   Subcarrier 1 entered TRACK after subcarrier 0  minor    Fixed in ECO 2 as proposed: a hit adds to n    test=edges (ECO 2): subcarriers 1, 3, 5 and 7
+     and its windows end one beat after 0's, so              and E when its subcarrier has no counted hit   miss at the lower edge one cycle after a
+     periods end at 0's report. Subcarrier 1 misses          in the period. u_loop keeps eight counted      period that subcarrier 0 ends, and their hits,
+     at the lower edge one cycle after a period              flags, cleared with the reported flags at a    the second reports of the next period, are
+     ends, so its next window ends 4,094 beats               period end and by a clk reset, and counts only counted (5 hits in that period). The entry
+     later and its hit is its second report of the           first hits in n. u_acquisition zeroes the      into TRACK followed by a hit in one period was
+     period. The rule counts the miss and drops the          error of any other hit before the pair sums,   worked through but is not run.
+     hit. If subcarrier 0 misses in that period,             with every subcarrier open again in the cycle
+     the period ends without an update or a                  of a period end, and hands the loop each error
+     transfer, where ECO 1 used the hit. An entry            ungated for its phase word. The model counts
+     into TRACK followed by a hit in one period,             the same way.
      after an upper-edge miss of the subcarrier
      that ends the periods, drops the hit in the
      same way.
-F2   The specification's overview still sends the   minor    Proposed: F1's correction makes the two        Open. The specification and the interface
-     tuning word once in every pilot period in               documents agree again. If the rule stays as    document as patched by ECO 1 and ECO 2 were
-     which a tracked subcarrier hits. Under the              written, the overview says a counted hit, as   read side by side.
-     rule, a period whose hits are all later                 Period length does.
-     reports (F1's case) ends without a transfer,
-     so a testbench written from the specification
+F2   The specification's overview still sends the   minor    Fixed by F1's correction. Every period that    The specification and the interface document
+     tuning word once in every pilot period in               holds a hit has a counted hit, so the          as patched by ECO 1 and ECO 2 were read side
+     which a tracked subcarrier hits. Under the              overview's transfer in every pilot period with by side. test=edges fails when a period with a
+     rule, a period whose hits are all later                 a hit agrees with the interface document, and  counted hit sends no tuning word within 200
+     reports (F1's case) ends without a transfer,            Period length speaks of hits as ECO 1 wrote    cycles of its end.
+     so a testbench written from the specification           it. The specification needs no change.
      expects a transfer that the interface document
      does not send.
-F3   The mean error (E·R(n)) >>> 12 rounds toward   minor    Proposed: round half away from zero by adding  Open. The stated rounding and both of its
-     minus infinity, and at L = 8 the rounded                2,048 to the product before the shift, or      examples were checked against every such sum
-     reciprocals never raise it above E/n rounded            2,047 when E is negative (a constant row and   and are correct. The offset is a property of
-     down. E = -1 with n = 8 gives -1, while E = +1          the sign bit of E in the multiplier). Over the the formula, which release 1.0 already used.
-     gives 0. Over every sum that n hits can give            same sums the mean error then averages within
-     at L = 8 (-224n to 160n), the mean error                0.05 (in 1/64 sample) of E/n. If the floor
-     averages 0.25 to 0.51 (in 1/64 sample) below            stays, the document states the offset that it
-     E/n for n = 2 to 8. The integrator settles              leaves in the loop.
-     where the mean error averages zero, so the
+F3   The mean error (E·R(n)) >>> 12 rounds toward   minor    Kept: the shift still rounds toward minus      The bound and the averages were computed over
+     minus infinity, and at L = 8 the rounded                infinity, because a rounding adder is beyond   every sum that n hits can give at L = 8.
+     reciprocals never raise it above E/n rounded            the spare cells of ECO 2 and the loop was      test=edges holds each tuning word's mean error
+     down. E = -1 with n = 8 gives -1, while E = +1          signed off with the floor. The interface       to the bound, and trb_top-eco2 holds
+     gives 0. Over every sum that n hits can give            document states the bound (ē from E/n - 1 to   bench_loop_mean_excess_lsb to at most 1 (1.000
+     at L = 8 (-224n to 160n), the mean error                E/n over every sum at L = 8) and the offset    with ECO 2).
+     averages 0.25 to 0.51 (in 1/64 sample) below            that the floor leaves in the loop, on average
+     E/n for n = 2 to 8. The integrator settles              0.25 to 0.51 of 1/64 sample below E/n for n
+     where the mean error averages zero, so the              from 2 to 8.
      loop holds the hits' mean error about half of
      1/64 sample above zero.
 ==== ============================================== ======== ============================================== ==============================================
