@@ -72,4 +72,45 @@ module part_props
     assert (!(u_part.pair_valid[0] && u_part.rst_n_q && fit_reset_pending && !u_part.ctl_capture_q[0]));
 `endif
 
+`ifdef LAG_SETTLED
+  // Pass lengths of 1 to the end of the window, proved on trb_top
+`ifndef FAULT
+  always_comb
+    assume (!ctl_pass[0] || (ctl_length[LENGTH_W-1:0] != '0
+            && {2'b0, ctl_lag_base[LAG_W-1:1]} + {2'b0, ctl_length[LENGTH_W-1:0]} + 10'(LAGS / 2) <= 10'(WINDOW)));
+`endif
+
+  // Mark a reset at the peak fit that no lag pair has followed yet, power-up included
+  logic lag_unsettled = 1'b1;
+  logic [LAG_W-1:0] pair_lag_before = '0;
+  logic rst_n_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!u_part.rst_n_q)
+      lag_unsettled <= 1'b1;
+    else if (u_part.pair_valid[0])
+      lag_unsettled <= 1'b0;
+    pair_lag_before <= u_part.pair_lag[0];
+    rst_n_before <= u_part.rst_n_q;
+  end
+
+  // A window ends only after a lag pair since the last reset, and the lag
+  // changes only with a pair or after a reset
+  always_comb begin
+    assert (!(u_part.window_end[0] && lag_unsettled));
+    assert (u_part.pair_lag[0] == pair_lag_before || u_part.pair_valid[0] || !rst_n_before);
+  end
+
+`ifndef FAULT
+  // Tie the pass in progress to its first lag pair
+  always_comb
+    if (u_part.u_pilot_gen0.read_enable) begin
+      assert (u_part.u_pilot_gen0.symbol_start < u_part.u_pilot_gen0.symbol_end);
+      assert (u_part.u_pilot_gen0.symbol_end <= 9'(WINDOW - LAGS / 2));
+      if ({1'b0, u_part.u_pilot_gen0.read_address} >= u_part.u_pilot_gen0.symbol_end + 9'd4)
+        assert (!lag_unsettled);
+    end
+`endif
+`endif
+
 endmodule

@@ -4,14 +4,33 @@ module peak_fit_miter
   import trb_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  clear,
-  input  logic                  pair_valid,
-  input  logic [LAG_W-1:0]      pair_lag,
-  input  logic [3:0][ACC_W-1:5] magnitude_even,
-  input  logic [3:0][ACC_W-1:5] magnitude_odd,
-  input  logic                  window_end
+  input  logic                  rst_n_in,
+  input  logic                  clear_in,
+  input  logic                  pair_valid_in,
+  input  logic [LAG_W-1:0]      pair_lag_in,
+  input  logic [3:0][ACC_W-1:5] magnitude_even_in,
+  input  logic [3:0][ACC_W-1:5] magnitude_odd_in,
+  input  logic                  window_end_in
 );
+
+  logic                  rst_n;
+  logic                  clear;
+  logic                  pair_valid;
+  logic [LAG_W-1:0]      pair_lag;
+  logic [3:0][ACC_W-1:5] magnitude_even;
+  logic [3:0][ACC_W-1:5] magnitude_odd;
+  logic                  window_end;
+
+  // Register the inputs, as the units that drive them do
+  always_ff @(posedge clk) begin
+    rst_n <= rst_n_in;
+    clear <= clear_in;
+    pair_valid <= pair_valid_in;
+    pair_lag <= pair_lag_in;
+    magnitude_even <= magnitude_even_in;
+    magnitude_odd <= magnitude_odd_in;
+    window_end <= window_end_in;
+  end
 
   logic [1:0]                 est_valid;
   logic [1:0][LAG_W-1:0]      est_lag;
@@ -111,46 +130,36 @@ module peak_fit_miter
 `endif
 
 `ifdef M25
-  // Mark a reset that no lag pair has followed yet, power-up included
-  logic lag_unsettled = 1'b1;
-  logic [LAG_W-1:0] pair_lag_before;
-  logic rst_n_before;
+  // Count the cycles since the last lag pair and the last window end. A
+  // reset restarts the pair count at its limit.
+  logic [2:0] pair_age = 3'd7;
+  logic [4:0] end_age = 5'd31;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      lag_unsettled <= 1'b1;
+      pair_age <= 3'd7;
     else if (pair_valid)
-      lag_unsettled <= 1'b0;
-    pair_lag_before <= pair_lag;
-    rst_n_before <= rst_n;
+      pair_age <= 3'd0;
+    else if (pair_age != 3'd7)
+      pair_age <= pair_age + 3'd1;
+    if (window_end)
+      end_age <= 5'd0;
+    else if (end_age != 5'd31)
+      end_age <= end_age + 5'd1;
   end
 
-  // A window ends only after a lag pair since the last reset, and the lag
-  // changes only with a pair or after a reset
+  // A lag pair comes in the seven cycles up to each window end and none
+  // three or four cycles after it, and window ends are 16 cycles apart
+`ifndef FAULT
   always_comb begin
-`ifndef FAULT
-    assume (!(window_end && lag_unsettled));
-`endif
-    assume (pair_lag == pair_lag_before || pair_valid || !rst_n_before);
+    assume (!window_end || pair_valid || pair_age < 3'd6);
+    assume (!window_end || end_age >= 5'd15);
   end
+`endif
+  always_comb
+    assume (!(pair_valid && rst_n && (end_age == 5'd2 || end_age == 5'd3)));
 
 `ifndef FAULT
-  // Mark a compare since the last reset
-  logic compared;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      compared <= 1'b0;
-    else if (u_original.phi_valid)
-      compared <= 1'b1;
-
-  // Bit 5 of the lag after phi_lag and square_lag
-  logic phi_bit;
-  logic square_bit;
-
-  assign phi_bit = u_original.phi_lag[5] ^ (&u_original.phi_lag[4:0]);
-  assign square_bit = u_original.square_lag[5] ^ (&u_original.square_lag[4:0]);
-
   // Tie the copies, which differ only in bit 5 of top_lag
   always_comb begin
     assert (u_original.u_clock_gate.u_icg.enable_held == u_mutant.u_clock_gate.u_icg.enable_held);
@@ -179,29 +188,26 @@ module peak_fit_miter
     assert (u_original.quotient == u_mutant.quotient);
   end
 
-  // Keep bit 5 of the lag stages in step with top_lag after a compare
+  // Clear a set bit by a compare before the fit reads it
+  logic differs;
+
+  assign differs = u_original.top_lag[5] != u_mutant.top_lag[5];
+
   always_comb begin
-    if (lag_unsettled) begin
-      assert (u_original.fit_delay == '0);
-      assert (!u_original.dividing);
-    end
-    if (!compared) begin
-      assert (u_original.fit_delay[4:1] == '0);
-      assert (!u_original.dividing);
-    end
-    if (!lag_unsettled && !compared)
-      assert (u_original.square_valid || u_original.phi_valid);
-    if (compared) begin
-      assert (u_original.top_lag[5] == u_mutant.top_lag[5]);
-      if (!u_original.phi_valid)
-        assert (phi_bit == u_original.top_lag[5]);
+    if (differs) begin
       if (!u_original.square_valid && !u_original.phi_valid)
-        assert (square_bit == u_original.top_lag[5]);
-      if (!u_original.square_valid && u_original.phi_valid)
-        assert (square_bit == phi_bit);
-      if (!u_original.square_valid)
-        assert (u_original.square_lag == pair_lag_before);
+        assert (pair_age == 3'd7 || (end_age >= 5'd5 && end_age <= 5'(pair_age) + 5'd8));
+      assert (!u_original.fit_delay[4]);
+      assert (!u_original.fit_delay[3] || u_original.phi_valid);
+      assert (!u_original.fit_delay[2] || u_original.phi_valid || u_original.square_valid);
+      assert (!u_original.fit_delay[1] || u_original.phi_valid || u_original.square_valid || pair_valid);
+      assert (!u_original.fit_delay[0] || u_original.phi_valid || u_original.square_valid || pair_valid || pair_age < 3'd6);
     end
+    for (int i = 0; i < 5; i++)
+      if (u_original.fit_delay[i])
+        assert (end_age == 5'(i));
+    if (u_original.dividing)
+      assert (end_age == 5'd5 + 5'(u_original.step));
   end
 `endif
 `endif

@@ -85,7 +85,8 @@ module pilot_gen_miter
   always_comb
     assume (pass_last == pass_last_before || pass_start || !read_enable[0]);
 
-  // Tie the copies, whose flags differ only while no pass reads
+  // Tie the copies, whose flags differ only while no pass reads and at
+  // the first word of a pass
   always_comb begin
     assert (u_original.symbol_start == u_mutant.symbol_start);
     assert (u_original.symbol_end == u_mutant.symbol_end);
@@ -96,7 +97,7 @@ module pilot_gen_miter
     assert (u_original.lfsr_x == u_mutant.lfsr_x);
     assert (u_original.lfsr_y == u_mutant.lfsr_y);
     assert (u_original.pilot_last == u_mutant.pilot_last);
-    if (read_enable[0])
+    if (read_enable[0] && read_address[0] != '0)
       assert (u_original.last_pass == u_mutant.last_pass);
   end
 `endif

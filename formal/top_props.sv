@@ -1,6 +1,8 @@
 // Top level properties at the partition ports
 
-module top_props (
+module top_props
+  import trb_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic [511:0] s_axis_tdata,
@@ -44,6 +46,30 @@ module top_props (
     // No pass starts between a reset and the next capture
     always_comb
       assert (!(u_top.ctl_pass[LANE] && reset_pending && !u_top.ctl_capture[LANE]));
+`endif
+
+`ifdef PASS_CONTROLS
+    // Count the cycles of the pass that the partition reads
+    logic [8:0] pass_age = '0;
+    logic       last_before = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (u_top.ctl_pass[LANE])
+        pass_age <= 9'd1;
+      else if (pass_age != '0 && pass_age != 9'(WINDOW))
+        pass_age <= pass_age + 9'd1;
+      else
+        pass_age <= '0;
+      last_before <= u_top.ctl_last[LANE];
+    end
+
+    // Every pass has a length of 1 to the end of the window, and the
+    // last-pass flag changes only with a pass or while no pass reads
+    always_comb begin
+      assert (!u_top.ctl_pass[LANE] || (u_top.ctl_length[LANE] != '0
+              && {2'b0, u_top.ctl_lag_base[LANE][LAG_W-1:1]} + {2'b0, u_top.ctl_length[LANE]} + 10'(LAGS / 2) <= 10'(WINDOW)));
+      assert (u_top.ctl_last[LANE] == last_before || u_top.ctl_pass[LANE] || pass_age == '0);
+    end
 `endif
   end
 
