@@ -263,4 +263,5 @@ clean-flow:
 	rm -rf $(PART_DIR) $(TOP_DIR) build/flow/platform build/flow/platform.*
 
 include eco.mk
+include formal.mk
 include ci.mk

@@ -3,9 +3,9 @@
 CI_DIR := build/ci
 CI_PART_DIR := $(CI_DIR)/trb_part
 
-.PHONY: ci ci-function ci-function-eco ci-early ci-flow ci-top-synth ci-checks
+.PHONY: ci ci-function ci-function-eco ci-early ci-flow ci-top-synth ci-checks ci-proofs
 
-ci: ci-function ci-function-eco ci-flow ci-early ci-checks
+ci: ci-function ci-function-eco ci-flow ci-early ci-checks ci-proofs
 	@echo "ci: every check passed"
 
 # Bench, coverage and mutants on the RTL of both levels
@@ -19,6 +19,11 @@ ci-function:
 ci-function-eco: eco1-src
 	@echo "ci: function of trb_top after ECO 1"
 	signoff run signoff/trb_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top_eco1.function -j $(THREADS)
+
+# The quick mutant proofs, each with its fault case, on one thread
+ci-proofs:
+	@echo "ci: quick mutant proofs"
+	$(MAKE) proofs-quick
 
 # Partition through placement, in a folder of its own
 ci-flow:

@@ -72,44 +72,55 @@ module part_props
     assert (!(u_part.pair_valid[0] && u_part.rst_n_q && fit_reset_pending && !u_part.ctl_capture_q[0]));
 `endif
 
-`ifdef LAG_SETTLED
-  // Pass lengths of 1 to the end of the window, proved on trb_top
+`ifdef FIT_WINDOW
+  // Pass lengths of 8 or more that end by word 251, the last pass exactly
+  // there, proved on trb_top
 `ifndef FAULT
   always_comb
-    assume (!ctl_pass[0] || (ctl_length[LENGTH_W-1:0] != '0
-            && {2'b0, ctl_lag_base[LAG_W-1:1]} + {2'b0, ctl_length[LENGTH_W-1:0]} + 10'(LAGS / 2) <= 10'(WINDOW)));
+    assume (!ctl_pass[0] || (ctl_length[LENGTH_W-1:0] >= 8'd8
+            && {1'b0, ctl_lag_base[LAG_W-1:1]} + {1'b0, ctl_length[LENGTH_W-1:0]} <= 9'(WINDOW - LAGS / 2)
+            && (!ctl_last[0] || {1'b0, ctl_lag_base[LAG_W-1:1]} + {1'b0, ctl_length[LENGTH_W-1:0]} == 9'(WINDOW - LAGS / 2))));
 `endif
 
-  // Mark a reset at the peak fit that no lag pair has followed yet, power-up included
-  logic lag_unsettled = 1'b1;
-  logic [LAG_W-1:0] pair_lag_before = '0;
-  logic rst_n_before = 1'b0;
+  // Count the cycles since the last lag pair and the last window end at the
+  // peak fit. A reset restarts the pair count at its limit.
+  logic [2:0] pair_age = 3'd7;
+  logic [4:0] end_age = 5'd31;
 
   always_ff @(posedge clk) begin
     if (!u_part.rst_n_q)
-      lag_unsettled <= 1'b1;
+      pair_age <= 3'd7;
     else if (u_part.pair_valid[0])
-      lag_unsettled <= 1'b0;
-    pair_lag_before <= u_part.pair_lag[0];
-    rst_n_before <= u_part.rst_n_q;
+      pair_age <= 3'd0;
+    else if (pair_age != 3'd7)
+      pair_age <= pair_age + 3'd1;
+    if (u_part.window_end[0])
+      end_age <= 5'd0;
+    else if (end_age != 5'd31)
+      end_age <= end_age + 5'd1;
   end
 
-  // A window ends only after a lag pair since the last reset, and the lag
-  // changes only with a pair or after a reset
+  // A lag pair comes in the seven cycles up to each window end and none
+  // three or four cycles after it, and window ends are 16 cycles apart
   always_comb begin
-    assert (!(u_part.window_end[0] && lag_unsettled));
-    assert (u_part.pair_lag[0] == pair_lag_before || u_part.pair_valid[0] || !rst_n_before);
+    assert (!u_part.window_end[0] || u_part.pair_valid[0] || pair_age < 3'd6);
+    assert (!u_part.window_end[0] || end_age >= 5'd15);
+    assert (!(u_part.pair_valid[0] && u_part.rst_n_q && (end_age == 5'd2 || end_age == 5'd3)));
   end
 
 `ifndef FAULT
-  // Tie the pass in progress to its first lag pair
-  always_comb
+  // Tie the pass in progress to its parameters and to the window end
+  always_comb begin
     if (u_part.u_pilot_gen0.read_enable) begin
+      assert (u_part.u_pilot_gen0.symbol_end >= 9'd8);
       assert (u_part.u_pilot_gen0.symbol_start < u_part.u_pilot_gen0.symbol_end);
       assert (u_part.u_pilot_gen0.symbol_end <= 9'(WINDOW - LAGS / 2));
-      if ({1'b0, u_part.u_pilot_gen0.read_address} >= u_part.u_pilot_gen0.symbol_end + 9'd4)
-        assert (!lag_unsettled);
+      if (u_part.u_pilot_gen0.last_pass)
+        assert (u_part.u_pilot_gen0.symbol_end == 9'(WINDOW - LAGS / 2));
+      if (end_age < 5'd15)
+        assert (u_part.u_pilot_gen0.read_address <= 8'(end_age) + 8'd1);
     end
+  end
 `endif
 `endif
 

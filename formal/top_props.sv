@@ -29,8 +29,8 @@ module top_props
     .scan_out      ()
   );
 
-  // Check subcarrier 0 of every partition
-  for (genvar part = 0; part < 4; part++) begin : g_part
+  // Check subcarrier 0 of the chosen partitions
+  for (genvar part = `FIRST_PART; part <= `LAST_PART; part++) begin : g_part
     localparam int LANE = 2 * part;
 
 `ifdef CLEAR_AFTER_RESET
@@ -63,11 +63,16 @@ module top_props
       last_before <= u_top.ctl_last[LANE];
     end
 
-    // Every pass has a length of 1 to the end of the window, and the
-    // last-pass flag changes only with a pass or while no pass reads
+    // Pass lengths of 8 or more that end by word 251, the last pass exactly
+    // there, and a last-pass flag that changes only with a pass or while no
+    // pass reads
     always_comb begin
-      assert (!u_top.ctl_pass[LANE] || (u_top.ctl_length[LANE] != '0
-              && {2'b0, u_top.ctl_lag_base[LANE][LAG_W-1:1]} + {2'b0, u_top.ctl_length[LANE]} + 10'(LAGS / 2) <= 10'(WINDOW)));
+      if (u_top.ctl_pass[LANE]) begin
+        assert (u_top.ctl_length[LANE] >= 8'd8);
+        assert ({1'b0, u_top.ctl_lag_base[LANE][LAG_W-1:1]} + {1'b0, u_top.ctl_length[LANE]} <= 9'(WINDOW - LAGS / 2));
+        if (u_top.ctl_last[LANE])
+          assert ({1'b0, u_top.ctl_lag_base[LANE][LAG_W-1:1]} + {1'b0, u_top.ctl_length[LANE]} == 9'(WINDOW - LAGS / 2));
+      end
       assert (u_top.ctl_last[LANE] == last_before || u_top.ctl_pass[LANE] || pass_age == '0);
     end
 `endif

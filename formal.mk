@@ -1,0 +1,21 @@
+# Proofs of the surviving mutants
+
+FORMAL_MUTANTS := build/formal/mutants
+
+# Mutant miters, then the assumptions they use, each proved on the level
+# that drives the inputs
+PROOFS := m9 m15 m91 m25 m105 pilot_runs part_clear part_fit top_clear top_pass
+PROOFS_QUICK := m105 part_clear part_fit
+
+.PHONY: proofs proofs-quick formal-mutants
+
+# Mutated copies from the kept patches
+formal-mutants:
+	@rm -rf $(FORMAL_MUTANTS)
+	@for patch in formal/mutants/*.patch; do formal/mutate.sh $$patch $(FORMAL_MUTANTS) || exit 1; done
+
+proofs: formal-mutants
+	@formal/run.sh $(PROOFS)
+
+proofs-quick: formal-mutants
+	@formal/run.sh $(PROOFS_QUICK)
