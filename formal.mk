@@ -5,7 +5,7 @@ FORMAL_MUTANTS := build/formal/mutants
 # Mutant miters, then the assumptions they use, each proved on the level
 # that drives the inputs
 PROOFS := m9 m15 m91 m25 m105 pilot_runs part_clear part_fit top_clear top_pass
-PROOFS_QUICK := m105 part_clear part_fit
+PROOFS_QUICK := m105 pilot_runs part_clear part_fit
 
 .PHONY: proofs proofs-quick formal-mutants
 
