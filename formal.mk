@@ -4,17 +4,17 @@ FORMAL_MUTANTS := build/formal/mutants
 
 # Mutant miters, then the assumptions they use, each proved on the level
 # that drives the inputs
-PROOFS := m9 m15 m91 m25 m105 pilot_runs part_clear part_fit top_clear top_pass
+PROOFS := m9 m15 m91 m25 m105 pilot_runs part_clear part_fit top_clear top_clear_eco1
 PROOFS_QUICK := m105 pilot_runs part_clear part_fit
 
 .PHONY: proofs proofs-quick formal-mutants
 
 # Mutated copies from the kept patches
-formal-mutants:
+formal-mutants: eco1-src
 	@rm -rf $(FORMAL_MUTANTS)
 	@for patch in formal/mutants/*.patch; do formal/mutate.sh $$patch $(FORMAL_MUTANTS) || exit 1; done
 
-proofs: formal-mutants
+proofs: eco1-src formal-mutants
 	@formal/run.sh $(PROOFS)
 
 proofs-quick: formal-mutants
