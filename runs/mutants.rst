@@ -1,104 +1,274 @@
 Surviving mutants
 =================
 
-The sign-off mutation check, ``signoff run signoff/trb_part.toml --only mutants
---out build/mut_part -j 2`` and the same for signoff/trb_top.toml into
-build/mut_top, passed at both levels but left six mutants alive:
+The sign-off mutation check draws 30 mutants and 20 control mutants from the
+RTL of a level and runs the level's benches on each. A mutant that no bench
+catches is a survivor. This record gives every survivor of the three
+configurations, whether it can change an output, and the proof or the test
+that answers it. ``make proofs`` runs every proof, and each proof's fault
+case, again.
+
+The check was run on commit 6185c2d, after ``make trb_part-synth``,
+``make trb_top-synth`` and ``make eco1-synth``, with one thread each:
 
 ::
 
-   trb_part  PASS  mutants  all: 90 % (at least 85), 27 of 30 caught; control: 95 % (at least 70), 19 of 20 caught
-   trb_top   PASS  mutants  all: 96.667 % (at least 85), 29 of 30 caught; control: 95 % (at least 70), 19 of 20 caught
+   signoff run signoff/trb_part.toml --only mutants --out build/so_mut_part -j 1
+   signoff run signoff/trb_top.toml --only mutants --out build/so_mut_top -j 1
+   signoff run signoff/trb_top_eco1.toml --only mutants --out build/so_mut_eco1 -j 1
 
-Each survivor was matched to its gate in the check's mutated netlist and traced
-through the RTL. A miter of the module and a hand-written mutated copy then
-went to sby in a scratch folder outside the repository, which is not kept,
-with clock gates modeled as the kit's latch and AND. Both
-copies start at zero, reset is held for two cycles and may return at any time,
-and scan_en is low. Valid flags are compared always and their data while they
-are high, and helper invariants tie the copies' registers together. Each miter
-failed on a harmful variant of its mutant or assumption, and covers or a
-bounded run reached the compared events under the assumptions.
+=============  ===========================  ================  ======  =========
+Configuration  All (at least 85%)           Control (70%)     Time    Survivors
+=============  ===========================  ================  ======  =========
+trb_part       93.3% (28 of 30)             95.0% (19 of 20)  1483 s  9, 15, 91
+trb_top        96.7% (29 of 30)             95.0% (19 of 20)  2086 s  25, 105
+trb_top-eco1   93.3% (28 of 30)             95.0% (19 of 20)  2010 s  20, 25, 105
+=============  ===========================  ================  ======  =========
+
+The partition's figure of 93.3% counts its extra bench, which catches
+mutant 14. By the design's own bench alone, which is what binds at a release,
+the partition has 90.0%.
+
+Survivors
+---------
+
+The mutation is the check's own text, from mutants/mutants.csv of each run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 22 8 38 20
+   :widths: 6 10 36 8 40
 
    * - No.
      - Level
      - Mutation
      - Output change
-     - Reason
-     - Proof
+     - Answer
    * - 9
      - trb_part
-     - SE of the u_correlator0.g_pair[3] clock gate tied high
+     - rtl/trb_clock_gate.sv:10: u_correlator0.g_pair[0].u_clock_gate.scan_en stuck at 1 at pin SE of u_correlator0.g_pair[3].u_clock_gate.u_icg
      - no
-     - The mutant clocks the last pair's accumulators in every cycle. Every run of terms begins with pilot_first, which overwrites the sum, and the pair is read only in the cycle after its last term.
-     - proved, k-induction, pilot generator with both correlators, any pass sequence (s9)
+     - proved, task m9, assuming pilot_runs
    * - 14
      - trb_part
-     - reset of u_interp_y0.history[6] written to entry 7
+     - bit 0 of a constant inverted in 'memwr_v2', in the logic of u_interp_y0.history (Yosys's $memwr_v2, pin ADDR, bit 0 of 4)
      - yes
-     - Entry 6 keeps its value through a reset. The first beat after it reads the entry with a delay D of 5 to 7 (at D = 7 also with f = 0), where the output must be zero.
-     - disproved, BMC trace at cycle 12 with phase words of 0xE0, and by simulation (s14); killed by tb/trb_part_tb.sv
+     - caught by the partition's extra bench, tb/trb_part_tb.sv (run +test=reset)
    * - 15
      - trb_part
-     - '!rst_n' removed from the clear of u_peak_fit0.found
+     - rtl/trb_peak_fit.sv:144: '!rst_n' stuck at 0 in '!rst_n || clear', in the logic of u_peak_fit0.found
      - no
-     - found and right_pending are read only with phi_valid. After a reset no pass reaches the fit before a new capture, whose clear zeroes both.
-     - proved, k-induction, assuming no pair_valid between a reset and the next clear (s15)
+     - proved, task m15, assuming part_clear, top_clear and top_clear_eco1
    * - 91
      - trb_part
-     - u_peak_fit0 gate enable forced high
+     - rtl/trb_peak_fit.sv:71: '!rst_n' stuck at 1, in the logic of u_peak_fit0.gate_enable
      - no
-     - The fit registers load only under phi_valid, fit_start or dividing, which open the gate anyway. The square and phi stages are read only one cycle after a cycle with the gate open.
-     - proved, k-induction, no input assumption (s91)
+     - proved, task m91, no assumption
    * - 25
-     - trb_top
-     - u_part2.u_peak_fit0.top_lag[5] set on gated edges without phi_valid
+     - trb_top, trb_top-eco1
+     - rtl/trb_peak_fit.sv:115: u_part2.u_peak_fit0.top_lag[5] stuck at 1 in 'if (phi_valid) begin', in the logic of u_part2.u_peak_fit0.top_lag (Yosys's $mux, pin A, bit 5 of 9)
      - no
-     - top_lag is read only at fit_start. A pass ends its terms by word 251, so the last pair_valid comes at most two cycles after window_end, and the last gated edge before the fit is the last compare.
-     - proved, PDR (176 s) and k-induction, assuming a pair_valid in the 7 cycles up to window_end, none 3 to 5 cycles after it, and window ends 16 cycles apart (s25)
+     - proved, task m25, assuming part_fit, whose own assumption on the top is open
    * - 105
-     - trb_top
-     - u_part2.u_pilot_gen0.last_pass loaded in every cycle without pass_start
+     - trb_top, trb_top-eco1
+     - rtl/trb_pilot_gen.sv:54: u_part2.u_pilot_gen0.pass_start inverted as the condition of 'if (pass_start) begin', in the logic of u_part2.u_pilot_gen0.last_pass
      - no
-     - last_pass is read only at address 255. The top changes ctl_last only with ctl_pass or at a capture start, when no pass reads, so the flag taken a cycle late is the pass's own.
-     - proved, k-induction, assuming pass_last changes only with pass_start or while read_enable is low (s105)
+     - proved, task m105, whose assumption on the top is open
+   * - 20
+     - trb_top-eco1
+     - rtl/trb_sync.sv:11: u_loop.u_sync_ref_reset.meta stuck at 0
+     - yes
+     - needs a better test (below)
 
-Survivor 14 is killed by a partition-level testbench, tb/trb_part_tb.sv,
-run by the partition's sign-off as an extra bench (signoff/trb_part.toml).
-It sends ten beats with nonzero samples, resets the partition for one cycle
-in mid-traffic, loads ph_word 0xE0 on ph_load[0] in the first cycle after
-the reset, and compares every symbol of both subcarriers with the
-interpolator's equation over history cleared by the reset. The frozen bench
-reaches the partition only through trb_top, which loads a phase word only
-after a TRACK hit, long after entry 6 is refilled, so only this bench can
-see the mutant. ``signoff run signoff/trb_part.toml --only mutants --out
-build/mut14_mutants -j 2`` on the working tree of commit f9312b0, which adds
-the bench:
+Survivors 25 and 105 are the same mutants in release 1.0's top and in ECO 1's
+top, because ECO 1 changes only trb_acquisition and the draw follows each
+expression's text.
+
+Miters
+------
+
+Each proof compares the RTL module that holds the mutation with a mutated
+copy of it. The copy is made by formal/mutate.sh from a kept patch in
+formal/mutants/, which changes exactly the net, condition or register bit
+that the check names and gives the module a new name. The miter drives both
+copies with the same inputs and compares every output in every cycle, valid
+or not. Both copies start from zeros, as the check's own proofs do, and
+scan_en is held low, as the check holds it.
+
+Clock gates are the kit's cell as a latch and an AND gate
+(formal/icg_model.sv). The miters of clock-gated modules run in sby's
+multiclock mode, with clk toggling on every solver step (formal/clock.v), and
+register their inputs on clk, as the units that drive them do. Helper
+assertions tie the registers of the two copies together, so that
+k-induction closes in a few cycles.
+
+Every task has a fault case, which must fail: a harmful variant of the
+mutant, or the miter without its input assumption. ``make proofs`` fails if
+a proof does not pass or a fault case does not fail, and a time-out (20
+minutes a task), an error or an undecided proof counts as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 12 48
+
+   * - Task
+     - Miter
+     - Engine
+     - Result
+     - Fault case
+   * - m9
+     - trb_correlator
+     - smtbmc yices, k-induction
+     - PASS, 31 s
+     - the run assumption dropped: the magnitudes differ (FAIL)
+   * - m15
+     - trb_peak_fit
+     - smtbmc yices, k-induction
+     - PASS
+     - the clear assumption dropped: est_lag and est_edge differ (FAIL)
+   * - m91
+     - trb_peak_fit
+     - smtbmc yices, k-induction
+     - PASS
+     - phi_valid left out of the gate enable: est_edge differs (FAIL)
+   * - m25
+     - trb_peak_fit
+     - smtbmc yices, k-induction
+     - PASS
+     - the window assumptions dropped: est_peak differs (FAIL)
+   * - m105
+     - trb_pilot_gen
+     - smtbmc yices, k-induction
+     - PASS
+     - the last-pass assumption dropped: window_end differs at step 257 (FAIL)
+
+Assumptions
+-----------
+
+An assumption of a miter is a property of the module's inputs. Each is
+proved on the level that drives them, and where that proof in turn assumes
+something of the partition's ports, that property is proved on trb_top, with
+the partitions as black boxes and the top's own inputs free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 18 14 24
+
+   * - Task
+     - Property
+     - Level
+     - Engine, result
+     - Fault case
+   * - pilot_runs
+     - The terms of a run of the last lag pair follow each other from one with pilot_first, and pair_done follows the last term at once (used by m9)
+     - trb_pilot_gen, all inputs free
+     - smtbmc yices, PASS
+     - emit_first one word late (FAIL)
+   * - part_clear
+     - No pair_valid reaches u_peak_fit0 between a reset and the next clear (used by m15), given the port property of top_clear
+     - trb_part, datapath units as black boxes
+     - abc pdr, PASS
+     - the port property dropped (FAIL)
+   * - top_clear
+     - No ctl_pass of a partition's subcarrier 0 between a partition reset (or power-up) and the next ctl_capture
+     - trb_top, partitions as black boxes
+     - abc pdr, PASS
+     - ctl_pass high in reset (FAIL)
+   * - top_clear_eco1
+     - The same on the ECO'd top (build/eco1/src)
+     - trb_top after ECO 1
+     - abc pdr, PASS
+     - the same fault on the ECO'd acquisition (FAIL)
+   * - part_fit
+     - A pair_valid in the 7 cycles up to each window_end at u_peak_fit0, none 3 or 4 cycles after it, window ends at least 16 cycles apart, and ctl_pair_lag changing only with a pair or after a reset (used by m25), given that every pass is 8 words or longer, ends by word 251, and ends exactly there when it is the last
+     - trb_part, datapath units as black boxes
+     - smtbmc yices, PASS
+     - the pass property dropped (FAIL)
+   * - m105 itself
+     - ctl_last changes only with ctl_pass or while no pass of the subcarrier reads (the 256 cycles after a ctl_pass), taken at the pilot generator's inputs
+     - trb_pilot_gen
+     - assumed
+     - not proved on trb_top (open)
+
+The pass property that part_fit assumes and the last-pass property of m105
+were stated on trb_top as task top_pass (formal/top_pass.sby), with the
+partitions kept but their datapath units as black boxes, so that each
+partition's estimate arrives when its fit ends. abc pdr did not decide it:
+it was stopped after 45 minutes at frame 400 or more, so top_pass is not in
+``make proofs``. Both properties need the partition's timing: the top starts
+a new capture only after the estimate of the window, and a capture that
+started while passes run would reset ctl_lag_base and change ctl_last in the
+middle of a pass. The properties hold in every bench run, where captures wait
+for the estimate, but no proof shows it, so 25 and 105 stay proved only
+under assumptions on the composed top.
+
+Survivor 14
+-----------
+
+Survivor 14 changes a partition output. Entry 6 of u_interp_y0's history keeps
+its value through a partition reset, and the first beat after the reset reads
+it with a delay of 5 to 7 (at 7 also with fraction 0), where the output must
+be zero. The partition's extra bench (tb/trb_part_tb.sv, +test=reset) sends
+ten beats, resets the partition for one cycle in mid-traffic, loads ph_word
+0xE0 on ph_load[0] in the first cycle after the reset, and compares every
+symbol with the interpolator's equation over cleared history. It catches 14
+in this run (``14,all,caught,trb_part_tb.test=reset``). trb_top loads a phase
+word only after a TRACK hit, long after entry 6 is refilled, so the design's
+own bench cannot see it, and an extra bench does not count at a release.
+
+Survivor 20 of ECO 1
+--------------------
+
+Survivor 20 changes an output. With the first stage of u_loop's synchronizer
+of ref_rst_n stuck at 0, the clk side always reads the refclk side as in
+reset, so a reset of the clk domain alone clears the tuning request and the
+word register. The Interface of the timing recovery bank (section Resets)
+requires both to be kept until the acknowledge returns. Release 1.0's bench
+caught this mutant in its reset_clk run (run 20 of build/so_mut_top):
 
 ::
 
-   14,all,caught,trb_part_tb.test=reset,"bit 0 of a constant inverted in 'memwr_v2', in the logic of u_interp_y0.history ..."
-   PASS mutants  all: 93.333 % (28 of 30 caught); control: 95 % (19 of 20 caught)
-   all: 90.0% by the design's own bench alone, which is what binds at a release
+   cycle 8894: error: tuning port differs from the model at refclk cycle 1308: tune_req 1, model 1; tune_word 000000, model 800088; tune_ack 0
 
-Its log gives Y symbol e4c7 where 0000 is expected for the first beat after
-the reset. An extra bench does not count at a release, so the release figure
-stays at 90%. The partition's sign-off in the closing run (P12) gave the
-same: 93.3% in all, 90.0% by the design's own bench. The bench leaves two points unjudged, as the Interface of the
-timing recovery bank does not state them: the outputs of beats already
-inside the partition when rst_n falls, and whether a beat in the first cycle
-after a reset is taken. It checks delays of 3, 4 and 7 but not 5 and 6 on
-their own, with one set of sample values, and it runs only in Verilator
-(Icarus rejects its associative arrays).
+The bench of ECO 1 changes the period timing, and its reset_clk run passes
+with the mutant (run 20 of build/so_mut_eco1). Why the clk reset no longer
+meets an outstanding request was not traced. A better test gives the reset
+a fixed place relative to the transfer rather than to a phase update:
 
-The assumptions of 15, 25 and 105 follow from the pilot generator, the
-acquisition RTL and the Interface of the timing recovery bank (sections Ports
-of trb_part and Acquire, confirm and track), but were not proved on the
-composed levels. Scan shift mode was not checked, and power-up states other
-than zero were reached only through later resets. A first miter of 14 that
-compared every cycle stalled in the multipliers for 20 minutes. The frozen
-testbench was not changed, and the top's mutation check was not rerun.
+1. Bring every subcarrier to TRACK as reset_clk does, with ref_rst_n high
+   throughout and the synthesizer's acknowledge held low.
+2. Wait for the clk cycle in which the bank's request rises (the model's
+   request, one cycle after the due flag is set by a period).
+3. Two clk cycles later, hold rst_n low for three cycles. The refclk side has
+   not taken the request yet, as its synchronizer needs two refclk cycles.
+4. Expect tune_req to rise within four refclk cycles with the tune_word that
+   was launched before the reset, compare the port with the model, and then
+   release the acknowledge.
+
+On the mutant, the refclk side either takes a word register that the reset
+has cleared (tune_word 000000, as release 1.0's run showed) or never sees the
+request. tb/trb_tb.sv was not changed here, so this scenario has no run.
+
+What was run and what was not
+-----------------------------
+
+``make proofs`` on commit COMMIT ran the ten tasks above with their fault
+cases on one thread:
+
+::
+
+   PROOFS_LOG
+
+Not run or not proved:
+
+- top_pass (the pass and last-pass properties on trb_top) did not finish in
+  45 minutes with abc pdr, and no k-induction with helper assertions was
+  tried. The same task on the ECO'd top was stopped after a few seconds to
+  free its thread.
+- Scan shift mode (scan_en high) was not checked. The check holds scan_en
+  low as well.
+- The miters start from zeros, as the check's proofs do. Other power-up
+  states are reached only through a reset in the proofs.
+- The proofs of 9, 15 and 91 cover subcarrier 0 of the partition, where the
+  check placed the mutants. part_clear and part_fit check u_peak_fit0, and
+  top_clear every partition's subcarrier 0.
+- The scenario for survivor 20 was not run.

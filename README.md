@@ -111,12 +111,14 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   whose function did not, and only sign-off's equivalence proof showed it
   (runs/eco1.rst). It now reuses only nets with the same RTL name and biases
   the words, and sign-off's equiv check remains the proof.
-- Three surviving mutants of the partition and two of the top in release
-  1.0's draw are proved unable to change an output by module miters, three
-  of them under input assumptions that were not proved on the composed
-  levels (runs/mutants.rst). The proofs are not kept in the repository.
-  Survivor 14 is caught only by the partition's extra bench, which does not
-  count at a release.
+- Three surviving mutants of the partition and two of the top are proved
+  unable to change an output by module miters (`make proofs`,
+  runs/mutants.rst). The assumptions of the partition's survivors are
+  proved on the partition and the top, but those of the top's survivors 25
+  and 105 on the top's pass controls are not. Survivor 14 is caught only by
+  the partition's extra bench, which does not count at a release, and ECO
+  1's survivor 20, which changes the tuning port after a clk reset, needs a
+  better reset_clk test.
 - The partition's worst hold slack is +3.3 ps (a flop to the next flop's
   scan input with no cell between them), and the top's sign-off figures
   are within a few ps of their limits. The top's VSS drop sits at the
@@ -168,6 +170,7 @@ build/eco1.
 | `make handoff-1.0` | the same views of release 1.0 (top T16) in build/handoff-1.0 |
 | `make checks` | the project's own checks on release 1.0's levels |
 | `make check-faults` | each own check on its bad input, which must fail |
+| `make proofs` | the sby proofs that the surviving mutants change no output, and of the input assumptions they use, each with a fault case that must fail (runs/mutants.rst) |
 | `make latency` | both latency bounds from the top-level testbench |
 | `make check-scan` | scan flush through every chain of both levels |
 | `make check-reset` | the four-state Icarus reset run of the top RTL |
