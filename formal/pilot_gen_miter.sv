@@ -81,9 +81,10 @@ module pilot_gen_miter
     pass_last_before <= pass_last;
 
 `ifndef FAULT
-  // The last-pass flag changes only with a pass start or while no pass reads
+  // The last-pass flag changes only with a pass start, while no pass reads
+  // or in a reset
   always_comb
-    assume (pass_last == pass_last_before || pass_start || !read_enable[0]);
+    assume (pass_last == pass_last_before || pass_start || !read_enable[0] || !rst_n);
 
   // Tie the copies, whose flags differ only while no pass reads and at
   // the first word of a pass
