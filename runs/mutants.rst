@@ -8,7 +8,8 @@ configurations, whether it can change an output, and the proof or the test
 that answers it. ``make proofs`` runs every proof, and each proof's fault
 case, again.
 
-The check was run on commit 6185c2d, after ``make trb_part-synth``,
+The check was run on the RTL of commit 6185c2d, which this record does not
+change, after ``make trb_part-synth``,
 ``make trb_top-synth`` and ``make eco1-synth``, with one thread each:
 
 ::
@@ -67,12 +68,12 @@ The mutation is the check's own text, from mutants/mutants.csv of each run.
      - trb_top, trb_top-eco1
      - rtl/trb_peak_fit.sv:115: u_part2.u_peak_fit0.top_lag[5] stuck at 1 in 'if (phi_valid) begin', in the logic of u_part2.u_peak_fit0.top_lag (Yosys's $mux, pin A, bit 5 of 9)
      - no
-     - proved, task m25, assuming part_fit, whose own assumption on the top is open
+     - proved, task m25, assuming part_fit, top_pass and top_pass_eco1
    * - 105
      - trb_top, trb_top-eco1
      - rtl/trb_pilot_gen.sv:54: u_part2.u_pilot_gen0.pass_start inverted as the condition of 'if (pass_start) begin', in the logic of u_part2.u_pilot_gen0.last_pass
      - no
-     - proved, task m105, whose assumption on the top is open
+     - proved, task m105, assuming top_pass and top_pass_eco1
    * - 20
      - trb_top-eco1
      - rtl/trb_sync.sv:11: u_loop.u_sync_ref_reset.meta stuck at 0
@@ -96,10 +97,11 @@ scan_en is held low, as the check holds it.
 
 Clock gates are the kit's cell as a latch and an AND gate
 (formal/icg_model.sv). The miters of clock-gated modules run in sby's
-multiclock mode, with clk toggling on every solver step (formal/clock.v), and
-register their inputs on clk, as the units that drive them do. Helper
-assertions tie the registers of the two copies together, so that
-k-induction closes in a few cycles.
+multiclock mode, with clk toggling on every solver step (formal/clock.v),
+so a clk cycle takes two steps there. The peak fit's miter registers its
+inputs on clk, as the units that drive them do. Helper assertions tie the
+registers of the two copies together, so that k-induction closes in a few
+cycles.
 
 Every task has a fault case, which must fail: a harmful variant of the
 mutant, or the miter without its input assumption. ``make proofs`` fails if
@@ -118,88 +120,87 @@ minutes a task), an error or an undecided proof counts as a miss.
    * - m9
      - trb_correlator
      - smtbmc yices, k-induction
-     - PASS, 31 s
-     - the run assumption dropped: the magnitudes differ (FAIL)
+     - PASS, 33 s
+     - run assumption dropped, magnitude_even differs at step 3
    * - m15
      - trb_peak_fit
      - smtbmc yices, k-induction
-     - PASS
-     - the clear assumption dropped: est_lag and est_edge differ (FAIL)
+     - PASS, 20 s
+     - clear assumption dropped, est_lag differs at step 19
    * - m91
      - trb_peak_fit
      - smtbmc yices, k-induction
-     - PASS
-     - phi_valid left out of the gate enable: est_edge differs (FAIL)
+     - PASS, 18 s
+     - phi_valid left out of the gate enable, est_edge differs at step 13
    * - m25
      - trb_peak_fit
      - smtbmc yices, k-induction
-     - PASS
-     - the window assumptions dropped: est_peak differs (FAIL)
+     - PASS, 24 s
+     - window assumptions dropped, est_edge differs at step 13
    * - m105
      - trb_pilot_gen
      - smtbmc yices, k-induction
-     - PASS
-     - the last-pass assumption dropped: window_end differs at step 257 (FAIL)
+     - PASS, 1 s
+     - last-pass assumption dropped, window_end differs at step 257
 
 Assumptions
 -----------
 
 An assumption of a miter is a property of the module's inputs. Each is
-proved on the level that drives them, and where that proof in turn assumes
+proved on the level that drives them. Where that proof in turn assumes
 something of the partition's ports, that property is proved on trb_top, with
-the partitions as black boxes and the top's own inputs free.
+the top's own inputs free and the partitions as black boxes, or, where the
+top's behaviour depends on when an estimate returns, with the partition's
+pilot generator and peak fit kept and its datapath units and estimate values
+left free. The top-level tasks run on release 1.0's RTL and again on ECO 1's
+patched copy (build/eco1/src, from ``make eco1-src``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 18 14 24
+   :widths: 12 38 18 12 20
 
    * - Task
      - Property
      - Level
-     - Engine, result
+     - Engine
      - Fault case
    * - pilot_runs
      - The terms of a run of the last lag pair follow each other from one with pilot_first, and pair_done follows the last term at once (used by m9)
-     - trb_pilot_gen, all inputs free
-     - smtbmc yices, PASS
-     - emit_first one word late (FAIL)
+     - trb_pilot_gen, inputs free
+     - smtbmc, k-induction
+     - emit_first one word late
    * - part_clear
      - No pair_valid reaches u_peak_fit0 between a reset and the next clear (used by m15), given the port property of top_clear
-     - trb_part, datapath units as black boxes
-     - abc pdr, PASS
-     - the port property dropped (FAIL)
-   * - top_clear
-     - No ctl_pass of a partition's subcarrier 0 between a partition reset (or power-up) and the next ctl_capture
+     - trb_part
+     - abc pdr
+     - the port property dropped
+   * - top_clear, top_clear_eco1
+     - No ctl_pass of a partition's subcarrier 0 between a partition reset (or power-up) and the next ctl_capture, for all four partitions
      - trb_top, partitions as black boxes
-     - abc pdr, PASS
-     - ctl_pass high in reset (FAIL)
-   * - top_clear_eco1
-     - The same on the ECO'd top (build/eco1/src)
-     - trb_top after ECO 1
-     - abc pdr, PASS
-     - the same fault on the ECO'd acquisition (FAIL)
+     - abc pdr
+     - ctl_pass high in reset
    * - part_fit
-     - A pair_valid in the 7 cycles up to each window_end at u_peak_fit0, none 3 or 4 cycles after it, window ends at least 16 cycles apart, and ctl_pair_lag changing only with a pair or after a reset (used by m25), given that every pass is 8 words or longer, ends by word 251, and ends exactly there when it is the last
-     - trb_part, datapath units as black boxes
-     - smtbmc yices, PASS
-     - the pass property dropped (FAIL)
-   * - m105 itself
-     - ctl_last changes only with ctl_pass or while no pass of the subcarrier reads (the 256 cycles after a ctl_pass), taken at the pilot generator's inputs
-     - trb_pilot_gen
-     - assumed
-     - not proved on trb_top (open)
+     - At u_peak_fit0, a pair_valid in the 7 cycles up to each window_end, none 3 or 4 cycles after it, and window ends at least 16 cycles apart (used by m25), given the pass property of top_pass
+     - trb_part
+     - smtbmc, k-induction
+     - the pass property dropped
+   * - top_pass, top_pass_eco1
+     - At u_part2's subcarrier 0, every ctl_pass has a length of 8 or more and ends by word 251, a last pass ends exactly there (used by part_fit), and ctl_last changes only with ctl_pass, in a partition reset, or while no pass reads, that is, with no ctl_pass in the 256 cycles before (used by m105)
+     - trb_top, partition 2 abstracted
+     - smtbmc, k-induction
+     - ctl_pass high in reset
 
-The pass property that part_fit assumes and the last-pass property of m105
-were stated on trb_top as task top_pass (formal/top_pass.sby), with the
-partitions kept but their datapath units as black boxes, so that each
-partition's estimate arrives when its fit ends. abc pdr did not decide it:
-it was stopped after 45 minutes at frame 400 or more, so top_pass is not in
-``make proofs``. Both properties need the partition's timing: the top starts
-a new capture only after the estimate of the window, and a capture that
-started while passes run would reset ctl_lag_base and change ctl_last in the
-middle of a pass. The properties hold in every bench run, where captures wait
-for the estimate, but no proof shows it, so 25 and 105 stay proved only
-under assumptions on the composed top.
+m105's assumption is stated at the pilot generator's inputs, and top_pass
+states it at the partition's ports. The partition registers every one of
+these ports once (ctl_pass, ctl_last and rst_n alike) before the pilot
+generator, so the two statements differ only by that cycle. This link is
+read from trb_part.sv, not proved by a task.
+
+abc pdr was tried on top_pass first and did not decide it: after 18 minutes
+it was stopped on one of the properties at frame 513. k-induction with helper
+assertions proves it in seconds. The helpers tie subcarrier 4's capture,
+passes, pass reads, fit and estimate to its in_flight and armed flags, and
+the pass count of the acquisition to the partition's read address.
 
 Survivor 14
 -----------
@@ -236,8 +237,8 @@ a fixed place relative to the transfer rather than to a phase update:
 
 1. Bring every subcarrier to TRACK as reset_clk does, with ref_rst_n high
    throughout and the synthesizer's acknowledge held low.
-2. Wait for the clk cycle in which the bank's request rises (the model's
-   request, one cycle after the due flag is set by a period).
+2. Wait for the clk cycle in which the model raises its tuning request
+   inside the bank.
 3. Two clk cycles later, hold rst_n low for three cycles. The refclk side has
    not taken the request yet, as its synchronizer needs two refclk cycles.
 4. Expect tune_req to rise within four refclk cycles with the tune_word that
@@ -251,24 +252,47 @@ request. tb/trb_tb.sv was not changed here, so this scenario has no run.
 What was run and what was not
 -----------------------------
 
-``make proofs`` on commit COMMIT ran the ten tasks above with their fault
-cases on one thread:
+``make proofs`` on commit 229b1e3 ran the twelve tasks with their fault
+cases on one thread, in about five minutes:
 
 ::
 
-   PROOFS_LOG
+   proofs: m9 prove PASS in 33 s
+   proofs: m9 fault FAIL in 2 s
+   proofs: m15 prove PASS in 20 s
+   proofs: m15 fault FAIL in 9 s
+   proofs: m91 prove PASS in 18 s
+   proofs: m91 fault FAIL in 5 s
+   proofs: m25 prove PASS in 24 s
+   proofs: m25 fault FAIL in 5 s
+   proofs: m105 prove PASS in 1 s
+   proofs: m105 fault FAIL in 17 s
+   proofs: pilot_runs prove PASS in 0 s
+   proofs: pilot_runs fault FAIL in 1 s
+   proofs: part_clear prove PASS in 1 s
+   proofs: part_clear fault FAIL in 1 s
+   proofs: part_fit prove PASS in 1 s
+   proofs: part_fit fault FAIL in 11 s
+   proofs: top_clear prove PASS in 61 s
+   proofs: top_clear fault FAIL in 2 s
+   proofs: top_clear_eco1 prove PASS in 61 s
+   proofs: top_clear_eco1 fault FAIL in 2 s
+   proofs: top_pass prove PASS in 8 s
+   proofs: top_pass fault FAIL in 6 s
+   proofs: top_pass_eco1 prove PASS in 9 s
+   proofs: top_pass_eco1 fault FAIL in 7 s
+   proofs: PASS, 12 proofs held and each failed on its fault
 
 Not run or not proved:
 
-- top_pass (the pass and last-pass properties on trb_top) did not finish in
-  45 minutes with abc pdr, and no k-induction with helper assertions was
-  tried. The same task on the ECO'd top was stopped after a few seconds to
-  free its thread.
 - Scan shift mode (scan_en high) was not checked. The check holds scan_en
   low as well.
 - The miters start from zeros, as the check's proofs do. Other power-up
-  states are reached only through a reset in the proofs.
+  states are reached in the proofs only through a reset.
 - The proofs of 9, 15 and 91 cover subcarrier 0 of the partition, where the
-  check placed the mutants. part_clear and part_fit check u_peak_fit0, and
-  top_clear every partition's subcarrier 0.
-- The scenario for survivor 20 was not run.
+  check placed the mutants, and part_clear and part_fit check u_peak_fit0.
+  top_clear covers subcarrier 0 of all four partitions, top_pass only
+  u_part2's, where 25 and 105 sit.
+- The one-cycle link between the partition's ports and the pilot
+  generator's inputs, on which m105 rests, is argued from the RTL.
+- The scenario for survivor 20 was not run, and tb/trb_tb.sv was not changed.

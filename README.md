@@ -112,13 +112,13 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   (runs/eco1.rst). It now reuses only nets with the same RTL name and biases
   the words, and sign-off's equiv check remains the proof.
 - Three surviving mutants of the partition and two of the top are proved
-  unable to change an output by module miters (`make proofs`,
-  runs/mutants.rst). The assumptions of the partition's survivors are
-  proved on the partition and the top, but those of the top's survivors 25
-  and 105 on the top's pass controls are not. Survivor 14 is caught only by
-  the partition's extra bench, which does not count at a release, and ECO
-  1's survivor 20, which changes the tuning port after a clk reset, needs a
-  better reset_clk test.
+  unable to change an output by module miters, under input assumptions that
+  are proved in turn on the partition and on both tops (`make proofs`,
+  runs/mutants.rst). Scan shift mode is not covered. Survivor 14 is caught
+  only by the partition's extra bench, which does not count at a release.
+  ECO 1's survivor 20, which changes the tuning port after a clk reset, was
+  caught by release 1.0's reset_clk run but not by ECO 1's, and needs a
+  better test.
 - The partition's worst hold slack is +3.3 ps (a flop to the next flop's
   scan input with no cell between them), and the top's sign-off figures
   are within a few ps of their limits. The top's VSS drop sits at the
