@@ -21,7 +21,7 @@ ci-function-eco: eco1-src
 	signoff run signoff/trb_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top_eco1.function -j $(THREADS)
 
 # The quick mutant proofs, each with its fault case, on one thread
-ci-proofs:
+ci-proofs: eco1-src
 	@echo "ci: quick mutant proofs"
 	$(MAKE) proofs-quick
 
