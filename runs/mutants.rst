@@ -120,22 +120,22 @@ minutes a task), an error or an undecided proof counts as a miss.
    * - m9
      - trb_correlator
      - smtbmc yices, k-induction
-     - PASS, 33 s
+     - PASS, 38 s
      - run assumption dropped, magnitude_even differs at step 3
    * - m15
      - trb_peak_fit
      - smtbmc yices, k-induction
-     - PASS, 20 s
+     - PASS, 22 s
      - clear assumption dropped, est_lag differs at step 19
    * - m91
      - trb_peak_fit
      - smtbmc yices, k-induction
-     - PASS, 18 s
+     - PASS, 19 s
      - phi_valid left out of the gate enable, est_edge differs at step 13
    * - m25
      - trb_peak_fit
      - smtbmc yices, k-induction
-     - PASS, 24 s
+     - PASS, 25 s
      - window assumptions dropped, est_edge differs at step 13
    * - m105
      - trb_pilot_gen
@@ -252,33 +252,33 @@ request. tb/trb_tb.sv was not changed here, so this scenario has no run.
 What was run and what was not
 -----------------------------
 
-``make proofs`` on commit 229b1e3 ran the twelve tasks with their fault
-cases on one thread, in about five minutes:
+``make proofs`` on commit 71fa763 ran the twelve tasks with their fault
+cases on one thread, in about six minutes:
 
 ::
 
-   proofs: m9 prove PASS in 33 s
+   proofs: m9 prove PASS in 38 s
    proofs: m9 fault FAIL in 2 s
-   proofs: m15 prove PASS in 20 s
-   proofs: m15 fault FAIL in 9 s
-   proofs: m91 prove PASS in 18 s
-   proofs: m91 fault FAIL in 5 s
-   proofs: m25 prove PASS in 24 s
-   proofs: m25 fault FAIL in 5 s
+   proofs: m15 prove PASS in 22 s
+   proofs: m15 fault FAIL in 12 s
+   proofs: m91 prove PASS in 19 s
+   proofs: m91 fault FAIL in 4 s
+   proofs: m25 prove PASS in 25 s
+   proofs: m25 fault FAIL in 4 s
    proofs: m105 prove PASS in 1 s
-   proofs: m105 fault FAIL in 17 s
-   proofs: pilot_runs prove PASS in 0 s
+   proofs: m105 fault FAIL in 20 s
+   proofs: pilot_runs prove PASS in 1 s
    proofs: pilot_runs fault FAIL in 1 s
    proofs: part_clear prove PASS in 1 s
    proofs: part_clear fault FAIL in 1 s
    proofs: part_fit prove PASS in 1 s
-   proofs: part_fit fault FAIL in 11 s
-   proofs: top_clear prove PASS in 61 s
+   proofs: part_fit fault FAIL in 16 s
+   proofs: top_clear prove PASS in 60 s
    proofs: top_clear fault FAIL in 2 s
-   proofs: top_clear_eco1 prove PASS in 61 s
+   proofs: top_clear_eco1 prove PASS in 60 s
    proofs: top_clear_eco1 fault FAIL in 2 s
-   proofs: top_pass prove PASS in 8 s
-   proofs: top_pass fault FAIL in 6 s
+   proofs: top_pass prove PASS in 9 s
+   proofs: top_pass fault FAIL in 8 s
    proofs: top_pass_eco1 prove PASS in 9 s
    proofs: top_pass_eco1 fault FAIL in 7 s
    proofs: PASS, 12 proofs held and each failed on its fault
@@ -296,3 +296,6 @@ Not run or not proved:
 - The one-cycle link between the partition's ports and the pilot
   generator's inputs, on which m105 rests, is argued from the RTL.
 - The scenario for survivor 20 was not run, and tb/trb_tb.sv was not changed.
+- CI runs the quick four (m105, pilot_runs, part_clear, part_fit) as
+  ``make proofs-quick``, which took 44 s on its own. A full ``make ci`` with
+  this job was not run.
