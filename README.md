@@ -117,12 +117,15 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   whose function did not, and only sign-off's equivalence proof showed it
   (runs/eco1.rst). It now reuses only nets with the same RTL name and biases
   the words, and sign-off's equiv check remains the proof.
-- Three surviving mutants of the partition and two of the top in release
-  1.0's draw are proved unable to change an output by module miters, three
-  of them under input assumptions that were not proved on the composed
-  levels (runs/mutants.rst). The proofs are not kept in the repository.
-  Survivor 14 is caught only by the partition's extra bench, which does not
-  count at a release, and no sequence at trb_top's ports can show it.
+- Three surviving mutants of the partition and two of the top are proved
+  unable to change an output by module miters, under input assumptions that
+  are proved in turn on the partition and on both tops (`make proofs`,
+  runs/mutants.rst). Scan shift mode is not covered. Survivor 14 is caught
+  only by the partition's extra bench, which does not count at a release, and no sequence at trb_top's ports can
+  show it.
+  ECO 1's survivor 20, which changes the tuning port after a clk reset, was
+  caught by release 1.0's reset_clk run but not by ECO 1's, and needs a
+  better test.
 - The partition's worst hold slack is +3.3 ps (a flop to the next flop's
   scan input with no cell between them), and the top's sign-off figures
   are within a few ps of their limits. The top's VSS drop sits at the
@@ -174,6 +177,7 @@ build/eco1.
 | `make handoff-1.0` | the same views of release 1.0 (top T16) in build/handoff-1.0 |
 | `make checks` | the project's own checks on release 1.0's levels |
 | `make check-faults` | each own check on its bad input, which must fail |
+| `make proofs` | the sby proofs that the surviving mutants change no output, and of the input assumptions they use, each with a fault case that must fail (runs/mutants.rst) |
 | `make latency` | both latency bounds from the top-level testbench |
 | `make check-scan` | scan flush through every chain of both levels |
 | `make check-reset` | the four-state Icarus reset run of the top RTL |
