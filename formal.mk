@@ -4,8 +4,8 @@ FORMAL_MUTANTS := build/formal/mutants
 
 # Mutant miters, then the assumptions they use, each proved on the level
 # that drives the inputs
-PROOFS := m9 m15 m91 m25 m105 pilot_runs part_clear part_fit top_clear top_clear_eco1 top_pass top_pass_eco1
-PROOFS_QUICK := m105 pilot_runs part_clear part_fit
+PROOFS := m9 m15 m91 m25 m105 m14 pilot_runs part_clear part_fit top_clear top_clear_eco1 top_pass top_pass_eco1 top_load top_load_eco1
+PROOFS_QUICK := m105 pilot_runs part_clear part_fit top_load top_load_eco1
 
 .PHONY: proofs proofs-quick formal-mutants
 

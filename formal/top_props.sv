@@ -81,6 +81,23 @@ module top_props
 `endif
   end
 
+`ifdef LOAD_AFTER_BEATS
+  // Count the sample beats at u_interp_y0 of u_part0 since its reset, up to
+  // two, power-up included
+  logic [1:0] beat_count = 2'd0;
+
+  always_ff @(posedge clk)
+    if (!u_top.u_part0.u_interp_y0.rst_n)
+      beat_count <= 2'd0;
+    else if (u_top.u_part0.u_interp_y0.sample_valid && beat_count != 2'd2)
+      beat_count <= beat_count + 2'd1;
+
+  // No phase load there out of reset before the cycle of the second beat
+  always_comb
+    assert (!(u_top.u_part0.u_interp_y0.ph_load && u_top.u_part0.u_interp_y0.rst_n
+              && beat_count + 2'(u_top.u_part0.u_interp_y0.sample_valid) < 2'd2));
+`endif
+
 `ifdef PASS_HELPERS
   // Tie subcarrier 4's window, passes and estimate to its arming, for
   // k-induction
