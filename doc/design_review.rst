@@ -128,8 +128,10 @@ C13  Six mutants survived at the two levels after   minor    Five are proved una
      the testbench's fit phase.                              module miters. Survivor 14 changes a           tb/trb_part_tb.sv, the partition's extra
                                                              partition output only after a partition reset  bench, catches 14 (28 of 30 with it; an extra
                                                              followed at once by a phase load with delay    bench does not count at a release).
-                                                             7, which trb_top never drives, so a
-                                                             partition-level testbench now drives it.
+                                                             7, which trb_top never drives, so a            m14 of make proofs proves the interpolator
+                                                             partition-level testbench now drives it.       unchanged while no load precedes the second
+                                                                                                            beat after a reset, and top_load and
+                                                                                                            top_load_eco1 prove that trb_top keeps that.
 C14  Flat timing missed setup by 19.3 ps on         serious  Each chain ends on the flop nearest its        Flat timing of T11 with P11; the scan flush
      partition registers to scan_out, because scan           scan_out pin.                                  through every chain.
      chains ended far from their scan_out pins (T8

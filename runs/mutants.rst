@@ -52,8 +52,8 @@ The mutation is the check's own text, from mutants/mutants.csv of each run.
    * - 14
      - trb_part
      - bit 0 of a constant inverted in 'memwr_v2', in the logic of u_interp_y0.history (Yosys's $memwr_v2, pin ADDR, bit 0 of 4)
-     - yes
-     - caught by the partition's extra bench, tb/trb_part_tb.sv (run +test=reset)
+     - at trb_part only
+     - caught only by the partition's extra bench, tb/trb_part_tb.sv (run +test=reset); proved unable to change trb_top's outputs, task m14, assuming top_load and top_load_eco1
    * - 15
      - trb_part
      - rtl/trb_peak_fit.sv:144: '!rst_n' stuck at 0 in '!rst_n || clear', in the logic of u_peak_fit0.found
@@ -142,6 +142,11 @@ minutes a task), an error or an undecided proof counts as a miss.
      - smtbmc yices, k-induction
      - PASS, 1 s
      - last-pass assumption dropped, window_end differs at step 257
+   * - m14
+     - trb_interpolator
+     - smtbmc yices, k-induction
+     - PASS, 150 s
+     - load assumption dropped and ph_word held at 0xE0, symbol differs at step 10
 
 Assumptions
 -----------
@@ -189,6 +194,11 @@ patched copy (build/eco1/src, from ``make eco1-src``).
      - trb_top, partition 2 abstracted
      - smtbmc, k-induction
      - ctl_pass high in reset
+   * - top_load, top_load_eco1
+     - At u_part0's u_interp_y0, no ph_load out of reset before the cycle of the second sample_valid after a reset or power-up (used by m14)
+     - trb_top, the partition's pilot path and fit and the top's configuration as black boxes
+     - abc pdr
+     - word_valid of u_loop set in reset, which loads in the first cycle after the partition's reset
 
 m105's assumption is stated at the pilot generator's inputs, and top_pass
 states it at the partition's ports. The partition registers every one of
@@ -213,8 +223,9 @@ ten beats, resets the partition for one cycle in mid-traffic, loads ph_word
 0xE0 on ph_load[0] in the first cycle after the reset, and compares every
 symbol with the interpolator's equation over cleared history. It catches 14
 in this run (``14,all,caught,trb_part_tb.test=reset``). trb_top loads a phase
-word only after a TRACK hit, long after entry 6 is refilled, so the design's
-own bench cannot see it, and an extra bench does not count at a release.
+word only after a TRACK hit, long after the kept value has left the history,
+so the design's own bench cannot see it, and an extra bench does not count at
+a release. Task m14 proves this (below).
 
 Survivor 20 of ECO 1
 --------------------
@@ -252,25 +263,39 @@ request. tb/trb_tb.sv was not changed here, so this scenario has no run.
 Survivor 14 from the top level
 ------------------------------
 
-No run of the top-level bench can catch survivor 14, because no sequence at
-the ports of trb_top makes the kept entry show:
+The kept value sits in history[6] until the first sample beat after the
+reset, and that beat moves it to history[8], where it stays until the
+second. The taps take window entries D to D + 3 (D = phase[7:5]), and the two
+entries are window entries 8 and 10, so D = 5 to 7 reads the first and
+D = 7 the second. A reset writes PHASE_RESET (128, so D = 4), which reads
+neither. Only a phase load before the second beat can therefore show the
+mutant. A count of cycles after the reset would not serve as the
+assumption, because the history shifts only on sample beats and the port may
+stay idle after a reset.
 
-- history[6] is read only as window entry 8, and the taps take window
-  entries D to D + 3 (D = phase[7:5]), so only D = 5 to 7 reads it.
-- A reset of the partition writes PHASE_RESET (128, so D = 4 and f = 0)
-  into the phase register, so the first beat after the reset reads history[2]
-  to history[5].
-- That beat shifts history[4], which the reset cleared, into history[6], so
-  the kept value is gone before the second beat.
-- The phase register loads only on ph_load_q, the registered ph_load of the
-  top. trb_loop raises ph_load from its register load, which is reset and
-  rises only after a TRACK hit has reached the loop. Every subcarrier is in
-  IDLE after a reset, so a whole window of 256 sample beats captured after the
-  reset comes before the first phase load.
-- A load in flight when the reset starts reaches the phase register by the
-  cycle in which the partition's reset begins, two cycles after the top's
-  (trb_reset registers part_reset_n and trb_part registers rst_n_q), and that
-  reset then overwrites it.
+m14 compares the interpolator with the mutant copy (formal/mutants/m14.patch,
+the reset write of history[6] sent to history[7]) under that assumption.
+Helper assertions tie the phase, the history but entries 6 and 8, the taps,
+the weights and the products of both copies, and allow entry 6 or 8 to differ
+only while the beat count is 0 or 1 and the phase is PHASE_RESET. Yosys
+reads the history as a memory, so the task maps it to registers before the
+zero start. The induction step takes most of the task's time.
+
+top_load and top_load_eco1 prove the assumption at the inputs of u_part0's
+u_interp_y0 (u_interp_x0 takes the same ones) in trb_top. The partition's
+input registers and trb_interpolator are kept, so the link from the top's
+ph_load to the interpolator's pin is part of the proof. The partition's
+capture, pilot buffer, pilot generator, correlator, peak fit and
+configuration, and the top's configuration decoder, tuning port, deskew,
+output stage and status are black boxes, so estimates, configuration values
+and their timing are free. abc pdr finds the invariant without helpers.
+
+The property holds because a phase load follows a TRACK hit, which needs at
+least three window starts after the reset, each on a sample beat of its own,
+and because the partition's reset starts two cycles after the top's, so that
+a load in flight is overwritten. The earlier reading of the RTL in this
+record held that the first beat after the reset clears the kept value. It
+moves it to history[8], which the proof covers.
 
 A copy of trb_interpolator.sv in which every interpolator keeps history[6]
 through a reset was run from a scratch folder on commit 383ab85.
@@ -296,36 +321,42 @@ still catches it only with the extra bench:
 What was run and what was not
 -----------------------------
 
-``make proofs`` on commit 71fa763 ran the twelve tasks with their fault
-cases on one thread, in about six minutes:
+``make proofs`` on commit 37abb66 ran the fifteen tasks with their fault
+cases on one thread, in 7 min 53 s:
 
 ::
 
-   proofs: m9 prove PASS in 38 s
+   proofs: m9 prove PASS in 40 s
    proofs: m9 fault FAIL in 2 s
-   proofs: m15 prove PASS in 22 s
+   proofs: m15 prove PASS in 25 s
    proofs: m15 fault FAIL in 12 s
-   proofs: m91 prove PASS in 19 s
+   proofs: m91 prove PASS in 17 s
    proofs: m91 fault FAIL in 4 s
    proofs: m25 prove PASS in 25 s
-   proofs: m25 fault FAIL in 4 s
+   proofs: m25 fault FAIL in 5 s
    proofs: m105 prove PASS in 1 s
-   proofs: m105 fault FAIL in 20 s
+   proofs: m105 fault FAIL in 24 s
+   proofs: m14 prove PASS in 150 s
+   proofs: m14 fault FAIL in 3 s
    proofs: pilot_runs prove PASS in 1 s
    proofs: pilot_runs fault FAIL in 1 s
    proofs: part_clear prove PASS in 1 s
    proofs: part_clear fault FAIL in 1 s
    proofs: part_fit prove PASS in 1 s
-   proofs: part_fit fault FAIL in 16 s
-   proofs: top_clear prove PASS in 60 s
+   proofs: part_fit fault FAIL in 18 s
+   proofs: top_clear prove PASS in 57 s
    proofs: top_clear fault FAIL in 2 s
-   proofs: top_clear_eco1 prove PASS in 60 s
-   proofs: top_clear_eco1 fault FAIL in 2 s
-   proofs: top_pass prove PASS in 9 s
-   proofs: top_pass fault FAIL in 8 s
-   proofs: top_pass_eco1 prove PASS in 9 s
+   proofs: top_clear_eco1 prove PASS in 33 s
+   proofs: top_clear_eco1 fault FAIL in 3 s
+   proofs: top_pass prove PASS in 7 s
+   proofs: top_pass fault FAIL in 7 s
+   proofs: top_pass_eco1 prove PASS in 8 s
    proofs: top_pass_eco1 fault FAIL in 7 s
-   proofs: PASS, 12 proofs held and each failed on its fault
+   proofs: top_load prove PASS in 5 s
+   proofs: top_load fault FAIL in 4 s
+   proofs: top_load_eco1 prove PASS in 4 s
+   proofs: top_load_eco1 fault FAIL in 4 s
+   proofs: PASS, 15 proofs held and each failed on its fault
 
 Not run or not proved:
 
@@ -340,6 +371,19 @@ Not run or not proved:
 - The one-cycle link between the partition's ports and the pilot
   generator's inputs, on which m105 rests, is argued from the RTL.
 - The scenario for survivor 20 was not run, and tb/trb_tb.sv was not changed.
-- CI runs the quick four (m105, pilot_runs, part_clear, part_fit) as
-  ``make proofs-quick``, which took 44 s on its own. A full ``make ci`` with
-  this job was not run.
+- top_load and top_load_eco1 check u_part0's subcarrier 0, where the check
+  placed mutant 14. The other interpolators of trb_top are not checked.
+- No bounded cover reaches a phase load at the interpolator, because a TRACK
+  report needs the window offset to come round again, 4,096 sample beats
+  after the window that confirmed. A cover run of release 1.0's top (RTL of
+  commit d2713ba) from a scratch copy of top_load with cover statements
+  added (smtbmc yices, depth 30) reached ctl_capture of
+  subcarrier 0 at step 4 and TRACK at step 10, and no report within the
+  depth. The proofs of top_load are therefore checked against vacuity only by
+  their fault case.
+- m14's mutant copy is the RTL reading of the check's mutation (the reset
+  write of history[6] sent to history[7]). The check's mutated netlist itself
+  was not compared with it.
+- CI runs the quick six (m105, pilot_runs, part_clear, part_fit, top_load,
+  top_load_eco1) as ``make proofs-quick``, which took 62 s on its own on
+  commit 37abb66. A full ``make ci`` with this job was not run.

@@ -120,9 +120,12 @@ Known weaknesses, found in runs or by reading and not fixed yet:
 - Three surviving mutants of the partition and two of the top are proved
   unable to change an output by module miters, under input assumptions that
   are proved in turn on the partition and on both tops (`make proofs`,
-  runs/mutants.rst). Scan shift mode is not covered. Survivor 14 is caught
-  only by the partition's extra bench, which does not count at a release, and no sequence at trb_top's ports can
-  show it.
+  runs/mutants.rst). Scan shift mode is not covered. Survivor 14 changes a
+  partition output and is caught only by the partition's extra bench, which
+  does not count at a release. Its miter proves that it changes no output of
+  the interpolator while no phase load comes before the second sample beat
+  after a reset, and both tops are proved to keep that at u_part0's
+  interpolators, so it cannot change trb_top's outputs.
   ECO 1's survivor 20, which changes the tuning port after a clk reset, was
   caught by release 1.0's reset_clk run but not by ECO 1's, and needs a
   better test.
