@@ -255,7 +255,7 @@ index 634b47b..b582ae4 100644
  
  endmodule
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index 96a3b1a..f06f010 100644
+index 858df90..acec109 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
 @@ -117,6 +117,7 @@ module trb_tb;
@@ -731,7 +731,7 @@ index 96a3b1a..f06f010 100644
    endtask
  
    // Pilots up to 30 symbols apart, and one subcarrier with none that must stay in ACQUIRE. Pilots are full scale
-@@ -2178,6 +2529,16 @@ module trb_tb;
+@@ -2208,6 +2559,16 @@ module trb_tb;
        $display("FIGURE update_interval_symbols %0d", update_interval_max);
      if (phase_update_max >= 0)
        $display("FIGURE phase_update_cycles %0d", phase_update_max);

@@ -1896,6 +1896,38 @@ module trb_tb;
     read_status();
   endtask
 
+  // A clk reset that starts two cycles after the model launches a transfer, before the refclk side can take it. The
+  // launched request and word must survive the reset and reach the port. Run it with tune_ack held low.
+  task automatic reset_after_launch();
+    logic [23:0] launched;
+    int launch_ref_cycle;
+
+    // find the launch
+    while (model.clk_request)
+      @(negedge clk);
+    while (!model.clk_request)
+      @(negedge clk);
+    launched = model.word_register;
+    launch_ref_cycle = ref_cycle;
+    $display("cycle %0d: transfer of word %06h launched inside the bank (tune_req %b)", cycle, launched, dut_tune_req);
+
+    // reset in launch cycle + 2
+    @(posedge clk);
+    clk_reset(3);
+
+    // The reset's expectations keep a raised request only when no hit has arrived since its period ended, but a period
+    // can end before the other subcarriers' hits. Count the launched update once those expectations are set.
+    wait_cycles(4);
+    hits_since_transfer = 1;
+
+    // check the port
+    while (ref_cycle < launch_ref_cycle + 4)
+      @(posedge clk);
+    if (!dut_tune_req || dut_tune_word != launched)
+      fail($sformatf("tune_req %b, tune_word %06h four refclk cycles after a transfer launched with word %06h met a clk reset",
+                     dut_tune_req, dut_tune_word, launched));
+  endtask
+
   // A clk reset in each phase of one tuning transfer, each followed by an access.
   task automatic run_reset_clk();
     cycle_limit = 11000;
@@ -1912,9 +1944,7 @@ module trb_tb;
     release_hold = 1'b1;
 
     // request raised inside, not yet at the port
-    wait_updates(8'hff, 1);
-    wait_cycles(5);
-    clk_reset(3);
+    reset_after_launch();
     wait_transfers(1);
 
     // request high, acknowledge low
