@@ -30,6 +30,11 @@ The partition's figure of 93.3% counts its extra bench, which catches
 mutant 14. By the design's own bench alone, which is what binds at a release,
 the partition has 90.0%.
 
+After the bench change for survivor 20 (commit 57ea078), the ECO 1 check was
+run again with two threads. It gives 96.7% (29 of 30, with mutant 23 proved
+equivalent) and 95.0% (19 of 20) in 1034 s, and 25 and 105 are its only
+survivors.
+
 Survivors
 ---------
 
@@ -78,7 +83,7 @@ The mutation is the check's own text, from mutants/mutants.csv of each run.
      - trb_top-eco1
      - rtl/trb_sync.sv:11: u_loop.u_sync_ref_reset.meta stuck at 0
      - yes
-     - needs a better test (below)
+     - caught by the reset_clk run since commit 57ea078 (below)
 
 Survivors 25 and 105 are the same mutants in release 1.0's top and in ECO 1's
 top, because ECO 1 changes only trb_acquisition and the draw follows each
@@ -223,31 +228,75 @@ Survivor 20 changes an output. With the first stage of u_loop's synchronizer
 of ref_rst_n stuck at 0, the clk side always reads the refclk side as in
 reset, so a reset of the clk domain alone clears the tuning request and the
 word register. The Interface of the timing recovery bank (section Resets)
-requires both to be kept until the acknowledge returns. Release 1.0's bench
-caught this mutant in its reset_clk run (run 20 of build/so_mut_top):
+requires both to be kept until the acknowledge returns. The port shows the
+fault only when the clk reset clears the word register after the launch and
+before the refclk side takes the word, which it does two or three refclk
+cycles after the launch.
+
+Release 1.0's reset_clk run started its first clk reset five cycles after the
+bench had counted a TRACK hit of every subcarrier, the last being subcarrier
+7's first. On release 1.0 that hit ends the loop's first period with hits, so
+the request was launched in cycle 8874 and rst_n went low in cycle 8875. The
+synchronized reset reaches the word register at the clk edge that starts cycle
+8878, and the refclk side takes the word at refclk cycle 1308, about 13 clk
+cycles later. ECO 1 counts the entry into TRACK as a report, so subcarriers 1
+to 7 had reported and the period ended with subcarrier 0's first hit in cycle
+8855. The request was launched in cycle 8860, while the reset still came in
+cycle 8875. The refclk side took the word at refclk cycle 1306, 0.6 ns before
+the clk edge that starts cycle 8878, and tune_word 800000 rose at the port in
+cycle 8880 on the mutant too.
+
+The reset is now placed by the transfer. The first step of the reset_clk run
+holds tune_ack low, waits for the cycle in which the model launches its
+tuning request inside the bank, and sets rst_n low for three cycles from the
+next cycle. rst_n is thus sampled low two cycles after the launch, and the
+word register of the mutant is cleared four cycles after it, at least nine
+cycles before the refclk side can take the word at any refclk phase. Four
+refclk cycles after the launch, tune_req must be high with the launched
+word, and the bench compares the tuning port with the model in every refclk
+cycle as before. On the mutant the refclk side takes the cleared register, or
+never sees the request, and the comparison fails first. The bench's reset
+expectations keep a raised request only when no hit has arrived since the end
+of its period, and on ECO 1 the hits of subcarriers 1 to 7 follow the launch,
+so the step counts the launched update again once the reset has passed.
+
+A copy of trb_loop.sv whose u_sync_ref_reset is a synchronizer with its first
+stage stuck at 0 was run from a scratch folder with ``tb/run.sh -d`` on
+commit 57ea078, with a design description of each release that names the
+copy. It is not committed. The run fails on both:
 
 ::
 
-   cycle 8894: error: tuning port differs from the model at refclk cycle 1308: tune_req 1, model 1; tune_word 000000, model 800088; tune_ack 0
+   release 1.0  cycle 8894: error: tuning port differs from the model at refclk cycle 1308: tune_req 1, model 1; tune_word 000000, model 800088; tune_ack 0
+   ECO 1        cycle 8880: error: tuning port differs from the model at refclk cycle 1306: tune_req 1, model 1; tune_word 000000, model 800000; tune_ack 0
 
-The bench of ECO 1 changes the period timing, and its reset_clk run passes
-with the mutant (run 20 of build/so_mut_eco1). Why the clk reset no longer
-meets an outstanding request was not traced. A better test gives the reset
-a fixed place relative to the transfer rather than to a phase update:
+The mutation check of ECO 1 on commit 57ea078 (``signoff run
+signoff/trb_top_eco1.toml --only mutants --out build/so_mut_eco1 -j 2``,
+after ``make eco1-src eco1-synth``) catches it in the reset_clk run:
 
-1. Bring every subcarrier to TRACK as reset_clk does, with ref_rst_n high
-   throughout and the synthesizer's acknowledge held low.
-2. Wait for the clk cycle in which the model raises its tuning request
-   inside the bank.
-3. Two clk cycles later, hold rst_n low for three cycles. The refclk side has
-   not taken the request yet, as its synchronizer needs two refclk cycles.
-4. Expect tune_req to rise within four refclk cycles with the tune_word that
-   was launched before the reset, compare the port with the model, and then
-   release the acknowledge.
+::
 
-On the mutant, the refclk side either takes a word register that the reset
-has cleared (tune_word 000000, as release 1.0's run showed) or never sees the
-request. tb/trb_tb.sv was not changed here, so this scenario has no run.
+   20,all,caught,test=reset_clk,rtl/trb_sync.sv:11: u_loop.u_sync_ref_reset.meta stuck at 0
+   PASS  mutants      2 of 2 items passed, 1034 s
+
+=======================  ===========  ======  =========  ===========  ============================
+reset_clk run            Design       Launch  rst_n low  Correct RTL  Mutant 20
+=======================  ===========  ======  =========  ===========  ============================
+Before (commit d2713ba)  release 1.0  8874    8875       pass         caught (build/so_mut_top)
+Before (commit d2713ba)  ECO 1        8860    8875       pass         survives (build/so_mut_eco1)
+After (commit 57ea078)   release 1.0  8874    8875       pass         caught, refclk cycle 1308
+After (commit 57ea078)   ECO 1        8860    8861       pass         caught, refclk cycle 1306
+=======================  ===========  ======  =========  ===========  ============================
+
+The launch cycles of the runs before the change are those of the runs after
+it, which send the same beats up to the launch. The runs on correct RTL are
+``tb/run.sh reset_clk`` of each design on commit d2713ba, and the whole bench
+of each design on commit 57ea078 (below). The before rows of the mutant are
+the checks on commit 6185c2d (above), and the after rows the scratch copy and
+the ECO 1 check of this section. On ECO 1 the reset now drops the launched
+period's phase update before it applies, so its reset_clk run reports no
+phase_update_cycles figure (280 before). Every other run that gave the figure
+still gives 280.
 
 Survivor 14 from the top level
 ------------------------------
@@ -339,7 +388,15 @@ Not run or not proved:
   u_part2's, where 25 and 105 sit.
 - The one-cycle link between the partition's ports and the pilot
   generator's inputs, on which m105 rests, is argued from the RTL.
-- The scenario for survivor 20 was not run, and tb/trb_tb.sv was not changed.
+- The bench change for survivor 20 was run on commit 57ea078 with
+  ``tb/run.sh -j 2`` and ``tb/run.sh -d build/eco1/trb_top.json -j 2``
+  (12 of 12 runs pass on each design), and with ``tb/run.sh -d
+  build/eco2/trb_top.json -j 2 edges reset_clk`` after ``make eco1-src
+  eco2-src`` (both pass). ECO 1's patch was written again from the patched
+  files, so that its last bench hunk applies without an offset, and its
+  hunks are unchanged. ECO 2's patch applies without an offset as it was.
+- Sign-off's bench, gatesim and coverage checks were not run after the bench
+  change.
 - CI runs the quick four (m105, pilot_runs, part_clear, part_fit) as
   ``make proofs-quick``, which took 44 s on its own. A full ``make ci`` with
   this job was not run.
