@@ -30,10 +30,10 @@ The partition's figure of 93.3% counts its extra bench, which catches
 mutant 14. By the design's own bench alone, which is what binds at a release,
 the partition has 90.0%.
 
-After the bench change for survivor 20 (commit 57ea078), the ECO 1 check was
-run again with two threads. It gives 96.7% (29 of 30, with mutant 23 proved
-equivalent) and 95.0% (19 of 20) in 1034 s, and 25 and 105 are its only
-survivors.
+After the bench change for survivor 20 (commit 57ea078), the checks of
+release 1.0 and ECO 1 were run again with two threads. Each gives 96.7% (29 of
+30, with mutant 23 proved equivalent) and 95.0% (19 of 20), in 1015 s and
+1034 s, and 25 and 105 are the only survivors of both.
 
 Survivors
 ---------
@@ -272,12 +272,19 @@ copy. It is not committed. The run fails on both:
 
 The mutation check of ECO 1 on commit 57ea078 (``signoff run
 signoff/trb_top_eco1.toml --only mutants --out build/so_mut_eco1 -j 2``,
-after ``make eco1-src eco1-synth``) catches it in the reset_clk run:
+after ``make eco1-src eco1-synth``) catches it in the reset_clk run, and so
+does release 1.0's draw (``signoff run signoff/trb_top.toml --only mutants
+--out build/so_mut_top -j 2``, after ``make trb_top-synth``):
 
 ::
 
+   build/so_mut_eco1/mutants/mutants.csv:
    20,all,caught,test=reset_clk,rtl/trb_sync.sv:11: u_loop.u_sync_ref_reset.meta stuck at 0
    PASS  mutants      2 of 2 items passed, 1034 s
+
+   build/so_mut_top/mutants/mutants.csv:
+   20,all,caught,test=reset_clk,rtl/trb_sync.sv:11: u_loop.u_sync_ref_reset.meta stuck at 0
+   PASS  mutants      2 of 2 items passed, 1015 s
 
 =======================  ===========  ======  =========  ===========  ============================
 reset_clk run            Design       Launch  rst_n low  Correct RTL  Mutant 20
@@ -293,10 +300,10 @@ it, which send the same beats up to the launch. The runs on correct RTL are
 ``tb/run.sh reset_clk`` of each design on commit d2713ba, and the whole bench
 of each design on commit 57ea078 (below). The before rows of the mutant are
 the checks on commit 6185c2d (above), and the after rows the scratch copy and
-the ECO 1 check of this section. On ECO 1 the reset now drops the launched
-period's phase update before it applies, so its reset_clk run reports no
-phase_update_cycles figure (280 before). Every other run that gave the figure
-still gives 280.
+the two checks of this section, which stop at the same refclk cycles. On ECO 1
+the reset now drops the launched period's phase update before it applies, so
+its reset_clk run reports no phase_update_cycles figure (280 before). Every
+other run that gave the figure still gives 280.
 
 Survivor 14 from the top level
 ------------------------------
@@ -395,8 +402,13 @@ Not run or not proved:
   eco2-src`` (both pass). ECO 1's patch was written again from the patched
   files, so that its last bench hunk applies without an offset, and its
   hunks are unchanged. ECO 2's patch applies without an offset as it was.
-- Sign-off's bench, gatesim and coverage checks were not run after the bench
-  change.
+- Sign-off's bench and coverage checks were run on commit 57ea078 for both
+  releases (``signoff run signoff/trb_top.toml --only bench,coverage --out
+  build/so_fn_top -j 2``, and the same with signoff/trb_top_eco1.toml and
+  build/so_fn_eco1). Both pass with 16 of 16 bench items. Coverage is 99.3%
+  of lines on both, and 97.6% of branches (286 of 293) on ECO 1 as before.
+  On release 1.0 it is 98.0% (287 of 293), one branch more than its 97.6% at
+  release. Gate simulation was not run after the bench change.
 - CI runs the quick four (m105, pilot_runs, part_clear, part_fit) as
   ``make proofs-quick``, which took 44 s on its own. A full ``make ci`` with
   this job was not run.
