@@ -126,9 +126,12 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   the interpolator while no phase load comes before the second sample beat
   after a reset, and both tops are proved to keep that at u_part0's
   interpolators, so it cannot change trb_top's outputs.
-  ECO 1's survivor 20, which changes the tuning port after a clk reset, was
-  caught by release 1.0's reset_clk run but not by ECO 1's, and needs a
-  better test.
+  ECO 1's survivor 20, which changes the tuning port after a clk reset, is
+  caught on both releases by the reset_clk run, whose first clk reset now
+  starts two cycles after a tuning transfer is launched (the mutation
+  checks of both releases on commit 57ea078: 96.7% and 95.0%, survivors 25
+  and 105). Sign-off's bench and coverage pass on that commit, and its gate
+  simulation was not run again.
 - The partition's worst hold slack is +3.3 ps (a flop to the next flop's
   scan input with no cell between them), and the top's sign-off figures
   are within a few ps of their limits. The top's VSS drop sits at the
