@@ -354,6 +354,108 @@ scan_out pairs at the top. No chain mixes the two clocks, and no chain ends on
 the first stage of a synchronizer. scan_en holds every clock gate open in
 shift mode.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry groups of spare cells, so that a later
+change of function can be made in the metal layers alone. The groups are
+placed into free sites of each level's signed-off database, in place of
+filler, and only their own nets are routed. No other cell moves.
+
+Every group holds the same 34 cells, 13.93 µm of row (3.76 µm²):
+
+=====  =======  =====  ==================================================
+Kind   Cell     Count  Use
+=====  =======  =====  ==================================================
+inv    INVx2    9      inversion, and the output stage of AND, OR, AO, OA
+buf    BUFx4    3      repeaters and fanout
+nand2  NAND2x1  4
+nor2   NOR2x1   3
+nand3  NAND3x1  1
+nor3   NOR3x1   1
+aoi21  AOI21x1  3
+oai21  OAI21x1  2
+aoi22  AOI22x1  1
+oai22  OAI22x1  1
+mux    AO22x1   1      two-input mux, with a spare inverter on the select
+xor    XOR2x1   1
+flop   SDFHx1   2      register
+tiehi  TIEHIx1  1      a constant 1 for the change
+tielo  TIELOx1  1      holds every input of the group
+=====  =======  =====  ==================================================
+
+Every spare is LVT, the flavour of the flip-flops and of most logic, so a
+spare is as fast as the cells around it and the SLVT share does not change.
+The gates are x1, the drive that synthesis mostly chose, and the inverters
+and buffers are stronger, because they also serve as repeaters on the longer
+wires that a change of this kind brings. The kit has no mux cell, so the
+AO22x1 serves as one.
+
+Every input of a group, the flip-flops' D, SE and SI included, is on the net
+of the group's TIELOx1, so no spare floats or toggles. Outputs are left
+open. A change takes a spare's pins off the tie net and joins them to its
+own nets, and it must take the spare's dont_touch mark off, which the layout
+sets on every spare so that repairs leave them alone.
+
+The clock pin of each spare flip-flop is joined, when the group is placed,
+to the nearest leaf of the clock tree that no clock gate drives. A flip-flop
+that a metal change would first have to connect to the tree could not be
+clocked without changing the tree, its insertion delay and its skew, which
+are signed off. Each joined leaf is therefore routed again, and the tree is
+measured again across the levels. SDFHx1 has no reset pin, like every scan
+flip-flop of the kit, so a spare register that needs a reset takes it from
+spare gates ahead of D, as the design's registers do. The spare flip-flops
+stay out of the scan chains, so a register that a change adds is not
+scanned.
+
+Sizing
+~~~~~~
+
+The groups are sized from ECO 1 (release 1.1), which added 200 cells in 17
+cones beside u_acquisition and u_loop and 11 buffers for slew. Rebuilt gate
+by gate from the kinds above (an AO21 as AOI21 and an inverter, an AND5 as
+NAND3, NAND2 and NOR2), its cones take 320 spare gates:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+inv    nand2  nor2   buf    aoi21  oai21  nand3  aoi22  nor3   mux    oai22
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+112    47     35     31     28     22     10     10     9      8      8
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The group's mix follows these shares, with inverters the most common cell.
+
+=========  ======  ===============================  =========  ============
+Level      Groups  Where                            Cells      Reach
+=========  ======  ===============================  =========  ============
+trb_part   24      8 by 3 grid over the core        816        30 µm
+trb_top    20      14 along the row channel, one    680        60 µm
+                   north and one south of it in
+                   each strip and the column
+                   channel
+=========  ======  ===============================  =========  ============
+
+The reach is the Manhattan distance from any flip-flop of the level to the
+centre of its nearest group, which the floorplan check measures. In the
+partition the grid pitch is 21.3 by 29.4 µm, and a group whose grid point
+falls on a bank or its halo is moved to the nearest free side. The 816 cells
+are 1.7% of P13's 47,028 placed cells. They add about 90 µm² to the core of
+15,066 µm², and the floorplan check reports the utilization with and without
+them against the 52% outline, which does not change.
+
+The top carries 3.0% of T16-eco1's 23,014 placed cells, more than the
+partition, because ECO 1 alone needs 320 gates of the mix in the row
+channel. Its 14 row-channel groups, 27.1 µm apart, hold at least an eighth
+more of each kind than that need (126 inverters for 112), and the groups in
+the strips and the column channel add to it near the channel's ends.
+
+A dry run shows that the top's groups can carry ECO 1 again. It rebuilds
+ECO 1's cone netlist gate by gate on the placed spares, each gate on the
+nearest free spare of its kind, and every new net, the branch to an existing
+net included, must be at most 100 µm long (half-perimeter). At the
+platform's 0.173 fF/µm, 100 µm of signal wire is 17.3 fF, for which the
+NAND2x1 table of the LVT Liberty gives about 225 ps of slew at SS, within
+the 320 ps limit, so the change needs no repeater on such a net.
+
 Memory release
 --------------
 
