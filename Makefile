@@ -214,6 +214,10 @@ check-faults:
 	! tests/cases/flat_missing_spef.sh
 	! tests/cases/flat_missing_part.sh
 	! tests/cases/clock_late_partition.sh
+	env BUILD_DIR=build/checks/cases DB=$(BASE_PART_DIR)/6_final.odb FAULTY_DB=build/checks/cases/trb_part_spare_faults.odb \
+	    openroad -no_init -exit tests/cases/spare_faults.tcl
+	! env BLOCK=trb_part SPARES=1 BUILD_DIR=build/checks/cases DB=build/checks/cases/trb_part_spare_faults.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Sign-off of every level, then the project's own checks and the hand-off
 # views. With make -j2 the partition's sign-off runs while the top is built.
@@ -263,4 +267,5 @@ clean-flow:
 	rm -rf $(PART_DIR) $(TOP_DIR) build/flow/platform build/flow/platform.*
 
 include eco.mk
+include base12.mk
 include ci.mk

@@ -385,7 +385,7 @@ tielo  TIELOx1  1      holds every input of the group
 =====  =======  =====  ==================================================
 
 Every spare is LVT, the flavour of the flip-flops and of most logic, so a
-spare is as fast as the cells around it and the SLVT share does not change.
+spare is as fast as the cells around it and the SLVT share does not grow.
 The gates are x1, the drive that synthesis mostly chose, and the inverters
 and buffers are stronger, because they also serve as repeaters on the longer
 wires that a change of this kind brings. The kit has no mux cell, so the

@@ -33,15 +33,99 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check_floorplan: $block_name from $database, die [box_text $die]"
 
-# Sort the instances, leaving out fill and decap cells
+# Sort the instances, leaving out fill and decap cells. Spare cells count
+# among the placed cells and are also listed apart by their names.
 set macros {}
 set cells {}
+set spare_cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
         lappend cells $inst
+        if {[string match spare_g* [$inst getName]]} {
+            lappend spare_cells $inst
+        }
     }
+}
+
+# Spare groups: their share of the placed cells, and a group near every flop
+source flow/lib/scan.tcl
+source flow/$block_name/spares.tcl
+set expect_spares [expr {[info exists ::env(SPARES)] && $::env(SPARES)}]
+set groups {}
+foreach inst $spare_cells {
+    regexp {^(spare_g\d+)_} [$inst getName] -> group
+    set box [$inst getBBox]
+    dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$expect_spares || [llength $spare_cells]} {
+    set logic_cells [llength [lsearch -all -inline -not -exact [lmap inst $cells {[$inst getMaster] getType}] CORE_WELLTAP]]
+    check [expr {[llength $spare_cells] > 0}] "spare cells" [format "%d cells in %d groups, %.2f%% of %d placed cells without taps" \
+        [llength $spare_cells] [dict size $groups] [expr {100.0 * [llength $spare_cells] / max(1, $logic_cells)}] $logic_cells]
+    set centres {}
+    dict for {group points} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        lappend centres [list $group $x $y]
+    }
+    set reach [ord::microns_to_dbu $spare_reach]
+    set worst 0
+    set worst_flop ""
+    set far 0
+    set flops 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_g* [$inst getName]]} continue
+        incr flops
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest Inf
+        foreach centre $centres {
+            set distance [expr {abs([lindex $centre 1] - $x) + abs([lindex $centre 2] - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_flop [$inst getName]
+        }
+        if {$nearest > $reach} {
+            incr far
+        }
+    }
+    check [expr {$flops > 0 && $far == 0}] "spare distribution" [format "%d of %d flops farther than %.0f um from a group centre, farthest %.1f um (%s)" \
+        $far $flops $spare_reach [microns $worst] $worst_flop]
+
+    # Spare flops run on the clock tree with every other input tied
+    set unclocked {}
+    set untied {}
+    foreach inst $spare_cells {
+        if {![[$inst getMaster] isSequential]} continue
+        if {[clock_source [$inst findITerm CLK]] ne "clk"} {
+            lappend unclocked [$inst getName]
+        }
+        foreach pin {D SE SI} {
+            set net [[$inst findITerm $pin] getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                lappend untied [$inst getName]/$pin
+            }
+        }
+    }
+    check [expr {[llength $unclocked] == 0 && [llength $untied] == 0}] "spare flops" \
+        "[llength $unclocked] not on clk [lrange $unclocked 0 2], [llength $untied] data or scan pins not tied low [lrange $untied 0 2]"
+} else {
+    puts "check_floorplan: no spare cells, and none expected (SPARES is not set)"
 }
 
 # Routing layers against the specification's limits
@@ -188,7 +272,7 @@ proc check_scan_chains {expected_chains} {
     global block
     set scan_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
             incr scan_flops
         }
     }
@@ -226,6 +310,10 @@ proc check_scan_chains {expected_chains} {
                 set end [string range $next 5 end]
                 break
             }
+            if {[string match spare_g* [$next getName]]} {
+                set problem "takes the spare flop [$next getName]"
+                break
+            }
             incr length
             set last $next
             dict set clocks [clock_source [$next findITerm CLK]] 1
@@ -249,7 +337,7 @@ proc check_scan_chains {expected_chains} {
             check 0 "scan chain $name" $problem
         }
     }
-    check [expr {$on_chain == $scan_flops}] "scan coverage" "$on_chain of $scan_flops scan flops are on a chain"
+    check [expr {$on_chain == $scan_flops}] "scan coverage" "$on_chain of $scan_flops scan flops are on a chain, spare flops left out"
     set same [expr {[dict size $chains] == [dict size $expected_chains]}]
     dict for {clock count} $expected_chains {
         if {![dict exists $chains $clock] || [dict get $chains $clock] != $count} {
@@ -259,7 +347,6 @@ proc check_scan_chains {expected_chains} {
     check $same "scan chain count" "found {$chains}, the flow sets {$expected_chains}"
 }
 
-source flow/lib/scan.tcl
 
 if {$block_name eq "trb_part"} {
     # Utilization of cells, taps and banks over the core
@@ -272,10 +359,16 @@ if {$block_name eq "trb_part"} {
     # setting. Placement holds two points less (50.0% before the tree), so the
     # check allows three points either side.
     set tolerance 0.03
-    set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
+    set spare_area 0
+    foreach inst $spare_cells {
+        set box [$inst getBBox]
+        set spare_area [expr {$spare_area + double([$box getDX]) * [$box getDY]}]
+    }
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set utilization [expr {$area / $core_area}]
     check [expr {abs($utilization - $utilization_max) <= $tolerance}] "utilization" \
-        [format "%.1f%% of the core, target %.0f%% within %.0f points" [expr {100 * $utilization}] \
-        [expr {100 * $utilization_max}] [expr {100 * $tolerance}]]
+        [format "%.1f%% of the core with spare cells (%.1f%% without), target %.0f%% within %.0f points" [expr {100 * $utilization}] \
+        [expr {100 * ($area - $spare_area) / $core_area}] [expr {100 * $utilization_max}] [expr {100 * $tolerance}]]
 
     # Banks: two facing pairs flush with the core's north edge
     set pairs {}
@@ -315,9 +408,15 @@ if {$block_name eq "trb_top"} {
         set box [$macro getBBox]
         set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
     }
+    set spare_area 0
+    foreach inst $spare_cells {
+        set box [$inst getBBox]
+        set spare_area [expr {$spare_area + double([$box getDX]) * [$box getDY]}]
+    }
     set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
     set utilization [expr {$cell_area / $free_area}]
-    check [expr {$utilization <= $utilization_max}] "utilization" [format "%.1f%% of the channels, target at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+    check [expr {$utilization <= $utilization_max}] "utilization" [format "%.1f%% of the channels with spare cells (%.1f%% without), target at most %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * ($cell_area - $spare_area) / $free_area}] [expr {100 * $utilization_max}]]
 
     # Die shape
     set ratio [expr {double([$die dx]) / [$die dy]}]

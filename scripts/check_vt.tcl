@@ -52,11 +52,13 @@ foreach path $argv {
         continue
     }
 
-    # Count instances by master
+    # Count instances by master. Spare cells count as logic cells, and are
+    # also counted apart by their names (spare_gNN_KIND_K).
     array unset count
     array unset macros
+    array unset spares
     set unknown {}
-    foreach {match master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\([^;]*?\)\s*)?(?:\\\S+|[A-Za-z_][\w$]*)\s*\(} $text] {
+    foreach {match master name} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\([^;]*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(} $text] {
         if {$master in {module macromodule primitive}} continue
         if {[regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> base flavour]} {
             if {![dict exists $flavour_names $flavour]} {
@@ -64,6 +66,9 @@ foreach path $argv {
                 continue
             }
             incr count([cell_kind $base],$flavour)
+            if {[string match spare_g* $name]} {
+                incr spares($flavour)
+            }
         } else {
             incr macros($master)
         }
@@ -89,6 +94,12 @@ foreach path $argv {
         puts [format "check_vt:   %-8s %8d %8d %8d %8d" $name {*}$row]
     }
     puts [format "check_vt:   %-8s %8d %8d %8d %8d" total {*}[dict values $totals]]
+    if {[array size spares]} {
+        set spare_text [join [lmap flavour [lsort [array names spares]] {format "%s %d" [dict get $flavour_names $flavour] $spares($flavour)}] ", "]
+        puts "check_vt:   spare cells: [tcl::mathop::+ {*}[lmap flavour [array names spares] {set spares($flavour)}]] ($spare_text), counted as logic above"
+    } else {
+        puts "check_vt:   spare cells: none"
+    }
     foreach master [lsort [array names macros]] {
         puts "check_vt:   macro $master: $macros($master), not a standard cell"
     }
@@ -104,8 +115,15 @@ foreach path $argv {
     set share [expr {100.0 * $slvt / $logic}]
     set slvt_limit 25.0
     set verdict [expr {$share > $slvt_limit ? "FAIL" : "ok  "}]
-    puts [format "check_vt: %s %s: SLVT %d of %d logic cells (%.2f%%), limit %.0f%%" \
-        $verdict $path $slvt $logic $share $slvt_limit]
+    set spare_note ""
+    if {[array size spares]} {
+        set spare_count [tcl::mathop::+ {*}[lmap flavour [array names spares] {set spares($flavour)}]]
+        set spare_slvt [expr {[info exists spares(SL)] ? $spares(SL) : 0}]
+        set spare_note [format ", %.2f%% without the spare cells" \
+            [expr {100.0 * ($slvt - $spare_slvt) / max(1, $logic - $spare_count)}]]
+    }
+    puts [format "check_vt: %s %s: SLVT %d of %d logic cells (%.2f%%%s), limit %.0f%%" \
+        $verdict $path $slvt $logic $share $spare_note $slvt_limit]
     if {$verdict eq "FAIL"} {
         incr failures
     }
