@@ -70,7 +70,7 @@ base12-top-map: base12-top-final eco1-cones
 	    --inputs "eco/spare_map.py eco/cones.py $(ECO_DIR)/cones.tcl $(BASE_TOP_DIR)/6_final.def $(BASE_PART_DIR)/views/trb_part.lef" \
 	    --outputs $(BASE_TOP_DIR)/spare_map.txt \
 	    -- python3 eco/spare_map.py $(ECO_DIR)/cones.tcl $(BASE_TOP_DIR)/6_final.def --liberty $(PLATFORM_DIR)/lib/NLDM \
-	        --lef $(BASE_PART_DIR)/views/trb_part.lef --max-wire $(SPARE_MAX_WIRE) --report $(BASE_TOP_DIR)/spare_map.txt
+	        --lef $(BASE_PART_DIR)/views/trb_part.lef --max-wire $(SPARE_MAX_WIRE) --built eco1_ --report $(BASE_TOP_DIR)/spare_map.txt
 
 signoff-trb_part-base12: base12-part
 	signoff run signoff/trb_part_base12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -224,6 +224,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--max-wire", type=float, required=True, help="longest new net allowed, half-perimeter in um")
     parser.add_argument("--report", required=True, help="gate-by-gate map")
+    parser.add_argument("--built", help="name prefix of the nets that the ECO itself added, such as eco1_, for comparison")
     arguments = parser.parse_args()
 
     paths = sorted(glob.glob(f"{arguments.liberty}/asap7sc7p5t_*_SS_*.lib*"))
@@ -398,6 +399,20 @@ def main():
             report.write(f"gate {gate['cell']} {gate['kind']} {assigned[index]} {x:.2f} {y:.2f}\n")
         for net in sorted(wires, key=wires.get, reverse=True):
             report.write(f"net {net} {wires[net]:.1f}\n")
+
+    # The same figure for the nets that the ECO itself added
+    if arguments.built:
+        built = {}
+        for net, pins in layout.nets.items():
+            if not net.startswith(arguments.built):
+                continue
+            points = [layout.point(inst, pin) for inst, pin in pins if inst in layout.cells]
+            if len(points) > 1:
+                built[net] = span(points)
+        if built:
+            longest_built = max(built, key=built.get)
+            print(f"spare_map: as built, {len(built)} nets named {arguments.built}*, "
+                  f"longest {built[longest_built]:.1f} um ({longest_built})")
 
     for kind in sorted(demand):
         print(f"spare_map: {kind:6s} {len(demand[kind]):4d} used of {len(spares[kind]):4d}")
