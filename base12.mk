@@ -11,8 +11,10 @@ BASE_PART_VIEWS := $(BASE_PART_DIR)/views/trb_part.lef $(BASE_PART_DIR)/views/tr
 	$(BASE_PART_DIR)/views/trb_part_SS_early.lib $(BASE_PART_DIR)/views/trb_part_FF_early.lib $(BASE_PART_DIR)/views/trb_part_clock_SS.txt
 BASE_TOP_ENV := VIEW_DIR=$(BASE_PART_DIR)/views
 
-# Longest new net of ECO 1's cones rebuilt on the top's spares, in um
-SPARE_MAX_WIRE ?= 100
+# Longest new net of ECO 1's cones rebuilt on the top's spares, and the
+# length beyond which such a net takes a spare repeater, in um
+SPARE_MAX_WIRE ?= 200
+SPARE_REPEAT_OVER ?= 100
 
 .PHONY: base12 base12-part base12-top base12-part-spares base12-part-final base12-part-gds base12-part-abstract \
 	base12-top-spares base12-top-final base12-top-gds base12-top-abstract base12-top-map \
@@ -70,7 +72,7 @@ base12-top-map: base12-top-final eco1-cones
 	    --inputs "eco/spare_map.py eco/cones.py $(ECO_DIR)/cones.tcl $(BASE_TOP_DIR)/6_final.def $(BASE_PART_DIR)/views/trb_part.lef" \
 	    --outputs $(BASE_TOP_DIR)/spare_map.txt \
 	    -- python3 eco/spare_map.py $(ECO_DIR)/cones.tcl $(BASE_TOP_DIR)/6_final.def --liberty $(PLATFORM_DIR)/lib/NLDM \
-	        --lef $(BASE_PART_DIR)/views/trb_part.lef --max-wire $(SPARE_MAX_WIRE) --built eco1_ --report $(BASE_TOP_DIR)/spare_map.txt
+	        --lef $(BASE_PART_DIR)/views/trb_part.lef --max-wire $(SPARE_MAX_WIRE) --repeat-over $(SPARE_REPEAT_OVER) --built eco1_ --report $(BASE_TOP_DIR)/spare_map.txt
 
 signoff-trb_part-base12: base12-part
 	signoff run signoff/trb_part_base12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

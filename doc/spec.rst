@@ -408,8 +408,8 @@ spare gates ahead of D, as the design's registers do. The spare flip-flops
 stay out of the scan chains, so a register that a change adds is not
 scanned.
 
-Sizing
-~~~~~~
+Groups and their places
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The groups are sized from ECO 1 (release 1.1), which added 200 cells in 17
 cones beside u_acquisition and u_loop and 11 buffers for slew. Rebuilt gate
@@ -428,9 +428,10 @@ The group's mix follows these shares, with inverters the most common cell.
 Level      Groups  Where                            Cells      Reach
 =========  ======  ===============================  =========  ============
 trb_part   24      8 by 3 grid over the core        816        30 µm
-trb_top    20      14 along the row channel, one    680        60 µm
-                   north and one south of it in
-                   each strip and the column
+trb_top    22      14 in the middle of the row      748        60 µm
+                   channel, one at each end of it,
+                   one north and one south of it
+                   in each strip and the column
                    channel
 =========  ======  ===============================  =========  ============
 
@@ -442,19 +443,24 @@ are 1.7% of P13's 47,028 placed cells. They add about 90 µm² to the core of
 15,066 µm², and the floorplan check reports the utilization with and without
 them against the 52% outline, which does not change.
 
-The top carries 3.0% of T16-eco1's 23,014 placed cells, more than the
-partition, because ECO 1 alone needs 320 gates of the mix in the row
-channel. Its 14 row-channel groups, 27.1 µm apart, hold at least an eighth
-more of each kind than that need (126 inverters for 112), and the groups in
-the strips and the column channel add to it near the channel's ends.
+The top carries 3.3% of T16-eco1's 23,014 placed cells, more than the
+partition, because ECO 1 alone needs 320 gates of the mix. Its cones sit in
+the middle of the row channel, beside the partitions' estimate pins, where
+most of their gates would stand with each gate at the mean of its pins (x
+from 140 to 200 µm). The 14 middle groups therefore stand 10 µm apart about
+the channel's centre, and hold at least an eighth more of each kind than
+ECO 1 needs (126 inverters for 112). The groups at the ends, in the strips
+and in the column channel keep every flip-flop of the top within reach.
 
 A dry run shows that the top's groups can carry ECO 1 again. It rebuilds
-ECO 1's cone netlist gate by gate on the placed spares, each gate on the
-nearest free spare of its kind, and every new net, the branch to an existing
-net included, must be at most 100 µm long (half-perimeter). At the
-platform's 0.173 fF/µm, 100 µm of signal wire is 17.3 fF, for which the
-NAND2x1 table of the LVT Liberty gives about 225 ps of slew at SS, within
-the 320 ps limit, so the change needs no repeater on such a net.
+ECO 1's cone netlist gate by gate on the placed spares, each gate on a free
+spare of its kind near the mean of its pins, and measures every new net
+(half-perimeter, the branch to an existing net included). No new net may be
+longer than 200 µm, and each net over 100 µm must find a free spare BUFx4
+for a repeater. At the platform's 0.173 fF/µm, 100 µm of signal wire is
+17.3 fF, for which the NAND2x1 table of the LVT Liberty gives about 225 ps
+of slew at SS, within the 320 ps limit, so a net of 200 µm with a repeater
+in its middle needs nothing more.
 
 Memory release
 --------------

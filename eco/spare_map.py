@@ -223,6 +223,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="folder of the cells' Liberty files")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--max-wire", type=float, required=True, help="longest new net allowed, half-perimeter in um")
+    parser.add_argument("--repeat-over", type=float, required=True,
+                        help="length in um beyond which a new net takes a spare buffer as a repeater")
     parser.add_argument("--report", required=True, help="gate-by-gate map")
     parser.add_argument("--built", help="name prefix of the nets that the ECO itself added, such as eco1_, for comparison")
     arguments = parser.parse_args()
@@ -330,8 +332,8 @@ def main():
     place = {}
     assigned = {}
     for kind in sorted(demand, key=lambda k: len(spares[k]) - len(demand[k])):
-        free = set(spares[kind])
-        pending = set(demand[kind])
+        free = sorted(spares[kind])
+        pending = list(demand[kind])
         while pending:
             index, spare = min(((i, s) for i in pending for s in free),
                                key=lambda pair: distance(ideal[pair[0]], layout.point(pair[1])))
@@ -373,21 +375,30 @@ def main():
         if not improved:
             break
 
-    # Length of every net that the rebuilt cones add
-    wires = {}
-    for net in set(loads) | set(driver) | set(sink_points):
-        points = []
-        if net in driver:
-            points.append(place[driver[net]])
-        points += [place[load] for load in loads.get(net, [])]
-        points += sink_points.get(net, [])
-        if net in fixed:
-            points.append(min(fixed[net], key=lambda p: min(distance(p, q) for q in points)))
-        elif net in leaves:
-            continue
-        if len(points) > 1:
-            wires[net] = span(points)
+    # Length of every net that the rebuilt cones add, on the spares and with
+    # each gate at its own place
+    def net_lengths(where):
+        lengths = {}
+        for net in set(loads) | set(driver) | set(sink_points):
+            points = []
+            if net in driver:
+                points.append(where[driver[net]])
+            points += [where[load] for load in loads.get(net, [])]
+            points += sink_points.get(net, [])
+            if net in fixed:
+                points.append(min(fixed[net], key=lambda p: min(distance(p, q) for q in points)))
+            elif net in leaves:
+                continue
+            if len(points) > 1:
+                lengths[net] = span(points)
+        return lengths
+
+    wires = net_lengths(place)
+    own = net_lengths(ideal)
     longest = max(wires, key=wires.get)
+    detour = {net: wires[net] - own.get(net, 0.0) for net in wires}
+    worst = max(detour, key=detour.get)
+    moved = max(distance(place[index], ideal[index]) for index in place)
     groups = sorted({re.match(r"(spare_g\d+)_", spare).group(1) for spare in assigned.values()})
 
     with open(arguments.report, "w") as report:
@@ -396,9 +407,10 @@ def main():
                      f"longest new net {wires[longest]:.1f} um ({longest})\n")
         for index, gate in enumerate(gates):
             x, y = place[index]
-            report.write(f"gate {gate['cell']} {gate['kind']} {assigned[index]} {x:.2f} {y:.2f}\n")
+            own_x, own_y = ideal[index]
+            report.write(f"gate {gate['cell']} {gate['kind']} {assigned[index]} {x:.2f} {y:.2f} {own_x:.2f} {own_y:.2f}\n")
         for net in sorted(wires, key=wires.get, reverse=True):
-            report.write(f"net {net} {wires[net]:.1f}\n")
+            report.write(f"net {net} {wires[net]:.1f} {own.get(net, 0.0):.1f}\n")
 
     # The same figure for the nets that the ECO itself added
     if arguments.built:
@@ -418,9 +430,22 @@ def main():
         print(f"spare_map: {kind:6s} {len(demand[kind]):4d} used of {len(spares[kind]):4d}")
     print(f"spare_map: {len(cells)} cone cells matched as {len(gates)} spare gates in {len(groups)} groups")
     print(f"spare_map: new nets {len(wires)}, total {sum(wires.values()):.0f} um, longest {wires[longest]:.1f} um ({longest})")
+    print(f"spare_map: with each gate at its own place, total {sum(own.values()):.0f} um, longest {max(own.values()):.1f} um")
+    print(f"spare_map: spares lie at most {moved:.1f} um from their gates' places, and lengthen a net by at most "
+          f"{detour[worst]:.1f} um ({worst}, {own.get(worst, 0.0):.1f} to {wires[worst]:.1f} um)")
+    failures = 0
     if wires[longest] > arguments.max_wire:
         over = sum(1 for length in wires.values() if length > arguments.max_wire)
-        sys.exit(f"spare_map: FAIL, {over} new nets are longer than {arguments.max_wire:.0f} um")
+        print(f"spare_map: FAIL, {over} new nets are longer than {arguments.max_wire:.0f} um")
+        failures += 1
+    repeated = sum(1 for length in wires.values() if length > arguments.repeat_over)
+    free_buffers = len(spares.get("buf", [])) - len(demand.get("buf", []))
+    verdict = "ok  " if repeated <= free_buffers else "FAIL"
+    print(f"spare_map: {verdict} {repeated} new nets over {arguments.repeat_over:.0f} um take a repeater, {free_buffers} spare buffers are free")
+    if verdict == "FAIL":
+        failures += 1
+    if failures:
+        sys.exit(1)
     print(f"spare_map: PASS, every new net within {arguments.max_wire:.0f} um, report in {arguments.report}")
 
 

@@ -1,15 +1,19 @@
 # Top spare groups
 
-# Groups on the centre lines of the channels. The row channel holds the
-# acquisition and loop logic and has most of them, and each strip and the
-# column channel have one north and one south of it. The reach is the
+# Groups on the centre lines of the channels. Most stand close together in
+# the middle of the row channel, beside the partitions' estimate pins, where
+# the acquisition decisions and the loop's period logic are placed, and the
+# rest spread over the row channel's ends, the strips and the column channel,
+# one north and one south of the row channel in each. The reach is the
 # Manhattan distance from any flop to a group's centre in um.
-set spare_row_groups 14
+set spare_middle_groups 14
+set spare_middle_pitch 10.0
+set spare_end_groups 1
 set spare_side_groups 1
 set spare_reach 60.0
 
 proc spare_anchors {block} {
-    global spare_row_groups spare_side_groups
+    global spare_middle_groups spare_middle_pitch spare_end_groups spare_side_groups
     set parts {}
     foreach inst [$block getInsts] {
         if {[regexp {u_part([0-3])$} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
@@ -26,12 +30,19 @@ proc spare_anchors {block} {
     lassign [dict get $parts 1] east_x0 - east_x1 -
     lassign [dict get $parts 2] - - - south_y1
 
-    # Row channel, from the west strip to the east strip
+    # Row channel: a dense middle, and groups spread over each end
     set anchors {}
     set row_y [expr {($north_y0 + $south_y1) / 2}]
-    set length [expr {$die_x1 - $die_x0}]
-    for {set k 0} {$k < $spare_row_groups} {incr k} {
-        lappend anchors [clear_of_macros $block [expr {$die_x0 + ($k + 0.5) * $length / $spare_row_groups}] $row_y]
+    set middle_x [expr {($die_x0 + $die_x1) / 2}]
+    set middle_west [expr {$middle_x - $spare_middle_groups * $spare_middle_pitch / 2}]
+    for {set k 0} {$k < $spare_middle_groups} {incr k} {
+        lappend anchors [clear_of_macros $block [expr {$middle_west + ($k + 0.5) * $spare_middle_pitch}] $row_y]
+    }
+    set end_length [expr {$middle_west - $die_x0}]
+    for {set k 0} {$k < $spare_end_groups} {incr k} {
+        set offset [expr {($k + 0.5) * $end_length / $spare_end_groups}]
+        lappend anchors [clear_of_macros $block [expr {$die_x0 + $offset}] $row_y]
+        lappend anchors [clear_of_macros $block [expr {$die_x1 - $offset}] $row_y]
     }
 
     # Strips and column channel, north and south of the row channel
