@@ -16,6 +16,7 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--highlight", help="instance name prefix drawn in red, such as eco1_")
 parser.add_argument("--margin", type=float, help="zoom on the highlighted cells with this margin in um")
+parser.add_argument("--grey", action="store_true", help="draw every cell but the highlighted ones in grey")
 args = parser.parse_args()
 
 platform = os.environ.get("PLATFORM_DIR", "build/flow/platform/asap7")
@@ -64,6 +65,8 @@ for name, master, x, y, orient in pattern.findall(components):
         highlighted = box if not counts["highlight"] else highlighted + box
     elif master.startswith(("fake", "trb_part")):
         group = "macro"
+    elif args.grey:
+        group = "logic"
     else:
         group = next((g for g in groups[2:-1] if name.replace("\\", "").startswith(g)), "logic")
     counts[group] += 1
