@@ -1,0 +1,150 @@
+Spare cells: the bases of release 1.2 (runs P13-base12 and T16-eco1-base12)
+===========================================================================
+
+Release 1.2 places groups of spare cells into the signed-off layouts of both
+levels, so that a later change of function can be made in metal alone. The
+plan (Timing recovery bank specification, section Spare cells) gives the
+group's 34 cells, the number and place of the groups and how their pins are
+left. flow/spares.tcl places them on a level's final database:
+
+- It finds the group anchors of the level (flow/trb_part/spares.tcl,
+  flow/trb_top/spares.tcl) and the ungated leaves of the clock tree below
+  clk.
+- It takes the fillers out and locks every cell (flow/lib/eco.tcl, as ECO 1
+  does), creates each group about its anchor with every input on the group's
+  TIELOx1, and joins each spare flip-flop's clock pin to the leaf with the
+  nearest sink.
+- It legalizes the new cells with every start cell locked, routes again only
+  the nets whose pins changed (the tie nets and the joined leaves), fills and
+  writes the database. The spares are then marked dont_touch.
+
+The flow's final, GDS and abstract stages then run on it unchanged, in
+build/base12/trb_part and build/base12/trb_top:
+
+::
+
+   make base12-part THREADS=2
+   make base12-top THREADS=2          # needs T16-eco1 (build/eco1) and the partition base
+   make signoff-trb_part-base12 SIGNOFF_THREADS=2
+
+Partition base (P13-base12)
+---------------------------
+
+The partition's start is P13's final database from a clean rebuild of
+release 1.1 (commit 6185c2d, the same stage hashes as this branch's build
+folder). ``make base12-part-spares THREADS=2`` placed the groups:
+
+::
+
+   spares: 24 groups of 34 cells
+   spares: 279 ungated clock leaves below clk
+   max displacement            2.8 u
+   eco: 48 nets to route again
+
+The 48 nets are the 24 tie nets and the 24 leaves that the spare flip-flops
+joined, one leaf a group. The farthest nearest sink of a joined leaf lay
+25.6 µm from its group's anchor, and every group stayed within 2.8 µm of
+its anchor. The incremental detailed route on 2 threads took 34.7 minutes
+for its first pass and 31 minutes for its second, with 648 and then 292
+violations, and was still running when this record was written, so the
+partition base has no final database, GDS, views or sign-off run yet.
+
+A trial of the same placement on the partition's clock-tree database
+(4_cts.odb of that rebuild, with a copy of flow/spares.tcl that legalizes
+but routes nothing) gave the figures that the floorplan check reads from
+the groups:
+
+::
+
+   check_floorplan: ok   spare cells: 816 cells in 24 groups, 1.72% of 47501 placed cells without taps
+   check_floorplan: ok   spare distribution: 0 of 4374 flops farther than 30 um from a group centre, farthest 25.3 um (u_correlator0.g_pair\[1\].accumulator\[78\]$_DFF_P_)
+   check_floorplan: ok   spare flops: 0 not on clk , 0 data or scan pins not tied low
+   check_floorplan: ok   utilization: 52.2% of the core with spare cells (51.6% without), target 52% within 3 points
+   check_floorplan: ok   scan coverage: 4374 of 4374 scan flops are on a chain, spare flops left out
+
+The utilization there is that of the clock-tree stage, which holds about a
+quarter of a point less than the routed partition (51.8% in P13), so the
+routed base should read about 52.4% with its spares. The fault case
+(tests/cases/spare_faults.tcl, which removes the nine groups of the west
+third) made the same check fail, as ``make check-faults`` expects:
+
+::
+
+   spare_faults: removed groups spare_g00 spare_g01 spare_g02 spare_g08 spare_g09 spare_g10 spare_g16 spare_g17 spare_g18
+   check_floorplan: FAIL spare distribution: 1244 of 4374 flops farther than 30 um from a group centre, farthest 85.6 um (u_correlator0.g_pair\[3\].accumulator\[78\]$_DFF_P_)
+   check_floorplan: FAIL, 1 checks failed on trb_part
+
+Top (T16-eco1-base12)
+---------------------
+
+T16-eco1 was not built in this build folder, so the top's stage has not run
+on its start. The plan's groups were tried on the top's placement of the
+same rebuild (3_place.odb, before the clock tree, so the spare flip-flops
+went on clk itself), with the same copy of flow/spares.tcl that routes
+nothing. The first plan spread 14 groups evenly along the row channel, 27.1
+µm apart. The dry run of ECO 1's cones on it (eco/spare_map.py, with the
+cones of eco/cones.py between the synthesized netlists of release 1.1 and
+ECO 1, which give ECO 1's 17 sinks and 200 cells) took spares from every
+part of the channel:
+
+::
+
+   spare_map: 200 cone cells matched as 320 spare gates in 14 groups
+   spare_map: new nets 445, total 15982 um, longest 263.4 um (_07509_)
+   spare_map: with each gate at its own place, total 5266 um, longest 85.4 um
+   spare_map: spares lie at most 147.1 um from their gates' places, and lengthen a net by at most 230.8 um (_07509_, 32.5 to 263.4 um)
+
+With each gate at the mean of its pins, as eco/edit.tcl placed ECO 1's
+cells, 257 of the 320 gates stand between x = 140 and 200 µm, in the middle
+of the row channel, while only three evenly spaced groups lie there. The
+plan was therefore changed (commit e887ba3) to 14 groups 10 µm apart about
+the channel's centre, one group at each end of the channel and the six in
+the strips and column channel, 22 groups in all:
+
+::
+
+   spares: 748 cells in 22 groups, group centres at most 1.0 um from their anchors
+   spare_map: 200 cone cells matched as 320 spare gates in 17 groups
+   spare_map: new nets 445, total 7659 um, longest 200.0 um (_07628_)
+   spare_map: with each gate at its own place, total 5266 um, longest 85.4 um
+   spare_map: spares lie at most 69.3 um from their gates' places, and lengthen a net by at most 118.2 um (_07902_, 58.1 to 176.3 um)
+   spare_map: ok   5 new nets over 100 um take a repeater, 35 spare buffers are free
+   spare_map: PASS, every new net within 200 um
+   check_floorplan: ok   spare distribution: 0 of 3581 flops farther than 60 um from a group centre, farthest 57.2 um (u_output_stage.m_axis_tdata\[18\]$_SDFF_PN0_)
+   check_floorplan: ok   utilization: 30.9% of the channels with spare cells (30.1% without), target at most 60%
+
+===================================  ============  ============
+Dry run of ECO 1 on the top          Even groups   Dense middle
+===================================  ============  ============
+Groups (cells)                       20 (680)      22 (748)
+Groups used                          14            17
+Total new wire                       15,982 µm     7,659 µm
+Longest new net                      263.4 µm      200.0 µm
+Longest lengthening by the spares    230.8 µm      118.2 µm
+Nets over 100 µm                     47            5
+===================================  ============  ============
+
+The longest net meets the 200 µm limit with nothing to spare, and the trial
+ran on placement, not on T16-eco1's final database, whose cells stand where
+repair and ECO 1 left them. The dry run on the base (``make base12-top-map``)
+uses the cones that eco1-cones found against T16's routed netlist.
+
+runs/images/trb_top_spares_trial.png shows the 22 groups in red on that
+placement (scripts/layout_png.py with --highlight spare_ --grey).
+
+What is open
+------------
+
+- The partition base's route, final database, GDS and views, its sign-off
+  run (signoff/trb_part_base12.toml) and the project's checks on it
+  (``make checks-base12`` for the partition part, ``make check-faults``).
+  Its before-and-after table (cells added, leakage and power, setup, hold,
+  IR, DRC) against P13's sign-off figures in runs/signoff.csv has no figure
+  for the base yet.
+- The top base on T16-eco1 with the partition base's views, its dry run,
+  sign-off (signoff/trb_top_base12.toml) and checks.
+- The clock tree across the levels (scripts/clock_tree.sh on the bases),
+  since the partition's 48 spare flip-flops join 24 leaves of its tree, and
+  the top's 44 will join up to 22 leaves of the top's.
+- Whether sign-off's frozen check needs the removed fillers listed under
+  except is not known until the first run.
