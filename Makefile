@@ -265,4 +265,5 @@ clean-flow:
 
 include eco.mk
 include formal.mk
+include base12.mk
 include ci.mk
