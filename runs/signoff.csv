@@ -15,6 +15,22 @@ trb_part,setup_slack_ns,0.006127
 trb_part,synth_cells,44870
 trb_part,timed_endpoints,18378
 trb_part,wire_length_um,224138
+trb_part-base12,bench_latency_cycles,13
+trb_part-base12,bench_phase_update_cycles,280
+trb_part-base12,bench_stream_symbols_per_cycle,1
+trb_part-base12,bench_update_interval_symbols,4096
+trb_part-base12,cell_area_um2,6394.19
+trb_part-base12,core_area_um2,15065.8
+trb_part-base12,die_area_um2,15253.9
+trb_part-base12,excepted_endpoints,0
+trb_part-base12,exceptions,2
+trb_part-base12,hold_slack_ns,0.00403
+trb_part-base12,period_ns,0.9412
+trb_part-base12,power_mw,25.8247
+trb_part-base12,setup_slack_ns,0.003169
+trb_part-base12,synth_cells,44870
+trb_part-base12,timed_endpoints,18378
+trb_part-base12,wire_length_um,224767
 trb_top,bench_latency_cycles,13
 trb_top,bench_phase_update_cycles,280
 trb_top,bench_stream_symbols_per_cycle,1

@@ -43,42 +43,93 @@ folder). ``make base12-part-spares THREADS=2`` placed the groups:
 
 The 48 nets are the 24 tie nets and the 24 leaves that the spare flip-flops
 joined, one leaf a group. The farthest nearest sink of a joined leaf lay
-25.6 µm from its group's anchor, and every group stayed within 2.8 µm of
-its anchor. The incremental detailed route on 2 threads took 34.7 minutes
-for its first pass and 31 minutes for its second, with 648 and then 292
-violations, and was still running when this record was written, so the
-partition base has no final database, GDS, views or sign-off run yet.
+25.6 µm from its group's anchor, and every group's centre stayed within 1.1
+µm of its anchor. The incremental detailed route on 2 threads took 94
+minutes, most of it in the first two of its five passes, with 648, 292,
+283, 45 and 0 violations. ``make base12-part THREADS=2`` then wrote the
+final database (flow report: setup WNS 3.2 ps, hold WNS 4.0 ps, against
+6.1 and 3.3 ps on P13), the GDS and the views in 8.6 minutes.
 
-A trial of the same placement on the partition's clock-tree database
-(4_cts.odb of that rebuild, with a copy of flow/spares.tcl that legalizes
-but routes nothing) gave the figures that the floorplan check reads from
-the groups:
+``signoff run signoff/trb_part_base12.toml -j 2 --record --out
+build/signoff/trb_part-base12`` (commit 5734936, 61 minutes) gave:
 
 ::
 
-   check_floorplan: ok   spare cells: 816 cells in 24 groups, 1.72% of 47501 placed cells without taps
+   PASS  frozen       5 of 5 items passed, 168 s
+   PASS  slack        36 of 36 items passed, 2367 s
+   PASS  clocks       10 of 10 items passed, 2745 s
+   PASS  drc          3 of 3 items passed, 3317 s
+   PASS  mutants      2 of 2 items passed, 3619 s
+   SIGNOFF PASS trb_part-base12: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check needed no exception for the fillers that the groups
+replaced. It counted 792 cells added, none removed, resized or moved, and
+246 nets rerouted, since the router also moved the wires of neighbours of
+the 48 nets. The start's figures come from the sign-off run of P13 in the
+clean release build of commit 6185c2d (SIGNOFF PASS, 27 checks):
+
+=================================  ==================  ==================
+Figure (sign-off)                  P13                 P13-base12
+=================================  ==================  ==================
+Placed cells                       47,028              47,844
+Utilization                        51.84%              52.44%
+Setup at SS                        +6.1 ps             +3.2 ps
+Hold (worst, FF)                   +3.3 ps             +4.0 ps
+Power (workload, TT)               25.733 mW           25.825 mW
+Leakage (TT)                       0.5550 mW           0.5559 mW
+Clock power                        3.251 mW            3.278 mW
+IR drop                            0.510%              0.510%
+DRC                                0                   0
+Clock latency, skew                207.2 ps, 29.8 ps   207.3 ps, 30.0 ps
+Clock slew at registers (TT)       41.8 ps             45.0 ps
+Port skew                          10.6 ps             10.8 ps
+Wire length                        224,138 µm          224,767 µm
+Mutants, all and control           93.3%, 95.0%        93.3%, 95.0%
+=================================  ==================  ==================
+
+Setup at SS lost 2.9 ps, as the 48 flip-flops and their branches load 24
+leaves of the tree, whose registers are then clocked a little later. The
+margin of 3.2 ps stays positive. The mean clock latency moved by 0.1 ps,
+but the clock check across the levels has not been run on the base.
+
+The project's checks on the base:
+
+::
+
+   check_vt:   spare cells: 816 (LVT 816), counted as logic above
+   check_vt: ok   build/base12/trb_part/6_final.v: SLVT 1003 of 47844 logic cells (2.10%, 2.13% without the spare cells), limit 25%
+   check_floorplan: ok   spare cells: 816 cells in 24 groups, 1.71% of 47844 placed cells without taps
    check_floorplan: ok   spare distribution: 0 of 4374 flops farther than 30 um from a group centre, farthest 25.3 um (u_correlator0.g_pair\[1\].accumulator\[78\]$_DFF_P_)
    check_floorplan: ok   spare flops: 0 not on clk , 0 data or scan pins not tied low
-   check_floorplan: ok   utilization: 52.2% of the core with spare cells (51.6% without), target 52% within 3 points
+   check_floorplan: ok   utilization: 52.4% of the core with spare cells (51.8% without), target 52% within 3 points
    check_floorplan: ok   scan coverage: 4374 of 4374 scan flops are on a chain, spare flops left out
+   check_floorplan: PASS on trb_part
+   chains: 4374 of 4374 scan flops are on a chain, and 48 spare flops on none
+   SCAN FLUSH PASS: 4 chains
 
-The utilization there is that of the clock-tree stage, which holds about a
-quarter of a point less than the routed partition (51.8% in P13), so the
-routed base should read about 52.4% with its spares. The fault case
-(tests/cases/spare_faults.tcl, which removes the nine groups of the west
-third) made the same check fail, as ``make check-faults`` expects:
+The scan flush first failed on the base, because its chain trace counted
+the 48 spare flip-flops as scan flops on no chain. The trace
+(scripts/scan_flush/chains.py) now counts them apart and fails only if a
+spare is on a chain. The fault case (tests/cases/spare_faults.tcl, which
+removes the nine groups of the west third) makes the floorplan check fail,
+as ``make check-faults`` expects:
 
 ::
 
-   spare_faults: removed groups spare_g00 spare_g01 spare_g02 spare_g08 spare_g09 spare_g10 spare_g16 spare_g17 spare_g18
+   spare_faults: removed groups spare_g18 spare_g17 spare_g16 spare_g10 spare_g09 spare_g08 spare_g02 spare_g01 spare_g00
    check_floorplan: FAIL spare distribution: 1244 of 4374 flops farther than 30 um from a group centre, farthest 85.6 um (u_correlator0.g_pair\[3\].accumulator\[78\]$_DFF_P_)
    check_floorplan: FAIL, 1 checks failed on trb_part
+
+runs/images/trb_part_spares.png shows the 24 groups in red on the base
+(scripts/layout_png.py build/base12/trb_part/6_final.def with --highlight
+spare_ --grey). The groups of the north row that fell on a bank stand in the
+bank channels or below the banks.
 
 Top (T16-eco1-base12)
 ---------------------
 
-T16-eco1 was not built in this build folder, so the top's stage has not run
-on its start. The plan's groups were tried on the top's placement of the
+T16-eco1 was not yet built when this record was written, so the top's stage
+has not run on its start. The plan's groups were tried on the top's placement of the
 same rebuild (3_place.odb, before the clock tree, so the spare flip-flops
 went on clk itself), with the same copy of flow/spares.tcl that routes
 nothing. The first plan spread 14 groups evenly along the row channel, 27.1
@@ -135,16 +186,13 @@ placement (scripts/layout_png.py with --highlight spare_ --grey).
 What is open
 ------------
 
-- The partition base's route, final database, GDS and views, its sign-off
-  run (signoff/trb_part_base12.toml) and the project's checks on it
-  (``make checks-base12`` for the partition part, ``make check-faults``).
-  Its before-and-after table (cells added, leakage and power, setup, hold,
-  IR, DRC) against P13's sign-off figures in runs/signoff.csv has no figure
-  for the base yet.
 - The top base on T16-eco1 with the partition base's views, its dry run,
   sign-off (signoff/trb_top_base12.toml) and checks.
 - The clock tree across the levels (scripts/clock_tree.sh on the bases),
   since the partition's 48 spare flip-flops join 24 leaves of its tree, and
   the top's 44 will join up to 22 leaves of the top's.
-- Whether sign-off's frozen check needs the removed fillers listed under
-  except is not known until the first run.
+- Flat timing across the levels (scripts/flat_timing.sh) with the
+  partition base, whose setup margin at SS fell to 3.2 ps.
+- The top stage (flow/spares.tcl with flow/trb_top/spares.tcl) has run only
+  its placement part, on placement. Its incremental route on the top is
+  untested, and on 2 threads the partition's took 94 minutes.

@@ -346,11 +346,21 @@ def main():
               f"  {length:5d} flops  {polarity:8s}  {state}")
         failures += bool(problems)
 
-    # Check that every scan flop sits on exactly one chain
-    every = tracer.all_flops(top)
+    # Check that every scan flop sits on exactly one chain. Spare flops
+    # (spare_gNN_flop_K) are counted apart and must be on none.
+    def is_spare(flop):
+        return re.split(r"[./]", flop.replace("\\", ""))[-1].startswith("spare_g")
+
+    every = [flop for flop in tracer.all_flops(top) if not is_spare(flop)]
+    spares = [flop for flop in tracer.all_flops(top) if is_spare(flop)]
     shared = [flop for flop, chains in members.items() if len(chains) > 1]
     left = [flop for flop in every if flop not in members]
-    print(f"chains: {len(members)} of {len(every)} scan flops are on a chain")
+    chained_spares = [flop for flop in spares if flop in members]
+    print(f"chains: {len(members) - len(chained_spares)} of {len(every)} scan flops are on a chain, "
+          f"and {len(spares) - len(chained_spares)} spare flops on none")
+    if chained_spares:
+        print(f"chains: {len(chained_spares)} spare flops are on a chain, for example {chained_spares[0]}")
+        failures += 1
     if shared:
         print(f"chains: {len(shared)} flops are on more than one chain, for example {shared[0]}")
         failures += 1
