@@ -228,7 +228,7 @@ signoff-trb_top: trb_top
 	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-trb_part signoff-trb_top signoff-trb_top-eco1
-	$(MAKE) -j1 checks checks-eco1 check-faults
+	$(MAKE) -j1 checks checks-eco1 check-faults proofs
 	$(MAKE) -j1 handoff
 
 # Hand-off views: release 1.1 takes the top from ECO 1, and release 1.0's

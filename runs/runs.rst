@@ -36,6 +36,7 @@ P13       trb_part  8   GDS, SIGNOFF PASS               47,028  +6.1    0       
 T16       trb_top   8   GDS, SIGNOFF PASS               22,814  +4.8    0         +4.1     0         0    90.8%  closing.rst
 T16-e1a   trb_top   8   ECO 1 edit, signoff FAIL        n/r     +5.5    0         +4.1     0         n/r  n/r    eco1.rst
 T16-eco1  trb_top   8   ECO 1, GDS, SIGNOFF PASS        23,014  +4.8    0         +4.1     0         0    n/r    eco1.rst
+R11c      trb_part  8   GDS, SIGNOFF PASS (P13 again)   n/r     +6.1    0         +3.3     0         0    n/r    release11_clean.rst
 P13-b12   trb_part  8   spares, GDS, SIGNOFF PASS       47,844  +3.2    0         +4.0     0         0    52.4%  spares.rst
 ========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
@@ -52,8 +53,11 @@ release 1.1 and gave the same sign-off figures. T16-e1a and T16-eco1 are
 ECO 1's two edits of T16's final database (runs/eco1.rst); T16-e1a's WNS
 and hold are the eco stage's at SS, since its sign-off was stopped once
 gatesim and rtl had failed and equiv's open points named three registers.
-P13-b12 is P13-base12, the partition base of release 1.2 with 24 spare
-groups on P13's final database (runs/spares.rst); its figures are sign-off's.
+R11c is the clean `make signoff` of release 1.1's commit, whose partition
+gave P13's sign-off figures again; its top had not finished when it was
+recorded. P13-b12 is P13-base12, the partition base of release 1.2 with 24
+spare groups on P13's final database (runs/spares.rst); its figures are
+sign-off's.
 
 P7 and P8 come from commits 0ea5be3 (P7, from P6's placement) and
 244ac36 and f2edd2c (P8, P7's route with the eco stage); their WNS and hold

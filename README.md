@@ -65,10 +65,12 @@ followed (runs/eco1.rst).
 
 ## Release 1.1
 
-Release 1.1 is the commit that this README lands with. It is release 1.0
-with ECO 1: a subcarrier that enters TRACK no longer holds the loop's period
-open, and a period that waits for a subcarrier whose ENABLE is cleared ends
-at once. Only the timing of the tuning handshake changes at the ports.
+Release 1.1 is release 1.0 with ECO 1: a subcarrier that enters TRACK no
+longer holds the loop's period open, and a period that waits for a
+subcarrier whose ENABLE is cleared ends at once. Only the timing of the
+tuning handshake changes at the ports. Its layouts are P13 and T16-eco1.
+
+Its sign-off, from the builds named under Targets and results:
 
 - trb_part: `signoff run` gives SIGNOFF PASS with 27 checks on P13, and
   `signoff run --release` SIGNOFF PASS with 29 checks.
@@ -78,21 +80,79 @@ at once. Only the timing of the tuning handshake changes at the ports.
   `signoff run --release` SIGNOFF PASS with 31 checks.
 - trb_top of release 1.0 (T16): `signoff run` SIGNOFF PASS with 28 checks,
   and `signoff run --release` SIGNOFF PASS with 30 checks.
-- The project's checks on T16-eco1 with P13 (`make checks-eco1`):
-  all pass: flat timing in both modes at every corner, clock insertion and
-  skew across the levels, the scan flush of all 20 chains, the four-state
-  reset run and both latency bounds on the patched RTL, the SLVT share,
-  the floorplan and the withdrawn SRAM.
-- `.ci/run` passed on a clean clone of commit b736217 with an empty HOME
-  in 15 minutes (three jobs of five threads); the later commit changes only
-  this README.
+- The project's checks on T16-eco1 with P13 (`make checks-eco1`) all pass.
 
-Not done: one `make signoff` from a clean checkout of release 1.1 was not run
-as a single command. The levels were built by the commands above, in one build
-folder, in this order, and every stage of release 1.0 was unchanged when
-`make eco1` ran. That single run is the next work.
+One `make -j2 signoff THREADS=10 SIGNOFF_THREADS=4` from a clean clone of
+6185c2d, the commit that release 1.1 landed with, was started on an empty
+build folder (run R11c, runs/release11_clean.rst). @@R11C@@
+
+Since that commit, release 1.1's RTL, flow and layouts are unchanged, and
+its bench, specification and records gained what follows.
+
+- Pilot to phase: the specification's table now gives each step's cycle
+  as traced on both releases, and 280 cycles is the worst case over every
+  TRACK hit (edge moves, an exit, entries, the deskew range). The 295 of
+  ECO 1's skews run was the bench's: its square edges hid a step of 1/32
+  sample for 15 beats. The skews run now sends ramps, spans the deskew
+  range, and measures hits after window moves, an exit and an entry
+  (runs/pilot_to_phase.rst).
+- ECO 1's acquire run also moves a window at an edge miss (tuning interval
+  4,097 sample beats across it, bound 4,104, review row E4) and answers
+  tune_ack late over one and two period ends, with every word at the port
+  checked against its period's word (review row E2). The interface
+  document states what a late acknowledge does.
+- The reset_clk run places its first clk reset two cycles after a tuning
+  transfer is launched, which catches ECO 1's survivor 20.
+- `make proofs` keeps the miters of every surviving mutant that changes no
+  output, with their input assumptions proved on the partition and on both
+  tops, each with a fault case (runs/mutants.rst).
+
+The bench changes were run through sign-off's function checks on the same
+layouts. On commit 523c856, with P13 from run R11c,
+`signoff run signoff/trb_part.toml --only bench,gatesim,coverage,mutants`
+passed all four (bench 15 of 15, gate-level runs 24 of 24, lines and
+branches 100%, mutants 90.0% of all and 95.0% of control by the design's
+own bench, survivors 9, 15 and 91). On commit 57ea078, bench, coverage and
+mutants passed on both tops (mutants 96.7% and 95.0% on each, survivors 25
+and 105; lines 99.3%, branches 98.0% on release 1.0 and 97.6% on ECO 1).
+The tops' gate-level runs were not repeated with the changed bench, and no
+full `signoff run` of any level was made on this commit.
 
 No sign-off item is open: signoff/pending is empty.
+
+## Release 1.2, in progress
+
+Release 1.2 adds spare cells to both levels and makes ECO 2 (review row E6)
+a metal-only change on them.
+
+- The spare plan is in doc/spec.rst (section Spare cells): groups of 34
+  cells (LVT, inputs on a tie-low cell, flip-flops on an ungated clock leaf
+  and out of the scan chains), 24 groups over the partition within 30 µm of
+  every flop, and 22 in the top's channels, 14 of them along the middle of
+  the row channel where ECO 1's cones lie. `make base12` places them into
+  the final databases of P13 and T16-eco1 with every start cell locked and
+  routes only their nets (flow/spares.tcl, runs/spares.rst), and
+  signoff/trb_part_base12.toml and signoff/trb_top_base12.toml sign the
+  bases off with [frozen] tables on their starts.
+- On the partition the groups were placed (816 cells, 1.72% of the placed
+  cells, every flop within 25.3 µm of a group in a trial on the clock-tree
+  database, 52.2% utilization there), and their incremental route had not
+  ended when this README was written. The top's base has not been built,
+  and neither base has a sign-off run. The dry run that maps ECO 1's cones
+  onto the planned top groups was run on T16's placement only
+  (runs/spares.rst).
+- ECO 2's rule (doc/interface.rst as patched by eco/trb_eco2.patch, section
+  Loop) counts only each subcarrier's first hit in a period. A reading of
+  the first rule added review rows F1 to F3, and the rule was corrected for
+  F1 and F2; F3 (the mean's rounding toward minus infinity) is kept and its
+  offset stated. The patch carries the RTL, model and bench change, and the
+  edges run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL
+  (BENCH FAIL) and 1.000 with the patch, within the stated bound of 1.
+  `signoff run signoff/trb_top_eco2.toml --only design,bench,coverage,mutants`
+  passes on the patched RTL (lines 99.3%, branches 98.3%, mutants 93.3% and
+  95.0%). Synthesis gives about 200 changed cells in the loop and
+  acquisition cones, so the metal-only edit is to be made gate by gate on
+  the spares rather than from the synthesized cones; it is not written yet.
 
 Known weaknesses, found in runs or by reading and not fixed yet:
 
@@ -103,10 +163,12 @@ Known weaknesses, found in runs or by reading and not fixed yet:
   for 15 beats in ECO 1's skews run before (295 cycles against a load at 280,
   runs/pilot_to_phase.rst). A free cycle right after the load also adds one
   cycle to the figure.
-- The loop counts at most 8 hits in a period, so a period in which several
-  subcarriers report twice (after an edge miss moves a window one beat later)
-  takes a mean error up to twice the true one (review row E6, unchanged from
-  release 1.0).
+- The loop of release 1.1 counts at most 8 hits in a period, so a period in
+  which several subcarriers report twice (after an edge miss moves a window
+  one beat later) takes a mean error up to twice the true one (review row
+  E6). ECO 2's patch counts only each subcarrier's first hit, and its edges
+  run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL and
+  1.000 with the patch, but no layout carries it yet.
 - The acquire run of ECO 1's bench measures the tuning interval across an
   edge miss that moves a window one beat later (4,097 sample beats on commit
   9cbb88a, runs/eco1.rst), but the refclk phases that it meets add at most 2
@@ -175,12 +237,14 @@ build/eco1.
 | `make ci` | the checks of continuous integration (`.ci/run` calls it) |
 | `make trb_part` | the partition from RTL to GDS, with its views for the top |
 | `make trb_top` | the top from RTL to GDS on the partition's views, with its own views |
-| `make signoff` | both levels and ECO 1 from a clean checkout, `signoff run` of the partition, the top and the ECO'd top, the project's checks on both tops and the hand-off views of release 1.1 (`make -j2 signoff` signs the partition off while the top is built) |
+| `make signoff` | both levels and ECO 1 from a clean checkout, `signoff run` of the partition, the top and the ECO'd top, the project's checks on both tops, the mutant proofs and the hand-off views of release 1.1 (`make -j2 signoff` signs the partition off while the top is built) |
 | `make eco1` | ECO 1: the patch applied to a copy, synthesized, and its cones edited into T16's final database, repaired, with GDS and views (build/eco1) |
 | `make signoff-trb_top-eco1` | `signoff run` of the ECO'd top (signoff/trb_top_eco1.toml) |
 | `make checks-eco1` | the project's checks on the ECO'd top with the partition |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of each level of release 1.1 in build/handoff |
 | `make handoff-1.0` | the same views of release 1.0 (top T16) in build/handoff-1.0 |
+| `make base12`, `make signoff-base12` | release 1.2's bases: spare groups placed into P13 and T16-eco1 (build/base12), and their sign-off and checks |
+| `make eco2-src`, `make eco2-synth` | ECO 2's patch applied after ECO 1's to a copy (build/eco2), and its synthesis |
 | `make checks` | the project's own checks on release 1.0's levels |
 | `make check-faults` | each own check on its bad input, which must fail |
 | `make proofs` | the sby proofs that the surviving mutants change no output, and of the input assumptions they use, each with a fault case that must fail (runs/mutants.rst) |
@@ -200,7 +264,7 @@ sign-off command `signoff` (version 1.6d, the project's sign-off, without
 which nothing is signed off), Yosys with its built-in SystemVerilog front
 end, OpenROAD and the ASAP7 platform of OpenROAD-flow-scripts (through
 `$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout's Python module
-(`$PYTHON_EXE`), jq and Tcl. The repository builds from its checkout and
+(`$PYTHON_EXE`), SymbiYosys with Yices for `make proofs`, jq and Tcl. The repository builds from its checkout and
 these tools alone.
 
 ## Documents
