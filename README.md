@@ -84,7 +84,19 @@ Its sign-off, from the builds named under Targets and results:
 
 One `make -j2 signoff THREADS=10 SIGNOFF_THREADS=4` from a clean clone of
 6185c2d, the commit that release 1.1 landed with, was started on an empty
-build folder (run R11c, runs/release11_clean.rst). @@R11C@@
+build folder (run R11c, runs/release11_clean.rst), and had not finished
+when this README was written, so release 1.1 still lacks that single run.
+Its partition gave SIGNOFF PASS with 27 checks and every one of P13's 16
+sign-off figures again (runs/signoff.csv unchanged). Its top repeated T16's
+eco stage line for line, ECO 1's cone search found the same 17 sinks and 200
+cells, and the edit passed its comparison with the patched synthesis. The
+top's sign-off had passed 24 checks and was still running mutants and drc.
+ECO 1's repair, the ECO'd top's sign-off, the project's checks and the
+hand-off were not reached.
+
+`.ci/run` passed on a clean clone of commit da2a1d1 with an empty HOME in
+30 minutes, on a machine shared with that run (three jobs of five
+threads). The later commits change only documents and records.
 
 Since that commit, release 1.1's RTL, flow and layouts are unchanged, and
 its bench, specification and records gained what follows.
@@ -134,13 +146,23 @@ a metal-only change on them.
   routes only their nets (flow/spares.tcl, runs/spares.rst), and
   signoff/trb_part_base12.toml and signoff/trb_top_base12.toml sign the
   bases off with [frozen] tables on their starts.
-- On the partition the groups were placed (816 cells, 1.72% of the placed
-  cells, every flop within 25.3 µm of a group in a trial on the clock-tree
-  database, 52.2% utilization there), and their incremental route had not
-  ended when this README was written. The top's base has not been built,
-  and neither base has a sign-off run. The dry run that maps ECO 1's cones
-  onto the planned top groups was run on T16's placement only
-  (runs/spares.rst).
+- Partition base P13-base12 (`make base12-part`, runs/spares.rst):
+  `signoff run signoff/trb_part_base12.toml` gives SIGNOFF PASS with 28
+  checks on commit 5734936. Its [frozen] check found no start cell moved,
+  removed or resized, 792 cells added and 246 nets rerouted. It has 47,844
+  placed cells (816 spares, 1.7%), 52.4% utilization (51.8% without the
+  spares, outline unchanged), setup +3.2 ps at SS (P13: +6.1 ps, the spare
+  flops load 24 clock leaves), hold +4.0 ps, 25.825 mW, IR 0.510%, DRC 0.
+  The project's floorplan, Vt and scan checks pass on it, and every flop is
+  within 25.3 µm of a group (plan: 30 µm).
+- The top's 22 groups are 748 cells, about 3.3% of T16-eco1's placed
+  cells, above the 1 to 2% first expected, because ECO 1's cones alone
+  take 320 spare gates in the middle of the row channel. The top base has
+  not been built, since T16-eco1 was not rebuilt in time, so neither its
+  sign-off nor the dry run on its real database exists; a trial on T16's
+  placement mapped ECO 1's cones with a longest new net of 200.0 µm, at the
+  plan's limit. Flat timing and clock skew across the levels were not run
+  on the bases.
 - ECO 2's rule (doc/interface.rst as patched by eco/trb_eco2.patch, section
   Loop) counts only each subcarrier's first hit in a period. A reading of
   the first rule added review rows F1 to F3, and the rule was corrected for
@@ -149,12 +171,14 @@ a metal-only change on them.
   edges run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL
   (BENCH FAIL) and 1.000 with the patch, within the stated bound of 1.
   `signoff run signoff/trb_top_eco2.toml --only design,bench,coverage,mutants`
-  passes on the patched RTL (lines 99.3%, branches 98.3%, mutants 93.3% and
+  passes on the patched RTL of commit d38aaaa (lines 99.3%, branches 98.3%, mutants 93.3% and
   95.0%). Synthesis gives about 200 changed cells in the loop and
   acquisition cones, so the metal-only edit is to be made gate by gate on
   the spares rather than from the synthesized cones; it is not written yet.
 
-Known weaknesses, found in runs or by reading and not fixed yet:
+## Known weaknesses
+
+These were found in runs or by reading and are not fixed yet:
 
 - The bench takes a phase update at the first sample beat that shows the new
   word. Only the skews run sends ramps where a new word applies, which show
