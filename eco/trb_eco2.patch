@@ -164,7 +164,7 @@ index b582ae4..67df666 100644
  
      assign estimate_taken[lane] = taken;
 diff --git a/rtl/trb_loop.sv b/rtl/trb_loop.sv
-index 43ca8d6..d217177 100644
+index 43ca8d6..ce11174 100644
 --- a/rtl/trb_loop.sv
 +++ b/rtl/trb_loop.sv
 @@ -19,6 +19,7 @@ module trb_loop
@@ -184,7 +184,7 @@ index 43ca8d6..d217177 100644
    logic [3:0]         hit_count;
    logic [3:0]         hits_now;
    logic signed [16:0] error_sum;
-@@ -153,18 +156,25 @@ module trb_loop
+@@ -153,19 +156,29 @@ module trb_loop
    assign reported_now = reported | report_valid;
    assign period_end = report_cycle & (|reported_now) & (&(reported_now | ~in_track));
  
@@ -201,10 +201,12 @@ index 43ca8d6..d217177 100644
  
 -  // Add the errors as the pair sums of the acquisition
 -  assign sum_now = error_sum + 17'(signed'(report_error_sum[0])) + 17'(signed'(report_error_sum[1])) + 17'(signed'(report_error_sum[2])) + 17'(signed'(report_error_sum[3]));
-+  assign hits_now = hits[3:0];
+-
+   // Hold the count at 8, the last entry of the reciprocal table
++  // The counted flags keep n at most 8, so the hold never acts. It is
++  // kept so that the count's gates of release 1.1 serve unchanged.
+   assign hits_now = hits > 5'd8 ? 4'd8 : hits[3:0];
  
--  // Hold the count at 8, the last entry of the reciprocal table
--  assign hits_now = hits > 5'd8 ? 4'd8 : hits[3:0];
 +  // Tell the acquisition which hits decided now will count
 +  // A hit decided in the cycle of a period end reports in the next period,
 +  // so the end opens every subcarrier at once.
@@ -213,10 +215,11 @@ index 43ca8d6..d217177 100644
 +  // Add the errors as the pair sums of the acquisition, which zeroes the
 +  // error of every report but a counted TRACK hit
 +  assign sum_now = error_sum + 17'(signed'(report_error_sum[0])) + 17'(signed'(report_error_sum[1])) + 17'(signed'(report_error_sum[2])) + 17'(signed'(report_error_sum[3]));
- 
++
    // Tabulate the reciprocals, round(4096 / n)
    logic [8:0][12:0] reciprocal_table;
-@@ -187,18 +197,21 @@ module trb_loop
+ 
+@@ -187,18 +200,21 @@ module trb_loop
      if (!rst_n) begin
        update_start <= 1'b0;
        reported <= '0;
@@ -267,7 +270,7 @@ index 8a02bdd..9684517 100644
      .ph_word           (ph_word),
      .slip              (slip),
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index f06f010..90895c8 100644
+index acec109..06b8e46 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
 @@ -2067,14 +2067,230 @@ module trb_tb;
