@@ -266,4 +266,5 @@ clean-flow:
 include eco.mk
 include formal.mk
 include base12.mk
+include eco2.mk
 include ci.mk

@@ -9,12 +9,14 @@ synth = "build/eco2/1_synth.v"
 odb = "build/eco2/6_final.odb"
 gds = "build/eco2/6_final.gds"
 
-# The ECO is made on spare cells beside u_loop and u_acquisition, with only
-# their nets routed again, on release 1.1's final database, which keeps its
-# placement, clock tree, pins and outline.
+# The ECO is made in metal on the spare cells of the top base: no cell is
+# added, removed, resized or moved, the clock tree keeps its cells and sinks
+# (the spare flip-flops were on its leaves already), and the power grid's
+# layers above the signal routing (M8, M9 and their vias) stay as they were.
 [frozen]
-start = "build/eco1/6_final.odb"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+start = "build/base12/trb_top/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
@@ -24,14 +26,16 @@ sdc = ["constraints/trb_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/trb_top.shift.sdc"]
 
+# The partition base, with its own sign-off run
 [[macro]]
 name = "trb_part"
-lef = "build/trb_part/views/trb_part.lef"
-gds = "build/trb_part/6_final.gds"
+lef = "build/base12/trb_part/views/trb_part.lef"
+gds = "build/base12/trb_part/6_final.gds"
+report = "build/signoff/trb_part-base12/report.json"
 # Sign-off reads one view a corner. The fast corner takes the early view,
 # whose clock-to-output arrivals are the ones hold is timed against; setup at
 # FF has over 170 ps of slack on the partitions' outputs.
-lib = { slow = "build/trb_part/views/trb_part_SS.lib", typical = "build/trb_part/views/trb_part_TT.lib", fast = "build/trb_part/views/trb_part_FF_early.lib" }
+lib = { slow = "build/base12/trb_part/views/trb_part_SS.lib", typical = "build/base12/trb_part/views/trb_part_TT.lib", fast = "build/base12/trb_part/views/trb_part_FF_early.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -86,7 +90,7 @@ reason = "refclk side's reset state into clk, which clears the request at power-
 # The ECO's own goals: the tuning transfers of consecutive periods with a hit
 # stay within F + S + 7 sample beats (interface document, Period length), each
 # loop update's mean error lies within 1 of the mean of the period's first
-# hits (interface document, Loop), and no cell of the start database moves.
+# hits (interface document, Loop), and the change is made in metal alone.
 [[goal]]
 figure = "bench_tune_interval_symbols"
 max = 4104
@@ -94,6 +98,18 @@ max = 4104
 [[goal]]
 figure = "bench_loop_mean_excess_lsb"
 max = 1
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -347,17 +347,31 @@ def main():
         failures += bool(problems)
 
     # Check that every scan flop sits on exactly one chain. Spare flops
-    # (spare_gNN_flop_K) are counted apart and must be on none.
+    # (spare_gNN_flop_K) whose D is still on their group's tie net are
+    # counted apart and must be on none; a spare that an ECO wired holds
+    # function and must be scanned like any other flop.
     def is_spare(flop):
         return re.split(r"[./]", flop.replace("\\", ""))[-1].startswith("spare_g")
 
-    every = [flop for flop in tracer.all_flops(top) if not is_spare(flop)]
-    spares = [flop for flop in tracer.all_flops(top) if is_spare(flop)]
+    def is_unused_spare(flop):
+        if not is_spare(flop):
+            return False
+        module = modules[top]
+        path = flop.split("/")
+        for step in path[:-1]:
+            module = modules[module.instances[step][0]]
+        cell, pins = module.instances[path[-1]]
+        return re.fullmatch(r"spare_g\d+_tie", net_name(pins.get("D", "")).replace("\\", "")) is not None
+
+    flops = tracer.all_flops(top)
+    every = [flop for flop in flops if not is_unused_spare(flop)]
+    spares = [flop for flop in flops if is_unused_spare(flop)]
+    used_spares = [flop for flop in every if is_spare(flop)]
     shared = [flop for flop, chains in members.items() if len(chains) > 1]
     left = [flop for flop in every if flop not in members]
     chained_spares = [flop for flop in spares if flop in members]
     print(f"chains: {len(members) - len(chained_spares)} of {len(every)} scan flops are on a chain, "
-          f"and {len(spares) - len(chained_spares)} spare flops on none")
+          f"{len(used_spares)} of them wired spares, and {len(spares) - len(chained_spares)} unused spare flops on none")
     if chained_spares:
         print(f"chains: {len(chained_spares)} spare flops are on a chain, for example {chained_spares[0]}")
         failures += 1

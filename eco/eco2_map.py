@@ -1,0 +1,525 @@
+#!/usr/bin/env python3
+"""ECO 2 written gate by gate onto the spare cells of the top base."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from functools import lru_cache
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cones  # noqa: E402
+from spare_map import Layout, distance, mean  # noqa: E402
+
+LANES = 8
+ERROR_BITS = 12
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+BUFFER = re.compile(r"^(BUF|HB)")
+SPARE = re.compile(r"^(spare_g(\d+))_([a-z0-9]+)_(\d+)$")
+COUNT_REGISTERS = re.compile(r"^u_loop\.(hit_count|update_reciprocal|update_start)\b")
+
+# Spare kinds as the base names them, with the master's function pins
+KINDS = {
+    "inv": ("INVx2", ["A"], "Y"),
+    "nand2": ("NAND2x1", ["A", "B"], "Y"),
+    "nor2": ("NOR2x1", ["A", "B"], "Y"),
+    "aoi21": ("AOI21x1", ["A1", "A2", "B"], "Y"),
+    "oai21": ("OAI21x1", ["A1", "A2", "B"], "Y"),
+    "flop": ("SDFHx1", ["D", "SI", "SE"], "QN"),
+}
+
+
+class Design:
+    """Cells, drivers and loads of the base's final netlist."""
+
+    def __init__(self, path, library):
+        self.netlist = cones.Netlist(path, library)
+        self.library = library
+        self.cells = self.netlist.cells
+        self.loads = {}
+        for name, (master, pins) in self.cells.items():
+            outputs = library[master][0] if master in library else {}
+            for pin, net in pins.items():
+                if pin in outputs:
+                    continue
+                self.loads.setdefault(self.netlist.resolve(net), []).append((name, pin))
+
+    def master(self, cell):
+        return self.cells[cell][0]
+
+    def pin(self, cell, pin):
+        return self.netlist.resolve(self.cells[cell][1][pin])
+
+    def driver(self, net):
+        return self.netlist.driver.get(net)
+
+    def find(self, pattern):
+        found = [name for name in self.cells if re.fullmatch(pattern, name)]
+        if len(found) != 1:
+            sys.exit(f"eco2_map: {len(found)} cells match {pattern}")
+        return found[0]
+
+    def output_nets(self, cell):
+        master, pins = self.cells[cell]
+        outputs = self.library[master][0] if master in self.library else {}
+        return [self.netlist.resolve(net) for pin, net in pins.items() if pin in outputs]
+
+    def tree(self, net):
+        """A net and every net that buffers of it drive."""
+        nets = [net]
+        for cell, pin in self.loads.get(net, []):
+            if BUFFER.match(self.master(cell)):
+                nets += self.tree(self.output_nets(cell)[0])
+        return nets
+
+    def root(self, net):
+        """The net above a chain of buffers."""
+        while True:
+            source = self.driver(net)
+            if source is None or not BUFFER.match(self.master(source[0])):
+                return net
+            net = self.pin(source[0], "A")
+
+    def reach(self, net, memo):
+        """Registers that a net reaches through logic, scan inputs left out."""
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        registers = set()
+        for cell, pin in self.loads.get(net, []):
+            master = self.master(cell)
+            if SEQUENTIAL.match(master):
+                if pin not in ("SI", "SE", "CLK"):
+                    registers.add(cell)
+            elif master not in self.library:
+                registers.add(cell)
+            else:
+                for output in self.output_nets(cell):
+                    registers |= self.reach(output, memo)
+        memo[net] = frozenset(registers)
+        return memo[net]
+
+
+class Plan:
+    """Spare cells taken, with their connections, and the pins moved."""
+
+    def __init__(self, design, layout):
+        self.design = design
+        self.layout = layout
+        self.free = {}
+        for name, (master, x, y, orient) in layout.cells.items():
+            match = SPARE.match(name)
+            if match and match.group(3) in KINDS:
+                self.free.setdefault(match.group(3), []).append(name)
+        self.cells = []
+        self.moves = []
+        self.nets = []
+        self.positions = {}
+
+    def where(self, item):
+        """Place of a pin given as (cell, pin), or of a taken spare's name."""
+        if isinstance(item, tuple):
+            return self.layout.point(item[0], item[1])
+        return self.positions[item]
+
+    def net_points(self, net):
+        points = []
+        source = self.design.driver(net)
+        if source:
+            points.append(self.layout.point(source[0]))
+        return points
+
+    def take(self, kind, role, inputs, output, near):
+        """Take the free spare of a kind nearest the mean of the given points."""
+        target = mean(near)
+        if not self.free.get(kind):
+            sys.exit(f"eco2_map: no free spare {kind} left for {role}")
+        best = min(self.free[kind], key=lambda name: distance(self.layout.point(name), target))
+        self.free[kind].remove(best)
+        self.positions[best] = self.layout.point(best)
+        master, pins, out_pin = KINDS[kind]
+        if len(inputs) != len(pins):
+            sys.exit(f"eco2_map: {role} gives {len(inputs)} inputs to a {kind}")
+        self.cells.append({"cell": best, "kind": kind, "role": role,
+                           "pins": dict(zip(pins, inputs)), "output": (out_pin, output),
+                           "distance": distance(self.positions[best], target)})
+        return best
+
+    def new_net(self, name):
+        self.nets.append(name)
+        return name
+
+    def move(self, cell, pin, old, new, reason):
+        self.moves.append((cell, pin, old, new, reason))
+
+
+def build(design, plan):
+    d = design
+    lanes = []
+
+    # The period end and the loop's clear
+    start = d.find(r"u_loop\.update_start\$.*")
+    start_gate = d.driver(d.pin(start, "D"))[0]
+    start_inputs = {d.pin(start_gate, pin) for pin in d.cells[start_gate][1] if pin != "Y"}
+
+    for lane in range(LANES):
+        valid = d.find(rf"u_acquisition\.report_valid\[{lane}\]\$.*")
+        hit = d.find(rf"u_acquisition\.report_hit\[{lane}\]\$.*")
+        reported = d.find(rf"u_loop\.reported\[{lane}\]\$.*")
+        valid_n = d.pin(valid, "QN")
+        hit_n = d.pin(hit, "QN")
+
+        # Clear of the period registers, from the reported flag's own gate
+        gate = d.driver(d.pin(reported, "D"))[0]
+        if not d.master(gate).startswith("AOI21"):
+            sys.exit(f"eco2_map: {reported} takes D from {d.master(gate)}, not an AOI21")
+        clear = d.pin(gate, "B")
+        if lane == 0:
+            net = clear
+            while True:
+                source = d.driver(net)[0]
+                master = d.master(source)
+                if BUFFER.match(master) or master.startswith("INV"):
+                    net = d.pin(source, "A")
+                    continue
+                break
+            found = [n for n in (d.pin(source, "A"), d.pin(source, "B")) if n in start_inputs]
+            if len(found) != 1 or not master.startswith("NOR2"):
+                sys.exit(f"eco2_map: the clear {clear} does not come from the period end ({master})")
+            period_end = found[0]
+
+        # Pins of the hit count's cone that see this subcarrier's hit
+        memo = {}
+        count_pins = []
+        hit_tree = set(d.tree(hit_n))
+        valid_tree = set(d.tree(valid_n))
+
+        def frontier(net):
+            for cell, pin in d.loads.get(net, []):
+                master = d.master(cell)
+                if BUFFER.match(master) or (SEQUENTIAL.match(master) and pin in ("SI", "SE")):
+                    continue
+                registers = set()
+                for output in d.output_nets(cell) if master in d.library else []:
+                    registers |= d.reach(output, memo)
+                if SEQUENTIAL.match(master):
+                    registers = {cell}
+                counting = {r for r in registers if COUNT_REGISTERS.match(r)}
+                if not counting:
+                    continue
+                if counting == registers:
+                    count_pins.append((cell, pin, net))
+                    continue
+                inputs = {d.pin(cell, p) for p in d.cells[cell][1] if p not in ("Y",)}
+                if master.startswith("OR2") and inputs <= hit_tree | valid_tree:
+                    for branch in d.tree(d.output_nets(cell)[0]):
+                        frontier(branch)
+                    continue
+                sys.exit(f"eco2_map: {cell} ({master}) of subcarrier {lane} feeds the count and other registers")
+
+        for net in sorted(hit_tree):
+            frontier(net)
+        if not count_pins:
+            sys.exit(f"eco2_map: no pin of the hit count sees subcarrier {lane}'s hit")
+
+        # Gate of the hit errors, above its buffers
+        roots = None
+        for bit in range(ERROR_BITS):
+            net = f"u_acquisition.hit_error[{lane * ERROR_BITS + bit}]"
+            seen = set()
+            source = d.driver(net)
+            if source is None:
+                sys.exit(f"eco2_map: {net} has no driver")
+            for pin, value in d.cells[source[0]][1].items():
+                value = d.netlist.resolve(value)
+                if pin == source[1]:
+                    continue
+                value = d.root(value)
+                seen.add(value)
+                upper = d.driver(value)
+                if upper and d.master(upper[0]) in d.library and not SEQUENTIAL.match(d.master(upper[0])):
+                    for pin2, value2 in d.cells[upper[0]][1].items():
+                        if pin2 != upper[1]:
+                            seen.add(d.root(d.netlist.resolve(value2)))
+            roots = seen if roots is None else roots & seen
+        roots = {r for r in roots if not SEQUENTIAL.match(d.master(d.driver(r)[0]))}
+        if len(roots) != 1:
+            sys.exit(f"eco2_map: subcarrier {lane} has {len(roots)} common gates of its hit errors: {sorted(roots)}")
+        condition_n = roots.pop()
+        condition_gate, condition_pin = d.driver(condition_n)
+        allowed = re.compile(r"^u_acquisition\.(report_error|report_error_sum)\[")
+        stray = {r for r in d.reach(condition_n, {}) if not allowed.match(r)}
+        if stray:
+            sys.exit(f"eco2_map: the hit gate {condition_n} of subcarrier {lane} also reaches {sorted(stray)[:4]}")
+
+        # Error registers and the reports that take them
+        errors = []
+        for bit in range(ERROR_BITS):
+            register = d.find(rf"u_acquisition\.g_lane\[{lane}\]\.error\[{bit}\]\$.*")
+            report = d.find(rf"u_acquisition\.report_error\[{lane * ERROR_BITS + bit}\]\$.*")
+            errors.append((register, d.pin(register, "QN"), report, d.pin(report, "D")))
+
+        lanes.append({"lane": lane, "valid": valid, "hit": hit, "reported": reported,
+                      "valid_n": valid_n, "hit_n": hit_n, "clear": clear, "count_pins": count_pins,
+                      "condition_n": condition_n, "condition_gate": condition_gate,
+                      "condition_pin": condition_pin, "errors": errors})
+
+    # Counted flags, first, on the spare flip-flops nearest their loads
+    scan_taken = set()
+    for entry in lanes:
+        lane = entry["lane"]
+        near = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]),
+                plan.layout.point(entry["reported"]), plan.layout.point(entry["condition_gate"])]
+        counted_n = plan.new_net(f"eco2_counted_n_{lane}")
+        next_state = plan.new_net(f"eco2_counted_next_{lane}")
+        flop = plan.take("flop", f"counted[{lane}] (QN = ~counted)", [next_state, None, None], counted_n, near)
+        entry["flop"] = flop
+        entry["counted_n"] = counted_n
+        entry["next"] = next_state
+
+        # Join the nearest scan link on the flop's own clock leaf, so that
+        # the new shift path has the hold of the link it splits
+        place = plan.positions[flop]
+        leaf = d.pin(flop, "CLK")
+        best = None
+        for cell, (master, pins) in d.cells.items():
+            if not master.startswith("SDFH") or cell in scan_taken or SPARE.match(cell):
+                continue
+            if cell not in plan.layout.cells or d.pin(cell, "CLK") != leaf:
+                continue
+            gap = distance(plan.layout.point(cell), place)
+            if best is None or gap < best[0]:
+                best = (gap, cell)
+        if best is None:
+            sys.exit(f"eco2_map: no scan flip-flop shares clock leaf {leaf} with {flop}")
+        successor = best[1]
+        scan_taken.add(successor)
+        scan_in = d.pin(successor, "SI")
+        scan_enable = d.pin(successor, "SE")
+        plan.cells[-1]["pins"]["SI"] = scan_in
+        plan.cells[-1]["pins"]["SE"] = scan_enable
+        plan.move(successor, "SI", scan_in, counted_n, f"scan chain through counted[{lane}]")
+        entry["scan_successor"] = successor
+
+    for entry in lanes:
+        lane = entry["lane"]
+        flop_place = plan.positions[entry["flop"]]
+        rows = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"])]
+
+        # Hit of the subcarrier, then its first hit in the period
+        hit = plan.new_net(f"eco2_hit_{lane}")
+        plan.take("nor2", f"hit[{lane}] = report_valid & report_hit", [entry["valid_n"], entry["hit_n"]], hit, rows)
+        first_n = plan.new_net(f"eco2_first_hit_n_{lane}")
+        count_points = [plan.layout.point(cell) for cell, pin, net in entry["count_pins"]]
+        plan.take("nand2", f"~first_hit[{lane}] = ~(hit & ~counted)", [hit, entry["counted_n"]], first_n,
+                  rows + [flop_place] + count_points)
+        for cell, pin, net in entry["count_pins"]:
+            plan.move(cell, pin, net, first_n, f"count takes the first hit of subcarrier {lane}")
+
+        # Counted flag: set by a hit, cleared with the reported flags
+        plan.take("aoi21", f"counted[{lane}] next = ~clear & (counted | hit)",
+                  [entry["counted_n"], first_n, entry["clear"]], entry["next"], [flop_place])
+
+        # Hit errors of the acquisition gated by hit_counts = ~counted | period_end
+        gate_place = plan.layout.point(entry["condition_gate"])
+        raw = plan.new_net(f"eco2_hit_condition_n_{lane}")
+        condition = plan.new_net(f"eco2_hit_condition_{lane}")
+        plan.move(entry["condition_gate"], entry["condition_pin"], entry["condition_n"], raw,
+                  f"hit condition of subcarrier {lane} goes through the counted gate")
+        plan.take("inv", f"hit condition[{lane}]", [raw], condition, [gate_place])
+        plan.take("oai21", f"~(hit condition[{lane}] & hit_counts[{lane}])",
+                  [entry["counted_n"], period_end, condition], entry["condition_n"], [gate_place, flop_place])
+
+    # Reports take the error itself
+    for entry in lanes:
+        lane = entry["lane"]
+        for bit, (register, error_n, report, old) in enumerate(entry["errors"]):
+            error = plan.new_net(f"eco2_report_error_{lane * ERROR_BITS + bit}")
+            plan.take("inv", f"report_error[{lane}][{bit}] = error", [error_n],
+                      error, [plan.layout.point(register), plan.layout.point(report)])
+            plan.move(report, "D", old, error, f"report of subcarrier {lane} takes its error ungated")
+
+    return lanes, period_end
+
+
+def dead_gates(design, plan):
+    """Cells that the moves leave without a load, found repeatedly."""
+    loads = {net: list(pins) for net, pins in design.loads.items()}
+    for cell, pin, old, new, reason in plan.moves:
+        loads[old] = [item for item in loads.get(old, []) if item != (cell, pin)]
+    dead = []
+    changed = True
+    while changed:
+        changed = False
+        for cell, (master, pins) in design.cells.items():
+            if cell in dead or master not in design.library or SEQUENTIAL.match(master) or SPARE.match(cell):
+                continue
+            outputs = design.output_nets(cell)
+            if not outputs or any(loads.get(net) for net in outputs):
+                continue
+            if any(net in design.netlist.outputs for net in outputs):
+                continue
+            if any(net in plan.nets or net in [m[3] for m in plan.moves] for net in outputs):
+                continue
+            if master.startswith(("TIE", "FILLER", "TAP", "DECAP")) or not design.library[master][1]:
+                continue
+            dead.append(cell)
+            changed = True
+            for pin, net in pins.items():
+                net = design.netlist.resolve(net)
+                if pin in design.library[master][0]:
+                    continue
+                loads[net] = [item for item in loads.get(net, []) if item != (cell, pin)]
+    return dead
+
+
+def nearest_tie(layout, point):
+    ties = [name for name in layout.cells if re.fullmatch(r"spare_g\d+_tielo_0", name)]
+    return min(ties, key=lambda name: distance(layout.point(name), point))
+
+
+def tcl_list(items):
+    return "{" + " ".join(tcl_word(str(item)) for item in items) + "}"
+
+
+def tcl_word(text):
+    return "{" + text + "}" if re.search(r"[\s\[\]$\\{}\"]", text) or not text else text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--max-wire", type=float, default=200.0)
+    arguments = parser.parse_args()
+
+    library = cones.read_functions(sorted(glob.glob(os.path.join(arguments.liberty, "*.lib*"))))
+    lefs = []
+    for pattern in arguments.lef:
+        lefs += sorted(glob.glob(pattern))
+    print(f"eco2_map: reading {arguments.netlist}")
+    design = Design(arguments.netlist, library)
+    layout = Layout(arguments.def_file, lefs)
+    plan = Plan(design, layout)
+    lanes, period_end = build(design, plan)
+    dead = dead_gates(design, plan)
+
+    # Ties of the gates left without a load, from the nearest group
+    ties = []
+    for cell in dead:
+        master, pins = design.cells[cell]
+        tie = nearest_tie(layout, layout.point(cell))
+        for pin, net in pins.items():
+            if pin in library[master][0]:
+                continue
+            ties.append((cell, pin, design.netlist.resolve(net), tie))
+
+    # Net lengths as half perimeters of the new and changed connections
+    members = {}
+    for entry in plan.cells:
+        members.setdefault(entry["output"][1], []).append(plan.positions[entry["cell"]])
+        for pin, net in entry["pins"].items():
+            members.setdefault(net, []).append(plan.positions[entry["cell"]])
+    for cell, pin, old, new, reason in plan.moves:
+        members.setdefault(new, []).append(layout.point(cell))
+    lengths = {}
+    for net, points in members.items():
+        source = design.driver(net)
+        if source and source[0] in layout.cells:
+            points = points + [layout.point(source[0])]
+        if net in layout.nets:
+            points = points + [layout.point(cell) for cell, pin in layout.nets[net]
+                               if cell in layout.cells and cell != "PIN"]
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        lengths[net] = max(xs) - min(xs) + max(ys) - min(ys)
+    longest = max(lengths.items(), key=lambda item: item[1])
+
+    # Edit script for eco/eco2_edit.tcl
+    with open(arguments.tcl, "w") as out:
+        out.write(f"# Generated by eco/eco2_map.py from {arguments.netlist}; do not edit\n")
+        out.write("set eco2_nets {\n")
+        for net in plan.nets:
+            out.write(f"    {tcl_word(net)}\n")
+        out.write("}\n\nset eco2_cells {\n")
+        for entry in plan.cells:
+            pins = dict(entry["pins"])
+            pins[entry["output"][0]] = entry["output"][1]
+            flat = []
+            for pin, net in pins.items():
+                flat += [pin, net]
+            out.write(f"    {tcl_word(entry['cell'])} {tcl_list(flat)}\n")
+        out.write("}\n\nset eco2_moves {\n")
+        for cell, pin, old, new, reason in plan.moves:
+            out.write(f"    {tcl_word(cell)} {pin} {tcl_word(old)} {tcl_word(new)}\n")
+        out.write("}\n\nset eco2_ties {\n")
+        for cell, pin, old, tie in ties:
+            out.write(f"    {tcl_word(cell)} {pin} {tcl_word(old)} {tcl_word(tie)}\n")
+        out.write("}\n")
+
+    # Mapping table
+    kinds = {}
+    groups = {}
+    for entry in plan.cells:
+        kinds[entry["kind"]] = kinds.get(entry["kind"], 0) + 1
+        group = SPARE.match(entry["cell"]).group(1)
+        groups[group] = groups.get(group, 0) + 1
+    with open(arguments.table, "w") as out:
+        title = "ECO 2 spare map"
+        out.write(f"{title}\n{'=' * len(title)}\n\n")
+        out.write(f"Generated by eco/eco2_map.py from {arguments.netlist}. Each row is one spare\n")
+        out.write("cell of the top base and the function that ECO 2 gives it. The counted\n")
+        out.write("flip-flops hold ~counted on QN. Pins moved to a new net and gates left\n")
+        out.write("without a load follow the cells.\n\n")
+        out.write(f"- Spare cells used: {len(plan.cells)} ("
+                  + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + ")\n")
+        out.write(f"- Groups used: {len(groups)} ("
+                  + ", ".join(f"{group} {count}" for group, count in sorted(groups.items())) + ")\n")
+        out.write(f"- Period end: {period_end}\n")
+        out.write(f"- Longest new or changed net: {longest[0]}, {longest[1]:.1f} um half perimeter\n")
+        out.write(f"- Nets over 100 um: {sum(1 for value in lengths.values() if value > 100)}\n")
+        out.write(f"- Pins moved: {len(plan.moves)}; gates left without a load and tied: {len(dead)}\n\n")
+        out.write("Cells\n-----\n\n")
+        rows = [("Spare", "Function", "Inputs", "Output", "um from target")]
+        for entry in plan.cells:
+            inputs = ", ".join(f"{pin}={net}" for pin, net in entry["pins"].items())
+            rows.append((entry["cell"], entry["role"], inputs, f"{entry['output'][0]}={entry['output'][1]}",
+                         f"{entry['distance']:.1f}"))
+        write_table(out, rows)
+        out.write("\nPins moved\n----------\n\n")
+        rows = [("Cell", "Pin", "From", "To", "Reason")]
+        rows += [(cell, pin, old, new, reason) for cell, pin, old, new, reason in plan.moves]
+        write_table(out, rows)
+        out.write("\nGates left without a load\n-------------------------\n\n")
+        rows = [("Cell", "Pin", "From", "Tie")]
+        rows += [(cell, pin, old, tie) for cell, pin, old, tie in ties]
+        if len(rows) == 1:
+            out.write("None.\n")
+        else:
+            write_table(out, rows)
+
+    print(f"eco2_map: {len(plan.cells)} spare cells in {len(groups)} groups, {len(plan.moves)} pins moved, "
+          f"{len(dead)} gates tied off")
+    print(f"eco2_map: longest new or changed net {longest[0]} {longest[1]:.1f} um")
+    if longest[1] > arguments.max_wire:
+        sys.exit(f"eco2_map: FAIL, {longest[0]} spans {longest[1]:.1f} um, over {arguments.max_wire:.0f} um")
+
+
+def write_table(out, rows):
+    widths = [max(len(str(row[k])) for row in rows) for k in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    out.write(rule + "\n")
+    out.write("  ".join(str(rows[0][k]).ljust(widths[k]) for k in range(len(widths))).rstrip() + "\n")
+    out.write(rule + "\n")
+    for row in rows[1:]:
+        out.write("  ".join(str(row[k]).ljust(widths[k]) for k in range(len(widths))).rstrip() + "\n")
+    out.write(rule + "\n")
+
+
+if __name__ == "__main__":
+    main()
