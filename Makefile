@@ -215,6 +215,7 @@ check-faults:
 	! tests/cases/flat_missing_part.sh
 	! tests/cases/clock_late_partition.sh
 	! tests/cases/late_ack_lost.sh
+	! tests/cases/handoff_missing_latency.sh
 
 # Sign-off of every level, then the project's own checks and the hand-off
 # views. With make -j2 the partition's sign-off runs while the top is built.
@@ -232,33 +233,15 @@ signoff: signoff-trb_part signoff-trb_top signoff-trb_top-eco1
 	$(MAKE) -j1 handoff
 
 # Hand-off views: release 1.1 takes the top from ECO 1, and release 1.0's
-# views stay buildable by handoff-1.0
+# views stay buildable by handoff-1.0. scripts/handoff.sh copies nothing and
+# fails when a view, constraint or the passing latency report is missing.
 HANDOFF_DIR := build/handoff
 
-# Copy the views of both levels: $(1) top folder, $(2) hand-off folder, $(3) latency report
-define handoff_views
-	@mkdir -p $(2)/trb_part $(2)/trb_top
-	cp $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef $(PART_DIR)/6_final.def $(2)/trb_part/
-	cp $(PART_DIR)/views/trb_part.lef $(PART_DIR)/views/trb_part_SS.lib $(PART_DIR)/views/trb_part_TT.lib \
-	    $(PART_DIR)/views/trb_part_FF.lib $(PART_DIR)/views/trb_part_SS_early.lib $(PART_DIR)/views/trb_part_TT_early.lib \
-	    $(PART_DIR)/views/trb_part_FF_early.lib $(2)/trb_part/
-	cp constraints/trb_part.func.sdc constraints/trb_part.shift.sdc $(2)/trb_part/
-	cp $(1)/6_final.gds $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.def $(2)/trb_top/
-	cp $(1)/views/trb_top.lef $(1)/views/trb_top_SS.lib $(1)/views/trb_top_TT.lib \
-	    $(1)/views/trb_top_FF.lib $(1)/views/trb_top_SS_early.lib $(1)/views/trb_top_TT_early.lib \
-	    $(1)/views/trb_top_FF_early.lib $(2)/trb_top/
-	cp constraints/trb_top.func.sdc constraints/trb_top.shift.sdc $(2)/trb_top/
-	cp scripts/setup_platform.sh $(2)/
-	@if [ -r $(3) ]; then cp $(3) $(2)/latency.txt; \
-	else echo "handoff: no latency report yet, run make latency"; fi
-	@echo "handoff: views in $(2)"
-endef
-
 handoff: trb_part eco1
-	$(call handoff_views,$(ECO_DIR),$(HANDOFF_DIR),build/checks/latency_eco1.txt)
+	@scripts/handoff.sh --part-dir $(PART_DIR) --top-dir $(ECO_DIR) --latency build/checks/latency_eco1.txt --out $(HANDOFF_DIR)
 
 handoff-1.0: trb_part trb_top
-	$(call handoff_views,$(TOP_DIR),build/handoff-1.0,build/checks/latency.txt)
+	@scripts/handoff.sh --part-dir $(PART_DIR) --top-dir $(TOP_DIR) --latency build/checks/latency.txt --out build/handoff-1.0
 
 clean-flow:
 	rm -rf $(PART_DIR) $(TOP_DIR) build/flow/platform build/flow/platform.*

@@ -499,7 +499,11 @@ Hand-off views
 take hours, and then copies the views of release 1.1 to build/handoff: the
 partition's, and the top's from the database of ECO 1 (build/eco1).
 ``make handoff-1.0`` copies release 1.0's views, with the top from T16's
-database, to build/handoff-1.0.
+database, to build/handoff-1.0. Both run scripts/handoff.sh, which checks
+every file of the table below, the setup script and the latency report
+before it copies any of them. It names each one that is missing or empty,
+and a latency report that does not end with its PASS line, and then stops
+with nothing copied.
 
 ==============================  ===========================================================
 File                            Content

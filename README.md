@@ -265,7 +265,7 @@ build/eco1.
 | `make eco1` | ECO 1: the patch applied to a copy, synthesized, and its cones edited into T16's final database, repaired, with GDS and views (build/eco1) |
 | `make signoff-trb_top-eco1` | `signoff run` of the ECO'd top (signoff/trb_top_eco1.toml) |
 | `make checks-eco1` | the project's checks on the ECO'd top with the partition |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of each level of release 1.1 in build/handoff |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of each level of release 1.1 in build/handoff, or nothing when any of them or the passing latency report is missing |
 | `make handoff-1.0` | the same views of release 1.0 (top T16) in build/handoff-1.0 |
 | `make base12`, `make signoff-base12` | release 1.2's bases: spare groups placed into P13 and T16-eco1 (build/base12), and their sign-off and checks |
 | `make eco2-src`, `make eco2-synth` | ECO 2's patch applied after ECO 1's to a copy (build/eco2), and its synthesis |
