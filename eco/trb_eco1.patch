@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8f9cfcb..be88d25 100644
+index 8f9cfcb..c69694c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -251,7 +251,9 @@ ACQUIRE    peak ≥ ACQ_THRESHOLD                        CONFIRM, hits = 0,
@@ -38,7 +38,7 @@ index 8f9cfcb..be88d25 100644
  period ends. With
  n ≥ 1 hits in the period, whose errors sum to E:
  
-@@ -316,6 +324,42 @@ after reset. n counts at most to 8 and R\ :sub:`8` serves beyond. A tuning
+@@ -316,6 +324,47 @@ after reset. n counts at most to 8 and R\ :sub:`8` serves beyond. A tuning
  transfer of T is then due. A period with misses only ends without an update. Hit errors and counts of a subcarrier that reports twice in a period
  are summed twice.
  
@@ -71,17 +71,22 @@ index 8f9cfcb..be88d25 100644
 +is still outstanding. With tune_ack following each edge of tune_req within one
 +refclk cycle, a handshake takes about 12 refclk cycles (82 clk cycles), and
 +every handshake must end within one pilot period for the bound below. The
-+request reaches tune_req two or three refclk cycles after it rises, so at the
-+port the transfers of two consecutive periods that each hold a hit are at
-+most F + S + 7 sample beats apart, one refclk period being 6.8 clk cycles. At
-+L = 8 that is 4,104 sample beats, and 4,103 when every TRACK window hits.
-+When tune_ack answers later, the next transfer waits until the open
++request reaches tune_req on the third refclk edge after it rises, more than
++two and at most three refclk periods later, so the waits of two requests
++differ by less than one refclk period (6.8 clk cycles). At the port the
++transfers of two consecutive periods that each hold a hit are therefore at
++most F + S + 7 sample beats apart. At L = 8 that is 4,104 sample beats, and
++4,103 when every TRACK window hits. The waits differ by almost a whole
++refclk period when a refclk edge falls just after the earlier request and the
++refclk edges move against clk by only a small part of a refclk period over
++the cycles between the requests, so that the later request rises just after
++an edge. When tune_ack answers later, the next transfer waits until the open
 +handshake ends (Tuning handshake, below), and the bound does not hold.
 +
  Schedule of an estimate
  ~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -400,8 +444,13 @@ side an acknowledge, each crossing through a two-flop synchronizer:
+@@ -400,8 +449,13 @@ side an acknowledge, each crossing through a two-flop synchronizer:
  
  - clk side, idle (request low, synchronized acknowledge low) with a transfer
    due: the word register takes the latest T, the request rises and the due
@@ -97,7 +102,7 @@ index 8f9cfcb..be88d25 100644
  - clk side, request high and synchronized acknowledge high: the request falls.
  - refclk side, idle and synchronized request high: tune_word takes the word
    register and tune_req rises.
-@@ -427,8 +476,9 @@ A reset of the clk domain alone:
+@@ -427,8 +481,9 @@ A reset of the clk domain alone:
    first beat accepted is the one at port cycle r + 2, where r is the first
    cycle in which rst_n is high;
  - returns every configuration register, state, counter, delay line and the
@@ -255,10 +260,62 @@ index 634b47b..b582ae4 100644
  
  endmodule
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index 858df90..acec109 100644
+index 858df90..676440b 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
-@@ -117,6 +117,7 @@ module trb_tb;
+@@ -36,9 +36,23 @@ module trb_tb;
+     forever #(period_ns / 2.0) clk = ~clk;
+   end
+ 
++  // A run can ask for a rising edge of refclk at ref_align_ns. The next low phase is then lengthened by less than one
++  // refclk period, which moves the phase of every later edge and keeps the period.
++  real ref_align_ns = -1.0;
++
+   initial begin
++    real half;
++    real lead;
+     #(REF_OFFSET_NS);
+-    forever #(REF_PERIOD_NS / 2.0) refclk = ~refclk;
++    forever begin
++      half = REF_PERIOD_NS / 2.0;
++      if (!refclk && ref_align_ns >= $realtime + half) begin
++        lead = ref_align_ns - $realtime - half;
++        half += lead - REF_PERIOD_NS * $floor(lead / REF_PERIOD_NS);
++        ref_align_ns = -1.0;
++      end
++      #(half) refclk = ~refclk;
++    end
+   end
+ 
+   always @(posedge clk)
+@@ -47,6 +61,26 @@ module trb_tb;
+   always @(posedge refclk)
+     ref_cycle++;
+ 
++  // times of the clock edges
++  realtime clk_rise_ns = 0.0;
++  realtime clk_period_run_ns = 0.0;
++  int clk_rise_cycle = -1;
++  realtime ref_rise_ns = 0.0;
++
++  always @(posedge clk) begin
++    clk_period_run_ns = $realtime - clk_rise_ns;
++    clk_rise_ns = $realtime;
++    clk_rise_cycle++;
++  end
++
++  always @(posedge refclk)
++    ref_rise_ns = $realtime;
++
++  // time of the clk edge that starts a cycle
++  function automatic real cycle_start_ns(int at);
++    return clk_rise_ns + (at - clk_rise_cycle) * clk_period_run_ns;
++  endfunction
++
+   // ports
+   logic rst_n = 1'b0;
+   logic ref_rst_n = 1'b0;
+@@ -117,6 +151,7 @@ module trb_tb;
        return;
      failed = 1'b1;
      $display("cycle %0d: error: %s", cycle, message);
@@ -266,7 +323,7 @@ index 858df90..acec109 100644
      $display("BENCH FAIL");
      $error("%s", message);
      $finish;
-@@ -364,6 +365,16 @@ module trb_tb;
+@@ -364,6 +399,16 @@ module trb_tb;
    int hits_since_transfer = 0;
    int hit_tune_base = 32'h800000;
  
@@ -283,7 +340,7 @@ index 858df90..acec109 100644
    // phase words seen at the outputs
    logic [255:0] phase_set [LANES];
    int checked_beat [LANES];
-@@ -409,6 +420,30 @@ module trb_tb;
+@@ -409,6 +454,31 @@ module trb_tb;
    int packets = 0;
    int replies = 0;
  
@@ -296,6 +353,7 @@ index 858df90..acec109 100644
 +  int interval_last_beat = -1;
 +  int tune_interval_last = -1;
 +  int tune_interval_max = -1;
++  realtime transfer_rise_ns = 0.0;
 +
 +  // tuning words of the periods with a hit, in order, with the model's T of each
 +  localparam int WORD_UNREAD = 0;
@@ -314,7 +372,7 @@ index 858df90..acec109 100644
    initial begin
      for (int lane = 0; lane < LANES; lane++) begin
        tx_pilot[lane] = 1'b0;
-@@ -482,6 +517,11 @@ module trb_tb;
+@@ -482,6 +552,11 @@ module trb_tb;
      reg_sequence = 32'h32;
      pending_cycle = -1;
      pending_latest = -1;
@@ -326,7 +384,7 @@ index 858df90..acec109 100644
      // A request raised before the reset is kept until its acknowledge returns, so its word may still rise at the port.
      hits_since_transfer = (hits_since_transfer > 0 && last_hit_estimate + 7 < cycle - 1) ? 1 : 0;
    endfunction
-@@ -667,6 +707,13 @@ module trb_tb;
+@@ -667,6 +742,13 @@ module trb_tb;
          window_seed_y[lane] = pass_seed_y[lane];
        end
  
@@ -340,7 +398,7 @@ index 858df90..acec109 100644
      // windows and phase words
      if (input_taken[slot] && input_kind[slot] == KIND_SAMPLE) begin
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -680,6 +727,65 @@ module trb_tb;
+@@ -680,6 +762,65 @@ module trb_tb;
      record_states();
    endfunction
  
@@ -406,7 +464,7 @@ index 858df90..acec109 100644
    function automatic void record_states();
      for (int lane = 0; lane < LANES; lane++) begin
        state_ring[lane][cycle & (CYCLES - 1)] = sequence_state[lane];
-@@ -704,6 +810,11 @@ module trb_tb;
+@@ -704,6 +845,11 @@ module trb_tb;
        status_event(cycle);
        $display("cycle %0d: subcarrier %0d IDLE -> ACQUIRE at window offset %0d", cycle, lane, sequence_offset[lane]);
      end else if (!enable && sequence_state[lane] != int'(ST_IDLE)) begin
@@ -418,7 +476,7 @@ index 858df90..acec109 100644
        sequence_state[lane] = int'(ST_IDLE);
        window_armed[lane] = 1'b0;
        previous_hit_beat[lane] = -1;
-@@ -833,6 +944,7 @@ module trb_tb;
+@@ -833,6 +979,7 @@ module trb_tb;
      int previous_offset;
      int needed;
      window_outstanding[lane] = 1'b0;
@@ -426,7 +484,7 @@ index 858df90..acec109 100644
      if (window_stale[lane] || sequence_state[lane] == int'(ST_IDLE)) begin
        window_stale[lane] = 1'b0;
        window_armed[lane] = (sequence_state[lane] != int'(ST_IDLE));
-@@ -865,6 +977,8 @@ module trb_tb;
+@@ -865,6 +1012,8 @@ module trb_tb;
              sequence_state[lane] = int'(ST_TRACK);
              sequence_misses[lane] = 0;
              lane_wraps[lane] = 0;
@@ -435,7 +493,7 @@ index 858df90..acec109 100644
            end
          end else begin
            sequence_state[lane] = int'(ST_ACQUIRE);
-@@ -873,9 +987,12 @@ module trb_tb;
+@@ -873,9 +1022,12 @@ module trb_tb;
        default: begin
          estimate_threshold[lane] = reg_trk_threshold;
          needed = ((reg_sequence >> 4) & 15) == 0 ? 1 : ((reg_sequence >> 4) & 15);
@@ -448,10 +506,11 @@ index 858df90..acec109 100644
            track_hit(lane);
          end else begin
            // An update interval spans only windows that the stimulus lets hit.
-@@ -1345,6 +1462,10 @@ module trb_tb;
+@@ -1345,6 +1497,11 @@ module trb_tb;
          end
          last_transfer_beat = tx_count;
          $display("cycle %0d: tuning word %06h", cycle, dut_tune_word);
++        transfer_rise_ns = ref_rise_ns;
 +        if (interval_check)
 +          measure_tune_interval();
 +        if (word_check)
@@ -459,7 +518,7 @@ index 858df90..acec109 100644
        end
        last_word = dut_tune_word;
        have_word = 1'b1;
-@@ -1354,6 +1475,82 @@ module trb_tb;
+@@ -1354,6 +1511,82 @@ module trb_tb;
      prev_word = dut_tune_word;
    endfunction
  
@@ -542,7 +601,7 @@ index 858df90..acec109 100644
    // The synthesizer answers four-phase, a few refclk cycles after each edge of tune_req.
    function automatic void drive_refclk_side();
      bit leaving_reset;
-@@ -1383,6 +1580,7 @@ module trb_tb;
+@@ -1383,6 +1616,7 @@ module trb_tb;
        if (release_after_reset && leaving_reset) begin
          tune_ack = 1'b0;
          ack_falls++;
@@ -550,7 +609,7 @@ index 858df90..acec109 100644
          release_after_reset = 1'b0;
          release_hold = 1'b0;
          responder_wait = 0;
-@@ -1391,6 +1589,7 @@ module trb_tb;
+@@ -1391,6 +1625,7 @@ module trb_tb;
          if (responder_wait >= release_delay) begin
            tune_ack = 1'b0;
            ack_falls++;
@@ -558,7 +617,7 @@ index 858df90..acec109 100644
            responder_wait = 0;
            if (ref_reset_on_release > 0) begin
              start_ref_reset(ref_reset_on_release);
-@@ -1590,12 +1789,17 @@ module trb_tb;
+@@ -1590,12 +1825,17 @@ module trb_tb;
  
    // Pilots near the end of the search range, found from a few windows before them. Subcarrier 6 finds its pilot at
    // the last lags of its first window. The low acquisition threshold lets subcarrier 2 take the quarter peak of a
@@ -577,7 +636,7 @@ index 858df90..acec109 100644
      for (int lane = 0; lane < LANES; lane++) begin
        tx_pilot[lane] = 1'b1;
        tx_phase[lane] = phase[lane];
-@@ -1620,6 +1824,153 @@ module trb_tb;
+@@ -1620,6 +1860,201 @@ module trb_tb;
      wait_states(8'hff, int'(ST_TRACK));
      wait_cycles(100);
      read_status();
@@ -653,11 +712,27 @@ index 858df90..acec109 100644
 +  // The subcarrier whose report ends each period finds its pilot one sample past its last lag, so its window moves
 +  // one beat later at the edge miss while the others hit. The period after the miss then ends with the report of the
 +  // moved window, and the transfers of the two periods are at most F + S + 7 sample beats apart.
++  //
++  // The run also gives the two handshakes their largest difference. The request rises in t_e + 7, five cycles after
++  // the period check, and tune_req rises on the third refclk edge after it. A refclk edge is placed half the slip after
++  // the first request, where the slip is how far refclk edges move against clk over F + S cycles (0.174 ns with clk at
++  // 942 ps, since the half period of 0.4706 ns is rounded to the picosecond). The second request then rises just after
++  // a refclk edge and waits almost a whole refclk period longer than the first.
++  localparam real LONGEST_SLIP_NS = 0.2;
++
 +  task automatic run_acquire_edge();
 +    int lane;
 +    int offset;
 +    int moved;
 +    int transfers;
++    int edge_interval;
++    int first_end;
++    real slip_ns;
++    real first_request_ns;
++    real second_request_ns;
++    real first_rise_ns;
++    real first_wait_ns;
++    real second_wait_ns;
 +    lane = period_end_lane;
 +    cycle_limit = cycle + 14000;
 +    if (lane < 0 || sequence_state[lane] != int'(ST_TRACK) || tx_delay_at(lane, tx_count) >= 32)
@@ -670,18 +745,50 @@ index 858df90..acec109 100644
 +    move_pilot(lane, LAGS / 2);
 +    moved = cycle;
 +
++    // place a refclk edge just after the first request
++    while (!window_outstanding[lane])
++      @(posedge clk);
++    edge_interval = PERIOD + (LAGS / 2 - 1) / 2;
++    slip_ns = edge_interval * clk_period_run_ns - REF_PERIOD_NS * $floor(edge_interval * clk_period_run_ns / REF_PERIOD_NS);
++    if (slip_ns > LONGEST_SLIP_NS)
++      fail($sformatf("refclk edges move %.3f ns against clk over %0d cycles of %.4f ns, %s", slip_ns, edge_interval,
++                     clk_period_run_ns, "so no refclk phase gives the longest handshake"));
++    first_request_ns = cycle_start_ns(window_estimate_cycle[lane] + 7);
++    ref_align_ns = first_request_ns + slip_ns / 2.0;
++    $display("cycle %0d: refclk phase set for a rising edge %.3f ns after the request of cycle %0d", cycle, slip_ns / 2.0,
++             window_estimate_cycle[lane] + 7);
++
 +    // wait for the edge miss and the two transfers after it
 +    offset = sequence_offset[lane];
 +    while (sequence_offset[lane] == offset)
 +      @(posedge clk);
 +    if (period_end_cycle <= moved || period_end_lane != lane)
 +      fail($sformatf("the period must end with the edge miss of subcarrier %0d", lane));
++    if (ref_align_ns >= 0.0)
++      fail("refclk was not moved before the first request");
++    first_end = period_end_cycle;
 +    transfers = new_transfers;
++    wait_transfers(transfers + 1);
++    first_rise_ns = transfer_rise_ns;
 +    wait_transfers(transfers + 2);
 +    if (period_end_lane != lane)
 +      fail($sformatf("the period after the edge miss must end with the report of the moved window of subcarrier %0d", lane));
-+    $display("cycle %0d: transfers across the edge miss %0d sample beats apart, the bound is %0d", cycle,
-+             tune_interval_last, TUNE_INTERVAL_BOUND);
++    if (period_end_cycle - first_end != edge_interval)
++      fail($sformatf("the periods across the edge miss end %0d cycles apart, not F + S = %0d", period_end_cycle - first_end,
++                     edge_interval));
++
++    // measure both handshakes from their requests
++    second_request_ns = cycle_start_ns(period_end_cycle + 5);
++    first_wait_ns = first_rise_ns - first_request_ns;
++    second_wait_ns = transfer_rise_ns - second_request_ns;
++    $display("cycle %0d: the first refclk edge came %.3f ns after the first request and %.3f ns after the second", cycle,
++             first_wait_ns - 2.0 * REF_PERIOD_NS, second_wait_ns - 2.0 * REF_PERIOD_NS);
++    $display("cycle %0d: tune_req rose %.3f ns and %.3f ns after the requests", cycle, first_wait_ns, second_wait_ns);
++    if (first_wait_ns - 2.0 * REF_PERIOD_NS > slip_ns || second_wait_ns - first_wait_ns < REF_PERIOD_NS - slip_ns - 0.01)
++      fail($sformatf("the second handshake must wait %.3f ns longer than the first, not %.3f ns", REF_PERIOD_NS - slip_ns,
++                     second_wait_ns - first_wait_ns));
++    $display("cycle %0d: transfers across the edge miss %0d sample beats apart with the longest handshake, the bound is %0d",
++             cycle, tune_interval_last, TUNE_INTERVAL_BOUND);
 +  endtask
 +
 +  // tune_ack answers late. The handshake of one transfer stays open across the next period end, whose word must wait
@@ -731,7 +838,7 @@ index 858df90..acec109 100644
    endtask
  
    // Pilots up to 30 symbols apart, and one subcarrier with none that must stay in ACQUIRE. Pilots are full scale
-@@ -2208,6 +2559,16 @@ module trb_tb;
+@@ -2208,6 +2643,16 @@ module trb_tb;
        $display("FIGURE update_interval_symbols %0d", update_interval_max);
      if (phase_update_max >= 0)
        $display("FIGURE phase_update_cycles %0d", phase_update_max);

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index be88d25..572d278 100644
+index c69694c..ebcc636 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -308,9 +308,26 @@ The check is made in cycle t\ :sub:`e` + 2 of an estimate of any subcarrier
@@ -56,7 +56,7 @@ index be88d25..572d278 100644
  
  Period length
  ~~~~~~~~~~~~~
-@@ -477,8 +505,8 @@ A reset of the clk domain alone:
+@@ -482,8 +510,8 @@ A reset of the clk domain alone:
    cycle in which rst_n is high;
  - returns every configuration register, state, counter, delay line and the
    frame counter to its reset value, drops the windows, passes and
@@ -270,10 +270,10 @@ index 8a02bdd..9684517 100644
      .ph_word           (ph_word),
      .slip              (slip),
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index acec109..06b8e46 100644
+index 676440b..323a146 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
-@@ -2067,14 +2067,230 @@ module trb_tb;
+@@ -2151,14 +2151,230 @@ module trb_tb;
      read_status();
    endtask
  
@@ -508,7 +508,7 @@ index acec109..06b8e46 100644
        tx_delay[lane] = 2 * lane;
        tx_gain[lane] = (lane == 4 || lane == 5) ? 136 : ((lane == 2 || lane == 3) ? 64 : 32);
        set_tx_seeds(lane, SEED_Y_RESET, SEED_X_RESET, 0);
-@@ -2096,6 +2312,14 @@ module trb_tb;
+@@ -2180,6 +2396,14 @@ module trb_tb;
      write_offsets(450, -300);
      wait_updates(8'hf0, 1);
  
@@ -523,7 +523,7 @@ index acec109..06b8e46 100644
      // offsets back the other way, and the pilots of subcarriers 0 to 3 move to the other end of their lags
      wait_cycles(100);
      write_offsets(-100, 200);
-@@ -2116,18 +2340,19 @@ module trb_tb;
+@@ -2200,18 +2424,19 @@ module trb_tb;
      config_push();
  
      // subcarriers 4, 6 and 7 lose their pilots and leave TRACK at the first miss
