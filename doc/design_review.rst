@@ -197,12 +197,16 @@ E2   The transfer bound took a handshake of about   minor    The interface docum
 E3   P named both the pilot period and the number   minor    The pilot period is F.                         None needed (wording).
      of passes, which made t_e - t_last read
      1,048,592 cycles.
-E4   A period with no hit sends no transfer, so one minor    The specification sends the word once in every test=acquire moves the window of the subcarrier
-     tracking subcarrier with an edge miss had               pilot period in which a tracked subcarrier     whose report ends each period one beat later
-     transfers 8,193 beats apart, against "once              hits, and the bound counts transfers of        at an edge miss while the others hit. The
-     every pilot period".                                    consecutive periods that each hold a hit.      transfers across it are 4,097 sample beats
-                                                                                                            apart, and tune_interval_symbols, now taken
-                                                                                                            across misses, is 4,098 against 4,104.
+E4   A period with no hit sends no transfer, so one minor    The specification sends the word once in every test=acquire moves the window of the
+     tracking subcarrier with an edge miss had               pilot period in which a tracked subcarrier     subcarrier whose report ends each period one
+     transfers 8,193 beats apart, against "once              hits, and the bound counts transfers of        beat later at an edge miss while the others
+     every pilot period".                                    consecutive periods that each hold a hit.      hit, and places a refclk edge 0.087 ns after
+                                                                                                            the first request across it, so that the
+                                                                                                            second handshake waits 6.226 ns longer. The
+                                                                                                            transfers across it are 4,104 sample beats
+                                                                                                            apart, at the bound (tune_interval_symbols
+                                                                                                            4,104), and the run fails above it
+                                                                                                            (runs/tune_interval.rst).
 E5   The list of what a clk reset clears did not    minor    A clk reset clears them, as the RTL and model  test=reset_clk, with the model compared at
      name the loop's reported flags and sums, so a           already did.                                   every port.
      check after a mid-period reset had two

@@ -241,8 +241,9 @@ after another no word was sent for up to several pilot periods (11,753
 sample beats between two transfers in the bench's acquire run). From release
 1.1 on, two transfers of consecutive periods that each hold a hit are at most
 4,104 sample beats apart at the port while at least one subcarrier tracks
-(4,098 in the same run), as long as each handshake ends within one pilot
-period. Answer each edge of tune_req within one refclk cycle and a handshake
+(4,104 in the same run, across an edge miss with the refclk phase at which
+the second handshake waits longest), as long as each handshake ends within
+one pilot period. Answer each edge of tune_req within one refclk cycle and a handshake
 takes about 12 refclk cycles. A period in which no tracking subcarrier hits
 still sends no word.
 

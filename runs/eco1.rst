@@ -212,4 +212,5 @@ passes all twelve runs, and its acquire run gives:
    FIGURE tune_interval_symbols 4098
 
 The refclk phases of that run add at most 2 of the bound's 7 sample beats,
-so the bound's worst case is still not reached.
+so the bound's worst case is still not reached. The acquire run now places
+refclk for it and measures 4,104 (runs/tune_interval.rst).

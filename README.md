@@ -44,7 +44,7 @@ followed (runs/eco1.rst).
 | Clock tree, top | | 346.9 ps mean latency, 54.8 ps skew, 19.0 ps port skew (limit 47.1) | T16-eco1, signoff clocks |
 | Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench, both levels |
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench |
-| Tuning transfers while subcarriers enter TRACK | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,098 (11,753 on release 1.0) | signoff bench, acquire run |
+| Tuning transfers while subcarriers enter TRACK | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,104 across an edge miss with the longest handshake (11,753 on release 1.0) | signoff bench on commit 10e7a66, acquire run, runs/tune_interval.rst |
 | Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | signoff bench, `make checks-eco1` |
 | Pilot to phase | 300 cycles | 280 in every run of both releases (295 in ECO 1's skews run before its edges were fixed) | signoff bench of both releases at commit 825e109, runs/pilot_to_phase.rst |
 | Partition utilization | 52% | 51.8% | P13, check-floorplan |
@@ -108,11 +108,14 @@ its bench, specification and records gained what follows.
   sample for 15 beats. The skews run now sends ramps, spans the deskew
   range, and measures hits after window moves, an exit and an entry
   (runs/pilot_to_phase.rst).
-- ECO 1's acquire run also moves a window at an edge miss (tuning interval
-  4,097 sample beats across it, bound 4,104, review row E4) and answers
-  tune_ack late over one and two period ends, with every word at the port
-  checked against its period's word (review row E2). The interface
-  document states what a late acknowledge does.
+- ECO 1's acquire run also moves a window at an edge miss and places a
+  refclk edge just after the first request across it, so that the second
+  handshake waits almost a refclk period longer (tuning interval 4,104
+  sample beats across it, at the bound, review row E4,
+  runs/tune_interval.rst). It answers tune_ack late over one and two period
+  ends, with every word at the port checked against its period's word
+  (review row E2). The interface document states what a late acknowledge
+  does.
 - The reset_clk run places its first clk reset two cycles after a tuning
   transfer is launched, which catches ECO 1's survivor 20.
 - `make proofs` keeps the miters of every surviving mutant that changes no
@@ -128,7 +131,11 @@ own bench, survivors 9, 15 and 91). On commit 57ea078, bench, coverage and
 mutants passed on both tops (mutants 96.7% and 95.0% on each, survivors 25
 and 105; lines 99.3%, branches 98.0% on release 1.0 and 97.6% on ECO 1).
 The tops' gate-level runs were not repeated with the changed bench, and no
-full `signoff run` of any level was made on this commit.
+full `signoff run` of any level was made on this commit. On commit 10e7a66,
+whose bench places the refclk edge of the acquire run,
+`signoff run signoff/trb_top_eco1.toml --only bench` passed 16 of 16 items
+(bench_tune_interval_symbols 4,104). Coverage, mutants and the gate-level
+runs were not repeated with that bench.
 
 No sign-off item is open: signoff/pending is empty.
 
@@ -193,11 +200,15 @@ These were found in runs or by reading and are not fixed yet:
   E6). ECO 2's patch counts only each subcarrier's first hit, and its edges
   run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL and
   1.000 with the patch, but no layout carries it yet.
-- The acquire run of ECO 1's bench measures the tuning interval across an
-  edge miss that moves a window one beat later (4,097 sample beats on commit
-  9cbb88a, runs/eco1.rst), but the refclk phases that it meets add at most 2
-  of the bound's 7 sample beats, so the bound's worst case is not reached in
-  any run.
+- The acquire run of ECO 1's bench reaches the tuning bound exactly. Across
+  an edge miss, with a refclk edge 0.087 ns after the first request, the
+  transfers come 4,104 sample beats apart (commit 10e7a66,
+  runs/tune_interval.rst). It gets there because the bench's clk runs at
+  942 ps, its half period rounded to the picosecond, at which refclk edges
+  move 0.174 ns against clk over F + S cycles. At exactly 6.8 clk cycles a
+  refclk period those transfers would be at most 4,100.4 clk cycles apart by
+  calculation, which was not simulated. The bound leaves no margin over the
+  reached case.
 - eco/cones.py finds the changed cones by simulating both netlists with
   random words. Its first edit reused an internal net whose word matched but
   whose function did not, and only sign-off's equivalence proof showed it
