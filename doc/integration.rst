@@ -241,8 +241,9 @@ after another no word was sent for up to several pilot periods (11,753
 sample beats between two transfers in the bench's acquire run). From release
 1.1 on, two transfers of consecutive periods that each hold a hit are at most
 4,104 sample beats apart at the port while at least one subcarrier tracks
-(4,098 in the same run), as long as each handshake ends within one pilot
-period. Answer each edge of tune_req within one refclk cycle and a handshake
+(4,104 in the same run, across an edge miss with the refclk phase at which
+the second handshake waits longest), as long as each handshake ends within
+one pilot period. Answer each edge of tune_req within one refclk cycle and a handshake
 takes about 12 refclk cycles. A period in which no tracking subcarrier hits
 still sends no word.
 
@@ -499,7 +500,11 @@ Hand-off views
 take hours, and then copies the views of release 1.1 to build/handoff: the
 partition's, and the top's from the database of ECO 1 (build/eco1).
 ``make handoff-1.0`` copies release 1.0's views, with the top from T16's
-database, to build/handoff-1.0.
+database, to build/handoff-1.0. Both run scripts/handoff.sh, which checks
+every file of the table below, the setup script and the latency report
+before it copies any of them. It names each one that is missing or empty,
+and a latency report that does not end with its PASS line, and then stops
+with nothing copied.
 
 ==============================  ===========================================================
 File                            Content
