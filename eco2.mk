@@ -7,7 +7,7 @@
 ECO2_MAP_TABLE := eco/eco2_map.rst
 ECO2_LAYOUT_ENV := BLOCK=trb_top BUILD_DIR=$(ECO2_DIR) VIEW_DIR=$(BASE_PART_DIR)/views
 
-.PHONY: eco2 eco2-map eco2-edit eco2-eco eco2-final eco2-gds eco2-abstract signoff-trb_top-eco2 checks-eco2
+.PHONY: eco2 eco2-map eco2-edit eco2-eco eco2-final eco2-gds eco2-abstract signoff-trb_top-eco2 checks-eco2 check-faults-eco2
 
 eco2: eco2-gds eco2-abstract
 
@@ -15,10 +15,10 @@ eco2-map: base12-top-final
 	@mkdir -p $(ECO2_DIR)
 	@$(STAGE) --name eco2-map --stamp $(ECO2_DIR)/map.hash --log $(ECO2_DIR)/map.log \
 	    --inputs "eco/eco2_map.py eco/cones.py eco/spare_map.py $(ECO2_MAP_TABLE) $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def $(BASE_PART_DIR)/views/trb_part.lef $(PLATFORM_STAMP)" \
-	    --outputs "$(ECO2_DIR)/map.tcl $(ECO2_DIR)/map.rst" \
+	    --outputs "$(ECO2_DIR)/map.tcl $(ECO2_DIR)/map.rst $(ECO2_DIR)/pairs.txt" \
 	    -- bash -c 'python3 eco/eco2_map.py $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def \
 	            --lef $(BASE_PART_DIR)/views/trb_part.lef --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef" --liberty $(PLATFORM_DIR)/lib/NLDM \
-	            --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst && \
+	            --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst --pairs $(ECO2_DIR)/pairs.txt && \
 	        diff -u $(ECO2_MAP_TABLE) $(ECO2_DIR)/map.rst'
 
 # Spares wired, pins moved, unloaded gates tied, changed nets routed again.
@@ -26,12 +26,12 @@ eco2-map: base12-top-final
 # patched RTL's synthesis gives it.
 eco2-edit: eco2-map eco2-synth
 	@$(STAGE) --name eco2-edit --stamp $(ECO2_DIR)/5_2_edit.hash --log $(ECO2_DIR)/5_2_edit.log \
-	    --inputs "$(BASE_TOP_DIR)/6_final.odb $(ECO2_DIR)/map.tcl $(ECO2_DIR)/1_synth.v eco/eco2_edit.tcl eco/cones.py flow/lib/eco.tcl flow/trb_top/setup.tcl flow/trb_top/route.tcl $(ROUTE_LIB)" \
+	    --inputs "$(BASE_TOP_DIR)/6_final.odb $(ECO2_DIR)/map.tcl $(ECO2_DIR)/pairs.txt $(ECO2_DIR)/1_synth.v eco/eco2_edit.tcl eco/eco2_check.py eco/cones.py flow/lib/eco.tcl flow/trb_top/setup.tcl flow/trb_top/route.tcl $(ROUTE_LIB)" \
 	    --outputs "$(ECO2_DIR)/5_2_edit.odb $(ECO2_DIR)/5_2_edit.v" \
 	    -- bash -c 'mkdir -p $(ECO2_DIR)/reports && env $(ECO2_LAYOUT_ENV) ECO_START=$(BASE_TOP_DIR)/6_final.odb ECO_MAP=$(ECO2_DIR)/map.tcl \
 	        ECO_OUT=$(ECO2_DIR)/5_2_edit.odb openroad -no_init -exit eco/eco2_edit.tcl && \
-	        python3 eco/cones.py $(ECO2_DIR)/5_2_edit.v $(ECO2_DIR)/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	            --check --ignore-ports "scan_out*"'
+	        python3 eco/eco2_check.py $(ECO2_DIR)/5_2_edit.v $(ECO2_DIR)/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	            --pairs $(ECO2_DIR)/pairs.txt --ignore-ports "scan_out*"'
 
 # Timing repairs would take spare repeaters as well; the edit needs none yet,
 # so the routed edit is the database that the final stage reads
@@ -75,3 +75,8 @@ checks-eco2: eco2 base12-part
 	@set -o pipefail; scripts/latency.sh -d $(ECO2_DESIGN) | tee build/checks/latency_eco2.txt
 	@scripts/flat_timing.sh --top-dir $(ECO2_DIR) --part-dir $(BASE_PART_DIR) --out build/sta/flat_eco2
 	@scripts/clock_tree.sh --top-dir $(ECO2_DIR) --part-dir $(BASE_PART_DIR) --out build/sta/clock_eco2
+
+# The edit's function check on an edited netlist with one report unmapped,
+# which must fail
+check-faults-eco2: eco2-edit
+	! tests/cases/eco2_unmapped_report.sh

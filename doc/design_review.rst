@@ -11,7 +11,7 @@ with cases worked through it before the patch was written, added E1 to E6.
 ECO 2 counts only the first hit of each subcarrier in a period. A reading of
 its first rule, which counted the first report, with cases worked through it
 before its RTL was written, added F1 to F3, and the rule was corrected for
-them. The table names the project's own test or run that covers each
+them. Mapping the patch onto the top base's spare cells added F4 and F5. The table names the project's own test or run that covers each
 finding; bench runs are named by their plusargs (test=NAME) in the top-level
 testbench.
 
@@ -252,4 +252,23 @@ F3   The mean error (E·R(n)) >>> 12 rounds toward   minor    Kept: the shift st
      where the mean error averages zero, so the              from 2 to 8.
      loop holds the hits' mean error about half of
      1/64 sample above zero.
+F4   ECO 2's first patch dropped the count's hold   minor    The hold at 8 is kept in the patch. It never   trb_top-eco2's function checks on the revised
+     at 8, because the counted flags keep n at most          acts, because the counted flags keep n at most patch: test=edges FIGURE loop_mean_excess_lsb
+     8. Equivalence compares next states from                8, so the rule's function and F1 to F3 are     1.000, bench 16 of 16, mutants 96.7% and
+     matching start states, where n = 8 with one             unchanged, and the metal-only edit keeps       95.0%. eco/eco2_check.py and the equiv check
+     more first hit gives 9 in the patched RTL and           release 1.1's count gates as they are.         of trb_top-eco2 compare the edited top with
+     8 in release 1.1's count gates, so an edit                                                             the revised patch's synthesis.
+     that keeps those gates could not be proved.
+F5   ECO 2's hit gate took the period end in the    minor    The period end is left out of hit_counts, and  trb_top-eco2's bench on the revised patch (run
+     cycle of the decision (hit_counts = ~counted |          the loop judges each report's hit by the flags so_eco2_bench): 16 of 16, test=edges FIGURE
+     period_end). On T16-eco1's final database the           held in the cycle of its decision              loop_mean_excess_lsb 1.000. No run was checked
+     period end settles 970 ps after the clock edge          (hit_counts_held), so n and E stay consistent. for a hit that the new case drops.
+     at SS, and the hit gate's output must settle            A hit decided in the cycle in which a period
+     by about 800 ps for the pair sums, so no metal          ends, by a subcarrier that has a counted hit
+     change could meet it.                                   in that period, now adds nothing to either
+                                                             period. F1 and F3 read the same. F2 holds
+                                                             except for a period whose only hits were
+                                                             decided in the cycle that ended the one
+                                                             before, which ends without an update, and the
+                                                             interface document says so.
 ==== ============================================== ======== ============================================== ==============================================

@@ -22,7 +22,9 @@ COUNT_REGISTERS = re.compile(r"^u_loop\.(hit_count|update_reciprocal|update_star
 # Spare kinds as the base names them, with the master's function pins
 KINDS = {
     "inv": ("INVx2", ["A"], "Y"),
+    "buf": ("BUFx4", ["A"], "Y"),
     "nand2": ("NAND2x1", ["A", "B"], "Y"),
+    "nor3": ("NOR3x1", ["A", "B", "C"], "Y"),
     "nor2": ("NOR2x1", ["A", "B"], "Y"),
     "aoi21": ("AOI21x1", ["A1", "A2", "B"], "Y"),
     "oai21": ("OAI21x1", ["A1", "A2", "B"], "Y"),
@@ -116,6 +118,7 @@ class Plan:
         self.moves = []
         self.nets = []
         self.positions = {}
+        self.registers = []
 
     def where(self, item):
         """Place of a pin given as (cell, pin), or of a taken spare's name."""
@@ -158,11 +161,6 @@ def build(design, plan):
     d = design
     lanes = []
 
-    # The period end and the loop's clear
-    start = d.find(r"u_loop\.update_start\$.*")
-    start_gate = d.driver(d.pin(start, "D"))[0]
-    start_inputs = {d.pin(start_gate, pin) for pin in d.cells[start_gate][1] if pin != "Y"}
-
     for lane in range(LANES):
         valid = d.find(rf"u_acquisition\.report_valid\[{lane}\]\$.*")
         hit = d.find(rf"u_acquisition\.report_hit\[{lane}\]\$.*")
@@ -174,20 +172,7 @@ def build(design, plan):
         gate = d.driver(d.pin(reported, "D"))[0]
         if not d.master(gate).startswith("AOI21"):
             sys.exit(f"eco2_map: {reported} takes D from {d.master(gate)}, not an AOI21")
-        clear = d.pin(gate, "B")
-        if lane == 0:
-            net = clear
-            while True:
-                source = d.driver(net)[0]
-                master = d.master(source)
-                if BUFFER.match(master) or master.startswith("INV"):
-                    net = d.pin(source, "A")
-                    continue
-                break
-            found = [n for n in (d.pin(source, "A"), d.pin(source, "B")) if n in start_inputs]
-            if len(found) != 1 or not master.startswith("NOR2"):
-                sys.exit(f"eco2_map: the clear {clear} does not come from the period end ({master})")
-            period_end = found[0]
+        clear = d.root(d.pin(gate, "B"))
 
         # Pins of the hit count's cone that see this subcarrier's hit
         memo = {}
@@ -248,6 +233,8 @@ def build(design, plan):
             sys.exit(f"eco2_map: subcarrier {lane} has {len(roots)} common gates of its hit errors: {sorted(roots)}")
         condition_n = roots.pop()
         condition_gate, condition_pin = d.driver(condition_n)
+        if not re.match(r"^OR\d", d.master(condition_gate)):
+            sys.exit(f"eco2_map: the hit gate of subcarrier {lane} is {d.master(condition_gate)}, not an OR")
         allowed = re.compile(r"^u_acquisition\.(report_error|report_error_sum)\[")
         stray = {r for r in d.reach(condition_n, {}) if not allowed.match(r)}
         if stray:
@@ -265,21 +252,20 @@ def build(design, plan):
                       "condition_n": condition_n, "condition_gate": condition_gate,
                       "condition_pin": condition_pin, "errors": errors})
 
-    # Counted flags, first, on the spare flip-flops nearest their loads
-    scan_taken = set()
-    for entry in lanes:
-        lane = entry["lane"]
-        near = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]),
-                plan.layout.point(entry["reported"]), plan.layout.point(entry["condition_gate"])]
-        counted_n = plan.new_net(f"eco2_counted_n_{lane}")
-        next_state = plan.new_net(f"eco2_counted_next_{lane}")
-        flop = plan.take("flop", f"counted[{lane}] (QN = ~counted)", [next_state, None, None], counted_n, near)
-        entry["flop"] = flop
-        entry["counted_n"] = counted_n
-        entry["next"] = next_state
+    # One buffer of the period clear for the counted flags
+    clear = lanes[0]["clear"]
+    if any(entry["clear"] != clear for entry in lanes):
+        sys.exit("eco2_map: the reported flags take their clear from more than one net")
+    clear_copy = plan.new_net("eco2_clear")
+    reported_points = [plan.layout.point(entry["reported"]) for entry in lanes]
+    plan.take("buf", "period clear for the counted flags", [clear], clear_copy, reported_points)
 
-        # Join the nearest scan link on the flop's own clock leaf, so that
-        # the new shift path has the hold of the link it splits
+    # Counted and held flags on the spare flip-flops nearest their loads,
+    # each joined to the nearest scan link on its own clock leaf, so that the
+    # new shift path has the hold of the link that it splits
+    scan_taken = set()
+
+    def join_scan(flop, output, name):
         place = plan.positions[flop]
         leaf = d.pin(flop, "CLK")
         best = None
@@ -295,41 +281,59 @@ def build(design, plan):
             sys.exit(f"eco2_map: no scan flip-flop shares clock leaf {leaf} with {flop}")
         successor = best[1]
         scan_taken.add(successor)
-        scan_in = d.pin(successor, "SI")
-        scan_enable = d.pin(successor, "SE")
-        plan.cells[-1]["pins"]["SI"] = scan_in
-        plan.cells[-1]["pins"]["SE"] = scan_enable
-        plan.move(successor, "SI", scan_in, counted_n, f"scan chain through counted[{lane}]")
-        entry["scan_successor"] = successor
+        entry = next(item for item in plan.cells if item["cell"] == flop)
+        entry["pins"]["SI"] = d.pin(successor, "SI")
+        entry["pins"]["SE"] = d.pin(successor, "SE")
+        plan.move(successor, "SI", d.pin(successor, "SI"), output, f"scan chain through {name}")
+
+    for entry in lanes:
+        lane = entry["lane"]
+        near = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]),
+                plan.layout.point(entry["reported"]), plan.layout.point(entry["condition_gate"])]
+        entry["counted_n"] = plan.new_net(f"eco2_counted_n_{lane}")
+        entry["next"] = plan.new_net(f"eco2_counted_next_{lane}")
+        entry["flop"] = plan.take("flop", f"counted[{lane}], QN = ~counted",
+                                  [entry["next"], None, None], entry["counted_n"], near)
+        plan.registers.append((entry["flop"], f"u_loop.counted[{lane}]"))
+        join_scan(entry["flop"], entry["counted_n"], f"counted[{lane}]")
+
+        near = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]), plan.positions[entry["flop"]]]
+        entry["held_n"] = plan.new_net(f"eco2_hit_counts_held_n_{lane}")
+        entry["held"] = plan.take("flop", f"hit_counts_held[{lane}] = ~counted a cycle later, QN = counted",
+                                  [entry["counted_n"], None, None], entry["held_n"], near)
+        plan.registers.append((entry["held"], f"u_loop.hit_counts_held[{lane}]"))
+        join_scan(entry["held"], entry["held_n"], f"hit_counts_held[{lane}]")
 
     for entry in lanes:
         lane = entry["lane"]
         flop_place = plan.positions[entry["flop"]]
-        rows = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"])]
+        rows = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]), plan.positions[entry["held"]]]
 
-        # Hit of the subcarrier, then its first hit in the period
-        hit = plan.new_net(f"eco2_hit_{lane}")
-        plan.take("nor2", f"hit[{lane}] = report_valid & report_hit", [entry["valid_n"], entry["hit_n"]], hit, rows)
+        # First hit of the subcarrier, judged by the flags held a cycle
+        first = plan.new_net(f"eco2_first_hit_{lane}")
+        plan.take("nor3", f"first_hit[{lane}] = report_valid & report_hit & hit_counts_held",
+                  [entry["valid_n"], entry["hit_n"], entry["held_n"]], first, rows)
         first_n = plan.new_net(f"eco2_first_hit_n_{lane}")
         count_points = [plan.layout.point(cell) for cell, pin, net in entry["count_pins"]]
-        plan.take("nand2", f"~first_hit[{lane}] = ~(hit & ~counted)", [hit, entry["counted_n"]], first_n,
-                  rows + [flop_place] + count_points)
+        plan.take("inv", f"~first_hit[{lane}]", [first], first_n, rows + count_points)
         for cell, pin, net in entry["count_pins"]:
             plan.move(cell, pin, net, first_n, f"count takes the first hit of subcarrier {lane}")
 
-        # Counted flag: set by a hit, cleared with the reported flags
-        plan.take("aoi21", f"counted[{lane}] next = ~clear & (counted | hit)",
-                  [entry["counted_n"], first_n, entry["clear"]], entry["next"], [flop_place])
+        # Counted flag: set by a first hit, cleared with the reported flags
+        plan.take("aoi21", f"counted[{lane}] next = ~clear & (counted | first_hit)",
+                  [entry["counted_n"], first_n, clear_copy], entry["next"], [flop_place])
 
-        # Hit errors of the acquisition gated by hit_counts = ~counted | period_end
-        gate_place = plan.layout.point(entry["condition_gate"])
-        raw = plan.new_net(f"eco2_hit_condition_n_{lane}")
-        condition = plan.new_net(f"eco2_hit_condition_{lane}")
-        plan.move(entry["condition_gate"], entry["condition_pin"], entry["condition_n"], raw,
-                  f"hit condition of subcarrier {lane} goes through the counted gate")
-        plan.take("inv", f"hit condition[{lane}]", [raw], condition, [gate_place])
-        plan.take("oai21", f"~(hit condition[{lane}] & hit_counts[{lane}])",
-                  [entry["counted_n"], period_end, condition], entry["condition_n"], [gate_place, flop_place])
+        # Hit errors of the acquisition gated by hit_counts = ~counted, on
+        # the hit gate's first input, which settles early
+        gate = entry["condition_gate"]
+        gate_place = plan.layout.point(gate)
+        early = d.pin(gate, "A")
+        early_n = plan.new_net(f"eco2_hit_term_n_{lane}")
+        gated = plan.new_net(f"eco2_hit_term_{lane}")
+        plan.take("inv", f"hit gate[{lane}] input A inverted", [early], early_n, [gate_place])
+        plan.take("nand2", f"hit gate[{lane}] input A | counted", [early_n, entry["counted_n"]], gated,
+                  [gate_place, flop_place])
+        plan.move(gate, "A", early, gated, f"hit errors of subcarrier {lane} count only while it has no counted hit")
 
     # Reports take the error itself
     for entry in lanes:
@@ -340,7 +344,7 @@ def build(design, plan):
                       error, [plan.layout.point(register), plan.layout.point(report)])
             plan.move(report, "D", old, error, f"report of subcarrier {lane} takes its error ungated")
 
-    return lanes, period_end
+    return lanes, clear
 
 
 def dead_gates(design, plan):
@@ -395,6 +399,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--pairs", required=True)
     parser.add_argument("--max-wire", type=float, default=200.0)
     arguments = parser.parse_args()
 
@@ -406,7 +411,7 @@ def main():
     design = Design(arguments.netlist, library)
     layout = Layout(arguments.def_file, lefs)
     plan = Plan(design, layout)
-    lanes, period_end = build(design, plan)
+    lanes, clear = build(design, plan)
     dead = dead_gates(design, plan)
 
     # Ties of the gates left without a load, from the nearest group
@@ -462,6 +467,12 @@ def main():
             out.write(f"    {tcl_word(cell)} {pin} {tcl_word(old)} {tcl_word(tie)}\n")
         out.write("}\n")
 
+    # Registers made on spare flip-flops, for eco/eco2_check.py
+    with open(arguments.pairs, "w") as out:
+        out.write(f"# Generated by eco/eco2_map.py from {arguments.netlist}\n")
+        for flop, register in plan.registers:
+            out.write(f"{flop} {register}\n")
+
     # Mapping table
     kinds = {}
     groups = {}
@@ -480,7 +491,7 @@ def main():
                   + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + ")\n")
         out.write(f"- Groups used: {len(groups)} ("
                   + ", ".join(f"{group} {count}" for group, count in sorted(groups.items())) + ")\n")
-        out.write(f"- Period end: {period_end}\n")
+        out.write(f"- Period clear: {clear}\n")
         out.write(f"- Longest new or changed net: {longest[0]}, {longest[1]:.1f} um half perimeter\n")
         out.write(f"- Nets over 100 um: {sum(1 for value in lengths.values() if value > 100)}\n")
         out.write(f"- Pins moved: {len(plan.moves)}; gates left without a load and tied: {len(dead)}\n\n")

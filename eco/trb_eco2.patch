@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c69694c..ebcc636 100644
+index c69694c..18e5e07 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -308,9 +308,26 @@ The check is made in cycle t\ :sub:`e` + 2 of an estimate of any subcarrier
+@@ -308,9 +308,31 @@ The check is made in cycle t\ :sub:`e` + 2 of an estimate of any subcarrier
  cycle in which a subcarrier that was in TRACK holds IDLE because its ENABLE
  was cleared. When both fall in one cycle they are one check. It is made
  against the states and reported flags held in that cycle, and it clears the
@@ -14,13 +14,18 @@ index c69694c..ebcc636 100644
 +
 +Only the first hit of each subcarrier in a period is counted. A TRACK hit
 +adds its error to E and one to n when its subcarrier has no counted hit in
-+the period yet, and a report in the cycle in which a period ends belongs to
-+that period. A later hit of the subcarrier in the same period adds nothing to
-+n or E, but it still makes its phase word. A miss or an entry into TRACK
-+counts no hit, so it never takes the place of a later hit. Each subcarrier
-+therefore adds at most one error to E, n is at most 8, and every period that
-+holds a hit has a counted hit. The counted flags are cleared with the
-+reported flags when a period ends.
++the cycle in which the hit is decided, the cycle before its report. A report
++in the cycle in which a period ends belongs to that period. A hit decided in
++that cycle reports in the next period, and it is judged by the flags of the
++period that ends: it counts in the next period when its subcarrier has no
++counted hit in the period that ends, and otherwise adds nothing to either
++period. A later hit of the subcarrier in the same period adds nothing to n or
++E, but it still makes its phase word. A miss or an entry into TRACK counts no
++hit, so it never takes the place of a later hit. Each subcarrier therefore
++adds at most one error to E, and n is at most 8. Every period that holds a
++hit has a counted hit, unless its only hits were decided in the cycle that
++ended the period before, and such a period ends without an update. The
++counted flags are cleared with the reported flags when a period ends.
 +
 +Two reports of one subcarrier fall in one period after an edge miss. A miss
 +at the lower edge brings the subcarrier's own next window closer (by 2 sample
@@ -32,7 +37,7 @@ index c69694c..ebcc636 100644
  
  .. math::
  
-@@ -320,9 +337,20 @@ n ≥ 1 hits in the period, whose errors sum to E:
+@@ -320,9 +342,20 @@ n ≥ 1 hits in the period, whose errors sum to E:
     T &\leftarrow \mathrm{usat_{24}}(\mathrm{TUNE\_BASE} + (\bar{e} \ll g_{prop}) + \iota)
  
  in this order, so θ, ι and T use the new ē and T the new ι. θ and ι are 0
@@ -56,7 +61,7 @@ index c69694c..ebcc636 100644
  
  Period length
  ~~~~~~~~~~~~~
-@@ -482,8 +510,8 @@ A reset of the clk domain alone:
+@@ -482,8 +515,8 @@ A reset of the clk domain alone:
    cycle in which rst_n is high;
  - returns every configuration register, state, counter, delay line and the
    frame counter to its reset value, drops the windows, passes and
@@ -68,26 +73,37 @@ index c69694c..ebcc636 100644
    cycle a + 3, where a is the first cycle in which rst_n is low, through
    cycle r + 12, so the slots of the beats dropped in reset carry nothing;
 diff --git a/model/trb_model.sv b/model/trb_model.sv
-index f4ec9ea..909007f 100644
+index f4ec9ea..9ac34a3 100644
 --- a/model/trb_model.sv
 +++ b/model/trb_model.sv
-@@ -138,6 +138,7 @@ module trb_model
+@@ -138,6 +138,8 @@ module trb_model
    int report_kind [SUBCARRIERS];
    int report_error [SUBCARRIERS];
    logic reported [SUBCARRIERS];
 +  logic counted [SUBCARRIERS];
++  logic counted_held [SUBCARRIERS];
    int error_sum;
    int hit_count;
    logic [1:0] state_held [SUBCARRIERS];
-@@ -255,6 +256,7 @@ module trb_model
+@@ -255,6 +257,8 @@ module trb_model
        window_words[k] = 0;
        report_valid[k] = 1'b0;
        reported[k] = 1'b0;
 +      counted[k] = 1'b0;
++      counted_held[k] = 1'b0;
        phase_word[k] = PHASE_RESET;
        phase_valid[k] = 1'b0;
        slips[k] = 0;
-@@ -605,10 +607,14 @@ module trb_model
+@@ -601,14 +605,23 @@ module trb_model
+   task automatic run_loop();
+     logic check;
+     logic [2:0] slot;
++    logic decided [SUBCARRIERS];
+     check = 1'b0;
++
++    // Judge each hit by the counted flags of the cycle before its report
++    decided = counted_held;
++    counted_held = counted;
      for (int k = 0; k < SUBCARRIERS; k++) begin
        if (report_valid[k] && report_cycle[k] == cycle) begin
          check = 1'b1;
@@ -96,7 +112,7 @@ index f4ec9ea..909007f 100644
            phase_from_hit(k, report_error[k]);
 -          error_sum += report_error[k];
 -          hit_count++;
-+          if (!counted[k]) begin
++          if (!decided[k]) begin
 +            error_sum += report_error[k];
 +            hit_count++;
 +            counted[k] = 1'b1;
@@ -104,7 +120,7 @@ index f4ec9ea..909007f 100644
          end
          if (report_kind[k] != REPORT_NONE) reported[k] = 1'b1;
          report_valid[k] = 1'b0;
-@@ -640,7 +646,10 @@ module trb_model
+@@ -640,7 +653,10 @@ module trb_model
            update_count[slot] = hit_count;
          end
          if (trace) $display("model %0d: period ends, %0d hits, error sum %0d", cycle, hit_count, error_sum);
@@ -116,7 +132,7 @@ index f4ec9ea..909007f 100644
          error_sum = 0;
          hit_count = 0;
        end
-@@ -652,15 +661,7 @@ module trb_model
+@@ -652,15 +668,7 @@ module trb_model
        int reciprocal;
        int gain_phase, gain_integral, gain_proportional;
        int mean, new_theta, new_integrator, new_tune;
@@ -164,7 +180,7 @@ index b582ae4..67df666 100644
  
      assign estimate_taken[lane] = taken;
 diff --git a/rtl/trb_loop.sv b/rtl/trb_loop.sv
-index 43ca8d6..ce11174 100644
+index 43ca8d6..9f3e2cf 100644
 --- a/rtl/trb_loop.sv
 +++ b/rtl/trb_loop.sv
 @@ -19,6 +19,7 @@ module trb_loop
@@ -175,22 +191,24 @@ index 43ca8d6..ce11174 100644
    output logic [7:0]               ph_load,
    output logic [7:0][PHASE_W-1:0]  ph_word,
    output logic [7:0]               slip,
-@@ -139,6 +140,8 @@ module trb_loop
+@@ -139,6 +140,9 @@ module trb_loop
    logic [7:0]         in_track;
    logic [7:0]         reported;
    logic [7:0]         reported_now;
 +  logic [7:0]         counted;
 +  logic [7:0]         first_hit;
++  logic [7:0]         hit_counts_held;
    logic [3:0]         hit_count;
    logic [3:0]         hits_now;
    logic signed [16:0] error_sum;
-@@ -153,19 +156,29 @@ module trb_loop
+@@ -153,19 +157,33 @@ module trb_loop
    assign reported_now = reported | report_valid;
    assign period_end = report_cycle & (|reported_now) & (&(reported_now | ~in_track));
  
 -  // Add the hits of this cycle, whose errors come zeroed for other reports
 +  // Add the first hit of each subcarrier in the period
-+  assign first_hit = report_valid & report_hit & ~counted;
++  // A report's hit was judged in the cycle before, as its error was summed
++  assign first_hit = report_valid & report_hit & hit_counts_held;
 +
    always_comb begin
      hits = 5'(hit_count);
@@ -208,9 +226,12 @@ index 43ca8d6..ce11174 100644
    assign hits_now = hits > 5'd8 ? 4'd8 : hits[3:0];
  
 +  // Tell the acquisition which hits decided now will count
-+  // A hit decided in the cycle of a period end reports in the next period,
-+  // so the end opens every subcarrier at once.
-+  assign hit_counts = ~counted | {8{period_end}};
++  // Leave the period end out, because it settles too late for the error
++  // sums. A hit decided as a period ends is judged by that period's flags.
++  assign hit_counts = ~counted;
++
++  always_ff @(posedge clk)
++    hit_counts_held <= hit_counts;
 +
 +  // Add the errors as the pair sums of the acquisition, which zeroes the
 +  // error of every report but a counted TRACK hit
@@ -219,7 +240,7 @@ index 43ca8d6..ce11174 100644
    // Tabulate the reciprocals, round(4096 / n)
    logic [8:0][12:0] reciprocal_table;
  
-@@ -187,18 +200,21 @@ module trb_loop
+@@ -187,18 +205,21 @@ module trb_loop
      if (!rst_n) begin
        update_start <= 1'b0;
        reported <= '0;
