@@ -15,10 +15,10 @@ eco2-map: base12-top-final
 	@mkdir -p $(ECO2_DIR)
 	@$(STAGE) --name eco2-map --stamp $(ECO2_DIR)/map.hash --log $(ECO2_DIR)/map.log \
 	    --inputs "eco/eco2_map.py eco/cones.py eco/spare_map.py $(ECO2_MAP_TABLE) $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def $(BASE_PART_DIR)/views/trb_part.lef $(PLATFORM_STAMP)" \
-	    --outputs "$(ECO2_DIR)/map.tcl $(ECO2_DIR)/map.rst $(ECO2_DIR)/pairs.txt" \
+	    --outputs "$(ECO2_DIR)/map.tcl $(ECO2_DIR)/map.rst $(ECO2_DIR)/pairs.txt $(ECO2_DIR)/spares_used.txt" \
 	    -- bash -c 'python3 eco/eco2_map.py $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def \
 	            --lef $(BASE_PART_DIR)/views/trb_part.lef --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef" --liberty $(PLATFORM_DIR)/lib/NLDM \
-	            --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst --pairs $(ECO2_DIR)/pairs.txt && \
+	            --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst --pairs $(ECO2_DIR)/pairs.txt --used $(ECO2_DIR)/spares_used.txt && \
 	        diff -u $(ECO2_MAP_TABLE) $(ECO2_DIR)/map.rst'
 
 # Spares wired, pins moved, unloaded gates tied, changed nets routed again.

@@ -50,8 +50,14 @@ proc move_pin {cell pin old new} {
     if {$net eq "NULL" || [$net getId] != [[net_of $old] getId]} {
         error "eco2: $cell/$pin is not on $old"
     }
+
+    # Lift the cell's dont_touch for the move alone
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect [net_of $new]
+    $inst setDoNotTouch $held
 }
 
 # Record the nets' pins and start incremental global routing

@@ -15,6 +15,7 @@ parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--highlight", help="instance name prefix drawn in red, such as eco1_")
+parser.add_argument("--highlight-names", help="file of instance names drawn in red, one a line (# starts a comment)")
 parser.add_argument("--margin", type=float, help="zoom on the highlighted cells with this margin in um")
 parser.add_argument("--grey", action="store_true", help="draw every cell but the highlighted ones in grey")
 args = parser.parse_args()
@@ -29,6 +30,13 @@ for path in lefs:
     text = open(path).read()
     for name, width, height in re.findall(r"^MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
         sizes[name] = (float(width), float(height))
+
+# Names to mark from a list
+marked = set()
+if args.highlight_names:
+    for line in open(args.highlight_names):
+        if line.strip() and not line.startswith("#"):
+            marked.add(line.split()[0])
 
 # Read the die and the placed components
 print(f"layout_png: reading {args.def_file}")
@@ -60,7 +68,7 @@ for name, master, x, y, orient in pattern.findall(components):
         box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
     else:
         box = db.DBox(int(x) / units, int(y) / units, int(x) / units + height, int(y) / units + width)
-    if args.highlight and name.startswith(args.highlight):
+    if (args.highlight and name.startswith(args.highlight)) or name in marked:
         group = "highlight"
         highlighted = box if not counts["highlight"] else highlighted + box
     elif master.startswith(("fake", "trb_part")):
