@@ -7,18 +7,27 @@
 ECO2_MAP_TABLE := eco/eco2_map.rst
 ECO2_LAYOUT_ENV := BLOCK=trb_top BUILD_DIR=$(ECO2_DIR) VIEW_DIR=$(BASE_PART_DIR)/views
 
-.PHONY: eco2 eco2-map eco2-edit eco2-eco eco2-final eco2-gds eco2-abstract signoff-trb_top-eco2 checks-eco2 check-faults-eco2
+.PHONY: eco2 eco2-slack eco2-map eco2-edit eco2-eco eco2-final eco2-gds eco2-abstract signoff-trb_top-eco2 checks-eco2 check-faults-eco2
 
 eco2: eco2-gds eco2-abstract
 
-eco2-map: base12-top-final
+# Setup slack of the base's nets at SS, by which the map picks the nets
+# that can take a new load
+eco2-slack: base12-top-final base12-part-abstract
 	@mkdir -p $(ECO2_DIR)
+	@$(STAGE) --name eco2-slack --stamp $(ECO2_DIR)/slack.hash --log $(ECO2_DIR)/slack.log \
+	    --inputs "$(BASE_TOP_DIR)/6_final.odb $(BASE_TOP_DIR)/6_final.spef $(BASE_PART_VIEWS) eco/eco2_slack.tcl flow/trb_top/setup.tcl constraints/trb_top.func.sdc $(ROUTE_LIB)" \
+	    --outputs $(ECO2_DIR)/slack.txt --fail-on $(UNMATCHED) \
+	    -- env $(ECO2_LAYOUT_ENV) ECO_START=$(BASE_TOP_DIR)/6_final.odb ECO_SPEF=$(BASE_TOP_DIR)/6_final.spef \
+	        ECO_SLACK=$(ECO2_DIR)/slack.txt openroad -no_init -exit eco/eco2_slack.tcl
+
+eco2-map: eco2-slack
 	@$(STAGE) --name eco2-map --stamp $(ECO2_DIR)/map.hash --log $(ECO2_DIR)/map.log \
-	    --inputs "eco/eco2_map.py eco/cones.py eco/spare_map.py $(ECO2_MAP_TABLE) $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def $(BASE_PART_DIR)/views/trb_part.lef $(PLATFORM_STAMP)" \
+	    --inputs "eco/eco2_map.py eco/cones.py eco/spare_map.py $(ECO2_MAP_TABLE) $(ECO2_DIR)/slack.txt $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def $(BASE_PART_DIR)/views/trb_part.lef $(PLATFORM_STAMP)" \
 	    --outputs "$(ECO2_DIR)/map.tcl $(ECO2_DIR)/map.rst $(ECO2_DIR)/pairs.txt $(ECO2_DIR)/spares_used.txt" \
 	    -- bash -c 'python3 eco/eco2_map.py $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def \
 	            --lef $(BASE_PART_DIR)/views/trb_part.lef --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef" --liberty $(PLATFORM_DIR)/lib/NLDM \
-	            --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst --pairs $(ECO2_DIR)/pairs.txt --used $(ECO2_DIR)/spares_used.txt && \
+	            --slack $(ECO2_DIR)/slack.txt --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst --pairs $(ECO2_DIR)/pairs.txt --used $(ECO2_DIR)/spares_used.txt && \
 	        diff -u $(ECO2_MAP_TABLE) $(ECO2_DIR)/map.rst'
 
 # Spares wired, pins moved, unloaded gates tied, changed nets routed again.

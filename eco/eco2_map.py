@@ -133,12 +133,39 @@ class Plan:
             points.append(self.layout.point(source[0]))
         return points
 
-    def take(self, kind, role, inputs, output, near):
-        """Take the free spare of a kind nearest the mean of the given points."""
+    def reserve(self, kind, targets):
+        """Spares of a kind for several targets, the longest distance least."""
+        free = self.free.get(kind, [])
+        if len(free) < len(targets):
+            sys.exit(f"eco2_map: {len(free)} free spares {kind} for {len(targets)} places")
+        options = [sorted(free, key=lambda name: distance(self.layout.point(name), target))[:len(targets) + 2]
+                   for target in targets]
+        best = [None, None]
+
+        def search(index, taken, worst, total):
+            if best[0] is not None and (worst, total) >= (best[0][0], best[0][1]):
+                return
+            if index == len(targets):
+                best[0] = (worst, total)
+                best[1] = list(taken)
+                return
+            for name in options[index]:
+                if name in taken:
+                    continue
+                gap = distance(self.layout.point(name), targets[index])
+                search(index + 1, taken + [name], max(worst, gap), total + gap)
+
+        search(0, [], 0.0, 0.0)
+        if best[1] is None:
+            sys.exit(f"eco2_map: no assignment of spares {kind} found")
+        return best[1]
+
+    def take(self, kind, role, inputs, output, near, name=None):
+        """Take the free spare of a kind nearest the mean of the given points, or the one named."""
         target = mean(near)
         if not self.free.get(kind):
             sys.exit(f"eco2_map: no free spare {kind} left for {role}")
-        best = min(self.free[kind], key=lambda name: distance(self.layout.point(name), target))
+        best = name or min(self.free[kind], key=lambda name: distance(self.layout.point(name), target))
         self.free[kind].remove(best)
         self.positions[best] = self.layout.point(best)
         master, pins, out_pin = KINDS[kind]
@@ -157,7 +184,7 @@ class Plan:
         self.moves.append((cell, pin, old, new, reason))
 
 
-def build(design, plan):
+def build(design, plan, slack, margin):
     d = design
     lanes = []
 
@@ -252,13 +279,17 @@ def build(design, plan):
                       "condition_n": condition_n, "condition_gate": condition_gate,
                       "condition_pin": condition_pin, "errors": errors})
 
-    # One buffer of the period clear for the counted flags
+    # The counted flags take the period clear from a spare inverter of its
+    # complement, whose buffer drives strongly, since the clear itself comes
+    # from a weak inverter on a path with little slack
     clear = lanes[0]["clear"]
     if any(entry["clear"] != clear for entry in lanes):
         sys.exit("eco2_map: the reported flags take their clear from more than one net")
+    source = d.driver(clear)
+    if source is None or not d.master(source[0]).startswith("INV"):
+        sys.exit(f"eco2_map: the clear {clear} is not driven by an inverter")
+    clear_n = d.pin(source[0], "A")
     clear_copy = plan.new_net("eco2_clear")
-    reported_points = [plan.layout.point(entry["reported"]) for entry in lanes]
-    plan.take("buf", "period clear for the counted flags", [clear], clear_copy, reported_points)
 
     # Counted and held flags on the spare flip-flops nearest their loads,
     # each joined to the nearest scan link on its own clock leaf, so that the
@@ -274,11 +305,18 @@ def build(design, plan):
                 continue
             if cell not in plan.layout.cells or d.pin(cell, "CLK") != leaf:
                 continue
-            gap = distance(plan.layout.point(cell), place)
+
+            # Split a link whose net carries scan data alone where one is
+            # near, else one whose net has the margin for the new load
+            scan_net = d.pin(cell, "SI")
+            if slack.get(scan_net, -1e9) < margin:
+                continue
+            alone = slack[scan_net] >= 1e8 and len(d.loads.get(scan_net, [])) == 1
+            gap = distance(plan.layout.point(cell), place) + (0.0 if alone else 20.0)
             if best is None or gap < best[0]:
                 best = (gap, cell)
         if best is None:
-            sys.exit(f"eco2_map: no scan flip-flop shares clock leaf {leaf} with {flop}")
+            sys.exit(f"eco2_map: no scan link with {margin:.0f} ps of slack on clock leaf {leaf} of {flop}")
         successor = best[1]
         scan_taken.add(successor)
         entry = next(item for item in plan.cells if item["cell"] == flop)
@@ -304,44 +342,60 @@ def build(design, plan):
         plan.registers.append((entry["held"], f"u_loop.hit_counts_held[{lane}]"))
         join_scan(entry["held"], entry["held_n"], f"hit_counts_held[{lane}]")
 
-    for entry in lanes:
+    first_gates = plan.reserve("nor3", [mean([plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"])])
+                                        for entry in lanes])
+    for entry, first_gate in zip(lanes, first_gates):
         lane = entry["lane"]
         flop_place = plan.positions[entry["flop"]]
         rows = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]), plan.positions[entry["held"]]]
 
         # First hit of the subcarrier, judged by the flags held a cycle
+        # The weak gate sits by the report flops, whose outputs take no long
+        # wire, and an inverter beside it drives the count's pins
         first = plan.new_net(f"eco2_first_hit_{lane}")
-        plan.take("nor3", f"first_hit[{lane}] = report_valid & report_hit & hit_counts_held",
-                  [entry["valid_n"], entry["hit_n"], entry["held_n"]], first, rows)
+        nor = plan.take("nor3", f"first_hit[{lane}] = report_valid & report_hit & hit_counts_held",
+                        [entry["valid_n"], entry["hit_n"], entry["held_n"]], first, rows[:2], name=first_gate)
         first_n = plan.new_net(f"eco2_first_hit_n_{lane}")
-        count_points = [plan.layout.point(cell) for cell, pin, net in entry["count_pins"]]
-        plan.take("inv", f"~first_hit[{lane}]", [first], first_n, rows + count_points)
+        plan.take("inv", f"~first_hit[{lane}]", [first], first_n, [plan.positions[nor]])
         for cell, pin, net in entry["count_pins"]:
             plan.move(cell, pin, net, first_n, f"count takes the first hit of subcarrier {lane}")
 
         # Counted flag: set by a first hit, cleared with the reported flags
-        plan.take("aoi21", f"counted[{lane}] next = ~clear & (counted | first_hit)",
-                  [entry["counted_n"], first_n, clear_copy], entry["next"], [flop_place])
+        entry["set"] = plan.take("aoi21", f"counted[{lane}] next = ~clear & (counted | first_hit)",
+                                 [entry["counted_n"], first_n, clear_copy], entry["next"], [flop_place])
 
         # Hit errors of the acquisition gated by hit_counts = ~counted, on
-        # the hit gate's first input, which settles early
+        # the hit gate's input whose net has the most setup slack, so that
+        # neither the gate nor the net's other paths lose what they need
         gate = entry["condition_gate"]
         gate_place = plan.layout.point(gate)
-        early = d.pin(gate, "A")
+        pins = [pin for pin in d.cells[gate][1] if pin != entry["condition_pin"]]
+        early_pin = max(pins, key=lambda pin: slack.get(d.pin(gate, pin), -1e9))
+        early = d.pin(gate, early_pin)
+        if slack.get(early, -1e9) < margin:
+            sys.exit(f"eco2_map: the hit gate {gate} of subcarrier {lane} has no input with {margin:.0f} ps of slack "
+                     f"(best {early_pin}, {slack.get(early)} ps)")
         early_n = plan.new_net(f"eco2_hit_term_n_{lane}")
         gated = plan.new_net(f"eco2_hit_term_{lane}")
-        plan.take("inv", f"hit gate[{lane}] input A inverted", [early], early_n, [gate_place])
-        plan.take("nand2", f"hit gate[{lane}] input A | counted", [early_n, entry["counted_n"]], gated,
+        plan.take("inv", f"hit gate[{lane}] input {early_pin} inverted", [early], early_n, [gate_place])
+        plan.take("nand2", f"hit gate[{lane}] input {early_pin} | counted", [early_n, entry["counted_n"]], gated,
                   [gate_place, flop_place])
-        plan.move(gate, "A", early, gated, f"hit errors of subcarrier {lane} count only while it has no counted hit")
+        plan.move(gate, early_pin, early, gated,
+                  f"hit errors of subcarrier {lane} count only while it has no counted hit ({early_pin} at {slack[early]:.1f} ps)")
 
-    # Reports take the error itself
+    # Place it by the complement's driver, so that the net with little
+    # slack gains the least wire
+    plan.take("inv", "period clear for the counted flags", [clear_n], clear_copy,
+              [plan.layout.point(d.driver(clear_n)[0])])
+
+    # Reports take the error itself, through inverters by the error
+    # registers, whose outputs have little slack to spare for a long wire
     for entry in lanes:
         lane = entry["lane"]
         for bit, (register, error_n, report, old) in enumerate(entry["errors"]):
             error = plan.new_net(f"eco2_report_error_{lane * ERROR_BITS + bit}")
             plan.take("inv", f"report_error[{lane}][{bit}] = error", [error_n],
-                      error, [plan.layout.point(register), plan.layout.point(report)])
+                      error, [plan.layout.point(register)])
             plan.move(report, "D", old, error, f"report of subcarrier {lane} takes its error ungated")
 
     return lanes, clear
@@ -400,6 +454,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--pairs", required=True)
+    parser.add_argument("--slack", required=True, help="worst setup slack of each net of the base in ps (eco/eco2_slack.tcl)")
+    parser.add_argument("--margin", type=float, default=100.0, help="slack in ps that a net must have to take a new load")
     parser.add_argument("--used", required=True, help="list of the spare cells that the map takes")
     parser.add_argument("--max-wire", type=float, default=200.0)
     arguments = parser.parse_args()
@@ -412,7 +468,14 @@ def main():
     design = Design(arguments.netlist, library)
     layout = Layout(arguments.def_file, lefs)
     plan = Plan(design, layout)
-    lanes, clear = build(design, plan)
+    slack = {}
+    for line in open(arguments.slack):
+        words = line.split()
+        if len(words) == 2 and not line.startswith("#"):
+            slack[words[0].replace("\\", "")] = float(words[1])
+    if not slack:
+        sys.exit(f"eco2_map: {arguments.slack} holds no slack")
+    lanes, clear = build(design, plan, slack, arguments.margin)
     dead = dead_gates(design, plan)
 
     # Ties of the gates left without a load, from the nearest group

@@ -33,6 +33,20 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check_floorplan: $block_name from $database, die [box_text $die]"
 
+# A spare flip-flop that an ECO wired has its D off the tie-low cell
+proc spare_wired {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Sort the instances, leaving out fill and decap cells. Spare cells count
 # among the placed cells and are also listed apart by their names.
 set macros {}
@@ -99,13 +113,19 @@ if {$expect_spares || [llength $spare_cells]} {
     check [expr {$flops > 0 && $far == 0}] "spare distribution" [format "%d of %d flops farther than %.0f um from a group centre, farthest %.1f um (%s)" \
         $far $flops $spare_reach [microns $worst] $worst_flop]
 
-    # Spare flops run on the clock tree with every other input tied
+    # Spare flops run on the clock tree with every other input tied, unless
+    # an ECO wired them, which then puts them on a scan chain
     set unclocked {}
     set untied {}
+    set wired 0
     foreach inst $spare_cells {
         if {![[$inst getMaster] isSequential]} continue
         if {[clock_source [$inst findITerm CLK]] ne "clk"} {
             lappend unclocked [$inst getName]
+        }
+        if {[spare_wired $inst]} {
+            incr wired
+            continue
         }
         foreach pin {D SE SI} {
             set net [[$inst findITerm $pin] getNet]
@@ -123,7 +143,7 @@ if {$expect_spares || [llength $spare_cells]} {
         }
     }
     check [expr {[llength $unclocked] == 0 && [llength $untied] == 0}] "spare flops" \
-        "[llength $unclocked] not on clk [lrange $unclocked 0 2], [llength $untied] data or scan pins not tied low [lrange $untied 0 2]"
+        "[llength $unclocked] not on clk [lrange $unclocked 0 2], [llength $untied] data or scan pins of unused ones not tied low [lrange $untied 0 2], $wired wired by an ECO"
 } else {
     puts "check_floorplan: no spare cells, and none expected (SPARES is not set)"
 }
@@ -272,7 +292,7 @@ proc check_scan_chains {expected_chains} {
     global block
     set scan_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && (![string match spare_g* [$inst getName]] || [spare_wired $inst])} {
             incr scan_flops
         }
     }
@@ -310,8 +330,8 @@ proc check_scan_chains {expected_chains} {
                 set end [string range $next 5 end]
                 break
             }
-            if {[string match spare_g* [$next getName]]} {
-                set problem "takes the spare flop [$next getName]"
+            if {[string match spare_g* [$next getName]] && ![spare_wired $next]} {
+                set problem "takes the unused spare flop [$next getName]"
                 break
             }
             incr length
@@ -337,7 +357,7 @@ proc check_scan_chains {expected_chains} {
             check 0 "scan chain $name" $problem
         }
     }
-    check [expr {$on_chain == $scan_flops}] "scan coverage" "$on_chain of $scan_flops scan flops are on a chain, spare flops left out"
+    check [expr {$on_chain == $scan_flops}] "scan coverage" "$on_chain of $scan_flops scan flops are on a chain, unused spare flops left out"
     set same [expr {[dict size $chains] == [dict size $expected_chains]}]
     dict for {clock count} $expected_chains {
         if {![dict exists $chains $clock] || [dict get $chains $clock] != $count} {
