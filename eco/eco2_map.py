@@ -326,8 +326,9 @@ def build(design, plan, slack, margin):
 
     for entry in lanes:
         lane = entry["lane"]
-        near = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]),
-                plan.layout.point(entry["reported"]), plan.layout.point(entry["condition_gate"])]
+        # The counted flag stands by the acquisition's hit gate, whose path
+        # from it is the shortest in time
+        near = [plan.layout.point(entry["condition_gate"])]
         entry["counted_n"] = plan.new_net(f"eco2_counted_n_{lane}")
         entry["next"] = plan.new_net(f"eco2_counted_next_{lane}")
         entry["flop"] = plan.take("flop", f"counted[{lane}], QN = ~counted",
@@ -383,10 +384,18 @@ def build(design, plan, slack, margin):
         plan.move(gate, early_pin, early, gated,
                   f"hit errors of subcarrier {lane} count only while it has no counted hit ({early_pin} at {slack[early]:.1f} ps)")
 
-    # Place it by the complement's driver, so that the net with little
-    # slack gains the least wire
-    plan.take("inv", "period clear for the counted flags", [clear_n], clear_copy,
-              [plan.layout.point(d.driver(clear_n)[0])])
+    # Two inverters by the complement's driver, so that the net with little
+    # slack gains the least wire, each driving the clear of four flags
+    order = sorted(lanes, key=lambda entry: plan.positions[entry["set"]][0])
+    half = len(order) // 2
+    for index, part in enumerate((order[:half], order[half:])):
+        net = plan.new_net(f"eco2_clear_{index}")
+        plan.take("inv", f"period clear for counted[{','.join(str(entry['lane']) for entry in part)}]",
+                  [clear_n], net, [plan.layout.point(d.driver(clear_n)[0])])
+        for entry in part:
+            cell = next(item for item in plan.cells if item["cell"] == entry["set"])
+            cell["pins"]["B"] = net
+    plan.nets.remove(clear_copy)
 
     # Reports take the error itself, through inverters by the error
     # registers, whose outputs have little slack to spare for a long wire

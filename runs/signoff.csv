@@ -48,6 +48,24 @@ trb_top,setup_slack_ns,0.004799
 trb_top,synth_cells,17162
 trb_top,timed_endpoints,17308
 trb_top,wire_length_um,378753
+trb_top-base12,bench_latency_cycles,13
+trb_top-base12,bench_phase_update_cycles,280
+trb_top-base12,bench_stream_symbols_per_cycle,1
+trb_top-base12,bench_tune_interval_symbols,4104
+trb_top-base12,bench_update_interval_symbols,4096
+trb_top-base12,cell_area_um2,3384.7
+trb_top-base12,core_area_um2,71850.8
+trb_top-base12,die_area_um2,71850.8
+trb_top-base12,excepted_endpoints,116
+trb_top-base12,exceptions,14
+trb_top-base12,hold_slack_ns,0.004056
+trb_top-base12,max_delays_ns,0.9412
+trb_top-base12,period_ns,0.9412
+trb_top-base12,power_mw,167.137
+trb_top-base12,setup_slack_ns,0.004355
+trb_top-base12,synth_cells,17379
+trb_top-base12,timed_endpoints,17308
+trb_top-base12,wire_length_um,385615
 trb_top-eco1,bench_latency_cycles,13
 trb_top-eco1,bench_phase_update_cycles,280
 trb_top-eco1,bench_stream_symbols_per_cycle,1

@@ -122,14 +122,114 @@ as ``make check-faults`` expects:
 
 runs/images/trb_part_spares.png shows the 24 groups in red on the base
 (scripts/layout_png.py build/base12/trb_part/6_final.def with --highlight
-spare_ --grey). The groups of the north row that fell on a bank stand in the
+``spare_`` --grey). The groups of the north row that fell on a bank stand in the
 bank channels or below the banks.
 
-Top (T16-eco1-base12)
----------------------
+Top base (T16-eco1-base12)
+--------------------------
 
-T16-eco1 was not yet built when this record was written, so the top's stage
-has not run on its start. The plan's groups were tried on the top's placement of the
+The top's start is T16-eco1's final database, rebuilt from committed files
+(``make eco1 THREADS=10``; its eco stage repeated T16-eco1's line, setup WNS
+4.8 ps at SS). ``make base12-top THREADS=10`` (commit bd1ea6a) placed the 22
+groups against the partition base's views and routed their nets:
+
+::
+
+   spares: 22 groups of 34 cells
+   spares: 365 ungated clock leaves below clk
+   max displacement           11.9 u
+   eco: 43 nets to route again
+   spares: 748 cells in 22 groups, group centres at most 1.3 um from their anchors
+
+The incremental detailed route took 37 minutes on 10 threads, with 961,
+593, 595, 149, 8, 1, 1 and 0 violations in its passes. The final, GDS and
+view stages took 6.3 minutes. The dry run of ECO 1's cones on the base's own
+database (``make base12-top-map``, eco/spare_map.py) passes:
+
+::
+
+   spare_map: 200 cone cells matched as 320 spare gates in 17 groups
+   spare_map: new nets 445, total 7120 um, longest 176.3 um (_07902_)
+   spare_map: spares lie at most 81.3 um from their gates' places, and lengthen a net by at most 131.3 um (_07902_, 45.0 to 176.3 um)
+   spare_map: ok   5 new nets over 100 um take a repeater, 35 spare buffers are free
+   spare_map: PASS, every new net within 200 um
+
+``signoff run signoff/trb_top_base12.toml -j 4`` (74 minutes, on the
+partition base's release run) passed every check but record, which failed
+because runs/signoff.csv had no row for trb_top-base12:
+
+::
+
+   PASS  frozen       (no start cell moved, removed or resized)
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 4385 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for trb_top-base12: run once with --record, and commit it
+   SIGNOFF FAIL trb_top-base12 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The run was repeated with --record (runs/signoff_trb_top_base12.txt),
+which wrote the row and gave SIGNOFF PASS with 30 checks and the same
+figures. The figures against T16-eco1's sign-off:
+
+=================================  ==================  ==================
+Figure (sign-off)                  T16-eco1            T16-eco1-base12
+=================================  ==================  ==================
+Placed cells                       23,014              23,762
+Cells added, removed, resized      n/a                 726, 0, 0
+Cells moved, nets rerouted         n/a                 0, 412
+Setup at SS                        +4.8 ps             +4.4 ps
+Hold (worst)                       +4.1 ps             +4.1 ps
+Power (workload, TT)               166.684 mW          167.137 mW
+Static IR drop                     0.99%               0.99%
+Wire length                        384,871 µm          385,615 µm
+Mutants, all and control           96.7%, 95.0%        96.7%, 95.0%
+=================================  ==================  ==================
+
+The frozen check counts 726 cells added: the 748 spares less the fill cells
+that they replaced, which the filler stage names anew.
+
+The project's checks on release 1.2's pair of levels (``make
+checks-base12``, commit bd1ea6a) pass:
+
+::
+
+   check_vt: ok   build/base12/trb_top/6_final.v: SLVT 416 of 23762 logic cells (1.75%, 1.81% without the spare cells), limit 25%
+   check_floorplan: ok   spare cells: 748 cells in 22 groups, 3.15% of 23762 placed cells without taps
+   check_floorplan: ok   spare distribution: 0 of 3581 flops farther than 60 um from a group centre, farthest 56.2 um (u_output_stage.m_axis_tdata\[39\]$_SDFF_PN0_)
+   check_floorplan: ok   utilization: 35.0% of the channels with spare cells (34.2% without), target at most 60%
+   SCAN FLUSH PASS: 4 chains        (partition base, 48 spare flops on none)
+   SCAN FLUSH PASS: 20 chains       (top base over the partition base, 44 spare flops on none)
+
+Flat timing of both bases (scripts/flat_timing.sh, both netlists with their
+own parasitics) and the clock tree across the levels (scripts/clock_tree.sh):
+
+::
+
+   Corner Mode    Setup WNS    Setup TNS   Hold WNS     Hold TNS  Unannotated  Verdict
+   SS     func          4.4          0.0       24.6          0.0            0  PASS
+   SS     shift       450.5          0.0       26.7          0.0            0  PASS
+   FF     func        200.3          0.0        4.1          0.0            0  PASS
+   FF     shift       613.3          0.0        4.1          0.0            0  PASS
+
+   Corner SS           Count   Min ps   Max ps  Skew ps
+   clk     flop   top        3594    349.2    407.2     58.1
+   clk     flop   u_part0    4422    341.4    376.7     35.3
+   clk     flop   all       21282    336.0    407.2     71.2
+   SS: PASS, TT: PASS, FF: PASS
+
+The spare flip-flops join the leaves of both trees, and the insertion
+(407.2 ps at most, limit 595 ps) and the skew across the levels (71.2 ps,
+limit 100 ps) stay within the limits at SS.
+
+runs/images/trb_top_spares.png shows the 22 groups in red on the top base
+(scripts/layout_png.py build/base12/trb_top/6_final.def with --highlight
+``spare_`` --grey).
+
+Trial on the top's placement
+----------------------------
+
+Before T16-eco1 was rebuilt, the plan's groups were tried on the top's placement of the
 same rebuild (3_place.odb, before the clock tree, so the spare flip-flops
 went on clk itself), with the same copy of flow/spares.tcl that routes
 nothing. The first plan spread 14 groups evenly along the row channel, 27.1
@@ -181,18 +281,10 @@ repair and ECO 1 left them. The dry run on the base (``make base12-top-map``)
 uses the cones that eco1-cones found against T16's routed netlist.
 
 runs/images/trb_top_spares_trial.png shows the 22 groups in red on that
-placement (scripts/layout_png.py with --highlight spare_ --grey).
+placement (scripts/layout_png.py with --highlight ``spare_`` --grey).
 
 What is open
 ------------
 
-- The top base on T16-eco1 with the partition base's views, its dry run,
-  sign-off (signoff/trb_top_base12.toml) and checks.
-- The clock tree across the levels (scripts/clock_tree.sh on the bases),
-  since the partition's 48 spare flip-flops join 24 leaves of its tree, and
-  the top's 44 will join up to 22 leaves of the top's.
-- Flat timing across the levels (scripts/flat_timing.sh) with the
-  partition base, whose setup margin at SS fell to 3.2 ps.
-- The top stage (flow/spares.tcl with flow/trb_top/spares.tcl) has run only
-  its placement part, on placement. Its incremental route on the top is
-  untested, and on 2 threads the partition's took 94 minutes.
+- Nothing of the bases themselves. ECO 2 on the top base is recorded in
+  runs/eco2.rst.
