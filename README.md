@@ -137,56 +137,60 @@ whose bench places the refclk edge of the acquire run,
 (bench_tune_interval_symbols 4,104). Coverage, mutants and the gate-level
 runs were not repeated with that bench.
 
-No sign-off item is open: signoff/pending is empty.
+Release 1.1 has no open sign-off item. signoff/pending holds one row, for
+release 1.2's ECO 2 (below).
 
 ## Release 1.2, in progress
 
 Release 1.2 adds spare cells to both levels and makes ECO 2 (review row E6)
-a metal-only change on them.
+a metal-only change on them. Its figures below come from commit 67b64ad's
+stages (base runs) and commits 82a1b71, 8b68c9e and 67b64ad (ECO 2 runs).
 
 - The spare plan is in doc/spec.rst (section Spare cells): groups of 34
-  cells (LVT, inputs on a tie-low cell, flip-flops on an ungated clock leaf
-  and out of the scan chains), 24 groups over the partition within 30 µm of
-  every flop, and 22 in the top's channels, 14 of them along the middle of
-  the row channel where ECO 1's cones lie. `make base12` places them into
-  the final databases of P13 and T16-eco1 with every start cell locked and
-  routes only their nets (flow/spares.tcl, runs/spares.rst), and
-  signoff/trb_part_base12.toml and signoff/trb_top_base12.toml sign the
-  bases off with [frozen] tables on their starts.
-- Partition base P13-base12 (`make base12-part`, runs/spares.rst):
-  `signoff run signoff/trb_part_base12.toml` gives SIGNOFF PASS with 28
-  checks on commit 5734936. Its [frozen] check found no start cell moved,
-  removed or resized, 792 cells added and 246 nets rerouted. It has 47,844
-  placed cells (816 spares, 1.7%), 52.4% utilization (51.8% without the
-  spares, outline unchanged), setup +3.2 ps at SS (P13: +6.1 ps, the spare
-  flops load 24 clock leaves), hold +4.0 ps, 25.825 mW, IR 0.510%, DRC 0.
-  The project's floorplan, Vt and scan checks pass on it, and every flop is
-  within 25.3 µm of a group (plan: 30 µm).
-- The top's 22 groups are 748 cells, about 3.3% of T16-eco1's placed
-  cells, above the 1 to 2% first expected, because ECO 1's cones alone
-  take 320 spare gates in the middle of the row channel. The top base has
-  not been built, since T16-eco1 was not rebuilt in time, so neither its
-  sign-off nor the dry run on its real database exists; a trial on T16's
-  placement mapped ECO 1's cones with a longest new net of 200.0 µm, at the
-  plan's limit. Flat timing and clock skew across the levels were not run
-  on the bases.
-- ECO 2's rule (doc/interface.rst as patched by eco/trb_eco2.patch, section
-  Loop) counts only each subcarrier's first hit in a period. A reading of
-  the first rule added review rows F1 to F3, and the rule was corrected for
-  F1 and F2; F3 (the mean's rounding toward minus infinity) is kept and its
-  offset stated. The patch carries the RTL, model and bench change, and the
-  edges run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL
-  (BENCH FAIL) and 1.000 with the patch, within the stated bound of 1.
-  `signoff run signoff/trb_top_eco2.toml --only design,bench,coverage,mutants`
-  passes on the patched RTL of commit d38aaaa (lines 99.3%, branches 98.3%, mutants 93.3% and
-  95.0%). Synthesis gives about 200 changed cells in the loop and
-  acquisition cones, so the metal-only edit is to be made gate by gate on
-  the spares rather than from the synthesized cones; it is not written yet.
+  cells, 24 in the partition within 30 µm of every flop and 22 in the top's
+  channels (runs/spares.rst).
+- Partition base P13-base12: `signoff run --release` of
+  signoff/trb_part_base12.toml gives SIGNOFF PASS with 30 checks
+  (runs/signoff_trb_part_base12_release.txt): no start cell moved, setup
+  +3.2 ps at SS, hold +4.0 ps, 25.825 mW, IR 0.510%.
+- Top base T16-eco1-base12 (`make base12-top`, on T16-eco1 rebuilt from
+  committed files): `signoff run signoff/trb_top_base12.toml --record`
+  gives SIGNOFF PASS with 30 checks (runs/signoff_trb_top_base12.txt). No
+  start cell moved, removed or resized (726 added), setup +4.4 ps at SS,
+  hold +4.1 ps, 167.1 mW. ECO 1's cones map onto its spares with a longest
+  new net of 176.3 µm, and the 5 nets over 100 µm have free spare repeaters.
+- `make checks-base12` passes on the pair of bases: floorplan (reach 25.3
+  and 56.2 µm, against 30 and 60), SLVT 2.10% and 1.75%, scan flush with the
+  spare flops counted apart, flat timing +4.4 ps setup and +4.1 ps hold,
+  clock insertion 407.2 ps and skew 71.2 ps across the levels at SS.
+- ECO 2's rule (eco/trb_eco2.patch) counts each subcarrier's first hit in a
+  period. For the metal change the patch keeps the count's hold at 8 (row
+  F4) and judges each hit by the flags held in the cycle of its decision,
+  since the period end settles too late for the error sums (row F5). The
+  bench on the revised patch passes 16 of 16, loop_mean_excess_lsb 1.000.
+- ECO 2 in metal (`make eco2`, runs/eco2.rst): eco/eco2_map.py writes the
+  change gate by gate onto 154 named spares (eco/eco2_map.rst), the edit
+  moves 147 pins, ties 46 unloaded gates and routes only the changed nets,
+  and eco/eco2_check.py finds every one of 9,154 sinks equal to the patched
+  synthesis. [frozen] passes (no cell added, removed, resized or moved;
+  base_layers, clock tree and M8/M9 held). Setup at SS is not met: three
+  map layouts missed by 166.6, 26.9 and 114.0 ps, limited by the period
+  clear that the counted flags take (signoff/pending).
+
+Not signed off yet: trb_top-eco2 (setup, and its full and release runs were
+not made), so release 1.2 has no hand-off. The clean `make signoff` of
+release 1.2 has not been run.
 
 ## Known weaknesses
 
 These were found in runs or by reading and are not fixed yet:
 
+- ECO 2's revised rule drops a hit that is decided in the cycle in which a
+  period ends when its subcarrier already has a counted hit (row F5). No
+  bench run was checked for reaching that case.
+- The spare map (eco/eco2_map.py) finds its nets by register names and
+  gate structure of the top base and stops when they differ; it has run
+  only on this base.
 - The bench takes a phase update at the first sample beat that shows the new
   word. Only the skews run sends ramps where a new word applies, which show
   every step of the word in its first beat. The other runs send square edges,
@@ -199,7 +203,7 @@ These were found in runs or by reading and are not fixed yet:
   one beat later) takes a mean error up to twice the true one (review row
   E6). ECO 2's patch counts only each subcarrier's first hit, and its edges
   run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL and
-  1.000 with the patch, but no layout carries it yet.
+  1.000 with the patch. Its metal-only layout misses setup (runs/eco2.rst).
 - The acquire run of ECO 1's bench reaches the tuning bound exactly. Across
   an edge miss, with a refclk edge 0.087 ns after the first request, the
   transfers come 4,104 sample beats apart (commit 10e7a66,
@@ -280,6 +284,7 @@ build/eco1.
 | `make handoff-1.0` | the same views of release 1.0 (top T16) in build/handoff-1.0 |
 | `make base12`, `make signoff-base12` | release 1.2's bases: spare groups placed into P13 and T16-eco1 (build/base12), and their sign-off and checks |
 | `make eco2-src`, `make eco2-synth` | ECO 2's patch applied after ECO 1's to a copy (build/eco2), and its synthesis |
+| `make eco2`, `make signoff-trb_top-eco2`, `make checks-eco2`, `make check-faults-eco2` | ECO 2 in metal on the top base (slack table, spare map, edit, final, GDS, views), its sign-off, the project's checks on it over the partition base, and the map check's fault case |
 | `make checks` | the project's own checks on release 1.0's levels |
 | `make check-faults` | each own check on its bad input, which must fail |
 | `make proofs` | the sby proofs that the surviving mutants change no output, and of the input assumptions they use, each with a fault case that must fail (runs/mutants.rst) |
