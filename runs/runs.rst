@@ -38,6 +38,10 @@ T16-e1a   trb_top   8   ECO 1 edit, signoff FAIL        n/r     +5.5    0       
 T16-eco1  trb_top   8   ECO 1, GDS, SIGNOFF PASS        23,014  +4.8    0         +4.1     0         0    n/r    eco1.rst
 R11c      trb_part  8   GDS, SIGNOFF PASS (P13 again)   n/r     +6.1    0         +3.3     0         0    n/r    release11_clean.rst
 P13-b12   trb_part  8   spares, GDS, SIGNOFF PASS       47,844  +3.2    0         +4.0     0         0    52.4%  spares.rst
+T16-b12   trb_top   8   spares, GDS, SIGNOFF PASS       23,762  +4.4    0         +4.1     0         0    n/r    spares.rst
+T16-e2a   trb_top   8   ECO 2 edit, GDS                 23,762  -166.6  n/r       +24.6    0         0    n/r    eco2.rst
+T16-e2b   trb_top   8   ECO 2 edit, GDS                 23,762  -26.9   n/r       +24.6    0         0    n/r    eco2.rst
+T16-e2c   trb_top   8   ECO 2 edit, GDS, frozen PASS    23,762  -114.0  -398.9    +4.1     0         0    n/r    eco2.rst
 ========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
 P9 to T16 are the closure runs on the 52% outline (runs/closing.rst). For
