@@ -180,7 +180,7 @@ index b582ae4..67df666 100644
  
      assign estimate_taken[lane] = taken;
 diff --git a/rtl/trb_loop.sv b/rtl/trb_loop.sv
-index 43ca8d6..9f3e2cf 100644
+index 43ca8d6..f287618 100644
 --- a/rtl/trb_loop.sv
 +++ b/rtl/trb_loop.sv
 @@ -19,6 +19,7 @@ module trb_loop
@@ -191,17 +191,18 @@ index 43ca8d6..9f3e2cf 100644
    output logic [7:0]               ph_load,
    output logic [7:0][PHASE_W-1:0]  ph_word,
    output logic [7:0]               slip,
-@@ -139,6 +140,9 @@ module trb_loop
+@@ -139,6 +140,10 @@ module trb_loop
    logic [7:0]         in_track;
    logic [7:0]         reported;
    logic [7:0]         reported_now;
 +  logic [7:0]         counted;
++  logic [7:0]         first_seen;
 +  logic [7:0]         first_hit;
 +  logic [7:0]         hit_counts_held;
    logic [3:0]         hit_count;
    logic [3:0]         hits_now;
    logic signed [16:0] error_sum;
-@@ -153,19 +157,33 @@ module trb_loop
+@@ -153,19 +158,42 @@ module trb_loop
    assign reported_now = reported | report_valid;
    assign period_end = report_cycle & (|reported_now) & (&(reported_now | ~in_track));
  
@@ -225,6 +226,15 @@ index 43ca8d6..9f3e2cf 100644
 +  // kept so that the count's gates of release 1.1 serve unchanged.
    assign hits_now = hits > 5'd8 ? 4'd8 : hits[3:0];
  
++  // Flag the subcarriers with a counted hit in the period
++  // first_seen has no clear. It is read only behind the reported flags,
++  // which the period end and reset clear, so counted equals a flag cleared
++  // with them while no gate of the flags loads the late period end.
++  assign counted = first_seen & reported;
++
++  always_ff @(posedge clk)
++    first_seen <= counted | first_hit;
++
 +  // Tell the acquisition which hits decided now will count
 +  // Leave the period end out, because it settles too late for the error
 +  // sums. A hit decided as a period ends is judged by that period's flags.
@@ -240,28 +250,6 @@ index 43ca8d6..9f3e2cf 100644
    // Tabulate the reciprocals, round(4096 / n)
    logic [8:0][12:0] reciprocal_table;
  
-@@ -187,18 +205,21 @@ module trb_loop
-     if (!rst_n) begin
-       update_start <= 1'b0;
-       reported <= '0;
-+      counted <= '0;
-       hit_count <= '0;
-       error_sum <= '0;
-     end
-     else if (period_end) begin
-       update_start <= hits_now != 4'd0;
-       reported <= '0;
-+      counted <= '0;
-       hit_count <= '0;
-       error_sum <= '0;
-     end
-     else begin
-       update_start <= 1'b0;
-       reported <= reported_now;
-+      counted <= counted | first_hit;
-       hit_count <= hits_now;
-       error_sum <= sum_now;
-     end
 diff --git a/rtl/trb_top.sv b/rtl/trb_top.sv
 index 8a02bdd..9684517 100644
 --- a/rtl/trb_top.sv
