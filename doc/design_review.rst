@@ -261,14 +261,14 @@ F4   ECO 2's first patch dropped the count's hold   minor    The hold at 8 is ke
      that keeps those gates could not be proved.
 F5   ECO 2's hit gate took the period end in the    minor    The period end is left out of hit_counts, and  trb_top-eco2's bench on the revised patch (run
      cycle of the decision (hit_counts = ~counted |          the loop judges each report's hit by the flags so_eco2_bench): 16 of 16, test=edges FIGURE
-     period_end). On T16-eco1's final database the           held in the cycle of its decision              loop_mean_excess_lsb 1.000. No run was checked
-     period end settles 970 ps after the clock edge          (hit_counts_held), so n and E stay consistent. for a hit that the new case drops.
-     at SS, and the hit gate's output must settle            A hit decided in the cycle in which a period
-     by about 800 ps for the pair sums, so no metal          ends, by a subcarrier that has a counted hit
-     change could meet it.                                   in that period, now adds nothing to either
-                                                             period. F1 and F3 read the same. F2 holds
-                                                             except for a period whose only hits were
-                                                             decided in the cycle that ended the one
-                                                             before, which ends without an update, and the
+     period_end). On T16-eco1's final database the           held in the cycle of its decision              loop_mean_excess_lsb 1.000. In test=edges, the
+     period end settles 970 ps after the clock edge          (hit_counts_held), so n and E stay consistent. hit of subcarrier 2 decided as a period ends
+     at SS, and the hit gate's output must settle            A hit decided in the cycle in which a period   in cycle 13,154 counts in the next period
+     by about 800 ps for the pair sums, so no metal          ends, by a subcarrier that has a counted hit   (n 7, E 405, ē 57), and the one decided in
+     change could meet it.                                   in that period, now adds nothing to either     cycle 17,250, after that counted hit, adds
+                                                             period. F1 and F3 read the same. F2 holds      nothing (n 8, E 405, ē 50, where counting it
+                                                             except for a period whose only hits were       gives 66). The design and the model agree (run
+                                                             decided in the cycle that ended the one        so_f5_2: bench 16 of 16, loop_mean_excess_lsb
+                                                             before, which ends without an update, and the  1.000).
                                                              interface document says so.
 ==== ============================================== ======== ============================================== ==============================================

@@ -279,23 +279,27 @@ index 8a02bdd..9684517 100644
      .ph_word           (ph_word),
      .slip              (slip),
 diff --git a/tb/trb_tb.sv b/tb/trb_tb.sv
-index 676440b..323a146 100644
+index 676440b..3b9f9e4 100644
 --- a/tb/trb_tb.sv
 +++ b/tb/trb_tb.sv
-@@ -2151,14 +2151,230 @@ module trb_tb;
+@@ -2151,14 +2151,390 @@ module trb_tb;
      read_status();
    endtask
  
-+  // Loop updates against the first hits of each period
++  // Loop updates against the counted hits of each period
 +  // The bench forms the error of every TRACK hit from the beats of its window, by the correlation, peak search and fit
-+  // of the interface, and counts only the first hit of a subcarrier in a period. The mean error that the design applied
-+  // follows from each new tuning word, given TUNE_BASE, the gains and the integrator that the earlier words imply. The
-+  // interface bounds the applied mean error to between E/n - 1 and E/n. A period with a counted hit must send its word
++  // of the interface, and counts a hit when its subcarrier has no counted hit in the cycle in which the hit is
++  // decided, the cycle before its report. A hit decided in the cycle that ends a period is judged by the flags of that
++  // period, as the interface states. The mean error that the design applied follows from each new tuning word, given
++  // TUNE_BASE, the gains and the integrator that the earlier words imply. It must equal (E * R(n)) >>> 12 of the
++  // counted hits, which the interface bounds to between E/n - 1 and E/n. A period with a counted hit must send its word
 +  // within a handshake or two of its end.
 +  localparam real MEAN_BOUND_LSB = 1.0;
 +  localparam int MEAN_TRANSFER_CYCLES = 200;
++  localparam int MEAN_RECIPROCAL [9] = '{0, 4096, 2048, 1365, 1024, 819, 683, 585, 512};
 +  logic [511:0] mean_beats [PERIOD];
 +  bit mean_counted [LANES];
++  bit mean_counted_held [LANES];
 +  int mean_hits = 0;
 +  int mean_sum = 0;
 +  int mean_queue_hits [$];
@@ -304,6 +308,38 @@ index 676440b..323a146 100644
 +  int mean_integrator = 0;
 +  int mean_updates = 0;
 +  real mean_excess_max = 0.0;
++
++  // The same periods with every hit judged by the flags held at its report. This reading differs from the interface's
++  // only for a hit decided in the cycle that ends a period.
++  bit report_counted [LANES];
++  int report_hits = 0;
++  int report_sum = 0;
++  int report_queue_hits [$];
++  int report_queue_sum [$];
++
++  // Hits of one subcarrier decided in the cycle that ends a period (interface document, Loop). A hit carried into
++  // the next period counts there, and a dropped one, whose subcarrier has a counted hit in the period that ends, adds
++  // nothing to either period. Each update of a period that holds one must tell the interface's n and E from the
++  // other reading of that hit.
++  int late_lane = -1;
++  int late_carried_cycle = -1;
++  int late_carried_error = 0;
++  int late_dropped_cycle = -1;
++  int late_dropped_error = 0;
++  int late_carried_end = -1;
++  int late_dropped_end = -1;
++  bit late_carried_checked = 1'b0;
++  bit late_dropped_checked = 1'b0;
++  bit late_carried_open = 1'b0;
++  bit late_dropped_open = 1'b0;
++
++  // counts and sums of the periods as the model ends them
++  int model_queue_hits [$];
++  int model_queue_sum [$];
++
++  function automatic int mean_of(int sum, int hits);
++    return (hits == 0) ? 0 : int'((longint'(sum) * longint'(MEAN_RECIPROCAL[hits])) >>> 12);
++  endfunction
 +
 +  // error of the estimate of a TRACK window, or 0 when its peak lies at an edge
 +  function automatic bit window_error(int lane, output int error);
@@ -381,12 +417,22 @@ index 676440b..323a146 100644
 +    int seen_transfers;
 +    int slot;
 +    int error;
++    bit decided [LANES];
++    bit late;
++    bit model_pending;
++    bit model_queued;
++    int model_hits;
++    int model_sum;
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      seen_updates[lane] = track_updates[lane];
 +      mean_counted[lane] = 1'b0;
++      mean_counted_held[lane] = 1'b0;
++      report_counted[lane] = 1'b0;
 +    end
 +    seen_period = period_end_cycle;
 +    seen_transfers = new_transfers;
++    model_pending = 1'b0;
++    model_queued = 1'b0;
 +    forever begin
 +      @(negedge clk);
 +      #(period_ns / 4.0);
@@ -396,33 +442,97 @@ index 676440b..323a146 100644
 +      if (cycle >= 0 && input_taken[slot] && input_kind[slot] == KIND_SAMPLE)
 +        mean_beats[input_beat[slot] % PERIOD] = input_data[slot];
 +
++      // Read the model's count and sum of the period that ended in the cycle before. The model ends a period at the
++      // clock edge after the bench's check, and holds the pair only until its update starts.
++      if (model_pending) begin
++        model_pending = 1'b0;
++        model_hits = 0;
++        model_sum = 0;
++        for (int index = 0; index < 8; index++)
++          if (model.update_valid[index]) begin
++            model_hits = model.update_count[index];
++            model_sum = model.update_sum[index];
++          end
++        $display("cycle %0d: the period that ended in cycle %0d has %0d counted hits with error sum %0d, the model %0d with %0d",
++                 cycle, seen_period, model_queued ? mean_queue_hits[$] : 0, model_queued ? mean_queue_sum[$] : 0,
++                 model_hits, model_sum);
++        if (model_queued) begin
++          model_queue_hits.push_back(model_hits);
++          model_queue_sum.push_back(model_sum);
++        end
++      end
++
++      // take the counted flags of the decision cycle, the cycle before the report
++      decided = mean_counted_held;
++      mean_counted_held = mean_counted;
++
 +      // count the first TRACK hit of each subcarrier
 +      for (int lane = 0; lane < LANES; lane++)
 +        if (track_updates[lane] != seen_updates[lane]) begin
 +          seen_updates[lane] = track_updates[lane];
 +          if (!window_error(lane, error))
 +            fail($sformatf("subcarrier %0d: the window that the bench takes for a hit peaks at an edge of its lags", lane));
-+          if (!mean_counted[lane]) begin
++          late = (cycle - 1 == seen_period);
++          if (!decided[lane]) begin
 +            mean_counted[lane] = 1'b1;
 +            mean_hits++;
 +            mean_sum += error;
-+          end else begin
-+            $display("cycle %0d: subcarrier %0d hits again in the period, error %0d not counted", cycle, lane, error);
++          end else if (lane != late_lane || !late) begin
++            $display("cycle %0d: subcarrier %0d hits again, decided with a counted hit in the period%s, error %0d not counted",
++                     cycle, lane, late ? " that ended then" : "", error);
++          end
++          if (!report_counted[lane]) begin
++            report_counted[lane] = 1'b1;
++            report_hits++;
++            report_sum += error;
++          end
++
++          // note a hit of the directed subcarrier decided as the period ended
++          if (lane == late_lane && late) begin
++            if (decided[lane]) begin
++              late_dropped_cycle = cycle - 1;
++              late_dropped_error = error;
++              late_dropped_open = 1'b1;
++              $display("cycle %0d: subcarrier %0d hit with error %0d decided in cycle %0d, which ends a period that holds its counted hit, so it adds nothing to either period",
++                       cycle, lane, error, cycle - 1);
++            end else begin
++              late_carried_cycle = cycle - 1;
++              late_carried_error = error;
++              late_carried_open = 1'b1;
++              $display("cycle %0d: subcarrier %0d hit with error %0d decided in cycle %0d, which ends a period without a counted hit of it, so it counts in the next period",
++                       cycle, lane, error, cycle - 1);
++            end
 +          end
 +        end
 +
 +      // close the period
 +      if (period_end_cycle != seen_period) begin
 +        seen_period = period_end_cycle;
++        model_pending = 1'b1;
++        model_queued = (mean_hits > 0);
++        if (late_carried_open) begin
++          late_carried_open = 1'b0;
++          late_carried_end = cycle;
++        end
++        if (late_dropped_open) begin
++          late_dropped_open = 1'b0;
++          late_dropped_end = cycle;
++        end
 +        if (mean_hits > 0) begin
 +          mean_queue_hits.push_back(mean_hits);
 +          mean_queue_sum.push_back(mean_sum);
 +          mean_queue_cycle.push_back(cycle);
++          report_queue_hits.push_back(report_hits);
++          report_queue_sum.push_back(report_sum);
 +        end
 +        mean_hits = 0;
 +        mean_sum = 0;
-+        for (int lane = 0; lane < LANES; lane++)
++        report_hits = 0;
++        report_sum = 0;
++        for (int lane = 0; lane < LANES; lane++) begin
 +          mean_counted[lane] = 1'b0;
++          report_counted[lane] = 1'b0;
++        end
 +      end
 +
 +      // compare a new tuning word
@@ -440,13 +550,21 @@ index 676440b..323a146 100644
 +    int weight;
 +    int rest;
 +    int applied;
++    int hits;
++    int sum;
++    int expected;
++    int other;
++    int model_hits;
++    int model_sum;
 +    real mean;
 +    real excess;
 +    gain_integral = (reg_loop_gain >> 4) & 7;
 +    gain_proportional = (reg_loop_gain >> 8) & 7;
 +    weight = (1 << gain_proportional) + (1 << gain_integral);
-+    if (mean_queue_hits.size() == 0)
++    if (mean_queue_hits.size() == 0) begin
 +      fail($sformatf("tuning word %06h with no counted hit in any period since the last transfer", last_word));
++      return;
++    end
 +    check_mean_transfer();
 +    rest = int'(last_word) - reg_tune_base - mean_integrator;
 +    if (rest % weight != 0)
@@ -454,16 +572,53 @@ index 676440b..323a146 100644
 +                     last_word, mean_integrator, reg_tune_base, reg_loop_gain));
 +    applied = rest / weight;
 +    mean_integrator += applied * (1 << gain_integral);
-+    mean = real'(mean_queue_sum[0]) / real'(mean_queue_hits[0]);
++    hits = mean_queue_hits[0];
++    sum = mean_queue_sum[0];
++    expected = mean_of(sum, hits);
++    mean = real'(sum) / real'(hits);
 +    excess = (real'(applied) > mean) ? real'(applied) - mean : mean - real'(applied);
 +    if (excess > mean_excess_max)
 +      mean_excess_max = excess;
 +    mean_updates++;
-+    $display("cycle %0d: tuning word %06h applies mean error %0d, the %0d counted hits give %0d/%0d = %0.3f", cycle,
-+             last_word, applied, mean_queue_hits[0], mean_queue_sum[0], mean_queue_hits[0], mean);
++    model_hits = (model_queue_hits.size() > 0) ? model_queue_hits[0] : -1;
++    model_sum = (model_queue_sum.size() > 0) ? model_queue_sum[0] : 0;
++    $display("cycle %0d: tuning word %06h applies mean error %0d, the %0d counted hits give %0d/%0d = %0.3f and (E * R(n)) >>> 12 = %0d",
++             cycle, last_word, applied, hits, sum, hits, mean, expected);
++
++    // show that the periods after a hit decided as a period ends tell the two readings apart
++    if (mean_queue_cycle[0] == late_carried_end) begin
++      other = mean_of(sum - late_carried_error, hits - 1);
++      $display("cycle %0d: the period that ended in cycle %0d counts the hit of subcarrier %0d decided in cycle %0d (error %0d): the bench expects n %0d, E %0d, mean error %0d (without the hit n %0d, E %0d, mean error %0d); the design's word %06h applies %0d; the model has n %0d, E %0d, mean error %0d, T %06h",
++               cycle, mean_queue_cycle[0], late_lane, late_carried_cycle, late_carried_error, hits, sum, expected, hits - 1,
++               sum - late_carried_error, other, last_word, applied, model_hits, model_sum, model.mean_error, model.tune_value);
++      if (hits > 1 && other == expected)
++        fail($sformatf("the update of the period that ended in cycle %0d does not show whether the hit decided in cycle %0d counts",
++                       mean_queue_cycle[0], late_carried_cycle));
++      late_carried_checked = 1'b1;
++    end
++    if (mean_queue_cycle[0] == late_dropped_end) begin
++      other = mean_of(report_queue_sum[0], report_queue_hits[0]);
++      $display("cycle %0d: the period that ended in cycle %0d leaves out the hit of subcarrier %0d decided in cycle %0d (error %0d): the bench expects n %0d, E %0d, mean error %0d (with the hit judged at its report n %0d, E %0d, mean error %0d); the design's word %06h applies %0d; the model has n %0d, E %0d, mean error %0d, T %06h",
++               cycle, mean_queue_cycle[0], late_lane, late_dropped_cycle, late_dropped_error, hits, sum, expected, report_queue_hits[0],
++               report_queue_sum[0], other, last_word, applied, model_hits, model_sum, model.mean_error, model.tune_value);
++      if (other == expected)
++        fail($sformatf("the update of the period that ended in cycle %0d does not show whether the hit decided in cycle %0d counts",
++                       mean_queue_cycle[0], late_dropped_cycle));
++      late_dropped_checked = 1'b1;
++    end
++
++    if (applied != expected)
++      fail($sformatf("tuning word %06h applies mean error %0d, but the %0d counted hits of the period that ended in cycle %0d, with error sum %0d, give %0d",
++                     last_word, applied, hits, mean_queue_cycle[0], sum, expected));
 +    void'(mean_queue_hits.pop_front());
 +    void'(mean_queue_sum.pop_front());
 +    void'(mean_queue_cycle.pop_front());
++    void'(report_queue_hits.pop_front());
++    void'(report_queue_sum.pop_front());
++    if (model_queue_hits.size() > 0) begin
++      void'(model_queue_hits.pop_front());
++      void'(model_queue_sum.pop_front());
++    end
 +  endfunction
 +
 +  function automatic void check_mean_transfer();
@@ -501,12 +656,17 @@ index 676440b..323a146 100644
 +  // The windows of subcarrier 0 end one beat before the others', so its reports end the periods. Subcarriers 1, 3, 5
 +  // and 7 then hit after a lower-edge miss one cycle after a period end, and a second upper-edge miss of subcarrier 0
 +  // moves it level with subcarriers 2, 4 and 6, which report twice in the next period. Every loop update is held to
-+  // the first hits of its period. New seeds on every subcarrier, weak pilots on four and full-scale ones on two, wraps
++  // the counted hits of its period. New seeds on every subcarrier, weak pilots on four and full-scale ones on two, wraps
 +  // both ways, pilots lost and a disable in flight.
++  // Subcarriers 2, 4 and 6 end their windows one beat after subcarrier 0 from the first re-centring on, so each of
++  // their hits is decided in the cycle in which a report of subcarrier 0 ends a period. The first follows a miss and
++  // counts in the next period, and the second follows that counted hit and adds nothing to either period. The bench
++  // asserts both for subcarrier 2, whose pilot then moves one symbol so that the update tells the two readings apart.
    task automatic run_edges();
 -    cycle_limit = 23000;
 +    int updates [LANES];
 +    cycle_limit = 34000;
++    late_lane = 2;
 +    fork
 +      watch_mean_error();
 +    join_none
@@ -517,13 +677,19 @@ index 676440b..323a146 100644
        tx_delay[lane] = 2 * lane;
        tx_gain[lane] = (lane == 4 || lane == 5) ? 136 : ((lane == 2 || lane == 3) ? 64 : 32);
        set_tx_seeds(lane, SEED_Y_RESET, SEED_X_RESET, 0);
-@@ -2180,6 +2396,14 @@ module trb_tb;
+@@ -2180,6 +2556,20 @@ module trb_tb;
      write_offsets(450, -300);
      wait_updates(8'hf0, 1);
  
 +    // subcarrier 0 misses at the upper edge once more, and its next hit ends the period of the second reports
 +    updates[0] = track_updates[0];
 +    move_pilot(0, LAGS / 2);
++
++    // move the pilot of subcarrier 2 after its hit that adds nothing, so that its counted hit has another error
++    updates[2] = track_updates[2];
++    while (track_updates[2] == updates[2])
++      @(posedge clk);
++    move_pilot(2, LAGS / 4);
 +    while (track_updates[0] == updates[0])
 +      @(posedge clk);
 +    for (int lane = 0; lane < LANES; lane++)
@@ -532,7 +698,7 @@ index 676440b..323a146 100644
      // offsets back the other way, and the pilots of subcarriers 0 to 3 move to the other end of their lags
      wait_cycles(100);
      write_offsets(-100, 200);
-@@ -2200,18 +2424,19 @@ module trb_tb;
+@@ -2200,18 +2590,27 @@ module trb_tb;
      config_push();
  
      // subcarriers 4, 6 and 7 lose their pilots and leave TRACK at the first miss
@@ -551,6 +717,14 @@ index 676440b..323a146 100644
 +    wait_updates_after(8'h0f, updates);
      wait_cycles(300);
      read_status();
++
++    // check that both hits decided as a period ends were reached and their updates compared
++    if (late_carried_cycle < 0)
++      fail($sformatf("no hit of subcarrier %0d was decided in the cycle that ends a period without a counted hit of it", late_lane));
++    if (late_dropped_cycle < 0)
++      fail($sformatf("no hit of subcarrier %0d was decided in the cycle that ends a period with a counted hit of it", late_lane));
++    if (!late_carried_checked || !late_dropped_checked)
++      fail($sformatf("the updates after the hits of subcarrier %0d decided as a period ends were not compared", late_lane));
 +    show_mean_excess();
    endtask
  
