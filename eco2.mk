@@ -7,7 +7,7 @@
 ECO2_MAP_TABLE := eco/eco2_map.rst
 ECO2_LAYOUT_ENV := BLOCK=trb_top BUILD_DIR=$(ECO2_DIR) VIEW_DIR=$(BASE_PART_DIR)/views
 
-.PHONY: eco2 eco2-slack eco2-map eco2-edit eco2-eco eco2-final eco2-gds eco2-abstract signoff-trb_top-eco2 checks-eco2 check-faults-eco2
+.PHONY: eco2 eco2-slack eco2-map eco2-edit eco2-eco eco2-final eco2-gds eco2-abstract signoff-trb_top-eco2 checks-eco2 check-faults-eco2 handoff-1.2 eco2-pictures
 
 eco2: eco2-gds eco2-abstract
 
@@ -42,13 +42,16 @@ eco2-edit: eco2-map eco2-synth
 	        python3 eco/eco2_check.py $(ECO2_DIR)/5_2_edit.v $(ECO2_DIR)/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
 	            --pairs $(ECO2_DIR)/pairs.txt --ignore-ports "scan_out*"'
 
-# Timing repairs would take spare repeaters as well; the edit needs none yet,
-# so the routed edit is the database that the final stage reads
+# Setup fixes on the routed edit, with spares alone (eco/eco2_fix.txt), and
+# the function check again on the fixed netlist
 eco2-eco: eco2-edit
 	@$(STAGE) --name eco2-eco --stamp $(ECO2_DIR)/5_3_eco.hash --log $(ECO2_DIR)/5_3_eco.log \
-	    --inputs "$(ECO2_DIR)/5_2_edit.odb" \
-	    --outputs $(ECO2_DIR)/5_3_eco.odb \
-	    -- cp $(ECO2_DIR)/5_2_edit.odb $(ECO2_DIR)/5_3_eco.odb
+	    --inputs "$(ECO2_DIR)/5_2_edit.odb $(ECO2_DIR)/1_synth.v $(ECO2_DIR)/pairs.txt eco/eco2_fix.txt eco/eco2_fix.tcl eco/eco2_check.py eco/cones.py flow/lib/eco.tcl flow/trb_top/setup.tcl flow/trb_top/route.tcl $(ROUTE_LIB)" \
+	    --outputs "$(ECO2_DIR)/5_3_eco.odb $(ECO2_DIR)/5_3_eco.v" \
+	    -- bash -c 'env $(ECO2_LAYOUT_ENV) ECO_START=$(ECO2_DIR)/5_2_edit.odb ECO_FIXES=eco/eco2_fix.txt \
+	        ECO_OUT=$(ECO2_DIR)/5_3_eco.odb openroad -no_init -exit eco/eco2_fix.tcl && \
+	        python3 eco/eco2_check.py $(ECO2_DIR)/5_3_eco.v $(ECO2_DIR)/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	            --pairs $(ECO2_DIR)/pairs.txt --ignore-ports "scan_out*"'
 
 eco2-final: eco2-eco
 	@$(STAGE) --name eco2-final --stamp $(ECO2_DIR)/6_final.hash --log $(ECO2_DIR)/6_final.log \
@@ -89,3 +92,18 @@ checks-eco2: eco2 base12-part
 # which must fail
 check-faults-eco2: eco2-edit
 	! tests/cases/eco2_unmapped_report.sh
+
+# Hand-off views of release 1.2: the partition base and the ECO'd top, with
+# the latency report of checks-eco2
+handoff-1.2: base12-part eco2
+	@scripts/handoff.sh --part-dir $(BASE_PART_DIR) --top-dir $(ECO2_DIR) --latency build/checks/latency_eco2.txt --out build/handoff-1.2
+
+# Pictures of the spares that ECO 2 takes after its fixes, on the whole top
+# and zoomed on the loop's flags and hit terms
+eco2-pictures: eco2
+	python3 eco/eco2_spares.py $(ECO2_DIR)/spares_used.txt eco/eco2_fix.txt $(ECO2_MAP_TABLE) \
+	    --all $(ECO2_DIR)/spares_final.txt --flags $(ECO2_DIR)/spares_flags.txt
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO2_DIR)/6_final.def runs/images/trb_top_eco2_spares.png \
+	    --lef $(BASE_PART_DIR)/views/trb_part.lef --highlight-names $(ECO2_DIR)/spares_final.txt --grey
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO2_DIR)/6_final.def runs/images/trb_top_eco2_flags.png \
+	    --lef $(BASE_PART_DIR)/views/trb_part.lef --highlight-names $(ECO2_DIR)/spares_flags.txt --grey --margin 15 --width 1000

@@ -279,21 +279,19 @@ def build(design, plan, slack, margin):
                       "condition_n": condition_n, "condition_gate": condition_gate,
                       "condition_pin": condition_pin, "errors": errors})
 
-    # The counted flags take the period clear from a spare inverter of its
-    # complement, whose buffer drives strongly, since the clear itself comes
-    # from a weak inverter on a path with little slack
+    # Nets of the period end, which no new load or moved pin may touch, since
+    # the clear settles with little slack and a reroute of it costs more
     clear = lanes[0]["clear"]
     if any(entry["clear"] != clear for entry in lanes):
         sys.exit("eco2_map: the reported flags take their clear from more than one net")
     source = d.driver(clear)
     if source is None or not d.master(source[0]).startswith("INV"):
         sys.exit(f"eco2_map: the clear {clear} is not driven by an inverter")
-    clear_n = d.pin(source[0], "A")
-    clear_copy = plan.new_net("eco2_clear")
+    clear_n = d.root(d.pin(source[0], "A"))
+    period_nets = set(d.tree(clear_n)) | set(d.tree(clear))
 
-    # Counted and held flags on the spare flip-flops nearest their loads,
-    # each joined to the nearest scan link on its own clock leaf, so that the
-    # new shift path has the hold of the link that it splits
+    # Spare flip-flops joined to the nearest scan link on their own clock
+    # leaf, so that the new shift path has the hold of the link that it splits
     scan_taken = set()
 
     def join_scan(flop, output, name):
@@ -324,22 +322,47 @@ def build(design, plan, slack, margin):
         entry["pins"]["SE"] = d.pin(successor, "SE")
         plan.move(successor, "SI", d.pin(successor, "SI"), output, f"scan chain through {name}")
 
+    def tap(net, role, need=margin):
+        if net in period_nets:
+            sys.exit(f"eco2_map: {role} would load {net}, a net of the period end")
+        if slack.get(net, -1e9) < need:
+            sys.exit(f"eco2_map: {role} would load {net}, which has {slack.get(net)} ps of slack, under {need:.0f}")
+        return net
+
+    # Counted flags without a clear. The hit gate's term reads the first-seen
+    # and reported flags through one OAI21 on the way from the reported flag
+    # to the hit gate, since the pair sums need the gate about 200 ps after
+    # the clock edge. The flags' flops stand by the reported flags, whose
+    # weak outputs then take short wires, and a NOR and an inverter beside
+    # them give hit_counts to the held flag and the next state.
+    seen_flops = plan.reserve("flop", [plan.layout.point(entry["reported"]) for entry in lanes])
+    for entry, seen_flop in zip(lanes, seen_flops):
+        lane = entry["lane"]
+        reported_place = plan.layout.point(entry["reported"])
+        entry["reported_n"] = tap(d.pin(entry["reported"], "QN"), f"counted[{lane}]")
+        entry["seen_n"] = plan.new_net(f"eco2_first_seen_n_{lane}")
+        entry["next"] = plan.new_net(f"eco2_first_seen_next_{lane}")
+        entry["flop"] = plan.take("flop", f"first_seen[{lane}], QN = ~first_seen",
+                                  [entry["next"], None, None], entry["seen_n"], [reported_place], name=seen_flop)
+        plan.registers.append((entry["flop"], f"u_loop.first_seen[{lane}]"))
+        join_scan(entry["flop"], entry["seen_n"], f"first_seen[{lane}]")
+
+    counted_gates = plan.reserve("nor2", [mean([plan.layout.point(entry["reported"]), plan.positions[entry["flop"]]])
+                                          for entry in lanes])
+    for entry, counted_gate in zip(lanes, counted_gates):
+        lane = entry["lane"]
+        counted = plan.new_net(f"eco2_counted_{lane}")
+        nor = plan.take("nor2", f"counted[{lane}] = first_seen & reported", [entry["seen_n"], entry["reported_n"]],
+                        counted, [plan.layout.point(entry["reported"])], name=counted_gate)
+        entry["hit_counts"] = plan.new_net(f"eco2_hit_counts_{lane}")
+        plan.take("inv", f"hit_counts[{lane}] = ~counted", [counted], entry["hit_counts"], [plan.positions[nor]])
+
     for entry in lanes:
         lane = entry["lane"]
-        # The counted flag stands by the acquisition's hit gate, whose path
-        # from it is the shortest in time
-        near = [plan.layout.point(entry["condition_gate"])]
-        entry["counted_n"] = plan.new_net(f"eco2_counted_n_{lane}")
-        entry["next"] = plan.new_net(f"eco2_counted_next_{lane}")
-        entry["flop"] = plan.take("flop", f"counted[{lane}], QN = ~counted",
-                                  [entry["next"], None, None], entry["counted_n"], near)
-        plan.registers.append((entry["flop"], f"u_loop.counted[{lane}]"))
-        join_scan(entry["flop"], entry["counted_n"], f"counted[{lane}]")
-
-        near = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]), plan.positions[entry["flop"]]]
+        near = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"])]
         entry["held_n"] = plan.new_net(f"eco2_hit_counts_held_n_{lane}")
-        entry["held"] = plan.take("flop", f"hit_counts_held[{lane}] = ~counted a cycle later, QN = counted",
-                                  [entry["counted_n"], None, None], entry["held_n"], near)
+        entry["held"] = plan.take("flop", f"hit_counts_held[{lane}], QN = ~hit_counts_held",
+                                  [entry["hit_counts"], None, None], entry["held_n"], near)
         plan.registers.append((entry["held"], f"u_loop.hit_counts_held[{lane}]"))
         join_scan(entry["held"], entry["held_n"], f"hit_counts_held[{lane}]")
 
@@ -347,27 +370,29 @@ def build(design, plan, slack, margin):
                                         for entry in lanes])
     for entry, first_gate in zip(lanes, first_gates):
         lane = entry["lane"]
-        flop_place = plan.positions[entry["flop"]]
-        rows = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"]), plan.positions[entry["held"]]]
+        rows = [plan.layout.point(entry["valid"]), plan.layout.point(entry["hit"])]
 
         # First hit of the subcarrier, judged by the flags held a cycle
         # The weak gate sits by the report flops, whose outputs take no long
         # wire, and an inverter beside it drives the count's pins
         first = plan.new_net(f"eco2_first_hit_{lane}")
         nor = plan.take("nor3", f"first_hit[{lane}] = report_valid & report_hit & hit_counts_held",
-                        [entry["valid_n"], entry["hit_n"], entry["held_n"]], first, rows[:2], name=first_gate)
+                        [tap(entry["valid_n"], f"first_hit[{lane}]"), tap(entry["hit_n"], f"first_hit[{lane}]"),
+                         entry["held_n"]], first, rows, name=first_gate)
         first_n = plan.new_net(f"eco2_first_hit_n_{lane}")
         plan.take("inv", f"~first_hit[{lane}]", [first], first_n, [plan.positions[nor]])
         for cell, pin, net in entry["count_pins"]:
             plan.move(cell, pin, net, first_n, f"count takes the first hit of subcarrier {lane}")
 
-        # Counted flag: set by a first hit, cleared with the reported flags
-        entry["set"] = plan.take("aoi21", f"counted[{lane}] next = ~clear & (counted | first_hit)",
-                                 [entry["counted_n"], first_n, clear_copy], entry["next"], [flop_place])
+        # Next first-seen flag, counted | first_hit
+        plan.take("nand2", f"first_seen[{lane}] next = counted | first_hit", [entry["hit_counts"], first_n],
+                  entry["next"], [plan.positions[entry["flop"]]])
 
-        # Hit errors of the acquisition gated by hit_counts = ~counted, on
-        # the hit gate's input whose net has the most setup slack, so that
-        # neither the gate nor the net's other paths lose what they need
+    # Hit errors of the acquisition gated by hit_counts, on the hit gate's
+    # input whose net has the most setup slack, so that neither the gate nor
+    # the net's other paths lose what they need
+    for entry in lanes:
+        lane = entry["lane"]
         gate = entry["condition_gate"]
         gate_place = plan.layout.point(gate)
         pins = [pin for pin in d.cells[gate][1] if pin != entry["condition_pin"]]
@@ -378,36 +403,38 @@ def build(design, plan, slack, margin):
                      f"(best {early_pin}, {slack.get(early)} ps)")
         early_n = plan.new_net(f"eco2_hit_term_n_{lane}")
         gated = plan.new_net(f"eco2_hit_term_{lane}")
-        plan.take("inv", f"hit gate[{lane}] input {early_pin} inverted", [early], early_n, [gate_place])
-        plan.take("nand2", f"hit gate[{lane}] input {early_pin} | counted", [early_n, entry["counted_n"]], gated,
-                  [gate_place, flop_place])
+        term = plan.take("oai21", f"hit gate[{lane}] input {early_pin} | counted",
+                         [entry["seen_n"], entry["reported_n"], early_n], gated,
+                         [plan.layout.point(entry["reported"]), gate_place])
+        plan.take("inv", f"hit gate[{lane}] input {early_pin} inverted", [tap(early, f"hit gate[{lane}]")], early_n,
+                  [plan.positions[term]])
         plan.move(gate, early_pin, early, gated,
                   f"hit errors of subcarrier {lane} count only while it has no counted hit ({early_pin} at {slack[early]:.1f} ps)")
 
-    # Two inverters by the complement's driver, so that the net with little
-    # slack gains the least wire, each driving the clear of four flags
-    order = sorted(lanes, key=lambda entry: plan.positions[entry["set"]][0])
-    half = len(order) // 2
-    for index, part in enumerate((order[:half], order[half:])):
-        net = plan.new_net(f"eco2_clear_{index}")
-        plan.take("inv", f"period clear for counted[{','.join(str(entry['lane']) for entry in part)}]",
-                  [clear_n], net, [plan.layout.point(d.driver(clear_n)[0])])
-        for entry in part:
-            cell = next(item for item in plan.cells if item["cell"] == entry["set"])
-            cell["pins"]["B"] = net
-    plan.nets.remove(clear_copy)
-
     # Reports take the error itself, through inverters by the error
-    # registers, whose outputs have little slack to spare for a long wire
+    # registers, whose outputs have little slack to spare for a long wire.
+    # An inverter beside the register adds about 1 fF, so a quarter of the
+    # margin is asked of these nets.
     for entry in lanes:
         lane = entry["lane"]
         for bit, (register, error_n, report, old) in enumerate(entry["errors"]):
             error = plan.new_net(f"eco2_report_error_{lane * ERROR_BITS + bit}")
-            plan.take("inv", f"report_error[{lane}][{bit}] = error", [error_n],
+            plan.take("inv", f"report_error[{lane}][{bit}] = error", [tap(error_n, f"report_error[{lane}][{bit}]", margin / 4)],
                       error, [plan.layout.point(register)])
             plan.move(report, "D", old, error, f"report of subcarrier {lane} takes its error ungated")
 
-    return lanes, clear
+    # Base nets that the map loads or takes a pin from, with their slack
+    touched = {}
+    for item in plan.cells:
+        for pin, net in item["pins"].items():
+            if net is not None and net not in plan.nets:
+                touched.setdefault(net, set()).add("new load")
+    for cell, pin, old, new, reason in plan.moves:
+        touched.setdefault(old, set()).add("pin moved off")
+    for net in touched:
+        if net in period_nets:
+            sys.exit(f"eco2_map: the map touches {net}, a net of the period end")
+    return lanes, clear, touched
 
 
 def dead_gates(design, plan):
@@ -484,7 +511,7 @@ def main():
             slack[words[0].replace("\\", "")] = float(words[1])
     if not slack:
         sys.exit(f"eco2_map: {arguments.slack} holds no slack")
-    lanes, clear = build(design, plan, slack, arguments.margin)
+    lanes, clear, touched = build(design, plan, slack, arguments.margin)
     dead = dead_gates(design, plan)
 
     # Ties of the gates left without a load, from the nearest group
@@ -562,15 +589,15 @@ def main():
         title = "ECO 2 spare map"
         out.write(f"{title}\n{'=' * len(title)}\n\n")
         out.write(f"Generated by eco/eco2_map.py from {arguments.netlist}. Each row is one spare\n")
-        out.write("cell of the top base and the function that ECO 2 gives it. A counted\n")
-        out.write("flip-flop gives ~counted on QN, and a held one gives counted a cycle\n")
-        out.write("later. Pins moved to a new net and gates left without a load follow the\n")
-        out.write("cells.\n\n")
+        out.write("cell of the top base and the function that ECO 2 gives it. A first-seen\n")
+        out.write("flip-flop gives ~first_seen on QN, and a held one gives ~hit_counts a\n")
+        out.write("cycle later. Pins moved to a new net, the base nets that the map loads\n")
+        out.write("or takes a pin from, and gates left without a load follow the cells.\n\n")
         out.write(f"- Spare cells used: {len(plan.cells)} ("
                   + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + ")\n")
         out.write(f"- Groups used: {len(groups)} ("
                   + ", ".join(f"{group} {count}" for group, count in sorted(groups.items())) + ")\n")
-        out.write(f"- Period clear: {clear}\n")
+        out.write(f"- Period clear: {clear}, which no new or changed net touches\n")
         out.write(f"- Longest new or changed net: {longest[0]}, {longest[1]:.1f} um half perimeter\n")
         out.write(f"- Nets over 100 um: {sum(1 for value in lengths.values() if value > 100)}\n")
         out.write(f"- Pins moved: {len(plan.moves)}; gates left without a load and tied: {len(dead)}\n\n")
@@ -584,6 +611,15 @@ def main():
         out.write("\nPins moved\n----------\n\n")
         rows = [("Cell", "Pin", "From", "To", "Reason")]
         rows += [(cell, pin, old, new, reason) for cell, pin, old, new, reason in plan.moves]
+        write_table(out, rows)
+        out.write("\nBase nets touched\n-----------------\n\n")
+        out.write("Setup slack at SS before the edit, from eco/eco2_slack.tcl. A net that no\n")
+        out.write("constrained path crosses (scan data, scan enable) is unconstrained.\n\n")
+        rows = [("Net", "Change", "Slack (ps)")]
+        for net in sorted(touched, key=lambda net: (slack.get(net, 1e9), net)):
+            value = slack.get(net)
+            text = "not timed" if value is None else ("unconstrained" if value >= 1e8 else f"{value:.1f}")
+            rows.append((net, ", ".join(sorted(touched[net])), text))
         write_table(out, rows)
         out.write("\nGates left without a load\n-------------------------\n\n")
         rows = [("Cell", "Pin", "From", "Tie")]

@@ -1,0 +1,24 @@
+# ECO 2 setup fixes on the routed edit (eco/eco2_fix.tcl)
+# free CELL: the spare goes back to its group's tie, its output off its net
+# wire CELL PIN=NET ...: a free spare takes the nets named, other pins stay tied
+# move CELL PIN OLD NEW: a pin of any cell moves from one net to another
+
+# The hit gates of subcarriers 6 and 7 stand 25 um below the spare row, and
+# their early inputs are flop outputs. Their terms move to g07, nearer the
+# gates, and each early input is taken from the buffer that the base already
+# hangs on that flop (BUFx2, 228.8 and 139.3 ps of slack), whose output
+# drives the wire in place of the flop's.
+free spare_g05_oai21_0
+free spare_g05_inv_3
+wire spare_g07_inv_3 A=net6109 Y=eco2_hit_term_n_7
+wire spare_g07_oai21_0 A1=eco2_first_seen_n_7 A2=_00782_ B=eco2_hit_term_n_7 Y=eco2_hit_term_7
+
+free spare_g05_oai21_1
+free spare_g05_inv_4
+wire spare_g07_inv_4 A=net6121 Y=eco2_hit_term_n_6
+wire spare_g07_oai21_1 A1=eco2_first_seen_n_6 A2=_01183_ B=eco2_hit_term_n_6 Y=eco2_hit_term_6
+
+# The map tied hold9200's input low as a gate without a load, but the spare
+# flop first_seen[3] takes its output (net9200) as scan input, so the chain
+# of scan_in[17] stopped there. Its input goes back on wrap_count[1]'s QN.
+move hold9200 A spare_g06_tie _01335_
