@@ -11,7 +11,7 @@ with cases worked through it before the patch was written, added E1 to E6.
 ECO 2 counts only the first hit of each subcarrier in a period. A reading of
 its first rule, which counted the first report, with cases worked through it
 before its RTL was written, added F1 to F3, and the rule was corrected for
-them. Mapping the patch onto the top base's spare cells added F4 and F5. The table names the project's own test or run that covers each
+them. Mapping the patch onto the top base's spare cells added F4 to F6. The table names the project's own test or run that covers each
 finding; bench runs are named by their plusargs (test=NAME) in the top-level
 testbench.
 
@@ -260,15 +260,27 @@ F4   ECO 2's first patch dropped the count's hold   minor    The hold at 8 is ke
      8 in release 1.1's count gates, so an edit                                                             the revised patch's synthesis.
      that keeps those gates could not be proved.
 F5   ECO 2's hit gate took the period end in the    minor    The period end is left out of hit_counts, and  trb_top-eco2's bench on the revised patch (run
-     cycle of the decision (hit_counts = ~counted |          the loop judges each report's hit by the flags so_eco2_bench): 16 of 16, test=edges FIGURE
-     period_end). On T16-eco1's final database the           held in the cycle of its decision              loop_mean_excess_lsb 1.000. In test=edges, the
+     cycle of the decision (hit_counts = ~counted |          the loop judges each report's hit by the flags so_eco2_bench11b): 16 of 16, test=edges FIGURE
+     period_end). On T16-eco1's final database the           held in the cycle of its decision              loop_mean_excess_lsb 1.000. In test=edges the
      period end settles 970 ps after the clock edge          (hit_counts_held), so n and E stay consistent. hit of subcarrier 2 decided as a period ends
-     at SS, and the hit gate's output must settle            A hit decided in the cycle in which a period   in cycle 13,154 counts in the next period
-     by about 800 ps for the pair sums, so no metal          ends, by a subcarrier that has a counted hit   (n 7, E 405, ē 57), and the one decided in
-     change could meet it.                                   in that period, now adds nothing to either     cycle 17,250, after that counted hit, adds
-                                                             period. F1 and F3 read the same. F2 holds      nothing (n 8, E 405, ē 50, where counting it
-                                                             except for a period whose only hits were       gives 66). The design and the model agree (run
-                                                             decided in the cycle that ended the one        so_f5_2: bench 16 of 16, loop_mean_excess_lsb
-                                                             before, which ends without an update, and the  1.000).
+     at SS, and the hit gate's output must settle            A hit decided in the cycle in which a period   in cycle 13,154, with no counted hit of it,
+     by about 800 ps for the pair sums, so no metal          ends, by a subcarrier that has a counted hit   counts in the next period (n 7, E 405, ē 57),
+     change could meet it.                                   in that period, now adds nothing to either     and the one decided in cycle 17,250, after
+                                                             period. F1 and F3 read the same. F2 holds      that counted hit, adds nothing (n 8, E 405, ē
+                                                             except for a period whose only hits were       50, where counting it gives 66). Design, model
+                                                             decided in the cycle that ended the one        and bench agree, and the bench fails on the
+                                                             before, which ends without an update, and the  first patch's gate (a scratch run, not kept).
                                                              interface document says so.
+F6   ECO 2's counted flags were cleared by the      minor    A flag first_seen with no clear takes the OR   make proofs, task loop_counted_eco2:
+     period end, which settles about 1,065 ps after          of counted and first_hit, and the counted flag k-induction proves the read flag and
+     the clock edge at SS on a net with 28.3 ps of           is read as first_seen & reported. The reported hit_counts equal to the cleared flags from
+     slack. Three spare maps that loaded its                 flags are cleared by reset and the period end, reset, and its fault (first_seen kept over the
+     complement (net4521) or rerouted it missed              and a first hit needs report_valid, so the     period end) fails. eco/eco2_map.py stops when
+     setup by 26.9 to 166.6 ps (runs/eco2.rst).              read flag equals the cleared one in every      a new load or a moved pin would touch a net of
+                                                             cycle from reset. No net of the ECO touches    the period end. Bench 16 of 16 on the revised
+                                                             the period end, and the interface, the model   patch (run so_eco2_bench11b). On T16-e2g sign-
+                                                             and the behaviour are unchanged.               off's slack passes with setup +1.5 ps at SS,
+                                                                                                            and equiv and rtl pass; electrical fails for
+                                                                                                            the report inverters' placement
+                                                                                                            (runs/eco2.rst).
 ==== ============================================== ======== ============================================== ==============================================

@@ -22,3 +22,11 @@ wire spare_g07_oai21_1 A1=eco2_first_seen_n_6 A2=_01183_ B=eco2_hit_term_n_6 Y=e
 # flop first_seen[3] takes its output (net9200) as scan input, so the chain
 # of scan_in[17] stopped there. Its input goes back on wrap_count[1]'s QN.
 move hold9200 A spare_g06_tie _01335_
+
+# Synthesis gave bits 2 and 3 of the pair sum of subcarriers 4 and 5 the
+# hit condition of subcarrier 5 in its positive form as well (AND3 _17898_,
+# the complement of the hit gate _16955_ before the edit), which the map
+# left ungated, so equiv found report_error_sum[28] and [29] different.
+# place4782 takes the complement of the gated hit gate instead.
+wire spare_g02_inv_3 A=_15129_ Y=eco2_hit_gate_n_5
+move place4782 A _06258_ eco2_hit_gate_n_5

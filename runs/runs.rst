@@ -42,6 +42,10 @@ T16-b12   trb_top   8   spares, GDS, SIGNOFF PASS       23,762  +4.4    0       
 T16-e2a   trb_top   8   ECO 2 edit, GDS                 23,762  -166.6  n/r       +24.6    0         0    n/r    eco2.rst
 T16-e2b   trb_top   8   ECO 2 edit, GDS                 23,762  -26.9   n/r       +24.6    0         0    n/r    eco2.rst
 T16-e2c   trb_top   8   ECO 2 edit, GDS, frozen PASS    23,762  -114.0  -398.9    +4.1     0         0    n/r    eco2.rst
+T16-e2d   trb_top   8   ECO 2 edit, no clear, GDS       23,762  -140.2  -592.8    +4.1     0         0    n/r    eco2.rst
+T16-e2e   trb_top   8   ECO 2 edit, OAI21 terms, GDS    23,762  -49.0   -120.7    +3.9     0         0    n/r    eco2.rst
+T16-e2f   trb_top   8   ECO 2 fixed, signoff FAIL       23,762  +1.5    0         +3.9     0         0    n/r    eco2.rst
+T16-e2g   trb_top   8   ECO 2 fixed, FAIL (electrical)  23,762  +1.5    0         +3.9     0         n/r  n/r    eco2.rst
 ========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
 P9 to T16 are the closure runs on the 52% outline (runs/closing.rst). For

@@ -84,3 +84,22 @@ trb_top-eco1,setup_slack_ns,0.004752
 trb_top-eco1,synth_cells,17379
 trb_top-eco1,timed_endpoints,17308
 trb_top-eco1,wire_length_um,384871
+trb_top-eco2,bench_latency_cycles,13
+trb_top-eco2,bench_loop_mean_excess_lsb,1
+trb_top-eco2,bench_phase_update_cycles,280
+trb_top-eco2,bench_stream_symbols_per_cycle,1
+trb_top-eco2,bench_tune_interval_symbols,4104
+trb_top-eco2,bench_update_interval_symbols,4096
+trb_top-eco2,cell_area_um2,3384.7
+trb_top-eco2,core_area_um2,71850.8
+trb_top-eco2,die_area_um2,71850.8
+trb_top-eco2,excepted_endpoints,116
+trb_top-eco2,exceptions,14
+trb_top-eco2,hold_slack_ns,0.003943
+trb_top-eco2,max_delays_ns,0.9412
+trb_top-eco2,period_ns,0.9412
+trb_top-eco2,power_mw,167.155
+trb_top-eco2,setup_slack_ns,0.001482
+trb_top-eco2,synth_cells,17976
+trb_top-eco2,timed_endpoints,17372
+trb_top-eco2,wire_length_um,404123

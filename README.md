@@ -137,14 +137,15 @@ whose bench places the refclk edge of the acquire run,
 (bench_tune_interval_symbols 4,104). Coverage, mutants and the gate-level
 runs were not repeated with that bench.
 
-Release 1.1 has no open sign-off item. signoff/pending holds one row, for
-release 1.2's ECO 2 (below).
+Release 1.1 has no open sign-off item. signoff/pending holds the rows of
+release 1.2's ECO 2 (electrical, below).
 
 ## Release 1.2, in progress
 
 Release 1.2 adds spare cells to both levels and makes ECO 2 (review row E6)
-a metal-only change on them. Its figures below come from commit 67b64ad's
-stages (base runs) and commits 82a1b71, 8b68c9e and 67b64ad (ECO 2 runs).
+a metal-only change on them. Its base figures come from commit 67b64ad's
+stages, and ECO 2's from commit 48fef03 and later (runs T16-e2d to
+T16-e2g, runs/eco2.rst).
 
 - The spare plan is in doc/spec.rst (section Spare cells): groups of 34
   cells, 24 in the partition within 30 µm of every flop and 22 in the top's
@@ -157,37 +158,58 @@ stages (base runs) and commits 82a1b71, 8b68c9e and 67b64ad (ECO 2 runs).
   committed files): `signoff run signoff/trb_top_base12.toml --record`
   gives SIGNOFF PASS with 30 checks (runs/signoff_trb_top_base12.txt). No
   start cell moved, removed or resized (726 added), setup +4.4 ps at SS,
-  hold +4.1 ps, 167.1 mW. ECO 1's cones map onto its spares with a longest
-  new net of 176.3 µm, and the 5 nets over 100 µm have free spare repeaters.
-- `make checks-base12` passes on the pair of bases: floorplan (reach 25.3
-  and 56.2 µm, against 30 and 60), SLVT 2.10% and 1.75%, scan flush with the
-  spare flops counted apart, flat timing +4.4 ps setup and +4.1 ps hold,
-  clock insertion 407.2 ps and skew 71.2 ps across the levels at SS.
+  hold +4.1 ps, 167.1 mW.
+- `make checks-base12` passes on the pair of bases (floorplan, SLVT, scan
+  flush, flat timing +4.4 / +4.1 ps, clock insertion 407.2 ps and skew
+  71.2 ps across the levels at SS).
 - ECO 2's rule (eco/trb_eco2.patch) counts each subcarrier's first hit in a
-  period. For the metal change the patch keeps the count's hold at 8 (row
-  F4) and judges each hit by the flags held in the cycle of its decision,
-  since the period end settles too late for the error sums (row F5). The
-  bench on the revised patch passes 16 of 16, loop_mean_excess_lsb 1.000.
-- ECO 2 in metal (`make eco2`, runs/eco2.rst): eco/eco2_map.py writes the
-  change gate by gate onto 154 named spares (eco/eco2_map.rst), the edit
-  moves 147 pins, ties 46 unloaded gates and routes only the changed nets,
-  and eco/eco2_check.py finds every one of 9,154 sinks equal to the patched
-  synthesis. [frozen] passes (no cell added, removed, resized or moved;
-  base_layers, clock tree and M8/M9 held). Setup at SS is not met: three
-  map layouts missed by 166.6, 26.9 and 114.0 ps, limited by the period
-  clear that the counted flags take (signoff/pending).
+  period. Its counted flag is now first_seen & reported, where first_seen
+  has no clear, so no gate of the ECO loads the period end (row F6), and
+  `make proofs` proves it equal to the cleared flag from reset (task
+  loop_counted_eco2, with its fault case). The bench judges each hit by the
+  flags of its decision cycle and reaches both cases of row F5 (run
+  so_eco2_bench11b: 16 of 16, loop_mean_excess_lsb 1.000, tune interval
+  4,104). `make proofs` passes with 16 proofs.
+- ECO 2 in metal (`make eco2`): the map takes 168 spares (16 flop, 120 INV,
+  8 each of NAND2, NOR2, NOR3 and OAI21) and touches no period-end net, the
+  edit routes only the changed nets, and the scripted fix stage
+  (eco/eco2_fix.txt) moves two hit terms to closer spares, joins a hold
+  buffer that the map had tied and gates a second form of subcarrier 5's
+  hit condition. Setup at SS went from -140.2 and -49.0 ps to +1.5 ps
+  (T16-e2d to T16-e2f), and T16-e2g adds the last of those fixes.
+- `signoff run signoff/trb_top_eco2.toml --record` on T16-e2f: SIGNOFF FAIL.
+  frozen (no cell added, removed, resized or moved; base_layers and M8/M9
+  held), slack (setup +1.5 ps, hold +3.9 ps), bench, coverage, mutants and
+  the rest pass; electrical fails (128 pins over the slew limit at SS, one
+  over capacitance: the report inverters of subcarriers 4 and 5 stand up
+  to 105 µm from their error registers), and equiv and rtl failed on two
+  bits of one pair sum. On T16-e2g, `--only frozen,slack,electrical,equiv,rtl`
+  passes equiv, rtl, frozen and slack and fails electrical alone
+  (runs/signoff_trb_top_eco2_g.txt); the full run was not repeated on it.
+- `make checks-eco2` passes on T16-e2f over the partition base: flat timing
+  +1.5 / +3.9 ps, insertion 408.6 ps and skew 71.0 ps at SS, 20 chains
+  flushed (scan_in[16] and [17] longer by 2 and 14 flops), floorplan, SLVT
+  1.75%, latency 14 of 16 cycles.
 
-Not signed off yet: trb_top-eco2 (setup, and its full and release runs were
-not made), so release 1.2 has no hand-off. The clean `make signoff` of
-release 1.2 has not been run.
+Not signed off yet: trb_top-eco2 (electrical, see signoff/pending), so
+release 1.2 has no hand-off (`make handoff-1.2` was not run). The clean
+`make signoff` of release 1.2 has not been run.
 
 ## Known weaknesses
 
 These were found in runs or by reading and are not fixed yet:
 
-- ECO 2's revised rule drops a hit that is decided in the cycle in which a
-  period ends when its subcarrier already has a counted hit (row F5). No
-  bench run was checked for reaching that case.
+- eco/eco2_check.py compares the edited netlist with the patched
+  synthesis by random simulation, and it called T16-e2f equal where
+  sign-off's equiv found two bits of a pair sum different: synthesis had
+  given that sum a second, positive form of a hit condition, and the
+  difference shows only when every other term of the condition is 0. The
+  map and the fix stage also depend on hand-read structure of the base
+  (eco/eco2_fix.txt names its nets).
+- The spare map places the report inverters greedily by subcarrier, so the
+  last subcarriers' inverters stand far from their error registers, and it
+  called a hold buffer unloaded although a spare flop's scan input took its
+  output (joined again by the fix stage).
 - The spare map (eco/eco2_map.py) finds its nets by register names and
   gate structure of the top base and stops when they differ; it has run
   only on this base.
@@ -203,7 +225,7 @@ These were found in runs or by reading and are not fixed yet:
   one beat later) takes a mean error up to twice the true one (review row
   E6). ECO 2's patch counts only each subcarrier's first hit, and its edges
   run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL and
-  1.000 with the patch. Its metal-only layout misses setup (runs/eco2.rst).
+  1.000 with the patch. Its metal-only layout meets setup and fails electrical (runs/eco2.rst).
 - The acquire run of ECO 1's bench reaches the tuning bound exactly. Across
   an edge miss, with a refclk edge 0.087 ns after the first request, the
   transfers come 4,104 sample beats apart (commit 10e7a66,
@@ -284,7 +306,7 @@ build/eco1.
 | `make handoff-1.0` | the same views of release 1.0 (top T16) in build/handoff-1.0 |
 | `make base12`, `make signoff-base12` | release 1.2's bases: spare groups placed into P13 and T16-eco1 (build/base12), and their sign-off and checks |
 | `make eco2-src`, `make eco2-synth` | ECO 2's patch applied after ECO 1's to a copy (build/eco2), and its synthesis |
-| `make eco2`, `make signoff-trb_top-eco2`, `make checks-eco2`, `make check-faults-eco2` | ECO 2 in metal on the top base (slack table, spare map, edit, final, GDS, views), its sign-off, the project's checks on it over the partition base, and the map check's fault case |
+| `make eco2`, `make signoff-trb_top-eco2`, `make checks-eco2`, `make check-faults-eco2`, `make eco2-pictures`, `make handoff-1.2` | ECO 2 in metal on the top base (slack table, spare map, edit, fix stage, final, GDS, views), its sign-off, the project's checks on it over the partition base, the map check's fault case, the pictures of the spares taken, and release 1.2's hand-off |
 | `make checks` | the project's own checks on release 1.0's levels |
 | `make check-faults` | each own check on its bad input, which must fail |
 | `make proofs` | the sby proofs that the surviving mutants change no output, and of the input assumptions they use, each with a fault case that must fail (runs/mutants.rst) |
