@@ -23,11 +23,11 @@ eco2-slack: base12-top-final base12-part-abstract
 
 eco2-map: eco2-slack
 	@$(STAGE) --name eco2-map --stamp $(ECO2_DIR)/map.hash --log $(ECO2_DIR)/map.log \
-	    --inputs "eco/eco2_map.py eco/cones.py eco/spare_map.py $(ECO2_MAP_TABLE) $(ECO2_DIR)/slack.txt $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def $(BASE_PART_DIR)/views/trb_part.lef $(PLATFORM_STAMP)" \
+	    --inputs "eco/eco2_map.py eco/drive.py eco/cones.py eco/spare_map.py eco/eco2_fix.txt $(ECO2_MAP_TABLE) $(ECO2_DIR)/slack.txt $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def $(BASE_TOP_DIR)/6_final.spef $(BASE_PART_DIR)/views/trb_part.lef $(PLATFORM_STAMP)" \
 	    --outputs "$(ECO2_DIR)/map.tcl $(ECO2_DIR)/map.rst $(ECO2_DIR)/pairs.txt $(ECO2_DIR)/spares_used.txt" \
 	    -- bash -c 'python3 eco/eco2_map.py $(BASE_TOP_DIR)/6_final.v $(BASE_TOP_DIR)/6_final.def \
 	            --lef $(BASE_PART_DIR)/views/trb_part.lef --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef" --liberty $(PLATFORM_DIR)/lib/NLDM \
-	            --slack $(ECO2_DIR)/slack.txt --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst --pairs $(ECO2_DIR)/pairs.txt --used $(ECO2_DIR)/spares_used.txt && \
+	            --slack $(ECO2_DIR)/slack.txt --spef $(BASE_TOP_DIR)/6_final.spef --fixes eco/eco2_fix.txt --tcl $(ECO2_DIR)/map.tcl --table $(ECO2_DIR)/map.rst --pairs $(ECO2_DIR)/pairs.txt --used $(ECO2_DIR)/spares_used.txt && \
 	        diff -u $(ECO2_MAP_TABLE) $(ECO2_DIR)/map.rst'
 
 # Spares wired, pins moved, unloaded gates tied, changed nets routed again.
@@ -89,9 +89,10 @@ checks-eco2: eco2 base12-part
 	@scripts/clock_tree.sh --top-dir $(ECO2_DIR) --part-dir $(BASE_PART_DIR) --out build/sta/clock_eco2
 
 # The edit's function check on an edited netlist with one report unmapped,
-# which must fail
+# and the map on a wire twice as heavy as its bound, each of which must fail
 check-faults-eco2: eco2-edit
 	! tests/cases/eco2_unmapped_report.sh
+	! tests/cases/eco2_map_bounds.sh
 
 # Hand-off views of release 1.2: the partition base and the ECO'd top, with
 # the latency report of checks-eco2

@@ -103,6 +103,27 @@ if {[llength [$block getInsts]] != $cells_before} {
     error "eco2: the cell count changed from $cells_before to [llength [$block getInsts]]"
 }
 
+# Judge the edit on placement estimates before routing it: setup at SS,
+# hold of the report flops at FF, and the slew and capacitance limits
+if {[info exists ::env(ECO_WHATIF)] && $::env(ECO_WHATIF)} {
+    set corner $::env(ECO_WHATIF_CORNER)
+    read_corner_views [list $corner] $macros
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    puts "eco2: estimated setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold WNS [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps at $corner"
+    set worst {}
+    foreach pin [get_pins -hierarchical u_acquisition.report_error*/D] {
+        lappend worst [list [get_property $pin slack_min] [get_full_name $pin]]
+    }
+    foreach item [lrange [lsort -real -index 0 $worst] 0 4] {
+        puts "eco2: report hold [format %.1f [lindex $item 0]] [lindex $item 1]"
+    }
+    report_check_types -max_slew -max_capacitance -violators
+    exit
+}
+
 # Take the wires off every net whose pins changed, and route those alone
 lassign $snapshot - nets_before
 lassign [eco_snapshot] - nets_now

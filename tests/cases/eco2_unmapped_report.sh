@@ -12,12 +12,13 @@ if [ ! -e "$edited" ] || [ ! -e build/eco2/pairs.txt ]; then
     exit 0
 fi
 
-# Put report_error[0] back on the hit error that the edit gates
+# Put report_error[0] back on the hit error that the edit gates (its net
+# from the map, or the repeater's after it)
 mkdir -p "$case_dir"
 python3 - "$edited" "$case_dir/edited.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
-pattern = re.compile(r"(\\u_acquisition\.report_error\[0\]\$\S*\s*\([^;]*?\.D\()\s*eco2_report_error_0\s*(\))", re.S)
+pattern = re.compile(r"(\\u_acquisition\.report_error\[0\]\$\S*\s*\([^;]*?\.D\()\s*eco2_report_error_0(?:_r)?\s*(\))", re.S)
 text, count = pattern.subn(r"\1\\u_acquisition.hit_error[0] \2", text)
 if count != 1:
     sys.exit(f"eco2_unmapped_report: found report_error[0] on eco2_report_error_0 {count} times")
