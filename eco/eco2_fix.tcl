@@ -13,11 +13,13 @@ set whatif [expr {[info exists ::env(ECO_WHATIF)] && $::env(ECO_WHATIF)}]
 
 proc find_inst {name} {
     global block
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco2_fix: no cell $name in the database"
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
     }
-    return $inst
+    error "eco2_fix: no cell $name in the database"
 }
 
 proc net_of {name} {
@@ -130,6 +132,17 @@ close $channel
 puts "eco2_fix: $count steps applied"
 if {[llength [$block getInsts]] != $cells_before} {
     error "eco2_fix: the cell count changed from $cells_before to [llength [$block getInsts]]"
+}
+
+# Nets that the fixes leave without a pin go
+lassign $snapshot - nets_before
+dict for {name pins} $nets_before {
+    if {![llength $pins]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        puts "eco2_fix: $name has no pin left and is removed"
+        odb::dbNet_destroy $net
+    }
 }
 
 # Nets whose pins changed

@@ -30,3 +30,30 @@ move hold9200 A spare_g06_tie _01335_
 # place4782 takes the complement of the gated hit gate instead.
 wire spare_g02_inv_3 A=_15129_ Y=eco2_hit_gate_n_5
 move place4782 A _06258_ eco2_hit_gate_n_5
+
+# Subcarrier 3's hit term read its early input through the base's INVx2
+# _15961_ (34.3 fF) and a spare INV in g06, 22 um from the state flop, and
+# report_error_sum[22] missed by 11.4 ps at SS on the routed edit. The INV
+# only gave the flop's QN back, so the OAI21 takes QN from the BUFx2 that
+# the base already hangs on it (net6149, 201.1 ps of slack), and the INV
+# goes back to its tie.
+free spare_g06_inv_3
+move spare_g06_oai21_1 B eco2_hit_term_n_3 net6149
+
+# The map gave g_lane[6].error[1]'s report an INV in g07, 49.9 um from the
+# register, whose QN (_02875_, 44.3 ps of slack before the edit) also starts
+# the pair sum of subcarriers 6 and 7: its load rose from 3.4 to 14.0 fF and
+# report_error_sum[51] missed by 19.2 ps at SS (T16-e2h). The report takes
+# an INV of g12 4.4 um from the register instead, and a BUFx4 of g10 drives
+# the 104 um to the report flop.
+free spare_g07_inv_8
+wire spare_g12_inv_0 A=_02875_ Y=eco2_report_error_73
+wire spare_g10_buf_1 A=eco2_report_error_73 Y=eco2_report_error_73_r
+move u_acquisition.report_error[73]$_DFF_P_ D eco2_report_error_73 eco2_report_error_73_r
+
+# report_error[7]'s OAI22 in g14 drove 51 um to the report flop, 342.9 ps
+# at its D at SS (T16-e2h). The base's BUFx2 place4632, 7 um west of g14,
+# which the map left without a load and tied, repeats it, and its output
+# net (net4632, which fed report_error[49] in the base) takes report_error[7].
+move place4632 A spare_g14_tie eco2_report_error_7
+move u_acquisition.report_error[7]$_DFF_P_ D eco2_report_error_7 net4632
