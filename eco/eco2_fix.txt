@@ -57,3 +57,11 @@ move u_acquisition.report_error[73]$_DFF_P_ D eco2_report_error_73 eco2_report_e
 # net (net4632, which fed report_error[49] in the base) takes report_error[7].
 move place4632 A spare_g14_tie eco2_report_error_7
 move u_acquisition.report_error[7]$_DFF_P_ D eco2_report_error_7 net4632
+
+# reported[7]'s QN (_00782_, SDFHx1) drove the 23 um wire to the OAI21 of
+# subcarrier 7's hit term in g07 beside its base loads, 15.7 fF and 145 ps,
+# and report_error_sum[51] missed by 4.6 ps at SS (T16-e2i). A BUFx4 of
+# g05, 4 um from the flop, drives that wire instead, so the QN keeps its
+# short net and the OAI21 gets a sharp edge.
+wire spare_g05_buf_0 A=_00782_ Y=eco2_reported_n_7
+move spare_g07_oai21_0 A2 _00782_ eco2_reported_n_7

@@ -206,10 +206,18 @@ These were found in runs or by reading and are not fixed yet:
   difference shows only when every other term of the condition is 0. The
   map and the fix stage also depend on hand-read structure of the base
   (eco/eco2_fix.txt names its nets).
-- The spare map places the report inverters greedily by subcarrier, so the
-  last subcarriers' inverters stand far from their error registers, and it
-  called a hold buffer unloaded although a spare flop's scan input took its
-  output (joined again by the fix stage).
+- The spare map bounds each report net's load from the Liberty tables at
+  SS with new wire counted at 0.32 fF per µm of half perimeter, the largest
+  figure at which the cells near subcarriers 0, 1, 4 and 5 serve all their
+  error registers. T16-e2g's new nets measured up to 0.42 (routes up to 3
+  times their half perimeter), so a net that detours as far can still pass
+  its bound; sign-off's electrical check decides (runs/eco2.rst).
+- The map's assignment of report inverters weighs wire length only, not
+  the slack of the error register's output that it loads: it put 49.9 µm
+  of wire on g_lane[6].error[1]'s QN, which also starts a pair sum, and the
+  fix stage moved that inverter (T16-e2i). It also called a hold buffer
+  unloaded although a spare flop's scan input took its output (joined
+  again by the fix stage).
 - The spare map (eco/eco2_map.py) finds its nets by register names and
   gate structure of the top base and stops when they differ; it has run
   only on this base.
