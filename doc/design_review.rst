@@ -11,7 +11,7 @@ with cases worked through it before the patch was written, added E1 to E6.
 ECO 2 counts only the first hit of each subcarrier in a period. A reading of
 its first rule, which counted the first report, with cases worked through it
 before its RTL was written, added F1 to F3, and the rule was corrected for
-them. Mapping the patch onto the top base's spare cells added F4 to F6. The table names the project's own test or run that covers each
+them. Mapping the patch onto the top base's spare cells added F4 to F7. The table names the project's own test or run that covers each
 finding; bench runs are named by their plusargs (test=NAME) in the top-level
 testbench.
 
@@ -280,7 +280,15 @@ F6   ECO 2's counted flags were cleared by the      minor    A flag first_seen w
                                                              cycle from reset. No net of the ECO touches    the period end. Bench 16 of 16 on the revised
                                                              the period end, and the interface, the model   patch (run so_eco2_bench11b). On T16-e2g sign-
                                                              and the behaviour are unchanged.               off's slack passes with setup +1.5 ps at SS,
-                                                                                                            and equiv and rtl pass; electrical fails for
-                                                                                                            the report inverters' placement
-                                                                                                            (runs/eco2.rst).
+                                                                                                            and equiv and rtl pass; on T16-e2j slack
+                                                                                                            (+3.0 ps at SS), equiv, rtl and electrical
+                                                                                                            pass (runs/eco2.rst).
+F7   ECO 2's report inverters stood up to 105 µm    minor    The map bounds every report net's load from    Sign-off's electrical check on T16-e2j: no pin
+     from their error registers, whose SDFHx1                the SS Liberty tables (260 ps, 90% of          over a limit at any corner in either mode
+     outputs drove the wires: 128 pins over the 320          max_capacitance, new wire at 0.32 fF per µm of (runs/signoff_trb_top_eco2_j.txt).
+     ps slew limit at SS and one over capacitance            half perimeter) and stops past a bound. Base   tests/cases/eco2_map_bounds.sh: the map stops
+     (T16-e2g).                                              gates of their own bit serve 31 reports, and   at twice the wire capacitance, and
+                                                             the other inverters are assigned over all      eco/drive.py's assignment equals a brute-force
+                                                             subcarriers at least cost, with BUFx4          search (make check-faults-eco2).
+                                                             repeaters.
 ==== ============================================== ======== ============================================== ==============================================

@@ -46,6 +46,9 @@ T16-e2d   trb_top   8   ECO 2 edit, no clear, GDS       23,762  -140.2  -592.8  
 T16-e2e   trb_top   8   ECO 2 edit, OAI21 terms, GDS    23,762  -49.0   -120.7    +3.9     0         0    n/r    eco2.rst
 T16-e2f   trb_top   8   ECO 2 fixed, signoff FAIL       23,762  +1.5    0         +3.9     0         0    n/r    eco2.rst
 T16-e2g   trb_top   8   ECO 2 fixed, FAIL (electrical)  23,762  +1.5    0         +3.9     0         n/r  n/r    eco2.rst
+T16-e2h   trb_top   8   ECO 2 bounded map, FAIL         23,762  -19.2   -32.8     +4.3     0         n/r  n/r    eco2.rst
+T16-e2i   trb_top   8   ECO 2 fixed, FAIL (setup)       23,762  -4.6    -4.6      +4.3     0         n/r  n/r    eco2.rst
+T16-e2j   trb_top   8   ECO 2 fixed, SIGNOFF PASS       23,762  +3.0    0         +4.3     0         0    n/r    eco2.rst
 ========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
 P9 to T16 are the closure runs on the 52% outline (runs/closing.rst). For
@@ -65,7 +68,13 @@ R11c is the clean `make signoff` of release 1.1's commit, whose partition
 gave P13's sign-off figures again; its top had not finished when it was
 recorded. P13-b12 is P13-base12, the partition base of release 1.2 with 24
 spare groups on P13's final database (runs/spares.rst); its figures are
-sign-off's.
+sign-off's. T16-e2a to T16-e2j are ECO 2's metal-only layouts on the top
+base (runs/eco2.rst); T16-e2h to T16-e2j come from the bounded map of
+commit b1a64f2 with the fix lists of commits 599d543 (T16-e2i, and
+T16-e2h without its steps for g_lane[6].error[1] and report_error[7]) and
+56a0321 (T16-e2j), and their WNS, TNS and
+hold are sign-off's at SS and FF. T16-e2j's full sign-off passes, drc
+included.
 
 P7 and P8 come from commits 0ea5be3 (P7, from P6's placement) and
 244ac36 and f2edd2c (P8, P7's route with the eco stage); their WNS and hold

@@ -95,11 +95,11 @@ trb_top-eco2,core_area_um2,71850.8
 trb_top-eco2,die_area_um2,71850.8
 trb_top-eco2,excepted_endpoints,116
 trb_top-eco2,exceptions,14
-trb_top-eco2,hold_slack_ns,0.003943
+trb_top-eco2,hold_slack_ns,0.004313
 trb_top-eco2,max_delays_ns,0.9412
 trb_top-eco2,period_ns,0.9412
-trb_top-eco2,power_mw,167.155
-trb_top-eco2,setup_slack_ns,0.001482
+trb_top-eco2,power_mw,167.132
+trb_top-eco2,setup_slack_ns,0.003028
 trb_top-eco2,synth_cells,17976
 trb_top-eco2,timed_endpoints,17372
-trb_top-eco2,wire_length_um,404123
+trb_top-eco2,wire_length_um,394633

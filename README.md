@@ -137,15 +137,15 @@ whose bench places the refclk edge of the acquire run,
 (bench_tune_interval_symbols 4,104). Coverage, mutants and the gate-level
 runs were not repeated with that bench.
 
-Release 1.1 has no open sign-off item. signoff/pending holds the rows of
-release 1.2's ECO 2 (electrical, below).
+Release 1.1 has no open sign-off item, and signoff/pending is empty
+(release 1.2's electrical rows went when T16-e2j passed, below).
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 adds spare cells to both levels and makes ECO 2 (review row E6)
 a metal-only change on them. Its base figures come from commit 67b64ad's
-stages, and ECO 2's from commit 48fef03 and later (runs T16-e2d to
-T16-e2g, runs/eco2.rst).
+stages, and ECO 2's layout T16-e2j from commit 56a0321's (`make eco2
+THREADS=10`; runs T16-e2a to T16-e2j in runs/eco2.rst).
 
 - The spare plan is in doc/spec.rst (section Spare cells): groups of 34
   cells, 24 in the partition within 30 µm of every flop and 22 in the top's
@@ -163,37 +163,53 @@ T16-e2g, runs/eco2.rst).
   flush, flat timing +4.4 / +4.1 ps, clock insertion 407.2 ps and skew
   71.2 ps across the levels at SS).
 - ECO 2's rule (eco/trb_eco2.patch) counts each subcarrier's first hit in a
-  period. Its counted flag is now first_seen & reported, where first_seen
-  has no clear, so no gate of the ECO loads the period end (row F6), and
-  `make proofs` proves it equal to the cleared flag from reset (task
+  period. Its counted flag is first_seen & reported, where first_seen has
+  no clear, so no gate of the ECO loads the period end (row F6), and `make
+  proofs` proves it equal to the cleared flag from reset (task
   loop_counted_eco2, with its fault case). The bench judges each hit by the
   flags of its decision cycle and reaches both cases of row F5 (run
   so_eco2_bench11b: 16 of 16, loop_mean_excess_lsb 1.000, tune interval
   4,104). `make proofs` passes with 16 proofs.
-- ECO 2 in metal (`make eco2`): the map takes 168 spares (16 flop, 120 INV,
-  8 each of NAND2, NOR2, NOR3 and OAI21) and touches no period-end net, the
-  edit routes only the changed nets, and the scripted fix stage
-  (eco/eco2_fix.txt) moves two hit terms to closer spares, joins a hold
-  buffer that the map had tied and gates a second form of subcarrier 5's
-  hit condition. Setup at SS went from -140.2 and -49.0 ps to +1.5 ps
-  (T16-e2d to T16-e2f), and T16-e2g adds the last of those fixes.
-- `signoff run signoff/trb_top_eco2.toml --record` on T16-e2f: SIGNOFF FAIL.
-  frozen (no cell added, removed, resized or moved; base_layers and M8/M9
-  held), slack (setup +1.5 ps, hold +3.9 ps), bench, coverage, mutants and
-  the rest pass; electrical fails (128 pins over the slew limit at SS, one
-  over capacitance: the report inverters of subcarriers 4 and 5 stand up
-  to 105 µm from their error registers), and equiv and rtl failed on two
-  bits of one pair sum. On T16-e2g, `--only frozen,slack,electrical,equiv,rtl`
-  passes equiv, rtl, frozen and slack and fails electrical alone
-  (runs/signoff_trb_top_eco2_g.txt); the full run was not repeated on it.
-- `make checks-eco2` passes on T16-e2f over the partition base: flat timing
-  +1.5 / +3.9 ps, insertion 408.6 ps and skew 71.0 ps at SS, 20 chains
-  flushed (scan_in[16] and [17] longer by 2 and 14 flops), floorplan, SLVT
-  1.75%, latency 14 of 16 cycles.
+- ECO 2 in metal (`make eco2`): the map bounds every report net's load by
+  the SS Liberty tables (slew 260 ps, 90% of max_capacitance, new wire at
+  0.32 fF per µm of half perimeter) and stops past a bound; it keeps 31
+  base gates of their own report bit, assigns the other 65 report
+  inverters over all subcarriers at least cost (INVx2 first, other spare
+  kinds as inverters, 3 BUFx4 repeaters), and takes 140 spares in all,
+  touching no period-end net. The scripted fix stage (eco/eco2_fix.txt)
+  moves three hit terms' inputs to buffers the base already has, buffers
+  reported[7], moves one report inverter off a critical register output,
+  repeats one report net with a base buffer that the map had tied, joins a
+  hold buffer that the map had tied and gates a second form of subcarrier
+  5's hit condition. T16-e2g failed electrical on 128 pins; T16-e2j passes
+  it at every corner in both modes.
+- On T16-e2j, `signoff run signoff/trb_top_eco2.toml --only
+  frozen,slack,electrical,equiv,rtl --out build/signoff/trb_top-eco2-j`
+  passes all five (runs/signoff_trb_top_eco2_j.txt): no cell added,
+  removed, resized or moved, base_layers and M8/M9 held, 622 nets
+  rerouted, setup +3.0 ps at SS and hold +4.3 ps at FF (both on base
+  paths), worst slew 311.3 ps at SS on the base's place5223/Y.
+- `signoff run signoff/trb_top_eco2.toml -j 5 --record` on T16-e2j gives
+  SIGNOFF PASS with 30 checks, drc, lvs, ir, bench, coverage, gatesim and
+  mutants included (runs/signoff_trb_top_eco2_j_full.txt; 167.1 mW). The
+  release run, `signoff run --release --out
+  build/signoff/trb_top-eco2-release`, ran beside it and gives SIGNOFF
+  FAIL: 30 checks pass, and record fails on one figure, wire_length_um
+  394,633 against 404,123, the row that T16-e2f's run had recorded, since
+  the full run recorded T16-e2j's figures only when it ended
+  (runs/signoff_trb_top_eco2_j_release.txt). runs/signoff.csv now holds
+  T16-e2j's figures.
+- `make checks-eco2` passes on T16-e2j over the partition base: flat timing
+  +3.0 / +4.3 ps (func, worst corner), insertion 408.1 ps and skew 70.7 ps
+  at SS, 20 chains flushed (scan_in[16] and [17] 1,186 and 1,198 flops,
+  1,184 each on the base), floorplan, SLVT 1.75%, latency 14 of 16 cycles.
+  `make check-faults-eco2` passes, and `make handoff-1.2` wrote release
+  1.2's hand-off (build/handoff-1.2).
 
-Not signed off yet: trb_top-eco2 (electrical, see signoff/pending), so
-release 1.2 has no hand-off (`make handoff-1.2` was not run). The clean
-`make signoff` of release 1.2 has not been run.
+Not signed off yet: trb_top-eco2's release run must be repeated on T16-e2j
+now that its figures are recorded (about an hour, most of it drc); nothing
+else of release 1.2 is open. The clean `make signoff` of release 1.2 from
+one checkout has not been run.
 
 ## Known weaknesses
 
@@ -233,7 +249,8 @@ These were found in runs or by reading and are not fixed yet:
   one beat later) takes a mean error up to twice the true one (review row
   E6). ECO 2's patch counts only each subcarrier's first hit, and its edges
   run gives FIGURE loop_mean_excess_lsb 48.375 on release 1.1's RTL and
-  1.000 with the patch. Its metal-only layout meets setup and fails electrical (runs/eco2.rst).
+  1.000 with the patch. Its metal-only layout T16-e2j meets setup, hold, slew and
+  capacitance (runs/eco2.rst).
 - The acquire run of ECO 1's bench reaches the tuning bound exactly. Across
   an edge miss, with a refclk edge 0.087 ns after the first request, the
   transfers come 4,104 sample beats apart (commit 10e7a66,
