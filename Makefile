@@ -110,22 +110,23 @@ trb_top-abstract: trb_top-final
 	    done'
 
 # Clock tree, routing, final database and GDS of a level: $(1) block, $(2) folder,
-# $(3) extra inputs, $(4) extra environment, $(5) extra LEFs and GDS for the merge
+# $(3) extra inputs, $(4) extra environment, $(5) extra LEFs and GDS for the merge,
+# $(6) stage prefix when it is not the block's name
 define route_stages
-$(1)-cts: $(1)-place
-	@$$(STAGE) --name $(1)-cts --stamp $(2)/4_cts.hash --log $(2)/4_cts.log \
+$(or $(6),$(1))-cts: $(or $(6),$(1))-place
+	@$$(STAGE) --name $(or $(6),$(1))-cts --stamp $(2)/4_cts.hash --log $(2)/4_cts.log \
 	    --inputs "$(2)/3_place.odb $(3) flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/4_cts.odb --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/cts.tcl
 
-$(1)-grt: $(1)-cts
-	@$$(STAGE) --name $(1)-grt --stamp $(2)/5_1_grt.hash --log $(2)/5_1_grt.log \
+$(or $(6),$(1))-grt: $(or $(6),$(1))-cts
+	@$$(STAGE) --name $(or $(6),$(1))-grt --stamp $(2)/5_1_grt.hash --log $(2)/5_1_grt.log \
 	    --inputs "$(2)/4_cts.odb $(3) flow/grt.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_1_grt.odb --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/grt.tcl
 
-$(1)-drt: $(1)-grt
-	@$$(STAGE) --name $(1)-drt --stamp $(2)/5_2_route.hash --log $(2)/5_2_route.log \
+$(or $(6),$(1))-drt: $(or $(6),$(1))-grt
+	@$$(STAGE) --name $(or $(6),$(1))-drt --stamp $(2)/5_2_route.hash --log $(2)/5_2_route.log \
 	    --inputs "$(2)/5_1_grt.odb flow/drt.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_2_route.odb \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/drt.tcl
@@ -134,8 +135,8 @@ $(1)-drt: $(1)-grt
 # and larger hold misses with an incremental route, threshold-voltage swaps
 # for the last hold and setup misses, which move no wire, and repeaters on the
 # long wires of the setup misses that remain, timed at the slow corner alone
-$(1)-eco: $(1)-drt
-	@$$(STAGE) --name $(1)-eco --stamp $(2)/5_3_eco.hash --log $(2)/5_3_eco.log \
+$(or $(6),$(1))-eco: $(or $(6),$(1))-drt
+	@$$(STAGE) --name $(or $(6),$(1))-eco --stamp $(2)/5_3_eco.hash --log $(2)/5_3_eco.log \
 	    --inputs "$(2)/5_2_route.odb $(3) flow/eco_rc.tcl flow/eco_fix.tcl flow/eco_setup.tcl flow/eco.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTE_LIB)" \
 	    --outputs $(2)/5_3_eco.odb --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) bash -c '\
@@ -147,14 +148,14 @@ $(1)-eco: $(1)-drt
 	        openroad -no_init -exit flow/eco.tcl && \
 	        ECO_IN=$(2)/5_3_swap.odb ECO_SPEF=$(2)/5_3_eco.spef ECO_OUT=$(2)/5_3_eco.odb openroad -no_init -exit flow/eco_setup.tcl'
 
-$(1)-final: $(1)-eco
-	@$$(STAGE) --name $(1)-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \
+$(or $(6),$(1))-final: $(or $(6),$(1))-eco
+	@$$(STAGE) --name $(or $(6),$(1))-final --stamp $(2)/6_final.hash --log $(2)/6_final.log \
 	    --inputs "$(2)/5_3_eco.odb $(3) flow/final.tcl flow/lib/extract.tcl flow/lib/outline.tcl flow/trb_top/setup.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(ROUTE_LIB)" \
 	    --outputs "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" --fail-on $$(UNMATCHED) \
 	    -- env BLOCK=$(1) BUILD_DIR=$(2) $(4) openroad -no_init -exit flow/final.tcl
 
-$(1)-gds: $(1)-final
-	@$$(STAGE) --name $(1)-gds --stamp $(2)/6_final_gds.hash --log $(2)/6_final_gds.log \
+$(or $(6),$(1))-gds: $(or $(6),$(1))-final
+	@$$(STAGE) --name $(or $(6),$(1))-gds --stamp $(2)/6_final_gds.hash --log $(2)/6_final_gds.log \
 	    --inputs "$(2)/6_final.def $(5) flow/gds.sh" \
 	    --outputs $(2)/6_final.gds \
 	    -- env EXTRA_LEFS="$(filter %.lef,$(5))" EXTRA_GDS="$(filter %.gds,$(5))" flow/gds.sh $(2) $(1)
@@ -217,9 +218,11 @@ check-faults:
 	! tests/cases/late_ack_lost.sh
 	! tests/cases/handoff_missing_latency.sh
 
-# Sign-off of every level, then the project's own checks and the hand-off
-# views. With make -j2 the partition's sign-off runs while the top is built.
-# --record writes each level's figures to runs/signoff.csv
+# Sign-off of the delivered release's levels (release 1.3: the partition base
+# and the top laid out again), then the project's own checks, the mutant
+# proofs and the hand-off views. With make -j2 the partition base is signed
+# off while the top is built. --record writes each level's figures to
+# runs/signoff.csv
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?= --record
 signoff-trb_part: trb_part
@@ -228,9 +231,9 @@ signoff-trb_part: trb_part
 signoff-trb_top: trb_top
 	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-trb_part signoff-trb_top signoff-trb_top-eco1
-	$(MAKE) -j1 checks checks-eco1 check-faults proofs
-	$(MAKE) -j1 handoff
+signoff: signoff-trb_part-base12 signoff-trb_top-r13
+	$(MAKE) -j1 checks-r13 check-faults check-faults-base12 proofs
+	$(MAKE) -j1 handoff-1.3
 
 # Hand-off views: release 1.1 takes the top from ECO 1, and release 1.0's
 # views stay buildable by handoff-1.0. scripts/handoff.sh copies nothing and
@@ -250,4 +253,5 @@ include eco.mk
 include formal.mk
 include base12.mk
 include eco2.mk
+include r13.mk
 include ci.mk

@@ -15,13 +15,13 @@ ci-function:
 	@echo "ci: function of trb_top"
 	signoff run signoff/trb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top.function -j $(THREADS)
 
-# Bench, coverage and mutants on the patched RTL of ECO 1, beside the others
-ci-function-eco: eco1-src
-	@echo "ci: function of trb_top after ECO 1"
-	signoff run signoff/trb_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top_eco1.function -j $(THREADS)
+# Bench, coverage and mutants on the patched RTL of the delivered release
+ci-function-eco: r13-src
+	@echo "ci: function of trb_top of release 1.3"
+	signoff run signoff/trb_top_r13.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trb_top_r13.function -j $(THREADS)
 
 # The quick mutant proofs, each with its fault case, on one thread
-ci-proofs: eco1-src
+ci-proofs: r13-src
 	@echo "ci: quick mutant proofs"
 	$(MAKE) proofs-quick
 
@@ -30,34 +30,30 @@ ci-flow:
 	@echo "ci: flow of trb_part through placement"
 	$(MAKE) trb_part-place PART_DIR=$(CI_PART_DIR)
 
-# Top level through synthesis
-ci-top-synth: ci-flow
+# Top level through synthesis, release 1.0 and the delivered release
+ci-top-synth: ci-flow r13-src
 	@echo "ci: synthesis of trb_top"
 	$(MAKE) trb_top-synth
+	$(MAKE) r13-synth
 
 # Constraints and taps before routing
-ci-early: ci-flow ci-top-synth eco1-src
+ci-early: ci-flow ci-top-synth r13-src
 	@echo "ci: early checks"
 	signoff run signoff/trb_part.toml --early $(CI_PART_DIR)/3_place.odb --out $(CI_DIR)/trb_part.early -j $(THREADS)
 	signoff run signoff/trb_top.toml --early build/trb_top/1_synth.v --out $(CI_DIR)/trb_top.early -j $(THREADS)
-	$(MAKE) eco1-synth
-	signoff run signoff/trb_top_eco1.toml --early build/eco1/1_synth.v --out $(CI_DIR)/trb_top_eco1.early -j $(THREADS)
-	@echo "ci: the ECO's comparison must fail on release 1.0's netlist, its cone search on two equal netlists, and its copy on a patch that does not apply"
-	! python3 eco/cones.py build/trb_top/1_synth.v build/eco1/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	    --check --ignore-ports 'scan_out*'
-	! python3 eco/cones.py build/trb_top/1_synth.v build/trb_top/1_synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	    --tcl $(CI_DIR)/cones_equal.tcl --report $(CI_DIR)/cones_equal.txt
+	signoff run signoff/trb_top_r13.toml --early build/r13/route/1_synth.v --out $(CI_DIR)/trb_top_r13.early -j $(THREADS)
+	@echo "ci: the patched copy must fail on a patch that does not apply"
 	! eco/apply.sh tests/cases/eco_stale.patch designs/trb_top.json $(CI_DIR)/eco_stale
 
 # Floorplan, scan and memory release
-ci-checks: ci-flow ci-top-synth eco1-src
+ci-checks: ci-flow ci-top-synth r13-src
 	@echo "ci: floorplan and scan of the placed partition"
 	env BLOCK=trb_part BUILD_DIR=$(CI_DIR)/check DB=$(CI_PART_DIR)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	@echo "ci: the floorplan check must fail on a turned bank and a moved pin"
 	env BUILD_DIR=$(CI_DIR)/check DB=$(CI_PART_DIR)/3_place.odb FAULTY_DB=$(CI_DIR)/trb_part_faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl
 	! env BLOCK=trb_part BUILD_DIR=$(CI_DIR)/check DB=$(CI_DIR)/trb_part_faults.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	@echo "ci: withdrawn SRAM"
-	tclsh scripts/check_withdrawn.tcl $(CI_PART_DIR)/1_synth.v $(CI_PART_DIR)/3_place.v $(CI_PART_DIR)/3_place.def build/trb_top/1_synth.v
+	tclsh scripts/check_withdrawn.tcl $(CI_PART_DIR)/1_synth.v $(CI_PART_DIR)/3_place.v $(CI_PART_DIR)/3_place.def build/trb_top/1_synth.v build/r13/route/1_synth.v
 	@echo "ci: the withdrawn-SRAM check must fail on its bad inputs"
 	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.v
 	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.def
@@ -73,8 +69,8 @@ ci-checks: ci-flow ci-top-synth eco1-src
 	! tests/cases/reset_x_unreset.sh +ref_unknown
 	@echo "ci: latency bounds, and recorded runs beyond them"
 	scripts/latency.sh
-	@echo "ci: four-state reset run and latency bounds after ECO 1"
-	scripts/reset_x.sh -d build/eco1/trb_top.json
-	scripts/latency.sh -d build/eco1/trb_top.json
+	@echo "ci: four-state reset run and latency bounds of release 1.3"
+	scripts/reset_x.sh -d build/r13/trb_top.json
+	scripts/latency.sh -d build/r13/trb_top.json
 	! scripts/latency.sh --log tests/cases/latency_over.txt
 	! scripts/latency.sh --log tests/cases/latency_missing.txt

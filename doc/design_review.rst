@@ -11,7 +11,7 @@ with cases worked through it before the patch was written, added E1 to E6.
 ECO 2 counts only the first hit of each subcarrier in a period. A reading of
 its first rule, which counted the first report, with cases worked through it
 before its RTL was written, added F1 to F3, and the rule was corrected for
-them. Mapping the patch onto the top base's spare cells added F4 to F7. The table names the project's own test or run that covers each
+them. Mapping the patch onto the top base's spare cells added F4 to F7. Directed simulations of release 1.2's RTL at the top's ports added G1 to G4, which release 1.3 repairs. The table names the project's own test or run that covers each
 finding; bench runs are named by their plusargs (test=NAME) in the top-level
 testbench.
 
@@ -59,12 +59,12 @@ R13  The stated reason for the 300-cycle bound was  minor    The reason is the b
 R14  The size setting is twice the planned cells,   minor    Kept, because synthesis settings alone move    Cell count recorded at every synthesis in
      so the size check allows three times the plan.          the count by half. L and the outline hold the  runs/.
                                                              planned size.
-S1   At power-up the tuning request flip-flop can   serious  The clk reset clears the request and word      test=reset_ref ends with both resets together
-     wake at 1 with a random word, which looks like          register when a synchronized copy of the       over an outstanding transfer, which must be
-     an outstanding transfer, and the refclk side            refclk side's reset shows it in reset too.     cleared. Sign-off's gate simulation starts
-     then sends it to the synthesizer.                       Both resets must overlap at power-up.          from random states, and scripts/reset_x.sh
-                                                                                                            requires tune_req and tune_word defined after
-                                                                                                            both resets.
+S1   At power-up the tuning request flip-flop can   serious  The clk reset clears the request when a        test=reset_ref ends with both resets together
+     wake at 1 with a random word, which looks like          synchronized copy of the refclk side's reset   over an outstanding transfer, which must be
+     an outstanding transfer, and the refclk side            shows it in reset too. Both resets must        cleared. Sign-off's gate simulation starts
+     then sends it to the synthesizer.                       overlap at power-up. Releases 1.0 to 1.2 also  from random states, and scripts/reset_x.sh
+                                                             cleared the word register, which G4 shows to   requires tune_req and tune_word defined after
+                                                             be wrong; release 1.3 keeps it.                both resets.
 S2   At the top the partitions are macros whose     serious  Each trb_part counts with its own sign-off     Top IR run with the partitions' power listed in
      Liberty carries no power, so the top's IR run           run's power on the sustained workload, which   the run record. T8's total of 166.9 mW is four
      would leave out 104,000 cells and 16 banks.             is the sign-off command's default for a        times P8's 25.7 mW plus 64.1 mW of the top's
@@ -233,13 +233,13 @@ F1   Subcarrier 1 entered TRACK after subcarrier 0  minor    Fixed in ECO 2 as p
      after an upper-edge miss of the subcarrier
      that ends the periods, drops the hit in the
      same way.
-F2   The specification's overview still sends the   minor    Fixed by F1's correction. Every period that    The specification and the interface document
-     tuning word once in every pilot period in               holds a hit has a counted hit, so the          as patched by ECO 1 and ECO 2 were read side
-     which a tracked subcarrier hits. Under the              overview's transfer in every pilot period with by side. test=edges fails when a period with a
-     rule, a period whose hits are all later                 a hit agrees with the interface document, and  counted hit sends no tuning word within 200
-     reports (F1's case) ends without a transfer,            Period length speaks of hits as ECO 1 wrote    cycles of its end.
-     so a testbench written from the specification           it. The specification needs no change.
-     expects a transfer that the interface document
+F2   The specification's overview still sends the   minor    Fixed by F1's correction and, in release 1.3,  The specification and the interface document
+     tuning word once in every pilot period in               by G1's. Every period that holds a hit has a   of release 1.3 were read side by side.
+     which a tracked subcarrier hits. Under the              counted hit and ends with an update, so the    test=edges fails when a period with a counted
+     rule, a period whose hits are all later                 overview's transfer in every pilot period with hit sends no tuning word within 200 cycles of
+     reports (F1's case) ends without a transfer,            a hit agrees with the interface document, and  its end, and test=period_end_hit when
+     so a testbench written from the specification           Period length speaks of hits as ECO 1 wrote    transfers of consecutive periods with hits are
+     expects a transfer that the interface document          it. The specification needs no change.         more than 4,104 sample beats apart.
      does not send.
 F3   The mean error (E·R(n)) >>> 12 rounds toward   minor    Kept: the shift still rounds toward minus      The bound and the averages were computed over
      minus infinity, and at L = 8 the rounded                infinity, because a rounding adder is beyond   every sum that n hits can give at L = 8.
@@ -252,25 +252,23 @@ F3   The mean error (E·R(n)) >>> 12 rounds toward   minor    Kept: the shift st
      where the mean error averages zero, so the              from 2 to 8.
      loop holds the hits' mean error about half of
      1/64 sample above zero.
-F4   ECO 2's first patch dropped the count's hold   minor    The hold at 8 is kept in the patch. It never   trb_top-eco2's function checks on the revised
-     at 8, because the counted flags keep n at most          acts, because the counted flags keep n at most patch: test=edges FIGURE loop_mean_excess_lsb
-     8. Equivalence compares next states from                8, so the rule's function and F1 to F3 are     1.000, bench 16 of 16, mutants 96.7% and
-     matching start states, where n = 8 with one             unchanged, and the metal-only edit keeps       95.0%. eco/eco2_check.py and the equiv check
-     more first hit gives 9 in the patched RTL and           release 1.1's count gates as they are.         of trb_top-eco2 compare the edited top with
-     8 in release 1.1's count gates, so an edit                                                             the revised patch's synthesis.
-     that keeps those gates could not be proved.
-F5   ECO 2's hit gate took the period end in the    minor    The period end is left out of hit_counts, and  trb_top-eco2's bench on the revised patch (run
-     cycle of the decision (hit_counts = ~counted |          the loop judges each report's hit by the flags so_eco2_bench11b): 16 of 16, test=edges FIGURE
-     period_end). On T16-eco1's final database the           held in the cycle of its decision              loop_mean_excess_lsb 1.000. In test=edges the
-     period end settles 970 ps after the clock edge          (hit_counts_held), so n and E stay consistent. hit of subcarrier 2 decided as a period ends
-     at SS, and the hit gate's output must settle            A hit decided in the cycle in which a period   in cycle 13,154, with no counted hit of it,
-     by about 800 ps for the pair sums, so no metal          ends, by a subcarrier that has a counted hit   counts in the next period (n 7, E 405, ē 57),
-     change could meet it.                                   in that period, now adds nothing to either     and the one decided in cycle 17,250, after
-                                                             period. F1 and F3 read the same. F2 holds      that counted hit, adds nothing (n 8, E 405, ē
-                                                             except for a period whose only hits were       50, where counting it gives 66). Design, model
-                                                             decided in the cycle that ended the one        and bench agree, and the bench fails on the
-                                                             before, which ends without an update, and the  first patch's gate (a scratch run, not kept).
-                                                             interface document says so.
+F4   ECO 2's first patch dropped the count's hold   minor    The hold at 8 is kept in ECO 2's patch. It     trb_top-eco2's function checks on the revised
+     at 8, because the counted flags keep n at most          never acts, because the counted flags keep n   patch: test=edges FIGURE loop_mean_excess_lsb
+     8. Equivalence compares next states from                at most 8, so the rule's function and F1 to F3 1.000, bench 16 of 16, mutants 96.7% and
+     matching start states, where n = 8 with one             are unchanged, and the metal-only edit keeps   95.0%. eco/eco2_check.py and the equiv check
+     more first hit gives 9 in the patched RTL and           release 1.1's count gates as they are. Release of trb_top-eco2 compare the edited top with
+     8 in release 1.1's count gates, so an edit              1.3 is laid out again from its RTL and counts  the revised patch's synthesis.
+     that keeps those gates could not be proved.             without the hold.
+F5   ECO 2's hit gate took the period end in the    minor    Release 1.2 left the period end out of         test=period_end_hit and test=edges on release
+     cycle of the decision (hit_counts = ~counted |          hit_counts and judged a hit decided as a       1.3: every hit of a subcarrier whose hit is
+     period_end). On T16-eco1's final database the           period ends by the flags of that period, which decided as another's report ends a period is
+     period end settles 970 ps after the clock edge          G1 shows to lose hits. Release 1.3 judges each counted once in the period of its report.
+     at SS, and the hit gate's output must settle            hit in the period of its report. u_acquisition
+     by about 800 ps for the pair sums, so no metal          also sums the errors of every TRACK hit in the
+     change could meet it.                                   decision cycle, and u_loop takes that sum in
+                                                             the cycle after a period end, when the new
+                                                             period's counted flags are clear. No gate of
+                                                             the period end loads the pair sums.
 F6   ECO 2's counted flags were cleared by the      minor    A flag first_seen with no clear takes the OR   make proofs, task loop_counted_eco2:
      period end, which settles about 1,065 ps after          of counted and first_hit, and the counted flag k-induction proves the read flag and
      the clock edge at SS on a net with 28.3 ps of           is read as first_seen & reported. The reported hit_counts equal to the cleared flags from
@@ -291,4 +289,37 @@ F7   ECO 2's report inverters stood up to 105 µm    minor    The map bounds eve
                                                              the other inverters are assigned over all      eco/drive.py's assignment equals a brute-force
                                                              subcarriers at least cost, with BUFx4          search (make check-faults-eco2).
                                                              repeaters.
+G1   A hit decided in the cycle in which a period   serious  Release 1.3 judges each hit in the period of   test=period_end_hit: both pilots strong, then
+     ends was judged by the flags of that period             its report (F5), so every period that holds a  the earlier one faded. It fails on release
+     (release 1.2). With two subcarriers whose               hit updates the loop and makes its transfer    1.2's RTL and passes on release 1.3's.
+     windows end one beat apart, the later one's             due.
+     hit was left out of n and E in every other
+     period, and with the earlier one's pilot faded
+     its transfers came 8,187 to 8,197 sample beats
+     apart.
+G2   Two period checks fewer than four cycles apart serious  u_loop hands an update's results to the next   test=close_updates: pairs of period checks
+     both read θ, ē and ι before the first update            update's read when it comes one or two cycles  one, two and three cycles apart, each check
+     was held, so the second update overwrote the            later, and to its adds when it comes one cycle with a counted hit, with both words held to
+     first's terms (releases 1.0 to 1.2). Two                later, so close updates apply in order. The    the arithmetic of the document and the next
+     updates of one hit each gave the same T.                schedule in the interface document says so.    hit's phase word to θ. It fails on release
+                                                                                                            1.2's RTL and passes on release 1.3's. A pair
+                                                                                                            in which an ENABLE clear makes one of the
+                                                                                                            checks is not run.
+G3   After a refclk reset, tune_req rose again      serious  The refclk side raises tune_req only from a    test=ref_reset_ack: one-cycle refclk resets at
+     while tune_ack was still high from the                  sampled-low tune_ack, and its reset counts     and after a rise of tune_req, against a
+     interrupted handshake, and the bank took that           tune_ack as high. The Tuning handshake section synthesizer that lowers tune_ack one cycle
+     tune_ack as the answer (releases 1.0 to 1.2).           states the condition.                          after tune_req falls, or four cycles late.
+                                                                                                            Every rise of tune_req in every run is checked
+                                                                                                            against a high tune_ack. It fails on release
+                                                                                                            1.2's RTL and passes on release 1.3's, and so does
+                                                                                                            test=reset_ref.
+G4   A refclk reset of one cycle inside a clk       serious  The clk side clears only the request and keeps test=short_ref_reset: the scenario with rst_n
+     reset, with a request just taken, cleared the           its word register, which has no reset and      released 40, 65 and 90 cycles after ref_rst_n
+     word register while the refclk side's                   takes a word only as a request rises, so the   falls, then 11 rounds that move the fall of
+     synchronizer still carried the request, so the          refclk side can take only words of the loop.   rst_n one cycle at a time. Every word that
+     synthesizer took tune_word 000000 (releases             The overlap of both resets at power-up still   tune_req carries in every run must be a T of
+     1.0 to 1.2).                                            removes a request that wakes at 1 (S1).        the loop. It fails on release 1.2's RTL and
+                                                                                                            passes on release 1.3's. scripts/reset_x.sh
+                                                                                                            keeps tune_req and tune_word defined after
+                                                                                                            both resets.
 ==== ============================================== ======== ============================================== ==============================================

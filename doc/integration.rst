@@ -229,7 +229,10 @@ Step    Bank                                                Synthesizer
 tune_word changes only while tune_req is low, so you can take it on any
 refclk edge while tune_req is high. tune_ack is taken by a refclk register in
 the bank and timed against refclk, so drive it from the refclk domain within
-its budget. A transfer falls due at each update of the loop, which comes once
+its budget. From release 1.3 on, tune_req rises only after that register has
+sampled tune_ack low, and a refclk reset counts tune_ack as high, so after a
+reset in mid-handshake the bank sends its word again only once you have
+lowered tune_ack. A transfer falls due at each update of the loop, which comes once
 per 4,096-symbol pilot period while the subcarriers track. If one falls due
 while a transfer is outstanding, it waits, and a later tuning word replaces
 it.
@@ -267,11 +270,11 @@ sampled low until the second cycle after it is sampled high.
 At power-up you must assert both resets together. They must overlap for at
 least two refclk cycles and two clk cycles after both synchronizers have taken
 them in, so that the clk side sees the refclk side in reset and clears the
-tuning request and word. At the pins this takes an overlap of at least five
+tuning request. At the pins this takes an overlap of at least five
 refclk cycles (32 ns) with both clocks running: one for the sampling edge, two
 for the synchronizer and two of overlap.
 
-A reset of one domain alone behaves as follows (a is the first clk cycle with
+A reset behaves as follows (a is the first clk cycle with
 rst_n low, r the first with rst_n high, both counted at the clk pin):
 
 ===================  ============================================================
@@ -288,8 +291,13 @@ rst_n alone          Sample and configuration beats are dropped while it
                      acknowledge returns, and the request then falls as usual.
 ref_rst_n alone      tune_req and the acknowledge fall, tune_word becomes zero
                      and tune_ack is ignored while it lasts. A request still
-                     high when it ends is taken again, so the same word is sent
-                     once more.
+                     high when it ends is taken again once tune_ack has been
+                     sampled low (release 1.3), so the same word is sent once
+                     more.
+both                 The clk side clears the request. Release 1.3 keeps the
+                     word register, so a request that the refclk side still
+                     carries when a short refclk reset ends sends the last
+                     word once more, never a word that the loop did not make.
 ===================  ============================================================
 
 The partitions' logic enters and leaves reset two cycles after the top's.

@@ -217,6 +217,41 @@ assertions proves it in seconds. The helpers tie subcarrier 4's capture,
 passes, pass reads, fit and estimate to its in_flight and armed flags, and
 the pass count of the acquisition to the partition's read address.
 
+The same three properties are proved on release 1.3's top by top_clear_r13,
+top_pass_r13 and top_load_r13. They read trb_acquisition, trb_loop, trb_tune
+and trb_top, the only RTL files that the three patches change, from
+build/r13/src (``make r13-src``) and take every other file from rtl/, so m14,
+m15, m25 and m105 rest on proved assumptions in release 1.3 too. Their fault cases are those
+of the earlier releases, written again on release 1.3's files
+(formal/mutants/acquisition_r13_fault.patch and loop_r13_fault.patch),
+because a kept patch names the file that it copies. The fault case of
+top_clear_r13 fails at step 1 in all four partitions, that of top_pass_r13
+at step 1 on the pass length, and that of top_load_r13 at step 4. All three
+tasks are in PROOFS_QUICK. ``formal/run.sh top_clear_r13 top_pass_r13
+top_load_r13`` passed in 38 s, and ``make proofs-quick``, then with nine
+proofs, passed in 2 min 2 s. top_load_eco1 has since left PROOFS_QUICK,
+because CI checks the delivered release and no longer ECO 1's copy.
+
+The times of the three tasks:
+
+=============  ==============  ==================  ==================
+Task           Case            formal/run.sh       make proofs-quick
+=============  ==============  ==================  ==================
+top_clear_r13  prove (PASS)    21 s                66 s
+top_clear_r13  fault (FAIL)    2 s                 1 s
+top_pass_r13   prove (PASS)    5 s                 6 s
+top_pass_r13   fault (FAIL)    4 s                 4 s
+top_load_r13   prove (PASS)    3 s                 4 s
+top_load_r13   fault (FAIL)    3 s                 2 s
+=============  ==============  ==================  ==================
+
+The time of top_clear_r13 varies from run to run, because abc pdr gives each
+of the four properties a slice of wall-clock time in turn. Three more runs of
+its prove case, three at once with ``sby -j 1``, took 22 s, 28 s and 42 s.
+trb_tune is a black box in all three tasks, so release 1.3's change to the
+tuning handshake is not covered by them. ``make proofs`` was not run with the
+new tasks.
+
 Survivor 14
 -----------
 

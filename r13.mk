@@ -1,0 +1,73 @@
+# Release 1.3: the top laid out again from the repaired RTL
+#
+# The three patches are applied in order to a copy, and the copy goes
+# through the top's flow on the partition's views, as T16 did. Spare groups
+# are then placed as in the top base of release 1.2, timed against the
+# partition base's views, which the top merges.
+
+R13_DIR := build/r13
+R13_ROUTE_DIR := $(R13_DIR)/route
+R13_PATCHES := eco/trb_eco1.patch eco/trb_eco2.patch eco/trb_eco3.patch
+R13_RUNS := eco/trb_eco3.runs
+R13_DESIGN := $(R13_DIR)/trb_top.json
+R13_ENV := BLOCK=trb_top BUILD_DIR=$(R13_ROUTE_DIR) VIEW_DIR=$(PART_DIR)/views
+r13_rtl = $$(jq -r '.files | join(" ")' $(R13_DESIGN))
+
+.PHONY: r13 r13-src r13-synth r13-floorplan r13-place r13-cts r13-grt r13-drt r13-eco r13-final \
+	r13-base-spares r13-base-final r13-base-gds r13-base-abstract signoff-trb_top-r13 checks-r13 handoff-1.3
+
+r13: r13-base-gds r13-base-abstract
+
+r13-src:
+	@mkdir -p $(R13_DIR)
+	@$(STAGE) --name r13-src --stamp $(R13_DIR)/src.hash --log $(R13_DIR)/src.log \
+	    --inputs "eco/apply.sh $(R13_PATCHES) $(R13_RUNS) $(DESIGN_trb_top) $(TOP_RTL) model/trb_model.sv tb/trb_tb_pkg.sv tb/trb_tb.sv doc/spec.rst doc/interface.rst" \
+	    --outputs $(R13_DESIGN) \
+	    -- eco/apply.sh $(R13_PATCHES) $(DESIGN_trb_top) $(R13_DIR)
+
+r13-synth: r13-src platform
+	@mkdir -p $(R13_ROUTE_DIR)
+	@$(STAGE) --name r13-synth --stamp $(R13_ROUTE_DIR)/1_synth.hash --log $(R13_ROUTE_DIR)/1_synth.log \
+	    --inputs "$(PLATFORM_STAMP) flow/synth.tcl flow/lib/platform.tcl flow/trb_top/setup.tcl $(R13_DESIGN) $(r13_rtl)" \
+	    --outputs $(R13_ROUTE_DIR)/1_synth.v \
+	    -- env $(R13_ENV) RTL_FILES="$(r13_rtl)" yosys -c flow/synth.tcl
+
+r13-floorplan: r13-synth trb_part-abstract
+	@$(STAGE) --name r13-floorplan --stamp $(R13_ROUTE_DIR)/2_floorplan.hash --log $(R13_ROUTE_DIR)/2_floorplan.log \
+	    --inputs "$(R13_ROUTE_DIR)/1_synth.v $(PART_VIEWS) flow/trb_top/floorplan.tcl flow/trb_top/setup.tcl flow/lib/outline.tcl $(FLOW_LIB)" \
+	    --outputs $(R13_ROUTE_DIR)/2_floorplan.odb \
+	    -- env $(R13_ENV) openroad -no_init -exit flow/trb_top/floorplan.tcl
+
+r13-place: r13-floorplan
+	@$(STAGE) --name r13-place --stamp $(R13_ROUTE_DIR)/3_place.hash --log $(R13_ROUTE_DIR)/3_place.log \
+	    --inputs "$(R13_ROUTE_DIR)/2_floorplan.odb $(PART_VIEWS) flow/place.tcl flow/trb_top/setup.tcl constraints/trb_top.func.sdc $(FLOW_LIB)" \
+	    --outputs "$(R13_ROUTE_DIR)/3_place.odb $(R13_ROUTE_DIR)/3_place.def" --fail-on $(UNMATCHED) \
+	    -- env $(R13_ENV) openroad -no_init -exit flow/place.tcl
+
+$(eval $(call route_stages,trb_top,$(R13_ROUTE_DIR),$(PART_VIEWS),VIEW_DIR=$(PART_DIR)/views,,r13))
+
+# Spare groups on the routed top, as in release 1.2's top base
+r13-base-spares: base12-part-abstract
+r13-base-gds: base12-part-gds
+
+$(eval $(call base_stages,r13-base,trb_top,r13-final,$(R13_ROUTE_DIR)/6_final.odb,$(R13_DIR),$(BASE_PART_VIEWS),$(BASE_TOP_ENV),$(BASE_PART_DIR)/views/trb_part.lef $(BASE_PART_DIR)/6_final.gds))
+
+signoff-trb_top-r13: r13 base12-part signoff-trb_part-base12
+	signoff run signoff/trb_top_r13.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# Project checks on the top over the partition base
+checks-r13: r13 base12-part
+	@tclsh scripts/check_withdrawn.tcl $(R13_ROUTE_DIR)/1_synth.v $(R13_DIR)/6_final.v $(R13_DIR)/6_final.def
+	@tclsh scripts/check_vt.tcl $(BASE_PART_DIR)/6_final.v $(R13_DIR)/6_final.v
+	@env BLOCK=trb_top SPARES=1 BUILD_DIR=build/checks/floorplan_r13 DB=$(R13_DIR)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	@scripts/scan_flush.sh -o build/dft/scan_flush/r13_6_final $(R13_DIR)/6_final.v $(BASE_PART_DIR)/6_final.v
+	@scripts/reset_x.sh -d $(R13_DESIGN)
+	@mkdir -p build/checks
+	@set -o pipefail; scripts/latency.sh -d $(R13_DESIGN) | tee build/checks/latency_r13.txt
+	@scripts/flat_timing.sh --top-dir $(R13_DIR) --part-dir $(BASE_PART_DIR) --out build/sta/flat_r13
+	@scripts/clock_tree.sh --top-dir $(R13_DIR) --part-dir $(BASE_PART_DIR) --out build/sta/clock_r13
+
+# Hand-off views of release 1.3, or nothing when a view or the passing
+# latency report of checks-r13 is missing
+handoff-1.3: base12-part r13
+	@scripts/handoff.sh --part-dir $(BASE_PART_DIR) --top-dir $(R13_DIR) --latency build/checks/latency_r13.txt --out build/handoff-1.3
