@@ -60,6 +60,10 @@ endef
 
 $(eval $(call base_stages,base12-part,trb_part,trb_part-final,$(PART_DIR)/6_final.odb,$(BASE_PART_DIR),,,))
 
+# P13-base12 was routed on two threads, and the router repeats its result
+# only at the same count
+base12-part-spares: private override THREADS := 2
+
 # The top is timed against the partition base's views and merges its GDS
 base12-top-spares: base12-part-abstract
 base12-top-gds: base12-part-gds

@@ -38,11 +38,13 @@ r13-floorplan: r13-synth trb_part-abstract
 	    --outputs $(R13_ROUTE_DIR)/2_floorplan.odb \
 	    -- env $(R13_ENV) openroad -no_init -exit flow/trb_top/floorplan.tcl
 
+# The refclk chain's scan input wire crosses u_part1 to the north-east
+# corner, and a repair buffer on it fell 89 um from the nearest free row
 r13-place: r13-floorplan
 	@$(STAGE) --name r13-place --stamp $(R13_ROUTE_DIR)/3_place.hash --log $(R13_ROUTE_DIR)/3_place.log \
 	    --inputs "$(R13_ROUTE_DIR)/2_floorplan.odb $(PART_VIEWS) flow/place.tcl flow/trb_top/setup.tcl constraints/trb_top.func.sdc $(FLOW_LIB)" \
 	    --outputs "$(R13_ROUTE_DIR)/3_place.odb $(R13_ROUTE_DIR)/3_place.def" --fail-on $(UNMATCHED) \
-	    -- env $(R13_ENV) openroad -no_init -exit flow/place.tcl
+	    -- env $(R13_ENV) PLACE_MAX_DISPLACEMENT="100 100" openroad -no_init -exit flow/place.tcl
 
 $(eval $(call route_stages,trb_top,$(R13_ROUTE_DIR),$(PART_VIEWS),VIEW_DIR=$(PART_DIR)/views,,r13))
 

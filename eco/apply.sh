@@ -8,7 +8,7 @@ if [ $# -lt 3 ]; then
     echo "usage: eco/apply.sh PATCH [PATCH...] DESIGN FOLDER" >&2
     echo "Copies the design's RTL, model, bench and documents into FOLDER/src, applies each PATCH there" >&2
     echo "in the order given, and writes FOLDER/NAME.json, a design description that names the patched files" >&2
-    echo "and adds the bench runs listed in PATCH's .runs file, where there is one." >&2
+    echo "and takes the bench runs from PATCH's .runs file, where there is one." >&2
     exit 2
 fi
 arguments=("$@")
@@ -53,14 +53,13 @@ design["bench"]["files"] = [place(path) for path in design["bench"]["files"]]
 design["spec"] = place(design["spec"])
 design["model"] = place(design["model"])
 
-# Add the bench runs that a patch lists beside it (PATCH with .runs for .patch)
+# Take the bench runs that a patch lists beside it (PATCH with .runs for .patch)
 for patch_path in patch_paths:
     runs_path = patch_path[:-len(".patch")] + ".runs" if patch_path.endswith(".patch") else ""
     if runs_path and os.path.exists(runs_path):
-        for line in open(runs_path):
-            if line.strip() and not line.startswith("#"):
-                design["bench"]["plusargs"].append(line.strip())
-                print(f"apply: bench run {line.strip()} from {runs_path}")
+        runs = [line.strip() for line in open(runs_path) if line.strip() and not line.startswith("#")]
+        design["bench"]["plusargs"] = runs
+        print(f"apply: {len(runs)} bench runs from {runs_path}")
 out = os.path.join(folder, os.path.basename(design_path))
 with open(out, "w") as file:
     json.dump(design, file, indent=2)

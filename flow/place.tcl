@@ -29,7 +29,17 @@ buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize
-detailed_placement
+# A repair buffer on a long top-level wire can land over a partition, beyond
+# the legalizer's default reach of a free row, so a level may widen it
+proc legalize {} {
+    if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+        detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+    } else {
+        detailed_placement
+    }
+}
+
+legalize
 optimize_mirroring
 
 # Repair setup in functional mode, since the worst paths are long wires from
@@ -39,7 +49,7 @@ optimize_mirroring
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-detailed_placement
+legalize
 check_placement -verbose
 
 # Connect the supplies of the cells that repair added
