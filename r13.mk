@@ -48,11 +48,12 @@ r13-place: r13-floorplan
 
 $(eval $(call route_stages,trb_top,$(R13_ROUTE_DIR),$(PART_VIEWS),VIEW_DIR=$(PART_DIR)/views,,r13))
 
-# Spare groups on the routed top, as in release 1.2's top base
+# Spare groups on the routed top, as in release 1.2's top base, legalized
+# with a reach of 60 um (flow/trb_top/spares.tcl)
 r13-base-spares: base12-part-abstract
 r13-base-gds: base12-part-gds
 
-$(eval $(call base_stages,r13-base,trb_top,r13-final,$(R13_ROUTE_DIR)/6_final.odb,$(R13_DIR),$(BASE_PART_VIEWS),$(BASE_TOP_ENV),$(BASE_PART_DIR)/views/trb_part.lef $(BASE_PART_DIR)/6_final.gds))
+$(eval $(call base_stages,r13-base,trb_top,r13-final,$(R13_ROUTE_DIR)/6_final.odb,$(R13_DIR),$(BASE_PART_VIEWS),$(BASE_TOP_ENV) SPARES_MAX_DISPLACEMENT=60,$(BASE_PART_DIR)/views/trb_part.lef $(BASE_PART_DIR)/6_final.gds))
 
 signoff-trb_top-r13: r13 base12-part signoff-trb_part-base12
 	signoff run signoff/trb_top_r13.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -57,3 +57,14 @@ proc spare_anchors {block} {
     }
     return $anchors
 }
+
+# Legalize the groups with a wider reach where a level asks for it
+# In release 1.3's top the south-east strip beside the register files is
+# full, and two flip-flops of its group found no free site within the
+# legalizer's default 27 um
+if {[info exists ::env(SPARES_MAX_DISPLACEMENT)] && [llength [info commands stock_detailed_placement]] == 0} {
+    rename detailed_placement stock_detailed_placement
+    proc detailed_placement {args} {
+        stock_detailed_placement -max_displacement $::env(SPARES_MAX_DISPLACEMENT) {*}$args
+    }
+}
