@@ -24,7 +24,7 @@ ROUTE_LIB := $(FLOW_LIB) flow/lib/route.tcl
 UNMATCHED := 'WARNING STA-[0-9]+\] [a-z ]+ .[^ ]+. not found'
 
 .PHONY: all flow platform check-withdrawn check-floorplan check-vt check-scan check-reset latency \
-	check-flat check-clock checks check-faults signoff signoff-trb_part signoff-trb_top handoff clean-flow \
+	check-flat check-clock checks check-faults-common check-faults signoff signoff-trb_part signoff-trb_top handoff clean-flow \
 	trb_part trb_part-synth trb_part-floorplan trb_part-place trb_part-abstract \
 	trb_part-cts trb_part-grt trb_part-drt trb_part-eco trb_part-final trb_part-gds \
 	trb_top trb_top-synth trb_top-floorplan trb_top-place \
@@ -201,22 +201,25 @@ check-clock:
 
 checks: check-withdrawn check-vt check-floorplan check-scan check-reset latency check-flat check-clock
 
-# Each own check on its bad input
-check-faults:
+# Each own check on its bad input: the cases that need no layout, then
+# those on release 1.0's levels and ECO 1's copy
+check-faults-common:
 	@echo "checks: each must fail on its bad input"
 	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.v
 	! tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_sram.def
 	! tclsh scripts/check_vt.tcl tests/cases/vt_slvt_share.v
 	! scripts/latency.sh --log tests/cases/latency_over.txt
 	! scripts/latency.sh --log tests/cases/latency_missing.txt
-	! tests/cases/scan_broken_chain.sh $(PART_DIR)/6_final.v
 	! tests/cases/reset_x_unreset.sh +no_reset
 	! tests/cases/reset_x_unreset.sh +ref_unknown
+	! tests/cases/handoff_missing_latency.sh
+
+check-faults: check-faults-common
+	! tests/cases/scan_broken_chain.sh $(PART_DIR)/6_final.v
 	! tests/cases/flat_missing_spef.sh
 	! tests/cases/flat_missing_part.sh
 	! tests/cases/clock_late_partition.sh
 	! tests/cases/late_ack_lost.sh
-	! tests/cases/handoff_missing_latency.sh
 
 # Sign-off of the delivered release's levels (release 1.3: the partition base
 # and the top laid out again), then the project's own checks, the mutant
@@ -232,7 +235,7 @@ signoff-trb_top: trb_top
 	signoff run signoff/trb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-trb_part-base12 signoff-trb_top-r13
-	$(MAKE) -j1 checks-r13 check-faults check-faults-base12 proofs
+	$(MAKE) -j1 checks-r13 check-faults-r13 check-faults-base12 proofs
 	$(MAKE) -j1 handoff-1.3
 
 # Hand-off views: release 1.1 takes the top from ECO 1, and release 1.0's

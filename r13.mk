@@ -14,7 +14,7 @@ R13_ENV := BLOCK=trb_top BUILD_DIR=$(R13_ROUTE_DIR) VIEW_DIR=$(PART_DIR)/views
 r13_rtl = $$(jq -r '.files | join(" ")' $(R13_DESIGN))
 
 .PHONY: r13 r13-src r13-synth r13-floorplan r13-place r13-cts r13-grt r13-drt r13-eco r13-final \
-	r13-base-spares r13-base-final r13-base-gds r13-base-abstract signoff-trb_top-r13 checks-r13 handoff-1.3
+	r13-base-spares r13-base-final r13-base-gds r13-base-abstract signoff-trb_top-r13 checks-r13 check-faults-r13 handoff-1.3
 
 r13: r13-base-gds r13-base-abstract
 
@@ -69,6 +69,14 @@ checks-r13: r13 base12-part
 	@set -o pipefail; scripts/latency.sh -d $(R13_DESIGN) | tee build/checks/latency_r13.txt
 	@scripts/flat_timing.sh --top-dir $(R13_DIR) --part-dir $(BASE_PART_DIR) --out build/sta/flat_r13
 	@scripts/clock_tree.sh --top-dir $(R13_DIR) --part-dir $(BASE_PART_DIR) --out build/sta/clock_r13
+
+# Each own check on its bad input, on release 1.3's levels and copy
+check-faults-r13: check-faults-common r13 base12-part r13-src
+	! tests/cases/scan_broken_chain.sh $(BASE_PART_DIR)/6_final.v
+	! env TOP_DIR=$(R13_DIR) PART_DIR=$(BASE_PART_DIR) tests/cases/flat_missing_spef.sh
+	! env TOP_DIR=$(R13_DIR) PART_DIR=$(BASE_PART_DIR) tests/cases/flat_missing_part.sh
+	! tests/cases/clock_late_partition.sh --top-dir $(R13_DIR) --part-dir $(BASE_PART_DIR)
+	! env DESIGN=$(R13_DESIGN) tests/cases/late_ack_lost.sh
 
 # Hand-off views of release 1.3, or nothing when a view or the passing
 # latency report of checks-r13 is missing

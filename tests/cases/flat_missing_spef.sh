@@ -8,12 +8,15 @@ cd "$(dirname "$0")/../.."
 case_dir=build/sta/cases/flat_missing_spef
 
 # Link the routed files of both levels, all but the partition's SPEF
+# TOP_DIR and PART_DIR name the levels' folders (release 1.0's by default)
+top_dir=${TOP_DIR:-build/trb_top}
+part_dir=${PART_DIR:-build/trb_part}
 rm -rf "$case_dir"
 mkdir -p "$case_dir/trb_top" "$case_dir/trb_part"
-for file in build/trb_top/6_final.v build/trb_top/6_final*.spef build/trb_part/6_final.v; do
-    level=$(basename "$(dirname "$file")")
-    [ -e "$file" ] && ln -s "$(realpath "$file")" "$case_dir/$level/"
+for file in "$top_dir"/6_final.v "$top_dir"/6_final*.spef; do
+    [ -e "$file" ] && ln -s "$(realpath "$file")" "$case_dir/trb_top/"
 done
+[ -e "$part_dir/6_final.v" ] && ln -s "$(realpath "$part_dir/6_final.v")" "$case_dir/trb_part/"
 echo "flat_missing_spef: every SPEF of the partition left out"
 
 # Run the check on the routed stage

@@ -4,10 +4,10 @@
 # This case exits 1 only when the acquire run fails on a word that was never
 # sent, so that make runs it negated. A pass, or a failure for another
 # reason, exits 0 and so fails the make line. It needs the copy of ECO 1
-# (make eco1-src).
+# (make eco1-src), or the patched copy that DESIGN names.
 cd "$(dirname "$0")/../.."
 case_dir=build/tb/cases/late_ack_lost
-design=build/eco1/trb_top.json
+design=${DESIGN:-build/eco1/trb_top.json}
 if [ ! -e "$design" ]; then
     echo "late_ack_lost: $design is missing, run make eco1-src first"
     exit 0
