@@ -26,18 +26,22 @@ base12-part: base12-part-gds base12-part-abstract
 
 base12-top: base12-top-gds base12-top-abstract base12-top-map
 
-# Spare groups, final database, GDS and views of a level: $(1) stage prefix,
-# $(2) block, $(3) stage of the start database, $(4) start database, $(5) base
-# folder, $(6) extra inputs, $(7) extra environment, $(8) extra LEFs and GDS
-# for the merge
-define base_stages
+# Spare groups of a level: $(1) stage prefix, $(2) block, $(3) stage of the
+# start database, $(4) start database, $(5) base folder, $(6) extra inputs,
+# $(7) extra environment
+define spare_stage
 $(1)-spares: $(3)
 	@$$(STAGE) --name $(1)-spares --stamp $(5)/5_3_eco.hash --log $(5)/5_3_eco.log \
 	    --inputs "$(4) $(6) flow/spares.tcl flow/$(2)/spares.tcl flow/lib/eco.tcl flow/$(2)/setup.tcl flow/$(2)/route.tcl $$(ROUTE_LIB)" \
 	    --outputs $(5)/5_3_eco.odb \
 	    -- env BLOCK=$(2) BUILD_DIR=$(5) $(7) SPARES_START=$(4) SPARES_OUT=$(5)/5_3_eco.odb openroad -no_init -exit flow/spares.tcl
+endef
 
-$(1)-final: $(1)-spares
+# Final database, GDS and views of a level from $(5)/5_3_eco.odb: $(1) stage
+# prefix, $(2) block, $(3) stage that writes the database, $(5) folder, $(6)
+# extra inputs, $(7) extra environment, $(8) extra LEFs and GDS for the merge
+define layout_stages
+$(1)-final: $(3)
 	@$$(STAGE) --name $(1)-final --stamp $(5)/6_final.hash --log $(5)/6_final.log \
 	    --inputs "$(5)/5_3_eco.odb $(6) flow/final.tcl flow/lib/extract.tcl flow/lib/outline.tcl flow/trb_top/setup.tcl flow/$(2)/setup.tcl flow/$(2)/route.tcl constraints/$(2).func.sdc $$(ROUTE_LIB)" \
 	    --outputs "$(5)/6_final.odb $(5)/6_final.def $(5)/6_final.v $(5)/6_final.spef" --fail-on $$(UNMATCHED) \
@@ -56,6 +60,13 @@ $(1)-abstract: $(1)-final
 	    -- bash -c 'for corner in SS TT FF; do \
 	        BLOCK=$(2) BUILD_DIR=$(5) $(7) CORNER=$$$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; \
 	    done'
+endef
+
+# Spare groups, final database, GDS and views of a level, with the arguments
+# of spare_stage and $(8) extra LEFs and GDS for the merge
+define base_stages
+$(call spare_stage,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+$(call layout_stages,$(1),$(2),$(1)-spares,,$(5),$(6),$(7),$(8))
 endef
 
 $(eval $(call base_stages,base12-part,trb_part,trb_part-final,$(PART_DIR)/6_final.odb,$(BASE_PART_DIR),,,))
