@@ -44,6 +44,29 @@ power grid; ECO 1 moved no cell of T16.
 
 Open items and their figures are listed under Open items below.
 
+Release 1.3 repairs four defects of the earlier releases at the ports, each
+a row of the design review. Take a release that carries one only if your
+system never meets its case:
+
+==========================================================  ====  ====  ====  ====
+Defect (review row)                                         1.0   1.1   1.2   1.3
+==========================================================  ====  ====  ====  ====
+A hit decided as a period ends is lost when its subcarrier  no    no    yes   no
+already has a counted hit, so a period can pass without a
+transfer (G1)
+Two period checks fewer than four cycles apart: the second  yes   yes   yes   no
+update overwrites the first (G2)
+After a refclk reset in mid-handshake, tune_req rises       yes   yes   yes   no
+while tune_ack is still high and takes it as the answer
+(G3)
+A refclk reset of one cycle inside a clk reset sends        yes   yes   yes   no
+tune_word 000000 (G4)
+==========================================================  ====  ====  ====  ====
+
+The runs that show G2 to G4 were made on release 1.2's RTL. Releases 1.0
+and 1.1 have the same update pipeline, request register and refclk side,
+which neither ECO changes.
+
 Layout and pins
 ---------------
 
@@ -504,11 +527,13 @@ final DEF and fails on any instance of the withdrawn shape.
 Hand-off views
 --------------
 
-``make handoff`` builds any stage of either level that is out of date, which can
-take hours, and then copies the views of release 1.1 to build/handoff: the
-partition's, and the top's from the database of ECO 1 (build/eco1).
-``make handoff-1.0`` copies release 1.0's views, with the top from T16's
-database, to build/handoff-1.0. Both run scripts/handoff.sh, which checks
+``make handoff-1.3`` builds any stage of either level that is out of date,
+which can take hours, and then copies the views of release 1.3 to
+build/handoff-1.3: the partition base's (build/base12/trb_part) and the top's
+(build/r13). ``make handoff`` copies release 1.1's views, with the top from
+the database of ECO 1 (build/eco1), to build/handoff, and ``make
+handoff-1.0`` release 1.0's, with the top from T16's database, to
+build/handoff-1.0. All run scripts/handoff.sh, which checks
 every file of the table below, the setup script and the latency report
 before it copies any of them. It names each one that is missing or empty,
 and a latency report that does not end with its PASS line, and then stops
@@ -609,14 +634,16 @@ Other checks
 ==================================  ==========================================================
 Command                             What it checks
 ==================================  ==========================================================
-``make check-withdrawn``              no fakeram_256x64 in any netlist or DEF of either level
-``make check-scan``                   a flush through each chain of both routed netlists
-``make check-reset``                  no control output unknown after reset (four-state Icarus)
-``make check-flat``                   setup and hold of both levels timed flat, all corners
-``make check-clock``                  insertion and skew over the flops of both levels
-``make checks``                       all of the above with the SLVT share and floorplan checks
-``make checks-eco1``                  the same checks on the ECO'd top (build/eco1) with the
+``make check-withdrawn``            no fakeram_256x64 in any netlist or DEF of either level
+``make check-scan``                 a flush through each chain of both routed netlists
+``make check-reset``                no control output unknown after reset (four-state Icarus)
+``make check-flat``                 setup and hold of both levels timed flat, all corners
+``make check-clock``                insertion and skew over the flops of both levels
+``make checks``                     all of the above with the SLVT share and floorplan checks
+``make checks-eco1``                the same checks on the ECO'd top (build/eco1) with the
                                     partition, and reset and latency on the patched RTL
+``make checks-r13``                 the same checks on release 1.3's top (build/r13) with the
+                                    partition base, and reset and latency on its RTL
 ==================================  ==========================================================
 
 Open items

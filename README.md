@@ -23,6 +23,73 @@ runs/images/trb_top_eco1_route.png is a larger picture, and
 runs/images/trb_top_eco1.png shows ECO 1's cells in red among the channels'
 logic.
 
+## Release 1.3
+
+Release 1.3 repairs four defects of release 1.2 that directed runs at
+trb_top's ports showed (review rows G1 to G4 in doc/design_review.rst). Its
+RTL is release 1.0's with eco/trb_eco1.patch, eco/trb_eco2.patch and
+eco/trb_eco3.patch applied in that order to a copy (`make r13-src`,
+build/r13/src). The interface document, the reference model and the
+top-level testbench of that copy follow the repaired rules.
+
+| Defect (review row) | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|
+| A hit decided in the cycle that ends a period is lost when its subcarrier already has a counted hit, so a period with a hit can pass without an update (G1) | no | no | yes | no |
+| Two period checks fewer than four cycles apart: the second update overwrites the first (G2) | yes | yes | yes | no |
+| After a refclk reset in mid-handshake, tune_req rises while tune_ack is still high and takes it as the answer (G3) | yes | yes | yes | no |
+| A refclk reset of one cycle inside a clk reset sends tune_word 000000 (G4) | yes | yes | yes | no |
+
+The runs that show G2 to G4 were made on release 1.2's RTL. Releases 1.0
+and 1.1 have the same update pipeline, request register and refclk side,
+since neither ECO changes them. doc/integration.rst gives the same table.
+
+The repairs:
+
+- A hit counts in the period in which it reports. u_acquisition sums each
+  cycle's errors twice as the hits are decided, without the subcarriers
+  that have a counted hit and with every TRACK hit, and u_loop takes the
+  second sum in the cycle after a period end, when the new period's counted
+  flags are clear. The counted flags are cleared at each period end. No gate
+  of the period end loads the pair sums (row F5).
+- An update read one or two cycles after the one before takes that update's
+  θ, ē and ι as they are formed, so updates whose period checks are one,
+  two or three cycles apart apply in order (Schedule of an estimate).
+- The refclk side raises tune_req only from a sampled-low tune_ack, and its
+  reset counts tune_ack as high.
+- A reset of both domains clears only the request. The word register has no
+  reset and takes a word only as a request rises.
+
+The interface document of release 1.3 also states nine behaviours at the
+ports that it had left open or stated wrongly: when the new peak is held,
+which state a phase word uses against an update, when the update of an
+ENABLE clear is read and held, the cycle in which a first window is armed,
+that unlisted data bits are ignored, that a reset raises no status event,
+bit 6 of a status packet before any symbol, the marker's index modulo 4,096,
+and what a free slot every 4,096 beats delivers.
+
+The bench has sign-off's limit of twelve runs (eco/trb_eco3.runs): the
+eight single runs of release 1.2, its four fit runs made as four rounds of
+one run, and period_end_hit, close_updates and tune_resets (the last makes
+ref_reset_ack and then short_ref_reset, each from a restart). Every round
+of a merged run gives the same log, line for line, as the separate run.
+Run with the bench of release 1.3, period_end_hit, close_updates and
+tune_resets fail on release 1.2's RTL and pass on release 1.3's, as do
+skews, edges and reset_ref, whose checks now follow the repaired rules:
+
+| Run | On release 1.2's RTL |
+|---|---|
+| period_end_hit | tuning word 80006c applies mean error 4, but the 2 counted hits of the period that ended in cycle 25639, with error sum 57, give 28 |
+| close_updates | tuning port differs from the model at refclk cycle 3288: tune_word 801860, model 802040 |
+| tune_resets, first part | tune_req rises at refclk cycle 1926, on the first edge after a refclk reset, before any edge has sampled tune_ack low |
+| short_ref_reset alone | tune_req rises with tune_word 000000, which is no T that the loop made |
+
+Mutants of the repaired checks fail their runs: errors of a hit decided as
+a period ends left out, the forwarding left out for a gap of one or two
+cycles, θ alone stale, the reset value of the sampled tune_ack, and the word
+register cleared in a reset of both domains.
+
+STATUS_R13
+
 ## Targets and results
 
 Release 1.1 is release 1.0's partition (P13) with the top after ECO 1
@@ -215,6 +282,41 @@ one checkout has not been run.
 
 These were found in runs or by reading and are not fixed yet:
 
+- Release 1.3's bench restarts the design between the rounds of fit and the
+  two parts of tune_resets by both resets, which leave the word register,
+  the pilot and deskew memories and every flop without a reset as they
+  were, where a run from time zero starts them at zero. A defect that shows
+  only from that state could pass a later round. A failing round also ends
+  the run, so on release 1.2's RTL the second part of tune_resets is not
+  reached (run alone, as short_ref_reset, it fails there).
+- The bench's variables are set at time zero by one task, with the run
+  waiting for it, because Verilator 5.046 replaced counters that other
+  processes update by their start values when they were set in their
+  declarations. The same pattern elsewhere could be compiled wrongly without
+  a sign.
+- In short_ref_reset a cleared word register is seen only when the clk reset
+  starts 13 to 15 cycles after the refclk reset is placed, so the run moves
+  the fall of rst_n over 11 rounds and fails if none reaches it. Another
+  phase of refclk against clk could move that window.
+- close_updates makes its close period checks from two estimates. A pair in
+  which an ENABLE clear makes one of the checks (the case of review row G2)
+  is not run. Its θ check takes one hit after each pair.
+- The check that every word at tune_word is a T of the loop takes the T
+  values from the model, so an error shared by the model and the RTL would
+  pass it; the mean, integrator and θ checks do not depend on the model.
+- The formal tasks of release 1.3 (top_clear_r13, top_pass_r13,
+  top_load_r13) keep trb_tune as a black box, so they do not cover the
+  handshake repair, and their fault cases are the earlier releases' reset
+  faults.
+- That releases 1.0 and 1.1 carry G2 to G4 is read from their RTL, which
+  has the same update pipeline, request register and refclk side; the runs
+  were made on release 1.2's RTL only.
+- The refclk chain's scan input, scan_in[19] on the north edge between
+  u_part0 and u_part1, feeds the chain's first flop at the north-east corner,
+  so its repair buffers lie over u_part1 until the legalizer moves them up
+  to 100 µm (runs/r13.rst). The spare flip-flops of the south-east strip's
+  group likewise needed a reach of 60 µm.
+
 - eco/eco2_check.py compares the edited netlist with the patched
   synthesis by random simulation, and it called T16-e2f equal where
   sign-off's equiv found two bits of a pair sum different: synthesis had
@@ -323,7 +425,8 @@ build/eco1.
 | `make ci` | the checks of continuous integration (`.ci/run` calls it) |
 | `make trb_part` | the partition from RTL to GDS, with its views for the top |
 | `make trb_top` | the top from RTL to GDS on the partition's views, with its own views |
-| `make signoff` | both levels and ECO 1 from a clean checkout, `signoff run` of the partition, the top and the ECO'd top, the project's checks on both tops, the mutant proofs and the hand-off views of release 1.1 (`make -j2 signoff` signs the partition off while the top is built) |
+| `make signoff` | release 1.3 from a clean checkout: the partition and its base with spare groups, the top laid out again from the patched RTL with its spare groups, `signoff run` of the partition base and of the top, the project's checks on the top over the partition base, every own check on its bad input, the mutant proofs and the hand-off views of release 1.3 (`make -j2 signoff THREADS=10` signs the partition base off while the top is built) |
+| `make r13-src`, `make r13`, `make signoff-trb_top-r13`, `make checks-r13`, `make handoff-1.3` | release 1.3: the three patches applied to a copy (build/r13/src), the top from that RTL to GDS on the partition's views with spare groups timed against the partition base's views (build/r13), its sign-off (signoff/trb_top_r13.toml), the project's checks on it over the partition base, and its hand-off in build/handoff-1.3 |
 | `make eco1` | ECO 1: the patch applied to a copy, synthesized, and its cones edited into T16's final database, repaired, with GDS and views (build/eco1) |
 | `make signoff-trb_top-eco1` | `signoff run` of the ECO'd top (signoff/trb_top_eco1.toml) |
 | `make checks-eco1` | the project's checks on the ECO'd top with the partition |
@@ -344,7 +447,14 @@ build/eco1.
 
 The build folder is build/. Every stage keeps a database and reruns only when
 the content of its inputs changes. THREADS sets the threads of every stage
-(8 unless given); runs repeat exactly only at the same count.
+(8 unless given) but the partition base's spare stage, which P13-base12 was
+routed on and which keeps two; runs repeat exactly only at the same count,
+and the layouts of the records were made with THREADS=10.
+
+ECO 2's metal stages (eco2.mk, eco/eco2_*) built release 1.2's top T16-e2j at
+commit 08d326e. Release 1.3 lays its top out again and needs neither them
+nor ECO 1's cone stages (eco.mk, eco/cones.py, eco/edit.tcl); they stay in
+the tree and run at that commit, outside `make signoff` and CI.
 
 The project needs these tools, as installed on the build machine: the
 sign-off command `signoff` (version 1.6d, the project's sign-off, without
