@@ -21,26 +21,23 @@ made them, as listed in the table of runs (Runs).
 Status
 ------
 
-Release 1.1 is release 1.0's partition (P13) with the top after ECO 1
-(T16-eco1), a functional ECO on T16's routed database that changes when
-tuning words are sent (see refclk and the tuning handshake below). Release
-1.0's partition and top were rebuilt from an empty build folder and gave the
-same figures, and the ECO ran on that build, as runs/eco1.rst describes.
-Every level is signed off, also by ``signoff run --release``.
+Release 1.3 is the partition of release 1.2 (P13-base12, P13 with spare
+groups) with a top laid out again from the repaired RTL (T17, with its own
+spare groups). It changes no port, pin or outline of either level, and the
+behaviour at the ports only where the table below shows a repaired defect.
 
-===========  ========  ==========================  ===================================================
-Level        Run       Sign-off                    Timing
-===========  ========  ==========================  ===================================================
-trb_part     P13       SIGNOFF PASS (27 checks)    setup +6.1 ps at SS, hold +3.3 ps (worst mode and
-                                                   corner)
-trb_top      T16-eco1  SIGNOFF PASS (30 checks)    setup +4.8 ps at SS, hold +4.1 ps (worst mode and
-                                                   corner)
-===========  ========  ==========================  ===================================================
+===========  ==========  ==========================  ===================================================
+Level        Run         Sign-off                    Timing
+===========  ==========  ==========================  ===================================================
+trb_part     P13-base12  SIGNOFF PASS, --release     setup +3.2 ps at SS, hold +4.0 ps (worst mode and
+                         (30 checks)                 corner)
+trb_top      T17         SIGNOFF FAIL (ir only)      setup +2.9 ps at SS, hold +3.7 ps (worst mode and
+                                                     corner)
+===========  ==========  ==========================  ===================================================
 
 The clock and flat-timing figures below come from the project's checks on
-T16-eco1 with P13, which equal T16's. The layout figures (channels, pin
-spans) were read on T11, whose floorplan differs from T16's only in its
-power grid; ECO 1 moved no cell of T16.
+release 1.1 (T16-eco1 with P13); those of release 1.3 (T17 with
+P13-base12) are in the README, with the same floorplan, pins and channels.
 
 Open items and their figures are listed under Open items below.
 
@@ -649,7 +646,11 @@ Command                             What it checks
 Open items
 ----------
 
-No sign-off item is open. Release 1.1 was not built by one ``make signoff``
+Release 1.3's top misses the static IR limit on VDD: 1.33% (9.29 mV)
+against 1.0% on the outermost rails of the row channel above u_part2, where
+u_part2's clock driver and a cluster of wire repeaters stand (signoff/pending,
+runs/r13.rst). Every other check of both levels passes, with --release.
+Release 1.1 has no open sign-off item. Release 1.1 was not built by one ``make signoff``
 from a clean checkout: release 1.0's levels were rebuilt by one command from
 an empty build folder, and ECO 1's stages, sign-off and checks ran after it
 in the same folder. The margins that are thinnest, and worth watching when

@@ -107,4 +107,92 @@ every standard-cell load pin above 300 ps at SS with a BUFx8 halfway:
    eco: 5 repeaters for slew
    eco: 10 nets to route again
 
-RESULTS_T17
+Sign-off and checks
+-------------------
+
+The partition base, rebuilt on the same empty build folder (``make
+trb_part THREADS=10``, then ``make base12-part THREADS=2``), gave SIGNOFF
+PASS with ``signoff run signoff/trb_part_base12.toml --release`` (30
+checks; record 18 of 18 within 2% of P13-base12's figures of release 1.2;
+runs/signoff_trb_part_base12_release_r13.txt).
+
+On T17, ``signoff run signoff/trb_top_r13.toml --only
+design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,electrical
+--record`` passed all eleven checks and wrote 19 figures to
+runs/signoff.csv (runs/signoff_trb_top_r13_record.txt):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 66 s
+   PASS  slack        36 of 36 items passed, 68 s
+   PASS  power        4 of 4 items passed, 175 s
+   figures: ... synth_cells=18222 die_area_um2=71851 cell_area_um2=3589.1 wire_length_um=4.0551e+05 power_mw=167.48 period_ns=0.9412 setup_slack_ns=0.002899 hold_slack_ns=0.00367 ...
+
+``signoff run signoff/trb_top_r13.toml --release`` then gave SIGNOFF FAIL
+on T17, with 29 checks passing and ir failing
+(runs/signoff_trb_top_r13_release.txt):
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 507 s
+   PASS  mutants      2 of 2 items passed, 1300 s
+   PASS  drc          3 of 3 items passed, 1347 s
+   PASS  record       21 of 21 items passed, 0 s
+   FAIL  ir           1 of 2 items passed, 382 s
+           fail drop/VDD: 1.3271 % (at most 1), 9.29 mV at wire7158 (90.558, 90.99)
+   SIGNOFF FAIL trb_top-r13 (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+VSS reads 0.99% (6.95 mV). ``--only power,ir`` runs of two configurations
+that named the earlier databases read 1.314% on the routed top before the
+spare groups and 1.315% after them, so neither the groups nor the slew ECO
+cause the miss. The drop is local: over the row channel it stays between
+0.4% and 0.95% but for x 80 to 110 µm (1.14% to 1.33%, worst on the channel's
+southern, outermost rails and falling to 0.7% at its centre line) and two
+spots at x 320 to 330 (1.01%) and 350 to 360 µm (1.15%). Sign-off's
+instance powers put 0.34 mW in the three southern rows between x 70 and
+110 µm, where u_part2's clock driver (clkbuf_partition_2, BUFx16f, 15.1 µW)
+stands with about ten BUFx16f repeaters that repair put on long wires
+(wire7146 to wire7210, 6 µW each). Each repeater carries one bit of the
+sample beat from its west port to u_input_stage.beat_data at x of about
+188 µm, so it switches with the sample data in every cycle, and repair put
+them halfway, on the channel's southern rows. The row at y 90.45 µm carries 0.57 mW,
+the most of any channel row, 0.24 mW of it in the clock tree's buffers. T16,
+with the same floorplan and grid, read 0.92% on VDD.
+
+An own probe (scripts/ir_probe.tcl) on T17 with those cells moved four rows
+into the channel gave the same worst drop there, but the probe feeds the
+grid differently from sign-off (its worst node is at a register file, 3.85%)
+and was not taken as evidence either way. No fix was made in this run.
+
+``make checks-r13`` passed on T17 over P13-base12:
+
+=============================  ==========================================================
+Check                          Result
+=============================  ==========================================================
+flat timing, func              setup +2.9 / +160.0 / +220.0 ps, hold +25.3 / +13.3 / +2.9
+                               ps at SS / TT / FF
+flat timing, shift             setup +434.2 / +541.4 / +611.9 ps, hold +25.3 / +13.8 /
+                               +2.9 ps
+clock insertion and skew       341.1 to 419.7 ps (78.6 ps) at SS, 260.9 to 324.5 ps
+                               (63.6 ps) at TT, 216.1 to 271.2 ps (55.1 ps) at FF, over
+                               21,343 flops on clk; refclk 31 flops within 1.3 ps
+scan flush                     20 chains, 1,090 to 1,205 flops on clk and 31 on refclk
+floorplan                      channels 11.832 to 11.904 µm, 748 spare cells in 22
+                               groups, every flop within 55.1 µm of a group centre
+SLVT share                     2.88% of 24,578 logic cells (2.10% in the partition base)
+reset, latency                 9 signals defined; 14 of 16 and 280 of 300 cycles
+=============================  ==========================================================
+
+What limits it
+--------------
+
+The static drop on VDD is over its limit (above), and it is what keeps
+release 1.3 from sign-off. Spreading the sample bits' repeaters and the
+clock buffers over the channel's rows, placing the beat registers nearer
+the sample ports, or more M5 straps on the channel's southern rows are the
+fixes to judge at placement in the next layout. Setup at SS has 2.9 ps of slack on
+the top and 3.2 ps on the partition, and
+hold at FF 2.9 ps when the levels are timed flat, so the margins are as
+thin as release 1.2's. Legalization moved spare cells up to 35 µm, and the
+group centres lie up to 9.0 µm from their anchors (1.3 µm in release 1.2's
+top base). The refclk chain's scan input still crosses u_part1.

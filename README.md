@@ -11,19 +11,24 @@ level, trb_top, with four instances of one hardened partition, trb_part, and
 fakeregfile_32x46 deskew buffers at the top), on the memory release that
 withdrew the 256x64 SRAM.
 
-![Routed top level after ECO 1, run T16-eco1](runs/images/trb_top_eco1_route_small.png)
+![Routed top level of release 1.3, run T17](runs/images/trb_top_r13_route_small.png)
 
-The routed top level of release 1.1 (run T16-eco1), drawn from its GDS with
-the partitions' GDS merged in (M3 green, M4 red, M5 blue). u_part0 and
+The routed top level of release 1.3 (run T17), drawn from its GDS with the
+partition base's GDS merged in (M3 green, M4 red, M5 blue). u_part0 and
 u_part1 stand in the north row and u_part2 and u_part3, mirrored, in the
 south row, with the central channel between them. The sample pins are on the
 west edge, and the eight deskew register files stand in two groups of four
 on the east edge, either side of the channel's mouth.
-runs/images/trb_top_eco1_route.png is a larger picture, and
-runs/images/trb_top_eco1.png shows ECO 1's cells in red among the channels'
-logic.
+runs/images/trb_top_r13_route.png is a larger picture. The pictures of
+release 1.1's top (runs/images/trb_top_eco1_route.png and
+runs/images/trb_top_eco1.png, ECO 1's cells in red) are kept with its
+record.
 
 ## Release 1.3
+
+Release 1.3 is not signed off yet: its top, T17, misses the static IR limit
+on VDD (1.33% against 1.0%), and every other check of both its levels
+passes (below). Release 1.1 remains the last release signed off in full.
 
 Release 1.3 repairs four defects of release 1.2 that directed runs at
 trb_top's ports showed (review rows G1 to G4 in doc/design_review.rst). Its
@@ -73,8 +78,9 @@ one run, and period_end_hit, close_updates and tune_resets (the last makes
 ref_reset_ack and then short_ref_reset, each from a restart). Every round
 of a merged run gives the same log, line for line, as the separate run.
 Run with the bench of release 1.3, period_end_hit, close_updates and
-tune_resets fail on release 1.2's RTL and pass on release 1.3's, as do
-skews, edges and reset_ref, whose checks now follow the repaired rules:
+tune_resets fail on release 1.2's RTL and pass on release 1.3's. skews,
+edges and reset_ref, whose checks now follow the repaired rules, fail on
+release 1.2's RTL too. The first error lines on release 1.2:
 
 | Run | On release 1.2's RTL |
 |---|---|
@@ -83,14 +89,95 @@ skews, edges and reset_ref, whose checks now follow the repaired rules:
 | tune_resets, first part | tune_req rises at refclk cycle 1926, on the first edge after a refclk reset, before any edge has sampled tune_ack low |
 | short_ref_reset alone | tune_req rises with tune_word 000000, which is no T that the loop made |
 
-Mutants of the repaired checks fail their runs: errors of a hit decided as
-a period ends left out, the forwarding left out for a gap of one or two
-cycles, θ alone stale, the reset value of the sampled tune_ack, and the word
-register cleared in a reset of both domains.
+Scratch copies of the repaired RTL with one repair undone each fail these
+runs (the copies were not kept): errors of a hit decided as a period ends
+left out, the forwarding left out for a gap of one or two cycles, θ alone
+stale, the reset value of the sampled tune_ack, and the word register
+cleared in a reset of both domains.
 
-STATUS_R13
+Layout and sign-off of release 1.3 (runs/r13.rst):
+
+- The partition is P13-base12, rebuilt on an empty build folder. `signoff
+  run --release` of signoff/trb_part_base12.toml gives SIGNOFF PASS with 30
+  checks, its 18 recorded figures within 2% of release 1.2's
+  (runs/signoff_trb_part_base12_release_r13.txt).
+- The top, T17, went through the top's flow on P13's views (setup WNS +3.6
+  ps at SS after the eco stage), took its 22 spare groups, timed against
+  P13-base12's views, and then five repeaters of a routed slew ECO: one
+  118 µm wire from the sample port to u_input_stage.beat_data[163] gave
+  368 ps at SS against 320 ps (flow/eco_slew.tcl). Its placement and its
+  spare groups needed a wider legalization reach, on the refclk chain's scan
+  input over u_part1 and beside the register files.
+- `signoff run signoff/trb_top_r13.toml --only
+  design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,electrical
+  --record` passes all eleven checks on T17 (setup +2.9 ps at SS, hold
+  +3.7 ps, 167.48 mW) and recorded its 19 figures in runs/signoff.csv
+  (runs/signoff_trb_top_r13_record.txt).
+- `signoff run signoff/trb_top_r13.toml --release` on T17 gives SIGNOFF
+  FAIL: 29 checks pass (drc, lvs, gatesim 24 of 24, bench, coverage,
+  mutants, equiv, crossings, clocks, slack, electrical and record 21 of 21
+  among them), and ir fails on VDD, 1.33% (9.29 mV) against 1.0%, on the
+  outermost rails of the row channel above u_part2, where u_part2's clock
+  driver and a cluster of BUFx16f repeaters of the sample bits stand; VSS
+  is 0.99%
+  (runs/signoff_trb_top_r13_release.txt). The routed top before its spare
+  groups and slew ECO already read 1.31%, so the placement of T17 is the
+  cause. The miss stands in signoff/pending, and release 1.3 is not signed
+  off.
+- `make checks-r13` passes on T17 over P13-base12: flat timing +2.9 ps
+  setup at SS and +2.9 ps hold at FF, insertion 419.7 ps and skew 78.6 ps at
+  SS, 20 chains flushed, floorplan and spare distribution, SLVT 2.88%,
+  withdrawn SRAM, reset, latency 14 of 16 and 280 of 300 cycles.
+- `make proofs` passes with 19 proofs (top_clear_r13, top_pass_r13 and
+  top_load_r13 among them), each failing on its fault case.
+
+CI (`make ci`) now checks release 1.3 in place of release 1.1: the function
+checks, `--early`, the reset and latency runs and the proofs of its top.
+`make signoff` builds release 1.3: the partition, its base, the top from the
+patched RTL, their sign-off, `make checks-r13`, every own check on its bad
+input, the proofs and the hand-off (build/handoff-1.3). That one command has
+not been run from a clean checkout; the build named above ran its stages
+one target at a time, and `make handoff-1.3` wrote the views of T17 and
+P13-base12 there.
 
 ## Targets and results
+
+Release 1.3 is the partition base P13-base12 of release 1.2 with the top
+laid out again from the repaired RTL (run T17, runs/r13.rst). Its figures
+come from the stages of commit ab11ad1: the partition by `make trb_part
+THREADS=10` and `make base12-part THREADS=2`, then `make r13 THREADS=10`,
+in one build folder that started empty.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, partition | 941.2 ps at SS | setup +3.2 ps at SS, hold +4.0 ps (worst mode and corner) | P13-base12, signoff --release |
+| Clock, top | 941.2 ps at SS | setup +2.9 ps at SS, hold +3.7 ps (worst mode and corner) | T17, signoff |
+| Clock, flat | 941.2 ps at SS | setup +2.9 ps at SS, hold +2.9 ps at FF; met in both modes at every corner | T17 and P13-base12, checks-r13 |
+| Insertion across levels | 595 ps from clk to every flop | 419.7 ps at SS | T17 and P13-base12, checks-r13 |
+| Skew across levels | 100 ps | 78.6 ps at SS, 63.6 ps at TT, 55.1 ps at FF | T17 and P13-base12, checks-r13 |
+| Clock tree, top | | 355.1 ps mean latency, 59.0 ps skew, 34.5 ps port skew (limit 47.1) | T17, signoff clocks |
+| Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench of release 1.3 |
+| Tracking update | every 4,096 symbols | 4,096 | signoff bench of release 1.3 |
+| Tuning transfers of consecutive periods with hits | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,104 in the acquire run, across an edge miss with the longest handshake; period_end_hit holds its faded-pilot case to the bound (a scratch variant of that run gave 8,194 on release 1.2's RTL) | signoff bench of release 1.3 |
+| Mean error of an update | within 1 of the mean of the counted hits (Interface, Loop) | 1 (loop_mean_excess_lsb) | signoff bench of release 1.3 |
+| Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | checks-r13 (latency) |
+| Pilot to phase | 300 cycles | 280 in every run | checks-r13 (latency), signoff bench |
+| Partition utilization | 52% | 51.8% (P13), 52.4% with the spare groups | P13 and P13-base12, check-floorplan |
+| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13-base12 and T17, signoff |
+| Top channels | at most 12 µm | 11.832 to 11.904 µm | T17, checks-r13 |
+| SLVT share | at most 25% per level | 2.10% (partition base), 2.88% (top) | P13-base12 and T17, checks-r13 |
+| Withdrawn 256x64 | no instance | none in any netlist or DEF | checks-r13 |
+| Static IR drop | 1.0% per level | 0.51% (partition base); 1.33% VDD (missed, signoff/pending), 0.99% VSS (top) | P13-base12 and T17, signoff ir |
+| Power | | 25.8 mW (partition base), 167.5 mW (top with four partitions) on the workload at TT | P13-base12 and T17, signoff power |
+| DRC | none beyond a stock block's | 0 at both levels | P13-base12 and T17, signoff drc |
+| Slew, capacitance | Liberty's limits | met at both levels | P13-base12 and T17, signoff electrical |
+| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition), 96.7% and 95.0% (top; survivors 25 and 105, both proved to change no output) | P13-base12 and T17, signoff --release |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 98.4% (top) | P13-base12 and T17, signoff --release |
+| Scan | every chain shifts | 20 chains of the top with the partitions flushed | T17 and P13-base12, checks-r13 |
+| Reset | no control output unknown | 9 signals defined after both resets | checks-r13 on release 1.3's RTL |
+| Cells | at most 52,000 and 22,000 | 44,870 and 18,222 synthesized; 47,844 and 24,532 cells placed | P13-base12 and T17 |
+
+## Targets and results of release 1.1
 
 Release 1.1 is release 1.0's partition (P13) with the top after ECO 1
 (T16-eco1, runs/eco1.rst). The ECO figures come from the stages of commit
@@ -204,8 +291,8 @@ whose bench places the refclk edge of the acquire run,
 (bench_tune_interval_symbols 4,104). Coverage, mutants and the gate-level
 runs were not repeated with that bench.
 
-Release 1.1 has no open sign-off item, and signoff/pending is empty
-(release 1.2's electrical rows went when T16-e2j passed, below).
+Release 1.1 has no open sign-off item. signoff/pending holds one row,
+release 1.3's static IR drop on VDD (above).
 
 ## Release 1.2
 
@@ -273,10 +360,11 @@ THREADS=10`; runs T16-e2a to T16-e2j in runs/eco2.rst).
   `make check-faults-eco2` passes, and `make handoff-1.2` wrote release
   1.2's hand-off (build/handoff-1.2).
 
-Not signed off yet: trb_top-eco2's release run must be repeated on T16-e2j
-now that its figures are recorded (about an hour, most of it drc); nothing
-else of release 1.2 is open. The clean `make signoff` of release 1.2 from
-one checkout has not been run.
+Release 1.2's top T16-e2j passed the full sign-off but has no passing
+release run: the release run was not repeated once T16-e2j's figures were
+recorded, because release 1.3 replaces release 1.2 (review rows G1 to G4).
+Release 1.2's stages build at commit 08d326e, and one `make signoff` of it
+from a clean checkout was never run.
 
 ## Known weaknesses
 
