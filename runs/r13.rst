@@ -155,7 +155,9 @@ stands with about ten BUFx16f repeaters that repair put on long wires
 (wire7146 to wire7210, 6 µW each). Each repeater carries one bit of the
 sample beat from its west port to u_input_stage.beat_data at x of about
 188 µm, so it switches with the sample data in every cycle, and repair put
-them halfway, on the channel's southern rows. The row at y 90.45 µm carries 0.57 mW,
+them halfway, on the channel's southern rows. Between x 70 and 110 µm and
+y 90.4 and 92.7 µm, 127 such repeaters (wire* and place*) draw 0.43 mW of
+the 0.51 mW of that area's 636 cells. The row at y 90.45 µm carries 0.57 mW,
 the most of any channel row, 0.24 mW of it in the clock tree's buffers. T16,
 with the same floorplan and grid, read 0.92% on VDD.
 
