@@ -164,7 +164,30 @@ with the same floorplan and grid, read 0.92% on VDD.
 An own probe (scripts/ir_probe.tcl) on T17 with those cells moved four rows
 into the channel gave the same worst drop there, but the probe feeds the
 grid differently from sign-off (its worst node is at a register file, 3.85%)
-and was not taken as evidence either way. No fix was made in this run.
+and was not taken as evidence either way.
+
+A routed ECO on T17 (a scratch script, not kept) then moved the 285
+repeaters of the sample bits and the 51 clock trunk buffers and register
+file taps that stood within 3 µm of the row channel's edges to its centre
+line, legalized them with every other cell locked and routed the 529
+changed nets again (0 violations). ``--only power,ir,slack,electrical,parasitics``
+on it made things worse:
+
+::
+
+   fail drop/VDD: 1.3484 % (at most 1), 9.44 mV at clkbuf_leaf_61_clk_regs (90.882, 92.07)
+   fail setup/func/SS: -0.09864 ns (at least 0), u_loop.period_ended$_SDFF_PN0_/QN to u_loop.update_sum[16]$_DFF_P_/D; 43 of 8473 endpoints miss
+   fail hold/func/FF: -0.10048 ns (at least 0), u_part0/est_valid[0] to u_acquisition.g_lane[0].est_valid_q$_SDFF_PN0_/D; 389 of 8468 endpoints miss
+   fail slew/func/SS: 56 pins over; worst u_input_stage.beat_data[222]$_DFF_P_/D 0.8218 ns (at most 0.32)
+
+The drop is therefore not a matter of the outermost rails alone: the same
+current a few µm further in drops as much, so it is the current of that
+stretch of the channel against its grid. Moving the trunk buffers upset the
+clock tree's balance, and the moved repeaters lengthened their wires. The
+ECO was dropped, and T17 stays as above. The next layout should spread the
+sample bits' repeaters along the channel (or shorten their wires by the
+beat registers' place) and give that stretch of the channel more grid,
+judged at placement with the probe calibrated against sign-off first.
 
 ``make checks-r13`` passed on T17 over P13-base12:
 

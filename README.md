@@ -122,8 +122,10 @@ Layout and sign-off of release 1.3 (runs/r13.rst):
   is 0.99%
   (runs/signoff_trb_top_r13_release.txt). The routed top before its spare
   groups and slew ECO already read 1.31%, so the placement of T17 is the
-  cause. The miss stands in signoff/pending, and release 1.3 is not signed
-  off.
+  cause. A routed ECO that moved those repeaters and the clock trunk
+  buffers to the channel's centre line read 1.35% and broke setup and hold,
+  and was dropped. The miss stands in signoff/pending, and release 1.3 is
+  not signed off.
 - `make checks-r13` passes on T17 over P13-base12: flat timing +2.9 ps
   setup at SS and +2.9 ps hold at FF, insertion 419.7 ps and skew 78.6 ps at
   SS, 20 chains flushed, floorplan and spare distribution, SLVT 2.88%,
