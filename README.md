@@ -135,9 +135,8 @@ Layout and sign-off of release 1.3 (runs/r13.rst):
 
 CI (`make ci`) now checks release 1.3 in place of release 1.1: the function
 checks, `--early`, the reset and latency runs and the proofs of its top.
-`make -j2 ci THREADS=2` with an empty HOME passed on a clean clone of commit
-ffb6827, whose later commits change only records and documents;
-`.ci/run` itself (three jobs of five threads) was not run.
+`.ci/run` with an empty HOME passed on a clean clone of commit a3bde38 in
+13 minutes; the commit that lands after it changes only the README.
 `make signoff` builds release 1.3: the partition, its base, the top from the
 patched RTL, their sign-off, `make checks-r13`, every own check on its bad
 input, the proofs and the hand-off (build/handoff-1.3). That one command has
