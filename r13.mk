@@ -33,11 +33,13 @@ r13-synth: r13-src platform
 	    --outputs $(R13_ROUTE_DIR)/1_synth.v \
 	    -- env $(R13_ENV) RTL_FILES="$(r13_rtl)" yosys -c flow/synth.tcl
 
+# The row channel's southern rows get a VDD M8 strap of their own
+# (flow/trb_top/floorplan.tcl, CHANNEL_VDD_STRAP)
 r13-floorplan: r13-synth trb_part-abstract
 	@$(STAGE) --name r13-floorplan --stamp $(R13_ROUTE_DIR)/2_floorplan.hash --log $(R13_ROUTE_DIR)/2_floorplan.log \
 	    --inputs "$(R13_ROUTE_DIR)/1_synth.v $(PART_VIEWS) flow/trb_top/floorplan.tcl flow/trb_top/setup.tcl flow/lib/outline.tcl $(FLOW_LIB)" \
 	    --outputs $(R13_ROUTE_DIR)/2_floorplan.odb \
-	    -- env $(R13_ENV) openroad -no_init -exit flow/trb_top/floorplan.tcl
+	    -- env $(R13_ENV) CHANNEL_VDD_STRAP=1 openroad -no_init -exit flow/trb_top/floorplan.tcl
 
 # The refclk chain's scan input wire crosses u_part1 to the north-east
 # corner, and a repair buffer on it fell 89 um from the nearest free row

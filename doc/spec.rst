@@ -331,8 +331,14 @@ pins, and the top's analysis draws the partition's current there, so the two
 drops add up to the whole. The 2% static drop per rail is shared as 1.0%
 inside a partition and 1.0% at the top.
 
-Three parts of the top need straps of their own. The central channel gets
-VSS on its centre line and VDD on both edges from the M8 pattern. One M5 pair
+Four parts of the top need straps of their own. The central channel gets
+VSS on its centre line and VDD on its north edge from the M8 pattern. The
+pattern's VDD strap on its south edge lies over u_part2's edge and halo,
+where the channel's M5 straps end, so it feeds none of the channel's rails,
+and the top of release 1.3 has one more VDD M8 strap (1.6 µm) over the
+channel's southern rows, joined to every M5 and M9 VDD strap that it
+crosses. The tops of releases 1.0 to 1.2 lack it and feed the channel's VDD
+rails from the north edge alone. One M5 pair
 stands in the middle of the rows between the east partitions and the register
 files, which the 5.4 µm pattern would miss, and an M9 pair is centred over the
 register-file column. Each register file draws about 8 mA through M4 pins

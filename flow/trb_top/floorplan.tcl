@@ -229,6 +229,93 @@ add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_row
 add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
+# With CHANNEL_VDD_STRAP = 1, lay one more VDD M8 strap over the row
+# channel's southern rows, with the via stacks of the channel's VSS strap on
+# each VDD M5 strap and M9 strap that it crosses. The pattern's VDD strap on
+# the channel's south edge lies over u_part2's edge and halo, which the
+# channel's M5 straps do not reach, so without it the channel's VDD rails are
+# fed from the strap on its north edge alone, 9 um from the southern rails
+# (T17: 9.29 mV, 1.33%, there; the same database with this strap added read
+# 3.82 mV at worst in the channel). pdngen placed no strap for a second M8
+# stripe of the core grid, whatever its offset, so the strap is drawn here.
+if {[info exists ::env(CHANNEL_VDD_STRAP)] && $::env(CHANNEL_VDD_STRAP)} {
+    # The lowest row above u_part2 and across its width
+    set channel_bottom {}
+    set part_box [[$block findInst [dict get $parts 2]] getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= [$part_box xMin] || [$box xMin] >= [$part_box xMax]} continue
+        if {[$box yMin] > [$part_box yMax] && ($channel_bottom eq "" || [$box yMin] < $channel_bottom)} {
+            set channel_bottom [$box yMin]
+        }
+    }
+    if {$channel_bottom eq ""} {
+        error "floorplan: no row above u_part2 for the channel's VDD strap"
+    }
+    set strap_top [expr {$channel_bottom + [ord::microns_to_dbu $supply_strap_width]}]
+    set strap_y [expr {($channel_bottom + $strap_top) / 2}]
+
+    # The VSS strap over the channel, and the vias of its stacks by their
+    # bottom layer
+    set vss_strap {}
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"
+                && [$box yMin] > [$part_box yMax] && [$box yMax] < [ord::microns_to_dbu $north_y]} {
+                set vss_strap $box
+            }
+        }
+    }
+    if {$vss_strap eq "" || [$vss_strap yMin] < $strap_top + [ord::microns_to_dbu 1.0]} {
+        error "floorplan: no VSS M8 strap in the channel at least 1 um above its VDD strap"
+    }
+    set stack {}
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMin] < [$vss_strap yMin] || [$box yMax] > [$vss_strap yMax]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} continue
+            set bottom [[$via getBottomLayer] getName]
+            if {$bottom in {M5 M6 M7 M8} && ![dict exists $stack $bottom]} {
+                dict set stack $bottom $via
+            }
+        }
+    }
+    if {[lsort [dict keys $stack]] ne {M5 M6 M7 M8}} {
+        error "floorplan: the channel's VSS strap has no via stack from M5 to M9 to copy ([dict keys $stack])"
+    }
+
+    set net [$block findNet VDD]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set die_right [[$block getDieArea] xMax]
+    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M8] 0 $channel_bottom $die_right $strap_top STRIPE
+    set reach [ord::microns_to_dbu 0.2]
+    set m5_stacks 0
+    set m9_vias 0
+    foreach swire [$net getSWires] {
+        if {$swire eq $wire} continue
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$layer eq "M5" && [$box yMin] <= $strap_y - $reach && [$box yMax] >= $strap_y + $reach} {
+                foreach bottom {M5 M6 M7} {
+                    odb::dbSBox_create $wire [dict get $stack $bottom] $x $strap_y STRIPE
+                }
+                incr m5_stacks
+            } elseif {$layer eq "M9" && [$box yMin] <= $channel_bottom && [$box yMax] >= $strap_top} {
+                odb::dbSBox_create $wire [dict get $stack M8] $x $strap_y STRIPE
+                incr m9_vias
+            }
+        }
+    }
+    if {$m5_stacks == 0 || $m9_vias == 0} {
+        error "floorplan: the channel's VDD strap reaches $m5_stacks M5 straps and $m9_vias M9 straps"
+    }
+    puts [format "floorplan: channel VDD strap on M8 from %.3f um, stacks to %d M5 straps and %d M9 straps" \
+        [ord::dbu_to_microns $channel_bottom] $m5_stacks $m9_vias]
+}
+
 # Every rail and pin must reach the straps
 foreach net {VDD VSS} {
     check_power_grid -net $net
