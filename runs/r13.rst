@@ -1,5 +1,5 @@
-Release 1.3: the top laid out again (run T17)
-=============================================
+Release 1.3: the top laid out again (runs T17 and T18)
+=======================================================
 
 Release 1.3 repairs four defects of release 1.2 in the top's RTL (review
 rows G1 to G4). The repairs add gates across the loop's update pipeline and
@@ -207,6 +207,140 @@ floorplan                      channels 11.832 to 11.904 µm, 748 spare cells in
 SLVT share                     2.88% of 24,578 logic cells (2.10% in the partition base)
 reset, latency                 9 signals defined; 14 of 16 and 280 of 300 cycles
 =============================  ==========================================================
+
+T18: a VDD strap over the row channel
+-------------------------------------
+
+The cause
+~~~~~~~~~
+
+The drop map of T17's sign-off run (ir/VDD.voltage.csv), read row by row
+over the channel, falls from 9.3 mV on its southern rails (y 90.45 µm) to
+3.3 mV on its northern rails (y 99.09 µm) in the hot columns, and from
+about 4 to 2 mV elsewhere along it. The grid of T17 (read from its
+database) explains it:
+
+- The channel's M5 straps run from y 90.427 to 99.632 µm.
+- The M8 pattern puts VSS on the channel's centre line (93.165 to 94.765 µm)
+  and VDD on its edges, at 88.13 to 89.73 µm and 98.2 to 99.8 µm. The
+  southern VDD strap lies over u_part2's edge and halo, where the channel's
+  M5 straps do not reach, so it has no via stack to them.
+- So every VDD rail of the channel was fed from the stacks at y 98.9 µm
+  alone, the southern rails 8.5 µm along 0.12 µm M5 straps, while VSS was
+  fed from the centre line. The sample bits' repeaters and the clock
+  buffers in the southern rows drew their current over the longest path.
+
+The probe
+~~~~~~~~~
+
+A scratch copy of T17's final database with one more VDD M8 strap drawn
+over the channel's southern rows (1.6 µm from y 90.43 µm, 74 stacks down to
+the VDD M5 straps and 18 vias up to the VDD M9 straps) was given to
+sign-off's own ir check (``--only ir`` on a configuration that named that
+copy):
+
+::
+
+   PASS  ir           2 of 2 items passed, 183 s
+   drop/VDD: 0.87929 % (at most 1), 6.15 mV at u_deskew1.u_rf.u_regfile (374.452, 149.952)
+   drop/VSS: 0.99257 % (at most 1), 6.95 mV at u_deskew1.u_rf.u_regfile (374.452, 149.184)
+
+The worst VDD node in the channel fell from 9.29 mV to 3.82 mV (at
+clkbuf_partitions, (190.1, 94.77) µm), and the worst of the die moved to
+the register files, as in T16. VSS is unchanged.
+
+The layout
+~~~~~~~~~~
+
+flow/trb_top/floorplan.tcl now draws that strap where CHANNEL_VDD_STRAP is
+set, and r13.mk sets it for release 1.3's floorplan alone. pdngen drew no
+strap for a second M8 stripe of the core grid (offsets 91.25, 92.0 and
+60.0 µm, with and without -nets and -number_of_straps, were tried on a
+scratch floorplan), so the script draws the strap and copies the vias of
+the channel's VSS stacks onto each VDD M5 and M9 strap it crosses:
+
+::
+
+   floorplan: channel VDD strap on M8 from 90.450 um, stacks to 74 M5 straps and 18 M9 straps
+   [INFO PSM-0040] All shapes on net VDD are connected.
+
+``make r13 THREADS=10`` then ran every stage from the floorplan in the same
+build folder (commit 070d154); the partition and its base were up to date.
+Placement gave 20,360 cells as in T17, and global routing ended with no
+overflow (455,184 µm). Detailed routing took 32 minutes and ended with 0
+violations. The eco stage found more to repair than in T17, as the clock
+and signal wires in the channel pass the new stacks' M6 and M7 pads:
+
+::
+
+   eco: extracted route has 22 slew and 0 capacitance misses, hold WNS -6.2 ps
+   eco: extracted route has 15 slew and 0 capacitance misses, hold WNS 2.3 ps
+   eco: 309 threshold-voltage swaps, 0 cells refused
+   eco: extracted route: setup WNS 1.2 ps, TNS 0.0 ps, hold WNS 25.0 ps at SS (functional mode)
+   spares: 748 cells in 22 groups, group centres at most 9.9 um from their anchors
+   eco: 19 load pins above 300.0 ps at SS
+   eco: 19 repeaters for slew
+
+The slew ECO put nine repeaters on the loads of one net (wire10800, 321 to
+322 ps) and five on the sample bits' wires to u_input_stage.beat_data (up
+to 350.6 ps).
+
+M6 fill on the new stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on that layout failed drc with 296 markers of
+M6.AUX.3 ('M6 may not bend'), four at each of the 74 new stacks, and ir
+failed only because the pending row of T17's miss had nothing left to
+cover (both drops passed). pdngen adds to each of its own stacks an M6
+rectangle (DRCFILL) over the pads of the via from M5 (46 x 288 nm) and the
+via to M7 (54 x 266 nm); the copied stacks had only the two pads, which
+cross. flow/trb_top/strap_fill.tcl adds that rectangle to each stack of the
+channel's VDD strap on the routed database, in the stage r13-fill, before
+the final database, GDS and views (build/r13/layout):
+
+::
+
+   strap_fill: M6 fill on 74 via stacks of the VDD strap at y 91.250 um
+
+The rectangle adds only the corners between the two pads, but sign-off's
+routing check on the first filled layout found one M6 wire within spacing of
+a corner (VDD and net5095 at (164.089, 91.073) µm). The stage therefore
+routes again incrementally with every cell locked: the router read that one
+violation and mended it in its third pass (0 violations), moving no cell.
+The floorplan's stacks still lack the fill: a layout that starts again from
+the floorplan gets it from this stage.
+
+Clock skew across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make checks-r13`` on T18 passes every check but the clock tree's: at SS
+the flops of all levels span 328.7 to 437.9 ps after clk, 109.2 ps against
+the 100 ps limit (T17: 341.1 to 419.7 ps). Every top flop after 418.4 ps
+hangs below one branch buffer, clkbuf_5_13_0_clk_regs (BUFx12f at (21.2,
+91.0) µm), whose net reaches 18 leaf buffers between x 66 and 106 µm in the
+channel. Its route took 146 µm of wire in T18 (M6 78 µm, M7 43 µm) and
+126 µm in T17 (M6 86 µm, M7 22 µm): the buffer stands in the row that the
+new stacks cross, and its far leaves took a 136 ps slew at SS. The
+partitions' first flops came 12 ps earlier than in T17.
+
+Two routed ECOs with flow/eco_clock.tcl (the buffer moved, resized to
+BUFx16f, legalized with every other cell locked, and its two nets routed
+again) made it worse, and neither was kept:
+
+=====================================  =====================================================
+Buffer moved to                        Result (flat STA and sign-off's slack and electrical)
+=====================================  =====================================================
+the centre of its loads, (86.9, 95.3)  branch 437 to 451 ps at SS; its input wire took
+µm                                     34.5 ps with a 117 ps slew; hold at FF -18.9 ps on
+                                       17 endpoints (u_part0/est_lag[0] to
+                                       u_acquisition.g_lane[0].error[7])
+the channel's middle rows at the same  far leaves' input slew 449 ps, branch up to 562 ps
+x, (21.3, 95.3) µm                     at SS; setup -107.5 ps, hold -113.1 ps at FF; the
+                                       new route was not traced
+=====================================  =====================================================
+
+flow/eco_clock.tcl stays in the tree outside every stage, set as in the
+second row. T18 is the layout with the M6 fill and without either ECO.
 
 What limits it
 --------------

@@ -4,6 +4,7 @@
 import argparse
 import os
 
+import klayout.db as db
 import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
@@ -12,6 +13,7 @@ parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--layers", default="30/0=#2ca02c,40/0=#d62728,50/0=#1f77b4",
                     help="GDS layer/datatype pairs to show with their colours")
+parser.add_argument("--window", help="x0,y0,x1,y1 in um to draw instead of the whole cell")
 args = parser.parse_args()
 
 platform = os.environ.get("PLATFORM_DIR", "build/flow/platform/asap7")
@@ -42,6 +44,9 @@ while not iterator.at_end():
     iterator.next()
 
 box = view.cellview(index).cell.dbbox()
+if args.window:
+    x0, y0, x1, y1 = (float(value) for value in args.window.split(","))
+    box = db.DBox(x0, y0, x1, y1)
 height = int(args.width * box.height() / box.width())
 view.resize(args.width, height)
 view.zoom_box(box)

@@ -11,15 +11,19 @@ level, trb_top, with four instances of one hardened partition, trb_part, and
 fakeregfile_32x46 deskew buffers at the top), on the memory release that
 withdrew the 256x64 SRAM.
 
-![Routed top level of release 1.3, run T17](runs/images/trb_top_r13_route_small.png)
+![Routed top level of release 1.3, run T18](runs/images/trb_top_r13_route_small.png)
 
-The routed top level of release 1.3 (run T17), drawn from its GDS with the
+The routed top level of release 1.3 (run T18), drawn from its GDS with the
 partition base's GDS merged in (M3 green, M4 red, M5 blue). u_part0 and
 u_part1 stand in the north row and u_part2 and u_part3, mirrored, in the
 south row, with the central channel between them. The sample pins are on the
 west edge, and the eight deskew register files stand in two groups of four
 on the east edge, either side of the channel's mouth.
-runs/images/trb_top_r13_route.png is a larger picture. The pictures of
+runs/images/trb_top_r13_route.png is a larger picture, and
+runs/images/trb_top_r13_channel_t18.png shows M5 (blue) and M8 (orange)
+over the row channel between x 60 and 130 µm in T18, with the VDD strap
+over its southern rows that T17 lacked (runs/images/trb_top_r13_channel_t17.png).
+The pictures of
 release 1.1's top (runs/images/trb_top_eco1_route.png and
 runs/images/trb_top_eco1.png, ECO 1's cells in red) are kept with its
 record.
