@@ -22,7 +22,7 @@ Status
 ------
 
 Release 1.3 is the partition of release 1.2 (P13-base12, P13 with spare
-groups) with a top laid out again from the repaired RTL (T17, with its own
+groups) with a top laid out again from the repaired RTL (T18, with its own
 spare groups). It changes no port, pin or outline of either level, and the
 behaviour at the ports only where the table below shows a repaired defect.
 
@@ -31,12 +31,12 @@ Level        Run         Sign-off                    Timing
 ===========  ==========  ==========================  ===================================================
 trb_part     P13-base12  SIGNOFF PASS, --release     setup +3.2 ps at SS, hold +4.0 ps (worst mode and
                          (30 checks)                 corner)
-trb_top      T17         SIGNOFF FAIL (ir only)      setup +2.9 ps at SS, hold +3.7 ps (worst mode and
-                                                     corner)
+trb_top      T18         SIGNOFF PASS, --release     setup +4.7 ps at SS, hold +2.1 ps (worst mode and
+                         (30 checks)                 corner)
 ===========  ==========  ==========================  ===================================================
 
 The clock and flat-timing figures below come from the project's checks on
-release 1.1 (T16-eco1 with P13); those of release 1.3 (T17 with
+release 1.1 (T16-eco1 with P13); those of release 1.3 (T18 with
 P13-base12) are in the README, with the same floorplan, pins and channels.
 
 Open items and their figures are listed under Open items below.
@@ -408,7 +408,10 @@ die and are its VDD and VSS pins. Continue them at the same pitch and offset
 in the chip grid. Below them, M8 straps run across the die, VSS on the
 centre line of every partition and VDD half a pitch off, and the top reaches
 the partitions' M5 supply pins from M8 through via stacks. The channels have
-M5 pairs every 5.4 µm, and each register file has its own mesh (M5 every
+M5 pairs every 5.4 µm, and the top of release 1.3 has one more VDD M8 strap
+(1.6 µm, from y = 90.450 µm) over the row channel's southern rows, since the
+pattern's VDD strap on that channel's south edge lies over u_part2's halo and
+feeds none of its rails. Each register file has its own mesh (M5 every
 1.08 µm, M8 every 4.32 µm) joined to the M9 pair above it. The LEF and DEF
 also show VDD and VSS shapes where the M1, M2 and M8 rails and straps meet
 the west and east die edges. The IR analysis fed the supply through the M9
@@ -452,6 +455,7 @@ Level       Run     VDD              VSS              Share   Verdict
 ==========  ======  ===============  ===============  ======  ==========
 trb_part    P13     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
 trb_top     T16     0.92% (6.41 mV)  0.99% (6.94 mV)  1.0%    pass
+trb_top     T18     0.88% (6.15 mV)  0.99% (6.95 mV)  1.0%    pass
 ==========  ======  ===============  ===============  ======  ==========
 
 The partition's analysis feeds its supply at the landings of the top's M8
@@ -646,10 +650,15 @@ Command                             What it checks
 Open items
 ----------
 
-Release 1.3's top misses the static IR limit on VDD: 1.33% (9.29 mV)
-against 1.0% on the outermost rails of the row channel above u_part2, where
-u_part2's clock driver and a cluster of wire repeaters stand (signoff/pending,
-runs/r13.rst). Every other check of both levels passes, with --release.
+Release 1.3's top (T18) misses the requirements' clock skew across the
+levels at SS: 109.2 ps against 100 ps (91.6 ps at TT, 81.7 ps at FF). One
+branch buffer of the top's tree, clkbuf_5_13_0_clk_regs, drives 18 leaf
+buffers along the row channel from its west end, and its route detours
+around the via stacks of the channel's VDD strap, so its 170 flops come up
+to 437.9 ps after clk where the partitions' first come at 328.7 ps
+(runs/r13.rst). Hold and setup are met at every corner when the levels are
+timed flat, and both levels give SIGNOFF PASS with --release; signoff/pending
+is empty.
 Release 1.1 has no open sign-off item. Release 1.1 was not built by one ``make signoff``
 from a clean checkout: release 1.0's levels were rebuilt by one command from
 an empty build folder, and ECO 1's stages, sign-off and checks ran after it

@@ -20,9 +20,11 @@ P13-base12.
   database as release 1.2's top base did, timed against P13-base12's views
   (build/r13/5_3_eco.odb).
 - The stage r13-slew puts repeaters on the wires whose load pins come
-  within 20 ps of the slew limit at SS (flow/eco_slew.tcl), and the stages
-  r13-layout-final to r13-layout-abstract write the final database, GDS and
-  views in build/r13/final.
+  within 20 ps of the slew limit at SS (flow/eco_slew.tcl) in
+  build/r13/final. From T18 on, the stage r13-fill adds M6 fill to the via
+  stacks of the channel's VDD strap (flow/trb_top/strap_fill.tcl), and the
+  stages r13-layout-final to r13-layout-abstract write the final database,
+  GDS and views in build/r13/layout (T17's were in build/r13/final).
 
 Placement
 ---------
@@ -342,16 +344,60 @@ x, (21.3, 95.3) µm                     at SS; setup -107.5 ps, hold -113.1 ps a
 flow/eco_clock.tcl stays in the tree outside every stage, set as in the
 second row. T18 is the layout with the M6 fill and without either ECO.
 
+Sign-off and checks of T18
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P13-base12's release run was repeated in the same build folder, where make
+found the partition and its base up to date: SIGNOFF PASS, 30 checks, 18 of
+18 figures recorded (runs/signoff_trb_part_base12_release_r13.txt).
+
+On T18 before the fill stage, ``--only
+design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,electrical
+--record`` passed all eleven checks and wrote T18's 19 figures to
+runs/signoff.csv in place of T17's (runs/signoff_trb_top_r13_record.txt).
+On T18 with the fill, ``signoff run signoff/trb_top_r13.toml --release``
+gave SIGNOFF PASS (runs/signoff_trb_top_r13_release.txt):
+
+::
+
+   PASS  routing      6 of 6 items passed, 262 s
+   PASS  ir           2 of 2 items passed, 347 s
+   PASS  drc          3 of 3 items passed, 1041 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS trb_top-r13: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+===========================  ==========================================================
+Figure                       T18 (sign-off)
+===========================  ==========================================================
+static drop                  VDD 0.879% (6.15 mV at u_deskew1's register file), VSS
+                             0.992% (6.95 mV at u_deskew0's)
+setup, hold                  +4.7 ps at SS (u_acquisition.g_lane[2].error[4] to
+                             report_error_sum[23]), +2.1 ps
+clock tree of the top        360.5 ps mean latency at SS, 71.7 ps skew, port skew
+                             46.8 ps (limit 47.06 ps)
+power                        167.58 mW
+mutants, coverage            96.7% and 95.0%; lines 99.3%, branches 98.4%
+cells, wire                  24,893 placed; 409,849 µm
+===========================  ==========================================================
+
+``make checks-r13`` on T18 over P13-base12 passes every check but the clock
+tree's (above): flat timing +4.7 ps setup at SS and +1.3 ps hold at FF,
+both modes and every corner; insertion 437.9 ps at SS; skew 109.2 ps at SS
+(over the limit of 100 ps), 91.6 ps at TT and 81.7 ps at FF; 20 chains
+flushed; floorplan, spare distribution (farthest flop 55.6 µm from a group
+centre); SLVT 3.14% of 24,893 cells; withdrawn SRAM; reset; latency 14 of
+16 and 280 of 300 cycles. ``make check-faults-r13`` passes.
+
 What limits it
 --------------
 
-The static drop on VDD is over its limit (above), and it is what keeps
-release 1.3 from sign-off. Spreading the sample bits' repeaters and the
-clock buffers over the channel's rows, placing the beat registers nearer
-the sample ports, or more M5 straps on the channel's southern rows are the
-fixes to judge at placement in the next layout. Setup at SS has 2.9 ps of slack on
-the top and 3.2 ps on the partition, and
-hold at FF 2.9 ps when the levels are timed flat, so the margins are as
-thin as release 1.2's. Legalization moved spare cells up to 35 µm, and the
-group centres lie up to 9.0 µm from their anchors (1.3 µm in release 1.2's
-top base). The refclk chain's scan input still crosses u_part1.
+The static drop is within its share on both rails of T18, and both levels
+give SIGNOFF PASS with --release. What keeps release 1.3 from every target
+is the clock skew across the levels at SS, 109.2 ps against 100 ps, from
+one branch of the top's tree whose route detours around the new stacks
+(above); the two ECOs that moved its buffer made it worse. A layout from
+the floorplan that keeps the tree's branch buffers out of the stacks' row,
+or balances the tree on the routed clock wires, is the next thing to judge.
+The margins are thin: setup +4.7 ps at SS, hold +1.3 ps at FF when the
+levels are timed flat, VSS 0.992% of its 1.0% share at the register files,
+and the top's port skew 46.8 ps against 47.06 ps.

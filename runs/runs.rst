@@ -50,11 +50,13 @@ T16-e2h   trb_top   8   ECO 2 bounded map, FAIL         23,762  -19.2   -32.8   
 T16-e2i   trb_top   8   ECO 2 fixed, FAIL (setup)       23,762  -4.6    -4.6      +4.3     0         n/r  n/r    eco2.rst
 T16-e2j   trb_top   8   ECO 2 fixed, SIGNOFF PASS       23,762  +3.0    0         +4.3     0         0    n/r    eco2.rst
 T17       trb_top   8   release 1.3, signoff FAIL (IR)  24,578  +2.9    0         +3.7     0         0    n/r    r13.rst
+T18       trb_top   8   release 1.3, SIGNOFF PASS       24,893  +4.7    0         +2.1     0         0    n/r    r13.rst
 ========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
 T17 is release 1.3's top, laid out again from its patched RTL on P13's views
-and given spare groups and a slew ECO over P13-base12 (runs/r13.rst); its
-WNS, hold and cells are sign-off's.
+and given spare groups and a slew ECO over P13-base12 (runs/r13.rst). T18
+is the same flow with a VDD M8 strap over the row channel's southern rows
+and M6 fill on its via stacks. Their WNS, hold and cells are sign-off's.
 
 P9 to T16 are the closure runs on the 52% outline (runs/closing.rst). For
 P10 to T16, WNS, hold and cells are sign-off's (setup at SS, hold in the

@@ -30,9 +30,12 @@ record.
 
 ## Release 1.3
 
-Release 1.3 is not signed off yet: its top, T17, misses the static IR limit
-on VDD (1.33% against 1.0%), and every other check of both its levels
-passes (below). Release 1.1 remains the last release signed off in full.
+Release 1.3 is signed off at both levels: `signoff run --release` gives
+SIGNOFF PASS on the partition base P13-base12 and on the top T18 (below).
+It misses one target of the requirements in the project's own checks: the
+clock skew across the levels is 109.2 ps at SS against 100 ps (`make
+checks-r13` fails on it, and so does `make signoff`, which runs it).
+Release 1.1 remains the last release that meets every target.
 
 Release 1.3 repairs four defects of release 1.2 that directed runs at
 trb_top's ports showed (review rows G1 to G4 in doc/design_review.rst). Its
@@ -103,67 +106,76 @@ Layout and sign-off of release 1.3 (runs/r13.rst):
 
 - The partition is P13-base12, rebuilt on an empty build folder. `signoff
   run --release` of signoff/trb_part_base12.toml gives SIGNOFF PASS with 30
-  checks, its 18 recorded figures within 2% of release 1.2's
+  checks, its 18 recorded figures within 2% of release 1.2's; it was run
+  again in T18's build folder with the same result
   (runs/signoff_trb_part_base12_release_r13.txt).
-- The top, T17, went through the top's flow on P13's views (setup WNS +3.6
-  ps at SS after the eco stage), took its 22 spare groups, timed against
-  P13-base12's views, and then five repeaters of a routed slew ECO: one
-  118 µm wire from the sample port to u_input_stage.beat_data[163] gave
-  368 ps at SS against 320 ps (flow/eco_slew.tcl). Its placement and its
-  spare groups needed a wider legalization reach, on the refclk chain's scan
-  input over u_part1 and beside the register files.
-- `signoff run signoff/trb_top_r13.toml --only
-  design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,electrical
-  --record` passes all eleven checks on T17 (setup +2.9 ps at SS, hold
-  +3.7 ps, 167.48 mW) and recorded its 19 figures in runs/signoff.csv
-  (runs/signoff_trb_top_r13_record.txt).
-- `signoff run signoff/trb_top_r13.toml --release` on T17 gives SIGNOFF
-  FAIL: 29 checks pass (drc, lvs, gatesim 24 of 24, bench, coverage,
-  mutants, equiv, crossings, clocks, slack, electrical and record 21 of 21
-  among them), and ir fails on VDD, 1.33% (9.29 mV) against 1.0%, on the
-  outermost rails of the row channel above u_part2, where u_part2's clock
-  driver and a cluster of BUFx16f repeaters of the sample bits stand; VSS
-  is 0.99%
-  (runs/signoff_trb_top_r13_release.txt). The routed top before its spare
-  groups and slew ECO already read 1.31%, so the placement of T17 is the
-  cause. A routed ECO that moved those repeaters and the clock trunk
-  buffers to the channel's centre line read 1.35% and broke setup and hold,
-  and was dropped. The miss stands in signoff/pending, and release 1.3 is
-  not signed off.
-- `make checks-r13` passes on T17 over P13-base12: flat timing +2.9 ps
-  setup at SS and +2.9 ps hold at FF, insertion 419.7 ps and skew 78.6 ps at
-  SS, 20 chains flushed, floorplan and spare distribution, SLVT 2.88%,
-  withdrawn SRAM, reset, latency 14 of 16 and 280 of 300 cycles.
-- `make proofs` passes with 19 proofs (top_clear_r13, top_pass_r13 and
-  top_load_r13 among them), each failing on its fault case.
+- The top, T18, goes through the top's flow on P13's views, takes its 22
+  spare groups timed against P13-base12's views, and then 19 repeaters of a
+  routed slew ECO (flow/eco_slew.tcl) and M6 fill on the via stacks of the
+  channel's VDD strap (flow/trb_top/strap_fill.tcl, stage r13-fill, with an
+  incremental route that mended the one wire the fill crowded). Its
+  placement and spare groups use a wider legalization reach, on the refclk
+  chain's scan input over u_part1 and beside the register files.
+- The top's grid has one more VDD M8 strap over the row channel's southern
+  rows (flow/trb_top/floorplan.tcl, CHANNEL_VDD_STRAP, set for release 1.3
+  alone). The pattern's VDD strap on the channel's south edge lies over
+  u_part2's halo, beyond the channel's M5 straps, so T17, without it, fed
+  the channel's VDD rails from the north edge alone and read 1.33% on VDD
+  there. Sign-off's ir on T17's database with the strap drawn in read
+  3.82 mV at worst in the channel, and T18 reads VDD 0.879% and VSS 0.992%,
+  both at the register files.
+- `signoff run signoff/trb_top_r13.toml --release` on T18 gives SIGNOFF
+  PASS with 30 checks: drc, lvs, gatesim 24 of 24, bench, mutants (96.7%
+  and 95.0%), coverage (99.3% and 98.4%), ir and record 21 of 21 among them;
+  setup +4.7 ps at SS, hold +2.1 ps, 167.58 mW
+  (runs/signoff_trb_top_r13_release.txt). Its 19 figures were recorded by
+  `--only design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,electrical
+  --record` on T18 before the fill stage (runs/signoff_trb_top_r13_record.txt).
+  signoff/pending is empty.
+- `make checks-r13` on T18 over P13-base12 passes every check but the
+  clock tree's: flat timing +4.7 ps setup at SS and +1.3 ps hold at FF,
+  insertion 437.9 ps, 20 chains flushed, floorplan and spare distribution,
+  SLVT 3.14%, withdrawn SRAM, reset, latency 14 of 16 and 280 of 300
+  cycles. The skew across the levels is 109.2 ps at SS (91.6 ps at TT,
+  81.7 ps at FF): one branch buffer of the top's tree,
+  clkbuf_5_13_0_clk_regs, stands in the row of the new strap's via stacks,
+  and its route to 18 leaf buffers along the channel took 146 µm of wire,
+  against 126 µm in T17, so its 170 flops come up to 437.9 ps after clk
+  where the partitions' first come at 328.7 ps. Two routed ECOs that moved
+  and resized that buffer (flow/eco_clock.tcl) made the skew worse, and
+  neither is in the layout.
+- `make check-faults-r13` and `make handoff-1.3` pass on T18. `make proofs`
+  (19 proofs) passed on release 1.3's RTL with T17; T18 changes no RTL, and
+  the proofs were not run again.
 
-CI (`make ci`) now checks release 1.3 in place of release 1.1: the function
-checks, `--early`, the reset and latency runs and the proofs of its top.
-`.ci/run` with an empty HOME passed on a clean clone of commit a3bde38 in
-13 minutes; the commit that lands after it changes only the README.
+CI (`make ci`) checks release 1.3: the function checks, `--early`, the
+reset and latency runs and the proofs of its top. `.ci/run` with an empty
+HOME passed on a clean clone of commit @@CI@@.
 `make signoff` builds release 1.3: the partition, its base, the top from the
 patched RTL, their sign-off, `make checks-r13`, every own check on its bad
-input, the proofs and the hand-off (build/handoff-1.3). That one command has
-not been run from a clean checkout; the build named above ran its stages
-one target at a time, and `make handoff-1.3` wrote the views of T17 and
-P13-base12 there.
+input, the proofs and the hand-off (build/handoff-1.3). It stops at
+`make checks-r13` on the skew above. That one command has not been run from
+a clean checkout; the build named below ran its stages one target at a
+time, and `make handoff-1.3` wrote the views of T18 and P13-base12 there.
 
 ## Targets and results
 
 Release 1.3 is the partition base P13-base12 of release 1.2 with the top
-laid out again from the repaired RTL (run T17, runs/r13.rst). Its figures
-come from the stages of commit ab11ad1: the partition by `make trb_part
-THREADS=10` and `make base12-part THREADS=2`, then `make r13 THREADS=10`,
-in one build folder that started empty.
+laid out again from the repaired RTL (run T18, runs/r13.rst). The partition
+was built by `make trb_part THREADS=10` and `make base12-part THREADS=2`
+from the stages of commit ab11ad1 in a build folder that started empty. T18
+was built in the same folder by `make r13 THREADS=10` from the stages of
+commit 070d154, then its stages r13-fill to r13-layout-abstract from those of
+commit 8338ead.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 941.2 ps at SS | setup +3.2 ps at SS, hold +4.0 ps (worst mode and corner) | P13-base12, signoff --release |
-| Clock, top | 941.2 ps at SS | setup +2.9 ps at SS, hold +3.7 ps (worst mode and corner) | T17, signoff |
-| Clock, flat | 941.2 ps at SS | setup +2.9 ps at SS, hold +2.9 ps at FF; met in both modes at every corner | T17 and P13-base12, checks-r13 |
-| Insertion across levels | 595 ps from clk to every flop | 419.7 ps at SS | T17 and P13-base12, checks-r13 |
-| Skew across levels | 100 ps | 78.6 ps at SS, 63.6 ps at TT, 55.1 ps at FF | T17 and P13-base12, checks-r13 |
-| Clock tree, top | | 355.1 ps mean latency, 59.0 ps skew, 34.5 ps port skew (limit 47.1) | T17, signoff clocks |
+| Clock, top | 941.2 ps at SS | setup +4.7 ps at SS, hold +2.1 ps (worst mode and corner) | T18, signoff --release |
+| Clock, flat | 941.2 ps at SS | setup +4.7 ps at SS, hold +1.3 ps at FF; met in both modes at every corner | T18 and P13-base12, checks-r13 |
+| Insertion across levels | 595 ps from clk to every flop | 437.9 ps at SS | T18 and P13-base12, checks-r13 |
+| Skew across levels | 100 ps | 109.2 ps at SS (missed), 91.6 ps at TT, 81.7 ps at FF | T18 and P13-base12, checks-r13 |
+| Clock tree, top | | 360.5 ps mean latency, 71.7 ps skew, 46.8 ps port skew (limit 47.1) | T18, signoff clocks |
 | Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench of release 1.3 |
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench of release 1.3 |
 | Tuning transfers of consecutive periods with hits | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,104 in the acquire run, across an edge miss with the longest handshake; period_end_hit holds its faded-pilot case to the bound (a scratch variant of that run gave 8,194 on release 1.2's RTL) | signoff bench of release 1.3 |
@@ -171,19 +183,19 @@ in one build folder that started empty.
 | Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | checks-r13 (latency) |
 | Pilot to phase | 300 cycles | 280 in every run | checks-r13 (latency), signoff bench |
 | Partition utilization | 52% | 51.8% (P13), 52.4% with the spare groups | P13 and P13-base12, check-floorplan |
-| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13-base12 and T17, signoff |
-| Top channels | at most 12 µm | 11.832 to 11.904 µm | T17, checks-r13 |
-| SLVT share | at most 25% per level | 2.10% (partition base), 2.88% (top) | P13-base12 and T17, checks-r13 |
+| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13-base12 and T18, signoff |
+| Top channels | at most 12 µm | 11.832 to 11.904 µm | T18, checks-r13 |
+| SLVT share | at most 25% per level | 2.10% (partition base), 3.14% (top) | P13-base12 and T18, checks-r13 |
 | Withdrawn 256x64 | no instance | none in any netlist or DEF | checks-r13 |
-| Static IR drop | 1.0% per level | 0.51% (partition base); 1.33% VDD (missed, signoff/pending), 0.99% VSS (top) | P13-base12 and T17, signoff ir |
-| Power | | 25.8 mW (partition base), 167.5 mW (top with four partitions) on the workload at TT | P13-base12 and T17, signoff power |
-| DRC | none beyond a stock block's | 0 at both levels | P13-base12 and T17, signoff drc |
-| Slew, capacitance | Liberty's limits | met at both levels | P13-base12 and T17, signoff electrical |
-| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition), 96.7% and 95.0% (top; survivors 25 and 105, both proved to change no output) | P13-base12 and T17, signoff --release |
-| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 98.4% (top) | P13-base12 and T17, signoff --release |
-| Scan | every chain shifts | 20 chains of the top with the partitions flushed | T17 and P13-base12, checks-r13 |
+| Static IR drop | 1.0% per level | 0.51% (partition base); 0.879% VDD, 0.992% VSS (top) | P13-base12 and T18, signoff ir |
+| Power | | 25.8 mW (partition base), 167.6 mW (top with four partitions) on the workload at TT | P13-base12 and T18, signoff power |
+| DRC | none beyond a stock block's | 0 at both levels | P13-base12 and T18, signoff drc |
+| Slew, capacitance | Liberty's limits | met at both levels | P13-base12 and T18, signoff electrical |
+| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition), 96.7% and 95.0% (top; survivors 25 and 105, both proved to change no output) | P13-base12 and T18, signoff --release |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 98.4% (top) | P13-base12 and T18, signoff --release |
+| Scan | every chain shifts | 20 chains of the top with the partitions flushed | T18 and P13-base12, checks-r13 |
 | Reset | no control output unknown | 9 signals defined after both resets | checks-r13 on release 1.3's RTL |
-| Cells | at most 52,000 and 22,000 | 44,870 and 18,222 synthesized; 47,844 and 24,532 cells placed | P13-base12 and T17 |
+| Cells | at most 52,000 and 22,000 | 44,870 and 18,222 synthesized; 47,844 and 24,893 cells placed | P13-base12 and T18 |
 
 ## Targets and results of release 1.1
 
@@ -299,8 +311,7 @@ whose bench places the refclk edge of the acquire run,
 (bench_tune_interval_symbols 4,104). Coverage, mutants and the gate-level
 runs were not repeated with that bench.
 
-Release 1.1 has no open sign-off item. signoff/pending holds one row,
-release 1.3's static IR drop on VDD (above).
+Release 1.1 has no open sign-off item, and signoff/pending is empty.
 
 ## Release 1.2
 
@@ -378,6 +389,20 @@ from a clean checkout was never run.
 
 These were found in runs or by reading and are not fixed yet:
 
+- Release 1.3's top misses the skew across the levels at SS (109.2 ps
+  against 100 ps, Release 1.3 above). Its own sign-off passes, but its port
+  skew is 46.8 ps against a limit of 47.06 ps, its flat hold at FF +1.3 ps
+  and its VSS drop 0.992% of the 1.0% share, so a change near its clock
+  tree or the register files has almost no room.
+- The via stacks of the channel's VDD strap are drawn by
+  flow/trb_top/floorplan.tcl without pdngen's M6 rectangle, which only the
+  later stage r13-fill adds. Between the floorplan and that stage the
+  layout breaks M6.AUX.3 at every stack, and the stacks' M6 and M7 pads in
+  that row made one branch of the clock tree detour (the skew above).
+- flow/eco_clock.tcl, which moves and resizes clock buffers on the routed
+  top, made the skew worse in both of its runs on T18 (runs/r13.rst), and
+  why its second run gave the leaves a 449 ps slew was not traced. It is
+  in no stage.
 - Release 1.3's bench restarts the design between the rounds of fit and the
   two parts of tune_resets by both resets, which leave the word register,
   the pilot and deskew memories and every flop without a reset as they
