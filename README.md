@@ -150,7 +150,8 @@ Layout and sign-off of release 1.3 (runs/r13.rst):
 
 CI (`make ci`) checks release 1.3: the function checks, `--early`, the
 reset and latency runs and the proofs of its top. `.ci/run` with an empty
-HOME passed on a clean clone of commit @@CI@@.
+HOME passed on a clean clone of commit 8338ead in 12 minutes; the later
+commits change only documents and records.
 `make signoff` builds release 1.3: the partition, its base, the top from the
 patched RTL, their sign-off, `make checks-r13`, every own check on its bad
 input, the proofs and the hand-off (build/handoff-1.3). It stops at
