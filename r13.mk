@@ -8,7 +8,8 @@
 R13_DIR := build/r13
 R13_ROUTE_DIR := $(R13_DIR)/route
 R13_SLEW_DIR := $(R13_DIR)/final
-R13_FINAL_DIR := $(R13_DIR)/layout
+R13_FILL_DIR := $(R13_DIR)/layout
+R13_FINAL_DIR := $(R13_DIR)/clock
 R13_PATCHES := eco/trb_eco1.patch eco/trb_eco2.patch eco/trb_eco3.patch
 R13_RUNS := eco/trb_eco3.runs
 R13_DESIGN := $(R13_DIR)/trb_top.json
@@ -16,7 +17,7 @@ R13_ENV := BLOCK=trb_top BUILD_DIR=$(R13_ROUTE_DIR) VIEW_DIR=$(PART_DIR)/views
 r13_rtl = $$(jq -r '.files | join(" ")' $(R13_DESIGN))
 
 .PHONY: r13 r13-src r13-synth r13-floorplan r13-place r13-cts r13-grt r13-drt r13-eco r13-final \
-	r13-base-spares r13-slew r13-fill r13-layout-final r13-layout-gds r13-layout-abstract signoff-trb_top-r13 checks-r13 check-faults-r13 handoff-1.3
+	r13-base-spares r13-slew r13-fill r13-clock r13-layout-final r13-layout-gds r13-layout-abstract signoff-trb_top-r13 checks-r13 check-faults-r13 handoff-1.3
 
 r13: r13-layout-gds r13-layout-abstract
 
@@ -70,19 +71,31 @@ r13-slew: r13-base-spares
 	        ECO_IN=$(R13_DIR)/5_3_eco.odb ECO_SPEF=$(R13_SLEW_DIR)/5_3_pre.spef ECO_OUT=$(R13_SLEW_DIR)/5_3_eco.odb openroad -no_init -exit flow/eco_slew.tcl'
 
 # M6 fill on the via stacks of the channel's VDD strap, with an incremental
-# route that mends the wires it crowds (flow/trb_top/strap_fill.tcl), then
-# the final database, GDS and views in build/r13/layout
+# route that mends the wires it crowds (flow/trb_top/strap_fill.tcl), in
+# build/r13/layout
 r13-fill: r13-slew
-	@mkdir -p $(R13_FINAL_DIR)/reports
-	@$(STAGE) --name r13-fill --stamp $(R13_FINAL_DIR)/5_3_eco.hash --log $(R13_FINAL_DIR)/5_3_eco.log \
+	@mkdir -p $(R13_FILL_DIR)/reports
+	@$(STAGE) --name r13-fill --stamp $(R13_FILL_DIR)/5_3_eco.hash --log $(R13_FILL_DIR)/5_3_eco.log \
 	    --inputs "$(R13_SLEW_DIR)/5_3_eco.odb flow/trb_top/strap_fill.tcl flow/lib/eco.tcl flow/trb_top/setup.tcl flow/trb_top/route.tcl $(ROUTE_LIB)" \
-	    --outputs $(R13_FINAL_DIR)/5_3_eco.odb \
-	    -- env BLOCK=trb_top BUILD_DIR=$(R13_FINAL_DIR) $(BASE_TOP_ENV) \
-	        ECO_IN=$(R13_SLEW_DIR)/5_3_eco.odb ECO_OUT=$(R13_FINAL_DIR)/5_3_eco.odb openroad -no_init -exit flow/trb_top/strap_fill.tcl
+	    --outputs $(R13_FILL_DIR)/5_3_eco.odb \
+	    -- env BLOCK=trb_top BUILD_DIR=$(R13_FILL_DIR) $(BASE_TOP_ENV) \
+	        ECO_IN=$(R13_SLEW_DIR)/5_3_eco.odb ECO_OUT=$(R13_FILL_DIR)/5_3_eco.odb openroad -no_init -exit flow/trb_top/strap_fill.tcl
+
+# The partitions' clock branch balanced against the top's registers on the
+# extracted route (flow/trb_top/eco_partition_clock.tcl), then the final
+# database, GDS and views in build/r13/clock
+r13-clock: r13-fill
+	@mkdir -p $(R13_FINAL_DIR)/reports
+	@$(STAGE) --name r13-clock --stamp $(R13_FINAL_DIR)/5_3_eco.hash --log $(R13_FINAL_DIR)/5_3_eco.log \
+	    --inputs "$(R13_FILL_DIR)/5_3_eco.odb $(BASE_PART_VIEWS) flow/eco_rc.tcl flow/trb_top/eco_partition_clock.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/trb_top/setup.tcl flow/trb_top/route.tcl constraints/trb_top.func.sdc $(ROUTE_LIB)" \
+	    --outputs $(R13_FINAL_DIR)/5_3_eco.odb --fail-on $(UNMATCHED) \
+	    -- env BLOCK=trb_top BUILD_DIR=$(R13_FINAL_DIR) $(BASE_TOP_ENV) bash -c '\
+	        ECO_DB=$(R13_FILL_DIR)/5_3_eco.odb ECO_SPEF=$(R13_FINAL_DIR)/5_3_pre.spef openroad -no_init -exit flow/eco_rc.tcl && \
+	        ECO_IN=$(R13_FILL_DIR)/5_3_eco.odb ECO_SPEF=$(R13_FINAL_DIR)/5_3_pre.spef ECO_OUT=$(R13_FINAL_DIR)/5_3_eco.odb openroad -no_init -exit flow/trb_top/eco_partition_clock.tcl'
 
 r13-layout-gds: base12-part-gds
 
-$(eval $(call layout_stages,r13-layout,trb_top,r13-fill,,$(R13_FINAL_DIR),$(BASE_PART_VIEWS),$(BASE_TOP_ENV),$(BASE_PART_DIR)/views/trb_part.lef $(BASE_PART_DIR)/6_final.gds))
+$(eval $(call layout_stages,r13-layout,trb_top,r13-clock,,$(R13_FINAL_DIR),$(BASE_PART_VIEWS),$(BASE_TOP_ENV),$(BASE_PART_DIR)/views/trb_part.lef $(BASE_PART_DIR)/6_final.gds))
 
 signoff-trb_top-r13: r13 base12-part signoff-trb_part-base12
 	signoff run signoff/trb_top_r13.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -6,8 +6,8 @@ patience = 6
 
 [files]
 synth = "build/r13/route/1_synth.v"
-odb = "build/r13/layout/6_final.odb"
-gds = "build/r13/layout/6_final.gds"
+odb = "build/r13/clock/6_final.odb"
+gds = "build/r13/clock/6_final.gds"
 
 [[mode]]
 name = "func"
