@@ -6,7 +6,8 @@
 # SS, the mean clock arrival of the top's registers and that of the
 # partitions' registers (their clock pin's arrival plus the mean latency of
 # the partition's view), and puts delay stages ahead of the partitions'
-# driver (clkbuf_partitions) while each stage brings the two means closer.
+# driver (clkbuf_partitions) while each brings the stages' delay closer to
+# the partitions' lead over the top.
 # Only the stages and the nets that they split are routed again
 # (flow/lib/eco.tcl); the top's own tree is not touched.
 
