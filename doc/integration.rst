@@ -22,8 +22,8 @@ Status
 ------
 
 Release 1.3 is the partition of release 1.2 (P13-base12, P13 with spare
-groups) with a top laid out again from the repaired RTL (T18, with its own
-spare groups). It changes no port, pin or outline of either level, and the
+groups) with a top laid out again from the repaired RTL (T18-clk, with its
+own spare groups). It changes no port, pin or outline of either level, and the
 behaviour at the ports only where the table below shows a repaired defect.
 
 ===========  ==========  ==========================  ===================================================
@@ -31,13 +31,15 @@ Level        Run         Sign-off                    Timing
 ===========  ==========  ==========================  ===================================================
 trb_part     P13-base12  SIGNOFF PASS, --release     setup +3.2 ps at SS, hold +4.0 ps (worst mode and
                          (30 checks)                 corner)
-trb_top      T18         SIGNOFF PASS, --release     setup +4.7 ps at SS, hold +2.1 ps (worst mode and
+trb_top      T18-clk     SIGNOFF PASS, --release     setup +4.7 ps at SS, hold +4.4 ps (worst mode and
                          (30 checks)                 corner)
 ===========  ==========  ==========================  ===================================================
 
 The clock and flat-timing figures below come from the project's checks on
-release 1.1 (T16-eco1 with P13); those of release 1.3 (T18 with
+release 1.1 (T16-eco1 with P13); those of release 1.3 (T18-clk with
 P13-base12) are in the README, with the same floorplan, pins and channels.
+On release 1.3 the flops of both levels span 344.8 to 433.5 ps at SS
+(88.7 ps), 264.1 to 339.7 ps at TT and 218.5 to 287.1 ps at FF.
 
 Open items and their figures are listed under Open items below.
 
@@ -184,7 +186,9 @@ branch drives the four partitions' clk pins: a driver in the row channel
 feeds one BUFx16f beside each partition's clk pin.
 The flow balances the branch so that the partitions' registers, at their pin's
 arrival plus the mean latency of the partition's clock view, meet the top's
-registers. The clock pins of the SRAM banks hang on the register tree inside
+registers. In release 1.3 the branch is balanced again on the routed top's
+extraction, with one more delay stage ahead of its driver. The clock pins of
+the SRAM banks hang on the register tree inside
 each partition. The flops of both levels then fall inside one window.
 
 ======  =========  =========  ========  ===============  =========  ===============
@@ -450,13 +454,13 @@ of the levels add, it is shared as 1.0% inside a partition and 1.0% at the
 top (7 mV each at 0.7 V). The analysis assumes ideal supplies at the M9
 straps, so any drop in your grid up to those straps falls outside this share.
 
-==========  ======  ===============  ===============  ======  ==========
-Level       Run     VDD              VSS              Share   Verdict
-==========  ======  ===============  ===============  ======  ==========
-trb_part    P13     0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
-trb_top     T16     0.92% (6.41 mV)  0.99% (6.94 mV)  1.0%    pass
-trb_top     T18     0.88% (6.15 mV)  0.99% (6.95 mV)  1.0%    pass
-==========  ======  ===============  ===============  ======  ==========
+==========  =======  ===============  ===============  ======  ==========
+Level       Run      VDD              VSS              Share   Verdict
+==========  =======  ===============  ===============  ======  ==========
+trb_part    P13      0.51% (3.57 mV)  0.42% (2.95 mV)  1.0%    pass
+trb_top     T16      0.92% (6.41 mV)  0.99% (6.94 mV)  1.0%    pass
+trb_top     T18-clk  0.88% (6.15 mV)  0.99% (6.95 mV)  1.0%    pass
+==========  =======  ===============  ===============  ======  ==========
 
 The partition's analysis feeds its supply at the landings of the top's M8
 straps, where the top's analysis draws the partition's current, so the two
@@ -650,15 +654,13 @@ Command                             What it checks
 Open items
 ----------
 
-Release 1.3's top (T18) misses the requirements' clock skew across the
-levels at SS: 109.2 ps against 100 ps (91.6 ps at TT, 81.7 ps at FF). One
-branch buffer of the top's tree, clkbuf_5_13_0_clk_regs, drives 18 leaf
-buffers along the row channel from its west end, and its route detours
-around the via stacks of the channel's VDD strap, so its 170 flops come up
-to 437.9 ps after clk where the partitions' first come at 328.7 ps
-(runs/r13.rst). Hold and setup are met at every corner when the levels are
-timed flat, and both levels give SIGNOFF PASS with --release; signoff/pending
-is empty.
+Release 1.3 has no open item: both levels give SIGNOFF PASS with
+--release, the project's checks pass on T18-clk over P13-base12, and
+signoff/pending is empty. It was not built by one ``make signoff`` from a
+clean checkout. Its thinnest margins are the top's port skew (46.8 ps of
+47.06 ps), the skew across the levels (88.7 ps of 100 ps at SS), the top's
+setup at SS (+4.7 ps) and hold at FF (+4.4 ps), and the top's VSS drop at
+the register files (0.99% of the 1.0% share).
 Release 1.1 has no open sign-off item. Release 1.1 was not built by one ``make signoff``
 from a clean checkout: release 1.0's levels were rebuilt by one command from
 an empty build folder, and ECO 1's stages, sign-off and checks ran after it

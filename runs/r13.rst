@@ -1,5 +1,5 @@
-Release 1.3: the top laid out again (runs T17 and T18)
-=======================================================
+Release 1.3: the top laid out again (runs T17, T18, T19 and T18-clk)
+=====================================================================
 
 Release 1.3 repairs four defects of release 1.2 in the top's RTL (review
 rows G1 to G4). The repairs add gates across the loop's update pipeline and
@@ -22,9 +22,12 @@ P13-base12.
 - The stage r13-slew puts repeaters on the wires whose load pins come
   within 20 ps of the slew limit at SS (flow/eco_slew.tcl) in
   build/r13/final. From T18 on, the stage r13-fill adds M6 fill to the via
-  stacks of the channel's VDD strap (flow/trb_top/strap_fill.tcl), and the
-  stages r13-layout-final to r13-layout-abstract write the final database,
-  GDS and views in build/r13/layout (T17's were in build/r13/final).
+  stacks of the channel's VDD strap (flow/trb_top/strap_fill.tcl) in
+  build/r13/layout. From T18-clk on, the stage r13-clock balances the
+  partitions' clock branch on the extracted route
+  (flow/trb_top/eco_partition_clock.tcl), and the stages r13-layout-final to
+  r13-layout-abstract write the final database, GDS and views in
+  build/r13/clock (T17's were in build/r13/final, T18's in build/r13/layout).
 
 Placement
 ---------
@@ -388,16 +391,192 @@ flushed; floorplan, spare distribution (farthest flop 55.6 µm from a group
 centre); SLVT 3.14% of 24,893 cells; withdrawn SRAM; reset; latency 14 of
 16 and 280 of 300 cycles. ``make check-faults-r13`` passes.
 
+Why the levels spread: the partitions' branch
+---------------------------------------------
+
+Read again, T18's spread has a second cause besides the late branch. At SS
+the top's flops span 360.1 to 437.9 ps (77.8 ps) and the partitions' 328.7
+to 371.3 ps (35.3 ps inside each), so the partitions sit at the early end of
+the top's span; centred in it, they would leave the spread at the top's own
+77.8 ps, late branch and all. The partitions' registers come at their clock
+pin's arrival plus the latency of the partition's view (mean 208.7 ps at SS),
+and clock.tcl balances that branch against the top's registers at the tree
+stage, on estimated wires. Its log for T18:
+
+::
+
+   clock: top registers at 347.2 ps, partition latency 208.5 ps, so partition pins are due at 138.7 ps
+   clock: partition pins at 151.8 ps after 0 delay stages, due at 138.7 ps
+   clock: top registers at 373.2 ps after 1 delay stages at the port, partition registers at 347.1 ps
+
+The partitions were 13.1 ps late, and the one BUFx16f stage that the rule
+then puts at the clock port, ahead of the top's tree, swung them to 26.1 ps
+early. Extraction of the routed top added 12 ps more to the top's registers
+than to the partitions' pins. A scratch script (the arrivals of every top
+register and of the four partition pins at SS, with the flow's estimates
+after the tree and after global routing and with the extraction at the end;
+on T18's final database it gives the clock check's 360.1 and 437.9 ps)
+read:
+
+=====================  ===============================  ===================  ================
+T18 at                 Top registers, mean (min to      Partition pins       Partitions early
+                       max), ps                                              by (means), ps
+=====================  ===============================  ===================  ================
+tree (placement RC)    372.0 (348.8 to 418.0)           150.9 to 151.7       12.2
+global route           365.8 (340.5 to 422.3)           136.7 to 138.4       19.8
+final, extracted       385.8 (360.1 to 437.9)           136.0 to 143.1       37.6
+=====================  ===============================  ===================  ================
+
+(The tree-stage row reads the partitions' trunk on M5; clock.tcl reads it on
+M6, as it is routed, which gave 138.6 ps after the port stage.) The
+partitions' registers thus came 37.6 ps before the top's on the extracted
+route, where the flow meant them to meet.
+
+T19: a layout from the floorplan, stopped at global route
+---------------------------------------------------------
+
+T19 changed three things in the flow of commit 765d081 (runs/r13_t19.patch,
+written by git diff): the floorplan draws each stack of the channel's VDD
+strap whole, with its M6 rectangle, so that r13-fill is not needed;
+clock.tcl, with CLOCK_BALANCE = range in the r13 stages, takes chain or port
+stages one at a time only while each brings the centre of the partitions'
+span closer to the centre of the top's; and every clock buffer in the rows
+under the strap moves to the first row above it before the tree's detailed
+placement. Placement came out cell for cell as T18's (the floorplan's DEF
+differs only by the 74 M6 rectangles). The tree stage:
+
+::
+
+   clock: without delay stages: top registers 324.4 to 394.1 ps, partition registers 345.6 to 380.9 ps, centres -4.0 ps apart, spread 69.7 ps
+   clock: after 0 chain stages and 0 stages at the port: top registers 324.4 to 394.1 ps, partition registers 345.6 to 380.9 ps, centres -4.0 ps apart, spread 69.7 ps
+   clock: moved 46 clock buffers from the rows under the channel's VDD strap (90.450 to 92.050 um) to the row at 92.070 um
+
+Global routing had no overflow (454,490 µm, WNS -35.4 ps, hold +7.7 ps,
+against T18's -41.7 and +9.9 ps), but the same script read the top's
+registers at 312.4 to 438.7 ps at SS with the partitions' pins at 148.4 to
+152.6 ps, a spread of 126.3 ps over all levels (T18 at the same stage:
+about 93 ps; the partitions' first register counted 192.7 ps after its pin,
+as in T18's extracted flat timing). The latest leaves were again those of
+clkbuf_5_13_0_clk_regs, 16 ps later than in T18 although the port stage was
+gone: from that buffer's output to leaf 97's took 110.3 ps, wire and BUFx8
+together, and the buffer stood at (21.2, 91.3) µm, back in the strap's rows.
+Detailed placement had put 35 of the 157 branch, tap and delay buffers back
+into those rows (40 of 158 in T18), so the move did not hold. Why that net
+came out slower than in T18 was not traced further. Its topology is the
+tree builder's, which gives the 18 leaves between x 66 and 106 µm a driver
+at x 21 µm, and none of T19's changes reaches that. T19 was stopped before
+detailed routing, and its changes were taken out of the flow.
+
+T18-clk: the partitions' branch balanced on the routed top
+----------------------------------------------------------
+
+T18-clk is T18's final database with the partitions' branch balanced on its
+own extraction: the stage r13-clock extracts build/r13/layout's database
+(flow/eco_rc.tcl) and runs flow/trb_top/eco_partition_clock.tcl, which
+reads the mean arrival of the top's registers and of the partitions'
+(pin plus the view's mean latency) at SS, and puts BUFx16f stages ahead of
+clkbuf_partitions while each brings the stages' delay closer to the
+partitions' lead. A stage's delay is read from the first stage's input to
+the driver's, since an edit drops the extracted parasitics of the nets that
+it changes. The new cells are legalized with every other cell locked, and
+only the changed nets are routed again (flow/lib/eco.tcl). The top's tree
+is not touched.
+
+::
+
+   eco_partition_clock: as routed: top registers at 385.8 ps, partition registers at 348.3 ps, partitions 37.6 ps early
+   eco_partition_clock: 1 stages delay the partitions by 29.3 ps
+   eco_partition_clock: 2 stages delay the partitions by 49.2 ps
+   eco_partition_clock: kept 1 stages of 29.3 ps against a lead of 37.6 ps
+   eco: 2 nets to route again
+
+Detailed routing ended with 0 violations, and the stage took 474 s. The
+layout's extraction gives less than the stage read: the partitions' pins
+came 16.2 ps later (152.2 to 159.4 ps), and the top's registers 4.3 ps
+earlier (mean 381.5 ps, 355.7 to 433.5 ps), since the clock port's net was
+routed again with the stage in place of clkbuf_partitions on it. The
+partitions are now 17.0 ps early by the means, against 37.6 ps. A second
+stage would have brought the means closer on the extraction; the stage's
+reading without the changed nets' parasitics did not show it, and it was
+not tried.
+
+Before the ECO, a scratch timing run on T18 put the margins that the shift
+moves at SS: partition outputs into the top's registers +49.9 ps of setup
+(u_output_stage.arrival_index[11]), and at FF the top into the partitions
++57.5 ps of hold (u_part3/s_tdata[122]).
+
+Sign-off and checks of T18-clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make r13 THREADS=10`` with the stages of commit 9f6f771 then wrote the
+final database, GDS and views (build/r13/clock); the stages of commit
+c048a15, whose r13-clock differs by a comment, rebuilt the same database and
+GDS. The pictures runs/images/trb_top_r13_route.png and its smaller copy
+were drawn from T18-clk's GDS with scripts/route_png.py. ``signoff run signoff/trb_top_r13.toml --release -j 10``
+gave SIGNOFF PASS (runs/signoff_trb_top_r13_release.txt):
+
+::
+
+   PASS  clocks       16 of 16 items passed, 257 s
+   PASS  ir           2 of 2 items passed, 307 s
+   PASS  drc          3 of 3 items passed, 1003 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS trb_top-r13: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+===========================  ==========================================================
+Figure                       T18-clk (sign-off)
+===========================  ==========================================================
+static drop                  VDD 0.879% (6.15 mV at u_deskew1's register file), VSS
+                             0.992% (6.95 mV at u_deskew0's)
+setup, hold                  +4.7 ps at SS (u_acquisition.g_lane[2].error[4] to
+                             report_error_sum[23]), +4.4 ps at FF
+                             (u_acquisition.g_lane[3].peak[12] to
+                             u_status.g_lane[3].peak_bits[9])
+clock tree of the top        356.3 ps mean latency at SS, 71.7 ps skew, port skew
+                             46.8 ps (limit 47.06 ps)
+power                        167.59 mW
+mutants, coverage            96.7% and 95.0% (survivors 25 and 105); lines 99.3%,
+                             branches 98.4%
+cells, wire                  24,894 placed; 409,850 µm
+===========================  ==========================================================
+
+``make checks-r13`` on T18-clk over P13-base12 passed every check:
+
+=============================  ==========================================================
+Check                          Result
+=============================  ==========================================================
+clock tree                     flops of all levels 344.8 to 433.5 ps at SS (skew 88.7
+                               ps), 264.1 to 339.7 ps at TT (75.6 ps), 218.5 to 287.1 ps
+                               at FF (68.6 ps); the top's 355.7 to 433.5 ps and the
+                               partitions' 344.8 to 387.5 ps at SS
+flat timing                    setup +4.7 / +158.1 / +212.4 ps, hold +25.4 / +13.3 / +4.4
+                               ps at SS / TT / FF in func; shift met at every corner
+scan                           20 chains flushed
+floorplan                      22 spare groups, farthest flop 55.6 µm from a group centre
+SLVT                           3.14% of 24,894 cells (partition base 2.10%)
+withdrawn SRAM                 none in the netlists or the DEF
+reset, latency                 9 signals defined; 14 of 16 and 280 of 300 cycles
+=============================  ==========================================================
+
+``make check-faults-r13`` and ``make handoff-1.3`` passed on T18-clk.
+``--only
+design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,electrical
+--record`` on T18-clk passed all eleven checks and wrote its 19 figures to
+runs/signoff.csv in place of T18's (runs/signoff_trb_top_r13_record.txt).
+P13-base12's release run, repeated in the same build folder after the top's,
+gave SIGNOFF PASS with 30 checks and 18 of 18 figures recorded
+(runs/signoff_trb_part_base12_release_r13.txt). The first record run had
+started while that run held the partition's report, and stopped in power
+for want of it; it was run again.
+
 What limits it
 --------------
 
-The static drop is within its share on both rails of T18, and both levels
-give SIGNOFF PASS with --release. What keeps release 1.3 from every target
-is the clock skew across the levels at SS, 109.2 ps against 100 ps, from
-one branch of the top's tree whose route detours around the new stacks
-(above); the two ECOs that moved its buffer made it worse. A layout from
-the floorplan that keeps the tree's branch buffers out of the stacks' row,
-or balances the tree on the routed clock wires, is the next thing to judge.
-The margins are thin: setup +4.7 ps at SS, hold +1.3 ps at FF when the
-levels are timed flat, VSS 0.992% of its 1.0% share at the register files,
-and the top's port skew 46.8 ps against 47.06 ps.
+Release 1.3 meets every target on T18-clk with P13-base12. The margins
+that are thinnest are the top's port skew (46.8 ps against 47.06 ps, from
+u_input_stage.ctl_capture[0] at 403.1 ps against the mean of 356.3 ps at
+SS), the top's setup at SS (+4.7 ps) and hold at FF (+4.4 ps), and VSS
+(0.992% of the 1.0% share at the register files). The skew across the
+levels has 11.3 ps left at SS, and its latest flops are still those of
+clkbuf_5_13_0_clk_regs, whose leaves the tree builder drives from 45 to
+85 µm away.

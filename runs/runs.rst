@@ -51,12 +51,18 @@ T16-e2i   trb_top   8   ECO 2 fixed, FAIL (setup)       23,762  -4.6    -4.6    
 T16-e2j   trb_top   8   ECO 2 fixed, SIGNOFF PASS       23,762  +3.0    0         +4.3     0         0    n/r    eco2.rst
 T17       trb_top   8   release 1.3, signoff FAIL (IR)  24,578  +2.9    0         +3.7     0         0    n/r    r13.rst
 T18       trb_top   8   release 1.3, SIGNOFF PASS       24,893  +4.7    0         +2.1     0         0    n/r    r13.rst
+T19       trb_top   8   global route, stopped           24,198  -35.4   -155.9    +7.7     0         n/r  n/r    r13.rst
+T18-clk   trb_top   8   release 1.3, SIGNOFF PASS       24,894  +4.7    0         +4.4     0         0    n/r    r13.rst
 ========  ========  ==  ==============================  ======  ======  ========  =======  ========  ===  =====  ==============
 
 T17 is release 1.3's top, laid out again from its patched RTL on P13's views
 and given spare groups and a slew ECO over P13-base12 (runs/r13.rst). T18
 is the same flow with a VDD M8 strap over the row channel's southern rows
-and M6 fill on its via stacks. Their WNS, hold and cells are sign-off's.
+and M6 fill on its via stacks. T19 is a layout from the floorplan with
+whole stacks and the partitions' branch centred at the tree stage, stopped
+at global route; its figures are the flow's at that stage. T18-clk is T18
+with the partitions' clock branch balanced on its extraction, release 1.3's
+top. The WNS, hold and cells of T17, T18 and T18-clk are sign-off's.
 
 P9 to T16 are the closure runs on the 52% outline (runs/closing.rst). For
 P10 to T16, WNS, hold and cells are sign-off's (setup at SS, hold in the

@@ -109,16 +109,16 @@ trb_top-r13,bench_phase_update_cycles,280
 trb_top-r13,bench_stream_symbols_per_cycle,1
 trb_top-r13,bench_tune_interval_symbols,4104
 trb_top-r13,bench_update_interval_symbols,4096
-trb_top-r13,cell_area_um2,3619.57
+trb_top-r13,cell_area_um2,3619.89
 trb_top-r13,core_area_um2,71850.8
 trb_top-r13,die_area_um2,71850.8
 trb_top-r13,excepted_endpoints,116
 trb_top-r13,exceptions,14
-trb_top-r13,hold_slack_ns,0.002079
+trb_top-r13,hold_slack_ns,0.004446
 trb_top-r13,max_delays_ns,0.9412
 trb_top-r13,period_ns,0.9412
-trb_top-r13,power_mw,167.582
-trb_top-r13,setup_slack_ns,0.004666
+trb_top-r13,power_mw,167.591
+trb_top-r13,setup_slack_ns,0.00467
 trb_top-r13,synth_cells,18222
 trb_top-r13,timed_endpoints,17552
-trb_top-r13,wire_length_um,409847
+trb_top-r13,wire_length_um,409850

@@ -11,9 +11,9 @@ level, trb_top, with four instances of one hardened partition, trb_part, and
 fakeregfile_32x46 deskew buffers at the top), on the memory release that
 withdrew the 256x64 SRAM.
 
-![Routed top level of release 1.3, run T18](runs/images/trb_top_r13_route_small.png)
+![Routed top level of release 1.3, run T18-clk](runs/images/trb_top_r13_route_small.png)
 
-The routed top level of release 1.3 (run T18), drawn from its GDS with the
+The routed top level of release 1.3 (run T18-clk), drawn from its GDS with the
 partition base's GDS merged in (M3 green, M4 red, M5 blue). u_part0 and
 u_part1 stand in the north row and u_part2 and u_part3, mirrored, in the
 south row, with the central channel between them. The sample pins are on the
@@ -21,8 +21,9 @@ west edge, and the eight deskew register files stand in two groups of four
 on the east edge, either side of the channel's mouth.
 runs/images/trb_top_r13_route.png is a larger picture, and
 runs/images/trb_top_r13_channel_t18.png shows M5 (blue) and M8 (orange)
-over the row channel between x 60 and 130 µm in T18, with the VDD strap
-over its southern rows that T17 lacked (runs/images/trb_top_r13_channel_t17.png).
+over the row channel between x 60 and 130 µm in T18, whose grid T18-clk
+keeps, with the VDD strap over its southern rows
+(runs/images/trb_top_r13_channel_t17.png shows T17, without it).
 The pictures of
 release 1.1's top (runs/images/trb_top_eco1_route.png and
 runs/images/trb_top_eco1.png, ECO 1's cells in red) are kept with its
@@ -30,12 +31,12 @@ record.
 
 ## Release 1.3
 
-Release 1.3 is signed off at both levels: `signoff run --release` gives
-SIGNOFF PASS on the partition base P13-base12 and on the top T18 (below).
-It misses one target of the requirements in the project's own checks: the
-clock skew across the levels is 109.2 ps at SS against 100 ps (`make
-checks-r13` fails on it, and so does `make signoff`, which runs it).
-Release 1.1 remains the last release that meets every target.
+Release 1.3 is signed off at both levels and meets every target of the
+requirements: `signoff run --release` gives SIGNOFF PASS on the partition
+base P13-base12 and on the top T18-clk, and `make checks-r13` passes with
+the clock skew across the levels at 88.7 ps at SS against 100 ps (below).
+signoff/pending is empty. One `make signoff` from a clean checkout has not
+been run for this release (Layout and sign-off below).
 
 Release 1.3 repairs four defects of release 1.2 that directed runs at
 trb_top's ports showed (review rows G1 to G4 in doc/design_review.rst). Its
@@ -107,76 +108,80 @@ Layout and sign-off of release 1.3 (runs/r13.rst):
 - The partition is P13-base12, rebuilt on an empty build folder. `signoff
   run --release` of signoff/trb_part_base12.toml gives SIGNOFF PASS with 30
   checks, its 18 recorded figures within 2% of release 1.2's; it was run
-  again in T18's build folder with the same result
+  again in T18-clk's build folder with the same result
   (runs/signoff_trb_part_base12_release_r13.txt).
-- The top, T18, goes through the top's flow on P13's views, takes its 22
-  spare groups timed against P13-base12's views, and then 19 repeaters of a
-  routed slew ECO (flow/eco_slew.tcl) and M6 fill on the via stacks of the
-  channel's VDD strap (flow/trb_top/strap_fill.tcl, stage r13-fill, with an
-  incremental route that mended the one wire the fill crowded). Its
-  placement and spare groups use a wider legalization reach, on the refclk
-  chain's scan input over u_part1 and beside the register files.
+- The top goes through the top's flow on P13's views (build/r13/route),
+  takes its 22 spare groups timed against P13-base12's views, 19 repeaters
+  of a routed slew ECO (flow/eco_slew.tcl), M6 fill on the via stacks of
+  the channel's VDD strap (flow/trb_top/strap_fill.tcl, stage r13-fill) and
+  one delay stage on the partitions' clock branch, balanced on its own
+  extraction (flow/trb_top/eco_partition_clock.tcl, stage r13-clock). That
+  layout is T18-clk (build/r13/clock). Its placement and spare groups use a
+  wider legalization reach, on the refclk chain's scan input over u_part1
+  and beside the register files.
 - The top's grid has one more VDD M8 strap over the row channel's southern
   rows (flow/trb_top/floorplan.tcl, CHANNEL_VDD_STRAP, set for release 1.3
-  alone). The pattern's VDD strap on the channel's south edge lies over
-  u_part2's halo, beyond the channel's M5 straps, so T17, without it, fed
-  the channel's VDD rails from the north edge alone and read 1.33% on VDD
-  there. Sign-off's ir on T17's database with the strap drawn in read
-  3.82 mV at worst in the channel, and T18 reads VDD 0.879% and VSS 0.992%,
-  both at the register files.
-- `signoff run signoff/trb_top_r13.toml --release` on T18 gives SIGNOFF
-  PASS with 30 checks: drc, lvs, gatesim 24 of 24, bench, mutants (96.7%
-  and 95.0%), coverage (99.3% and 98.4%), ir and record 21 of 21 among them;
-  setup +4.7 ps at SS, hold +2.1 ps, 167.58 mW
-  (runs/signoff_trb_top_r13_release.txt). Its 19 figures were recorded by
+  alone), which feeds the channel's southern VDD rails. T18-clk reads VDD
+  0.879% and VSS 0.992%, both at the register files.
+- The stage r13-clock puts one BUFx16f ahead of clkbuf_partitions. On the
+  routed top before it, the partitions' registers came 37.6 ps before the
+  top's by the means at SS, and the flops of all levels spread over
+  109.2 ps; after it, 17.0 ps and 88.7 ps.
+- `signoff run signoff/trb_top_r13.toml --release` on T18-clk gives
+  SIGNOFF PASS with 30 checks: drc, lvs, gatesim 24 of 24, bench, mutants
+  (96.7% and 95.0%), coverage (99.3% and 98.4%), ir and record 21 of 21
+  among them; setup +4.7 ps at SS, hold +4.4 ps, 167.59 mW
+  (runs/signoff_trb_top_r13_release.txt). Its 19 figures are recorded by
   `--only design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,electrical
-  --record` on T18 before the fill stage (runs/signoff_trb_top_r13_record.txt).
-  signoff/pending is empty.
-- `make checks-r13` on T18 over P13-base12 passes every check but the
-  clock tree's: flat timing +4.7 ps setup at SS and +1.3 ps hold at FF,
-  insertion 437.9 ps, 20 chains flushed, floorplan and spare distribution,
-  SLVT 3.14%, withdrawn SRAM, reset, latency 14 of 16 and 280 of 300
-  cycles. The skew across the levels is 109.2 ps at SS (91.6 ps at TT,
-  81.7 ps at FF): one branch buffer of the top's tree,
-  clkbuf_5_13_0_clk_regs, stands in the row of the new strap's via stacks,
-  and its route to 18 leaf buffers along the channel took 146 µm of wire,
-  against 126 µm in T17, so its 170 flops come up to 437.9 ps after clk
-  where the partitions' first come at 328.7 ps. Two routed ECOs that moved
-  and resized that buffer (flow/eco_clock.tcl) made the skew worse, and
-  neither is in the layout.
-- `make check-faults-r13` and `make handoff-1.3` pass on T18. `make proofs`
-  (19 proofs) passed on release 1.3's RTL with T17; T18 changes no RTL, and
-  the proofs were not run again.
+  --record` on T18-clk (runs/signoff_trb_top_r13_record.txt).
+- `make checks-r13` on T18-clk over P13-base12 passes: flat timing +4.7 ps
+  setup at SS and +4.4 ps hold at FF in both modes, insertion 433.5 ps and
+  skew 88.7 ps at SS (75.6 ps at TT, 68.6 ps at FF), 20 chains flushed,
+  floorplan and spare distribution, SLVT 3.14%, withdrawn SRAM, reset,
+  latency 14 of 16 and 280 of 300 cycles.
+- `make check-faults-r13` and `make handoff-1.3` pass on T18-clk. `make
+  proofs` (19 proofs) passed on release 1.3's RTL with T17; no later run
+  changes the RTL, and the proofs were not run again.
 
 CI (`make ci`) checks release 1.3: the function checks, `--early`, the
 reset and latency runs and the proofs of its top. `.ci/run` with an empty
 HOME passed on a clean clone of commit 8338ead in 12 minutes; the later
-commits change only documents and records.
+commits change the flow's stages after routing and the records, which CI
+does not run.
 `make signoff` builds release 1.3: the partition, its base, the top from the
 patched RTL, their sign-off, `make checks-r13`, every own check on its bad
-input, the proofs and the hand-off (build/handoff-1.3). It stops at
-`make checks-r13` on the skew above. That one command has not been run from
-a clean checkout; the build named below ran its stages one target at a
-time, and `make handoff-1.3` wrote the views of T18 and P13-base12 there.
+input, the proofs and the hand-off (build/handoff-1.3). That one command
+has not been run from a clean checkout; the build named below ran its
+stages one target at a time, and `make handoff-1.3` wrote the views of
+T18-clk and P13-base12 there.
+
+flow/eco_clock.tcl, two routed ECOs that moved and resized one branch
+buffer of the top's tree on T18, made the skew worse; it is in no stage and
+runs at commit 765d081. runs/r13_t19.patch holds the flow changes of run
+T19 (whole via stacks in the floorplan, the partitions' branch centred at
+the tree stage, clock buffers kept out of the strap's rows), which read
+126 ps across the levels at global route and was stopped there; it applies
+at commit 765d081.
 
 ## Targets and results
 
 Release 1.3 is the partition base P13-base12 of release 1.2 with the top
-laid out again from the repaired RTL (run T18, runs/r13.rst). The partition
-was built by `make trb_part THREADS=10` and `make base12-part THREADS=2`
-from the stages of commit ab11ad1 in a build folder that started empty. T18
-was built in the same folder by `make r13 THREADS=10` from the stages of
-commit 070d154, then its stages r13-fill to r13-layout-abstract from those of
-commit 8338ead.
+laid out again from the repaired RTL (run T18-clk, runs/r13.rst). The
+partition was built by `make trb_part THREADS=10` and `make base12-part
+THREADS=2` from the stages of commit ab11ad1 in a build folder that started
+empty. The top was built in the same folder by `make r13 THREADS=10` from the
+stages of commit 070d154 up to r13-slew, its stage r13-fill from those of
+commit 8338ead (T18), and its stages r13-clock to r13-layout-abstract from
+those of commit c048a15 (T18-clk).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 941.2 ps at SS | setup +3.2 ps at SS, hold +4.0 ps (worst mode and corner) | P13-base12, signoff --release |
-| Clock, top | 941.2 ps at SS | setup +4.7 ps at SS, hold +2.1 ps (worst mode and corner) | T18, signoff --release |
-| Clock, flat | 941.2 ps at SS | setup +4.7 ps at SS, hold +1.3 ps at FF; met in both modes at every corner | T18 and P13-base12, checks-r13 |
-| Insertion across levels | 595 ps from clk to every flop | 437.9 ps at SS | T18 and P13-base12, checks-r13 |
-| Skew across levels | 100 ps | 109.2 ps at SS (missed), 91.6 ps at TT, 81.7 ps at FF | T18 and P13-base12, checks-r13 |
-| Clock tree, top | | 360.5 ps mean latency, 71.7 ps skew, 46.8 ps port skew (limit 47.1) | T18, signoff clocks |
+| Clock, top | 941.2 ps at SS | setup +4.7 ps at SS, hold +4.4 ps (worst mode and corner) | T18-clk, signoff --release |
+| Clock, flat | 941.2 ps at SS | setup +4.7 ps at SS, hold +4.4 ps at FF; met in both modes at every corner | T18-clk and P13-base12, checks-r13 |
+| Insertion across levels | 595 ps from clk to every flop | 433.5 ps at SS | T18-clk and P13-base12, checks-r13 |
+| Skew across levels | 100 ps | 88.7 ps at SS, 75.6 ps at TT, 68.6 ps at FF | T18-clk and P13-base12, checks-r13 |
+| Clock tree, top | | 356.3 ps mean latency, 71.7 ps skew, 46.8 ps port skew (limit 47.1) | T18-clk, signoff clocks |
 | Throughput | 1 symbol per clock on 16 streams | 1.0 | signoff bench of release 1.3 |
 | Tracking update | every 4,096 symbols | 4,096 | signoff bench of release 1.3 |
 | Tuning transfers of consecutive periods with hits | at most 4,104 sample beats apart (Interface of the timing recovery bank, Period length) | 4,104 in the acquire run, across an edge miss with the longest handshake; period_end_hit holds its faded-pilot case to the bound (a scratch variant of that run gave 8,194 on release 1.2's RTL) | signoff bench of release 1.3 |
@@ -184,19 +189,19 @@ commit 8338ead.
 | Input to output | 16 cycles plus deskew | 14 at most (13 in the workload) | checks-r13 (latency) |
 | Pilot to phase | 300 cycles | 280 in every run | checks-r13 (latency), signoff bench |
 | Partition utilization | 52% | 51.8% (P13), 52.4% with the spare groups | P13 and P13-base12, check-floorplan |
-| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13-base12 and T18, signoff |
-| Top channels | at most 12 µm | 11.832 to 11.904 µm | T18, checks-r13 |
-| SLVT share | at most 25% per level | 2.10% (partition base), 3.14% (top) | P13-base12 and T18, checks-r13 |
+| Die area | 15,400 µm² (partition), 72,500 µm² (top) | 15,253.9 µm², 71,850.8 µm² | P13-base12 and T18-clk, signoff |
+| Top channels | at most 12 µm | 11.832 to 11.904 µm | T18-clk, checks-r13 |
+| SLVT share | at most 25% per level | 2.10% (partition base), 3.14% (top) | P13-base12 and T18-clk, checks-r13 |
 | Withdrawn 256x64 | no instance | none in any netlist or DEF | checks-r13 |
-| Static IR drop | 1.0% per level | 0.51% (partition base); 0.879% VDD, 0.992% VSS (top) | P13-base12 and T18, signoff ir |
-| Power | | 25.8 mW (partition base), 167.6 mW (top with four partitions) on the workload at TT | P13-base12 and T18, signoff power |
-| DRC | none beyond a stock block's | 0 at both levels | P13-base12 and T18, signoff drc |
-| Slew, capacitance | Liberty's limits | met at both levels | P13-base12 and T18, signoff electrical |
-| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition), 96.7% and 95.0% (top; survivors 25 and 105, both proved to change no output) | P13-base12 and T18, signoff --release |
-| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 98.4% (top) | P13-base12 and T18, signoff --release |
-| Scan | every chain shifts | 20 chains of the top with the partitions flushed | T18 and P13-base12, checks-r13 |
+| Static IR drop | 1.0% per level | 0.51% (partition base); 0.879% VDD, 0.992% VSS (top) | P13-base12 and T18-clk, signoff ir |
+| Power | | 25.8 mW (partition base), 167.6 mW (top with four partitions) on the workload at TT | P13-base12 and T18-clk, signoff power |
+| DRC | none beyond a stock block's | 0 at both levels | P13-base12 and T18-clk, signoff drc |
+| Slew, capacitance | Liberty's limits | met at both levels | P13-base12 and T18-clk, signoff electrical |
+| Mutants | 85% of 30, 70% of 20 | 90.0% and 95.0% (partition), 96.7% and 95.0% (top; survivors 25 and 105, both proved to change no output) | P13-base12 and T18-clk, signoff --release |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.3% and 98.4% (top) | P13-base12 and T18-clk, signoff --release |
+| Scan | every chain shifts | 20 chains of the top with the partitions flushed | T18-clk and P13-base12, checks-r13 |
 | Reset | no control output unknown | 9 signals defined after both resets | checks-r13 on release 1.3's RTL |
-| Cells | at most 52,000 and 22,000 | 44,870 and 18,222 synthesized; 47,844 and 24,893 cells placed | P13-base12 and T18 |
+| Cells | at most 52,000 and 22,000 | 44,870 and 18,222 synthesized; 47,844 and 24,894 cells placed | P13-base12 and T18-clk |
 
 ## Targets and results of release 1.1
 
@@ -390,20 +395,27 @@ from a clean checkout was never run.
 
 These were found in runs or by reading and are not fixed yet:
 
-- Release 1.3's top misses the skew across the levels at SS (109.2 ps
-  against 100 ps, Release 1.3 above). Its own sign-off passes, but its port
-  skew is 46.8 ps against a limit of 47.06 ps, its flat hold at FF +1.3 ps
-  and its VSS drop 0.992% of the 1.0% share, so a change near its clock
-  tree or the register files has almost no room.
+- Release 1.3's top has little room near its clock tree and register
+  files: its port skew is 46.8 ps against a limit of 47.06 ps, the skew
+  across the levels 88.7 ps at SS against 100 ps, its setup +4.7 ps at SS,
+  its flat hold at FF +4.4 ps and its VSS drop 0.992% of the 1.0% share.
+- The tree stage balances the partitions' clock branch on estimated wires
+  one BUFx16f at a time, and on T18 that left the partitions 37.6 ps early
+  on the extracted route. The stage r13-clock corrects that on the routed
+  top, but reads each delay stage without the parasitics of the nets that
+  it edits: its one stage read 29.3 ps and gave 16.2 ps after extraction,
+  so the partitions stay 17.0 ps early by the means, where a second stage
+  might have brought them closer; that was not tried.
+- The top's latest flops hang below clkbuf_5_13_0_clk_regs, to which the
+  tree builder gives 18 leaves from 45 to 85 µm away along the row channel.
+  Moving or resizing that buffer on the routed top (flow/eco_clock.tcl) and
+  moving it out of the strap's rows before legalization (T19) did not
+  shorten that branch.
 - The via stacks of the channel's VDD strap are drawn by
   flow/trb_top/floorplan.tcl without pdngen's M6 rectangle, which only the
-  later stage r13-fill adds. Between the floorplan and that stage the
-  layout breaks M6.AUX.3 at every stack, and the stacks' M6 and M7 pads in
-  that row made one branch of the clock tree detour (the skew above).
-- flow/eco_clock.tcl, which moves and resizes clock buffers on the routed
-  top, made the skew worse in both of its runs on T18 (runs/r13.rst), and
-  why its second run gave the leaves a 449 ps slew was not traced. It is
-  in no stage.
+  later stage r13-fill adds, so between the floorplan and that stage the
+  layout breaks M6.AUX.3 at every stack. T19 drew the stacks whole, and was
+  stopped at global route for its clock skew.
 - Release 1.3's bench restarts the design between the rounds of fit and the
   two parts of tune_resets by both resets, which leave the word register,
   the pilot and deskew memories and every flop without a reset as they
