@@ -145,9 +145,8 @@ Layout and sign-off of release 1.3 (runs/r13.rst):
 
 CI (`make ci`) checks release 1.3: the function checks, `--early`, the
 reset and latency runs and the proofs of its top. `.ci/run` with an empty
-HOME passed on a clean clone of commit 8338ead in 12 minutes; the later
-commits change the flow's stages after routing and the records, which CI
-does not run.
+HOME passed on a clean clone of commit 9278c78 in 13 minutes; the later
+commits change only documents.
 `make signoff` builds release 1.3: the partition, its base, the top from the
 patched RTL, their sign-off, `make checks-r13`, every own check on its bad
 input, the proofs and the hand-off (build/handoff-1.3). That one command
